@@ -1,0 +1,19 @@
+// ============================================================================
+// wtm_clock_gate.sv  Integrated clock gate with scan enable
+// ============================================================================
+
+module wtm_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 gate (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
