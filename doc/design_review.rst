@@ -1,0 +1,227 @@
+=======================
+Winkle-TM Design Review
+=======================
+
+1 Method
+========
+
+The plan of Winkle-TM was reviewed before any design work, with only the
+requirements and the plan as input. The review worked concrete cases through
+the plan step by step, recomputed its budgets, and reported only faults that
+it could show with a failing case. The plan was then fixed. A second review of
+the fixed plan, made by reading it with nothing run, found six more cases,
+which are rows 12 to 17 below. Their fixes are now part of the Winkle-TM
+Specification and the Winkle-TM Interface Specification, which the table
+calls Specification and Interface Specification.
+
+A finding is serious when the design would lose or corrupt data, hang, or
+miss a target, and minor otherwise. A row stays open until the test or run
+that covers it has landed and passes. The runs named are those of the
+testbench, the Murphi models run by ``make model``, the skew script, the
+crossing check of the sign-off run, and placed and routed timing.
+
+2 Findings
+==========
+
+The findings are listed below, with the failing case, the fix and the run
+that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 16 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 1
+     - Class 2 holds one packet P. The enqueue of Q writes ``desc[P].next`` in
+       the cycle in which the pop of P reads it and finds no next packet, so
+       Q is lost and its segments leak. P's first segment was also released
+       while P was still the tail, so a new packet reused the descriptor and
+       the next enqueue linked to the wrong one.
+     - serious
+     - The queue manager alone owns head, tail, count and descriptor writes.
+       A pop reads the next field only after its packet has been read out,
+       a read in flight takes a next field written meanwhile, and a first
+       segment is released only at the pop (Specification, section 4).
+     - queue_race, random
+     - open
+   * - 2
+     - Frame N of a flow is compressed and its context written back, and N
+       is then dropped at its last beat by ``sw_tuser`` or for lack of buffer.
+       The far end never sees N, so it decodes N+1 wrongly. A written-back
+       update of a frame whose template does not match does the same.
+     - serious
+     - The update waits in the pending-update register and is written back
+       only for an accepted, matching frame. The next context read waits for
+       the previous decision (Specification, section 2.4).
+     - context, both models of ``make model``
+     - open
+   * - 3
+     - A context read of another flow issued in the write-back cycle meets
+       the write on the single port of the context macros.
+     - minor
+     - The write back owns the port in its cycle and the read waits one
+       cycle (Specification, section 2.4).
+     - context
+     - open
+   * - 4
+     - ``egress_words_per_cycle`` is not defined while nothing is queued, so
+       it can fall below 1.0 with no fault, or pass while the egress path
+       stalls.
+     - minor
+     - Counted only over cycles with ``fr_ready`` high and, in the
+       testbench's model, an eligible packet queued or a packet partly sent
+       (Interface Specification, section 8).
+     - workload, egress_stall (its figure must fall below 1.0)
+     - open
+   * - 5
+     - One side of a toggle handshake resets. On APB the core clears its
+       acknowledge toggle while a request is pending, and the next access
+       hangs or ends with stale data. On the profile the modem side resets
+       in mid-handshake, and the core takes a stale cost or never sees a new
+       one.
+     - serious
+     - Each side sees the other's reset as a peer flag, and both clear their
+       handshake state while either is in reset. APB accesses end with
+       ``apb_pslverr`` during a core reset, and the profile value is kept and
+       sent again after it (Specification, section 7).
+     - reset_core, reset_modem, reset_apb
+     - open
+   * - 6
+     - ``rst_core_n`` is released while the switch is in the middle of a
+       frame. The parser takes the tail as a new frame and reads payload as
+       headers.
+     - serious
+     - After a core reset the parser discards beats up to and including the
+       first ``sw_tlast``, counted as one drop (Interface Specification,
+       section 13.1).
+     - reset_core
+     - open
+   * - 7
+     - A macro's address or write-enable register is reset asynchronously in
+       the middle of a clock period. The macro inputs change outside its
+       setup and hold window, and a random word can be written.
+     - serious
+     - Every macro input pin is driven by a flip-flop without reset
+       (Specification, section 3.1).
+     - reset_core, reset_modem, reset_apb, with writes in flight. The pin
+       rule itself has no check yet.
+     - open
+   * - 8
+     - With ``scan_mode`` bypassing the reset synchronizers, each raw reset
+       reaches its flip-flops directly, which a crossing check in mode
+       ``shift`` flags.
+     - minor
+     - Each raw reset has a crossing entry for mode ``shift`` with the bypass
+       as its written reason (Specification, section 8).
+     - Sign-off crossing check in modes ``func`` and ``shift``
+     - open
+   * - 9
+     - Unintended skew was defined within a group only, so a whole group
+       could sit off its target and still pass, and the port registers had
+       no window.
+     - serious
+     - Taken over every sink of a domain as arrival minus scheduled offset,
+       at most 0.6 ns at both corners, with the port registers within 0.3 ns
+       of the domain mean (Specification, section 10).
+     - Skew script, shown to fail once on a bad report. Skew schedule at
+       both corners.
+     - open
+   * - 10
+     - The read-path budget took 6.8 ns for the read and 0.15 ns each for
+       setup and clock derate, which left 1.35 ns. At 0.35 ns of clock slew,
+       with scan flip-flop setup and no common clock path, under 0.9 ns is
+       left before any offset.
+     - serious
+     - Budget recomputed, and ``sram_buf`` and ``sram_ctx`` start at
+       -0.8 ns, to be set by placed timing (Specification, sections 9.2 and
+       10).
+     - Placed and routed timing at the slow corner, with scan flip-flops,
+       clock gates, OCV and uncertainty
+     - open
+   * - 11
+     - With every bank's pins facing a channel, a single read-data register
+       between the pairs is reached only around the banks, a detour of 0.7
+       to 1 mm that no offset within 1.2 ns pays for.
+     - serious
+     - Each pair's 2:1 mux output is registered in its own channel, and the
+       pair select is a second registered stage beside the egress FIFO
+       (Specification, sections 9.2 and 11.2).
+     - Placed and routed timing of the buffer read paths
+     - open
+   * - 12
+     - A class holds one packet P. An enqueue of Q has written ``desc[Q]`` but
+       not yet ``desc[P].next`` when the pop of P reads that field. The pop
+       ends the queue, Q is never linked, and the count no longer matches
+       the list, so the class stops.
+     - serious
+     - Queue operations are serialized. An enqueue is one atomic operation,
+       and a pop of the same class waits for it (Specification, section 4).
+     - queue_race, random
+     - open
+   * - 13
+     - The accept decision waited for the segmenter, and the next frame's
+       context read waited for that decision. Back-to-back 64-byte frames
+       then entered at one per 10 cycles instead of one per 8.
+     - serious
+     - The decision is made when the last beat enters the parser, with
+       segments claimed by uncompressed size (Specification, section 2.3).
+     - workload (``ingress_frame_cycles``), drops
+     - open
+   * - 14
+     - A remote reset was applied asynchronously to logic of a domain that
+       keeps running. Arriving in mid-cycle, it could clear ``fr_last``
+       without ``fr_error``, so that the framer ends a cut packet as good, or
+       ``apb_pready`` without ``apb_pslverr``, so that APB returns false data
+       without an error.
+     - serious
+     - Peer reset flags pass 2-stage synchronizers and act only as
+       synchronous clears. Gray pointers and toggles pass 4-stage
+       synchronizers, so the clear always comes first (Specification,
+       section 7.1).
+     - reset_core, reset_modem, reset_apb, sign-off crossing check
+     - open
+   * - 15
+     - A modem reset cuts a packet. ``fr_valid`` falls without ``fr_last``,
+       and the framer joins the next packet's words to the cut one.
+     - serious
+     - One abort word after every modem reset, before any new packet
+       (Interface Specification, sections 8 and 13.2).
+     - reset_modem
+     - open
+   * - 16
+     - A new template is installed while frames compressed with the old one
+       are still queued. The far end, already given the new template,
+       decodes them wrongly.
+     - serious
+     - Two-step replacement. A suspend clears the flow's valid bit and flips
+       the epoch, software waits for ``DRAIN_DONE``, updates the far end and
+       then installs (Interface Specification, section 12).
+     - template_replace, message model of ``make model``
+     - open
+   * - 17
+     - Frames of one flow with different DSCP values go to different classes
+       and leave in another order. A header with only the low sequence bits
+       is then decoded against the wrong base at the far end.
+     - serious
+     - Every compressed header carries the full 32-bit sequence number
+       (Interface Specification, section 5.5).
+     - context, random, message model of ``make model``
+     - open
+
+3 Checks without a fault
+========================
+
+The first review found no fault in the items below.
+
+- The macro area of 1.054 mm2 against the outline at 0.7 mm2 of cells
+- The bank column below the keep-out, with little to spare (Specification,
+  section 11.2)
+- The pin counts per edge
+- The egress rate
+- Bank conflicts between segment writes and reads
+- Early macro clocks against hold
