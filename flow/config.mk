@@ -1,0 +1,92 @@
+# ============================================================================
+# config.mk  ORFS design configuration for winkle_tm
+# ============================================================================
+
+export PROJECT_DIR      := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export FLOW_DIR         := $(PROJECT_DIR)/flow
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export DESIGN_NAME      = winkle_tm
+export DESIGN_NICKNAME  = winkle_tm
+export PLATFORM         = ihp-sg13g2
+
+# The package comes first because every unit imports it.
+export VERILOG_FILES   ?= $(PROJECT_DIR)/rtl/wtm_pkg.sv \
+                          $(filter-out %/wtm_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE         = $(PROJECT_DIR)/constraints/func.sdc
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+SRAM_DIR                = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS             = RM_IHPSG13_1P_512x64_c2_bm_bist \
+                          RM_IHPSG13_2P_256x16_c2_bm_bist \
+                          RM_IHPSG13_2P_256x32_c2_bm_bist
+STDCELL_LIB             = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+
+export ADDITIONAL_LEFS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS   = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+# Also makes the SystemVerilog reader take every kit cell as a black box.
+export ADDITIONAL_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+
+# Slow and fast corners in every OpenROAD stage, so that repair sees both.
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(STDCELL_LIB)_slow_1p08V_125C.lib \
+                          $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES   = $(STDCELL_LIB)_fast_1p32V_m40C.lib \
+                          $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES    = $(STDCELL_LIB)_typ_1p20V_25C.lib \
+                          $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export LIB_FILES        = $(SLOW_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+
+# The area script maps faster logic on this kit than the speed script.
+export ABC_AREA               = 1
+
+# Every register is mapped straight to a scan flop.
+export DFF_LIB_FILE           = $(FLOW_DIR)/scan_flops.lib
+export POST_SYNTH_TCL         = $(FLOW_DIR)/scan_connect.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# A first outline only. floorplan.tcl sizes the die again from the cell
+# area left once the synthesis buffers are gone, and places the macros.
+export CORE_UTILIZATION       = 40
+export CORE_ASPECT_RATIO      = 0.625
+export CORE_MARGIN            = 10
+
+export REMOVE_ABC_BUFFERS     = 1
+export MAKE_TRACKS            = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL          = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan.tcl
+export TAPCELL_TCL            = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place.tcl
+export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/place.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/report_place.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = Metal5
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl

@@ -1,0 +1,88 @@
+# ============================================================================
+# flow.mk  Implementation targets for winkle_tm through placement
+# ============================================================================
+
+FLOW_HOME   ?= /opt/orfs/flow
+FLOW_WORK   ?= build/flow
+FLOW_CORES  ?= 8
+
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/winkle_tm/base
+FLOW_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/winkle_tm/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/winkle_tm/base
+FLOW_STAMPS  = $(FLOW_WORK)/stamps
+PLACED_ODB   = $(FLOW_RESULTS)/3_place.odb
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(abspath flow/config.mk) \
+       WORK_HOME=$(abspath $(FLOW_WORK)) \
+       NUM_CORES=$(FLOW_CORES)
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+RTL_FILES        ?= $(sort $(wildcard rtl/*.sv))
+SYNTH_INPUTS      = $(RTL_FILES) flow/config.mk flow/synth_keep.tcl flow/scan_flops.lib \
+                    flow/scan_connect.tcl constraints/func.sdc
+FLOORPLAN_INPUTS  = flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
+                    flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS      = flow/place.tcl flow/pins.tcl flow/macro_latency.sdc \
+                    flow/report_place.tcl
+
+# A stage runs again when the content of its inputs or of the stage before
+# it changes. File dates are not looked at, so a fresh checkout or a touch
+# reruns nothing.
+#   $(1) stage  $(2) inputs  $(3) earlier stamp  $(4) ORFS targets  $(5) result
+define run_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$( { echo $(2); cat $(2) $(3); } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(5) ] && [ -f $(FLOW_STAMPS)/$(1) ] && \
+	   [ "$$(cat $(FLOW_STAMPS)/$(1))" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged, keeping $(5)"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1); \
+	  start=$$(date +%s); \
+	  $(ORFS) $(4) || exit 1; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s"; \
+	  echo $$hash > $(FLOW_STAMPS)/$(1); \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+.PHONY: synth floorplan place cts route final
+
+synth:
+	$(call run_stage,synth,$(SYNTH_INPUTS),,do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_RESULTS)/1_synth.odb)
+
+floorplan: synth
+	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_STAMPS)/synth,do-floorplan,$(FLOW_RESULTS)/2_floorplan.odb)
+
+place: floorplan
+	$(call run_stage,place,$(PLACE_INPUTS),$(FLOW_STAMPS)/floorplan,do-place,$(PLACED_ODB))
+
+cts route final:
+	@echo "$@: this stage is not written yet"
+	@exit 1
+
+# ----------------------------------------------------------------------------
+# Checks on the placed database
+# ----------------------------------------------------------------------------
+.PHONY: check-floorplan check-floorplan-bad signoff-early
+
+check-floorplan: place
+	CHECK_ODB=$(PLACED_ODB) \
+	  openroad -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/check_floorplan.tcl
+
+# Moves buf_ram0 into the keep-out in a copy of the placed database. The
+# check must reject the copy, so this target fails by design.
+check-floorplan-bad: place
+	@mkdir -p $(FLOW_WORK)/bad
+	CHECK_ODB=$(PLACED_ODB) BAD_ODB=$(FLOW_WORK)/bad/3_place_bad.odb \
+	  openroad -no_init -no_splash -exit tests/cases/macro_in_keepout.tcl
+	CHECK_ODB=$(FLOW_WORK)/bad/3_place_bad.odb \
+	  openroad -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/check_floorplan.tcl
+
+signoff-early: place
+	signoff run signoff/winkle_tm.toml --early $(PLACED_ODB) -j $(FLOW_CORES) \
+	  --out build/signoff/winkle_tm.early
