@@ -7,7 +7,7 @@ Winkle-TM Interface Specification
 
 Winkle-TM is the egress QoS scheduler of the packet and modem SoC of a
 split-mount microwave radio. It takes Ethernet frames from the switch on a
-64-bit AXI4-Stream, sorts them into ``NUM_CLASSES`` traffic classes (8 in this
+64-bit AXI4-Stream, sorts them into ``NUM_CLASSES`` traffic classes (4 in this
 build), replaces the IPv4 and IPv6 UDP headers of installed flows by a short
 compressed header, stores the frames in a buffer of 256 segments of 64 bytes
 and sends them to the modem framer on a 32-bit valid/ready interface. A

@@ -24,8 +24,10 @@ tree is the simplest place to build and measure a skew schedule. The RTL is Syst
 and the flow is a small Tcl library driven by make.
 
 The parameter ``NUM_CLASSES`` in the package ``wtm_pkg`` sets the number of
-traffic classes. It is 8 in this build, values from 4 to 12 are accepted, and
-it changes the size of the block but no throughput.
+traffic classes. Values from 4 to 12 are accepted, and the setting changes the
+size of the block but no throughput. It is 4 in this build, the setting that
+comes nearest the planned 31,000 cells (cell counts per setting are in the run
+record of the first synthesis).
 
 Frames flow from west to east. The parser and the compressor sit near the
 switch pins on the west edge, the buffer banks and the egress FIFO near the

@@ -5,7 +5,7 @@
 package wtm_pkg;
 
   // Sizing
-  parameter int NUM_CLASSES  = 8;
+  parameter int NUM_CLASSES  = 4;
   parameter int CLASS_BITS   = 4;
   parameter int SCAN_CHAINS  = 24;
 
