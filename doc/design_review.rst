@@ -58,7 +58,9 @@ that covers each.
      - The update waits in the pending-update register and is written back
        only for an accepted, matching frame. The next context read waits for
        the previous decision (Specification, section 2.4).
-     - context, both models of ``make model``
+     - context and both models of ``make model``. Sweep of counterexample 1
+       of the Specification, section 14.3 (an install in the cycle in which
+       c3 loads an update of its flow, which is then written back over it).
      - open
    * - 3
      - A context read of another flow issued in the write-back cycle meets
@@ -66,7 +68,10 @@ that covers each.
      - minor
      - The write back owns the port in its cycle and the read waits one
        cycle (Specification, section 2.4).
-     - context
+     - context and the pipeline model of ``make model``. Sweep of
+       counterexample 1 of the Specification, section 14.3, in which the
+       write back after an install of its flow overwrites the install on
+       the single port.
      - open
    * - 4
      - ``egress_words_per_cycle`` is not defined while nothing is queued, so
@@ -201,7 +206,12 @@ that covers each.
      - Two-step replacement. A suspend clears the flow's valid bit and flips
        the epoch, software waits for ``DRAIN_DONE``, updates the far end and
        then installs (Interface Specification, section 12).
-     - template_replace, message model of ``make model``
+     - template_replace and both models of ``make model``. Sweeps of the
+       counterexamples of the Specification, section 14.3: 2 (a suspend in
+       the cycle of a read of its flow), 3 (a suspend in the cycle in which
+       c3 loads an update of its flow), 4 (an install right after the
+       far-end update) and 5 (a far-end update that overtakes an old frame
+       taken by the framer).
      - open
    * - 17
      - Frames of one flow with different DSCP values go to different classes

@@ -286,11 +286,13 @@ limit when the class occupancy plus its claims is at most ``CLASS_LIMIT``.
 An accepted frame adds its claims to the occupancy of its class. It uses
 ceil(m/64) segments, where m is its stored length, and its unused claims are
 returned to the free segments and to the occupancy when it has been written.
-The claims of a dropped frame are all returned. When a packet has been read
-out of the buffer for the framer, its segments are returned one per core
-cycle. The occupancy of a class is read in ``CLASS_STATE``. The sum of the
-occupancies never exceeds 256, and every occupancy is 0 once all packets have
-been sent.
+The claims of a dropped frame are all returned. The segments of a packet are
+returned while it is read out of the buffer for the framer, at most one per
+core cycle. Each segment but the first is returned once its last word has been
+read, and the first segment, which holds the packet's descriptor, once the
+whole packet has been read. The occupancy of a class is read in
+``CLASS_STATE``. The sum of the occupancies never exceeds 256, and every
+occupancy is 0 once all packets have been sent.
 
 The return of unused claims comes a few cycles after the frame's last beat,
 so a frame that follows closely can still find them claimed. Frames sent
@@ -306,26 +308,31 @@ interrupted. No packet is chosen while the modem domain is in reset.
 
 Eligible classes with ``CLASS_CONFIG.STRICT`` = 1 are served first, the
 highest class index first. The classes with ``STRICT`` = 0 share what remains
-by deficit round robin, visited in rising class index. Each has a deficit in
-bytes, which is 0 while its queue is empty. A visited class adds
-``CLASS_QUANTUM`` to its deficit and sends head packets while the head's
-stored length is at most the deficit, subtracting each length. Over n rounds
-in which a class stays eligible and has packets queued, it sends between
-n x ``QUANTUM`` - 1536 and n x ``QUANTUM`` + 1536 bytes. What a class passed
-over by its shaper does with its deficit is free.
+by deficit round robin, visited in rising class index, starting with class 0
+after a core reset. Each has a deficit in bytes, which is 0 while its queue is
+empty. A visited class adds ``CLASS_QUANTUM`` to its deficit and sends head
+packets while the head's stored length is at most the deficit, subtracting
+each length. Over n rounds in which a class stays eligible and has packets
+queued, it sends between n x ``QUANTUM`` - 1536 and n x ``QUANTUM`` + 1536
+bytes. What a class passed over by its shaper does with its deficit is free.
 
 Packets of one class leave in the order in which their frames were taken.
 Between classes the order is free within the rules above.
 
-The bucket of a class is signed, in units of 1/256 byte, and starts at
-``CLASS_BURST`` bytes after a core reset. Every core cycle it gains
-``CLASS_RATE`` units, but never rises above ``CLASS_BURST`` bytes. When a
-packet of the class is chosen, the bucket loses its charge in bytes,
-(stored length x cost) >> 8, before the next choice. The cost is the current
-profile's cost (section 9). A ``CLASS_RATE`` of 256 is 1 byte per core cycle,
-or 115 MB/s. ``CLASS_BURST`` must be at most 0x7FFFF, because the bucket holds
-20 signed integer bits. The buckets run and are charged whether or not
-``SHAPED`` is set.
+The bucket of a class is signed, in units of 1/256 byte, and holds 4096
+bytes after a core reset. When a packet of the class is chosen, the bucket
+loses its charge in bytes, (stored length x cost) >> 8, before the next
+choice. The cost is the current profile's cost (section 9). A ``CLASS_RATE``
+of 256 is 1 byte per core cycle, or 115 MB/s. The buckets run and are charged
+whether or not ``SHAPED`` is set.
+
+The ceiling of a bucket is ``CLASS_BURST`` bytes, or 0x7FFFF bytes when bit 19
+of ``CLASS_BURST`` is set. In every core cycle a bucket that stands at or
+above its ceiling, and is not charged in that cycle, is set to the ceiling.
+Any other bucket gains ``CLASS_RATE`` units, less the charge in a charge
+cycle, but never falls below -2^19 bytes. A bucket can therefore stand above
+its ceiling by less than 2 x ``CLASS_RATE`` units for one cycle, and a
+charge in that cycle is taken from that value.
 
 8 Framer interface
 ==================
@@ -384,9 +391,10 @@ access is in progress, whether or not ``apb_penable`` is already high. It
 serves one access at a time.
 
 ``apb_pslverr`` is 1 only for an access refused because the core domain is in
-reset (section 13.1), and ``apb_prdata`` has no meaning in that case. Unmapped
-addresses read 0 and ignore writes without an error. Unused bits read 0.
-``apb_pprot`` is not used.
+reset (section 13.1), and ``apb_prdata`` has no meaning in that case.
+``apb_prdata`` changes only at the end of a read that is served, and holds its
+data until the next one. Unmapped addresses read 0 and ignore writes without
+an error. Unused bits read 0. ``apb_pprot`` is not used.
 
 Writes to RW registers honour ``apb_pstrb``, byte by byte. A write to
 ``STATUS`` or ``CTX_COMMAND`` takes the whole word, whatever ``apb_pstrb``
@@ -455,9 +463,11 @@ Offset  Name             Access  Reset        Fields
 0x08    CLASS_RATE       RW      0x0000_0000  [15:0] bucket gain per core cycle, in
                                               1/256 byte
 0x0C    CLASS_BURST      RW      0x0000_1000  [19:0] bucket ceiling in bytes
+                                              (section 7)
 0x10    CLASS_CONFIG     RW      0x0000_0000  [0] STRICT, [1] SHAPED
-0x14    CLASS_TX_FRAMES  RO      0x0000_0000  Packets whose last word has been written
-                                              into the egress FIFO
+0x14    CLASS_TX_FRAMES  RO      0x0000_0000  Packets whose last word has been read
+                                              out of the buffer for the egress
+                                              FIFO (section 13.2)
 0x18    CLASS_DROPS      RO      0x0000_0000  Frames dropped for the class limit or no
                                               buffer, and packets dropped by a modem
                                               reset
@@ -482,8 +492,10 @@ DRAIN_DONE      1 when no frame compressed in the epoch before the current one
                 taken its last word, or when a reset has dropped it.
 EPOCH           The current epoch, flipped by every suspend that is carried out
 SUSPEND_REJECT  Set when a suspend is refused because DRAIN_DONE is 0, and
-                cleared by writing 1
-CTX_BUSY        1 while a context command is carried out
+                cleared by writing 1. It is set no later than the cycle in
+                which CTX_BUSY falls after the refused suspend.
+CTX_BUSY        1 from a CTX_COMMAND write with a nonzero operation until the
+                command has been carried out
 PROFILE_SEEN    1 once a profile value has arrived since the last core reset
 ==============  ================================================================
 
@@ -498,7 +510,7 @@ Operation  Name        Effect
 2          read back   Loads the flow's template and sequence into the
                        staging registers and its valid bit into CTX_STATE
 3          suspend     Clears the flow's valid bit and flips EPOCH, or is
-                       refused when DRAIN_DONE is 0
+                       refused when DRAIN_DONE is 0 as it is carried out
 =========  ==========  ====================================================
 
 12 Context commands and template replacement
@@ -509,8 +521,10 @@ A flow is installed by writing ``CTX_TEMPLATE0`` to ``CTX_TEMPLATE2`` and
 is ``CTX_TEMPLATE2[31:24]``, the fifth is ``CTX_TEMPLATE1[31:24]``, the ninth
 is ``CTX_TEMPLATE0[31:24]`` and the last is ``CTX_TEMPLATE0[7:0]``. Software
 waits for ``CTX_BUSY`` to read 0 before the next command, and before it reads
-the staging registers after a read back. Every frame whose first beat is
-taken after ``CTX_BUSY`` has fallen sees the result of the command.
+the staging registers after a read back. While ``CTX_BUSY`` is 1, writes to
+``CTX_TEMPLATE0`` to ``CTX_TEMPLATE2``, ``CTX_SEQUENCE`` and ``CTX_COMMAND``
+are ignored. Every frame whose first beat is taken after ``CTX_BUSY`` has
+fallen sees the result of the command.
 
 A read back returns the stored context. For a flow that has frames in flight
 it returns the sequence number before or after any of them.
@@ -523,11 +537,20 @@ been given the new one:
    becomes invalid, so its frames are sent unchanged, and ``EPOCH`` flips.
 2. Software waits until ``DRAIN_DONE`` reads 1 again. Every frame compressed
    before the suspend, of any flow, has then left the block.
-3. Software updates the far end and installs the new template and sequence,
-   which makes the flow valid again.
+3. Software sends the far end's update as a frame through the block and
+   waits for the far end to acknowledge it. An update sent by another path
+   could overtake an old frame that the framer has taken but the far end has
+   not yet received.
+4. Software installs the new template and sequence, which makes the flow
+   valid again. An install made before the acknowledgement could let a new
+   compressed frame in another class overtake the update.
 
-A suspend written while ``DRAIN_DONE`` is 0 is refused. It changes neither
-the valid bit nor ``EPOCH`` and sets ``SUSPEND_REJECT``.
+A suspend is refused when ``DRAIN_DONE`` is 0 at the time it is carried out,
+a few cycles after its write. It then changes neither the valid bit nor
+``EPOCH`` and sets ``SUSPEND_REJECT``. ``DRAIN_DONE`` falls only when a
+suspend is carried out, so a suspend written after ``DRAIN_DONE`` has read 1
+is never refused. A suspend written while ``DRAIN_DONE`` reads 0 is refused,
+or is carried out if the last old frame leaves before it (free).
 
 13 Resets of one domain
 =======================
@@ -561,7 +584,9 @@ APB        An access ends with apb_pslverr = 1 and no wait state while the
 Profile    The modem side keeps the latest value, also one that arrives
            during the reset, and sends it again within 64 clk_core cycles
            after rst_core_n rises. Until then PROFILE reads 0x0000_0100 and
-           PROFILE_SEEN reads 0.
+           PROFILE_SEEN reads 0. A modem side that holds no value, because
+           no prof_valid has come since its last reset, sends nothing, and
+           these reset values stay until the next prof_valid.
 =========  ===================================================================
 
 Inside the block every register takes its reset value. Every queue is emptied
@@ -589,23 +614,23 @@ APB        No effect. The registers keep their values.
 
 The egress FIFO between the domains is emptied. The packet that is being read
 out of the buffer when the core side sees the reset is dropped and counted in
-``MODEM_DROPS`` and in the ``CLASS_DROPS`` of its class, so ``MODEM_DROPS``
-grows by at most 1 for each modem reset. Packets that were already wholly in
-the FIFO are lost, and stay counted in ``CLASS_TX_FRAMES``. Each lost packet
-is one that the framer had not taken in full when ``rst_modem_n`` fell. No
-packet is chosen until the core side sees the modem domain leave reset. Every
-other queued packet stays in the buffer unchanged and is sent whole after the
-abort word.
+``MODEM_DROPS`` and in the ``CLASS_DROPS`` of its class, unless its last word
+has already been read. ``MODEM_DROPS`` therefore grows by at most 1 for each
+modem reset. A packet whose last word had been read is lost if the framer had
+not taken it in full, and stays counted in ``CLASS_TX_FRAMES``. Each lost
+packet is one that the framer had not taken in full when ``rst_modem_n`` fell.
+No packet is chosen until the core side sees the modem domain leave reset.
+Every other queued packet stays in the buffer unchanged and is sent whole
+after the abort word.
 
 13.3 APB reset
 --------------
 
 An APB reset alone resets only the pclk side of the bridge. During the reset
 ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 and no access is
-taken. An access in flight is lost. A write in flight takes effect whole or
-not at all, and the core side ends a transfer that it had started without a
-change to any register. The switch, framer and profile interfaces, and every
-register, are not affected.
+taken. An access in flight is lost, and a write in flight takes effect whole
+or not at all. The switch, framer and profile interfaces, and every register,
+are not affected.
 
 13.4 First transfer after a reset
 ---------------------------------
@@ -663,10 +688,10 @@ Write back and install   The install wins. It replaces the stored context and th
 Suspend and frame        A frame of the flow in flight at a suspend is either
                          compressed in the old epoch, and counted by DRAIN_DONE, or
                          sent unchanged (free).
-Suspend during drain     A suspend while DRAIN_DONE is 0 is refused and sets
-                         SUSPEND_REJECT (section 12).
-Command while busy       A CTX_COMMAND write while CTX_BUSY is 1 is ignored without
-                         a flag.
+Suspend during drain     A suspend carried out while DRAIN_DONE is 0 is refused
+                         and sets SUSPEND_REJECT (section 12).
+Command while busy       A write to CTX_COMMAND or to a staging register while
+                         CTX_BUSY is 1 is ignored without a flag (section 12).
 Flag set and clear       A suspend refused in the cycle of a write that clears
                          SUSPEND_REJECT leaves it set.
 Counter and read         A read in the cycle of a count returns the value before or

@@ -16,18 +16,30 @@ packets, and per-class token-bucket shapers are charged with each packet's
 compressed length times the cost of the current modulation profile. An APB4
 slave carries configuration, context install and counters.
 
-The process is IHP SG13G2. The design is one flat level, ``winkle_tm``, of
-about 31,000 cells and eight kit SRAM macros, to be closed at 115 MHz with a
-scheduled clock skew. There is no hardened partition, because the block is
-expected to place and route flat in about two hours on 8 threads, and a flat
-tree is the simplest place to build and measure a skew schedule. The RTL is SystemVerilog
-and the flow is a small Tcl library driven by make.
+The process is IHP SG13G2. The design is one flat level, ``winkle_tm``, with
+eight kit SRAM macros, to be closed at 115 MHz with a scheduled clock skew.
+There is no hardened partition, because the block is expected to place and
+route flat in about two hours on 8 threads, and a flat tree is the simplest
+place to build and measure a skew schedule. The RTL is SystemVerilog and the
+flow is a small Tcl library driven by make.
 
 The parameter ``NUM_CLASSES`` in the package ``wtm_pkg`` sets the number of
 traffic classes. Values from 4 to 12 are accepted, and the setting changes the
-size of the block but no throughput. It is 4 in this build, the setting that
-comes nearest the planned 31,000 cells (cell counts per setting are in the run
-record of the first synthesis).
+size of the block but no throughput. The synthesized netlist, counted with
+scan flip-flops and without synthesis buffers, has the cell counts below.
+
+===========  ======
+NUM_CLASSES  Cells
+===========  ======
+4            36,522
+8            42,800
+12           49,209
+===========  ======
+
+The block was planned at about 31,000 cells with 8 classes, and every setting
+comes out above that. This build uses 4 classes, the setting nearest the
+planned size. The three syntheses are recorded in the run record of the first
+synthesis.
 
 Frames flow from west to east. The parser and the compressor sit near the
 switch pins on the west edge, the buffer banks and the egress FIFO near the
@@ -38,8 +50,8 @@ Everything seen at the ports and registers, the frame formats included, is
 given in the Winkle-TM Interface Specification. This document describes the
 design behind it.
 
-The block is held to the targets below at the slow corner (1.08 V, 125 C)
-with OCV, and for hold also at the fast corner.
+The block is held to the targets below at the slow corner (1.08 V, 125 C) with
+OCV, and for hold also at the fast corner.
 
 =============================  ================================================
 Target                         Value
@@ -58,216 +70,473 @@ Throughput                     Winkle-TM Interface Specification, sections 4 and
 2 Units and pipeline
 ====================
 
-2.1 Units
----------
+2.1 Units and hierarchy
+-----------------------
 
-The design contains the units below. Each unit is one or more modules, one
-module per file.
+The design contains the units below, one module per file. Instance paths are
+given from ``winkle_tm``.
 
-===========  ===================  ================  =========================================
-Unit         Clock                Top module        Function
-===========  ===================  ================  =========================================
-parser       clk_core             wtm_ingress       AXI4-Stream input stage, header
-                                                    extraction, class, flow index
-admission    clk_core             wtm_ingress       Segment claims, class limits, accept or
-                                                    drop at the last beat
-compressor   clk_core             wtm_ingress       Context loop, template compare, field
-                                                    replacement, byte realignment
-segmenter    clk_core             wtm_ingress       Free-segment bitmap, buffer and link
-                                                    writes, enqueue
-queues       clk_core             wtm_egress        Queue manager, sole owner of the class
-                                                    queues and the descriptors
-scheduler    clk_core             wtm_egress        Strict priority and deficit round robin,
-                                                    segment read-out and release
-accounting   clk_core             wtm_egress        Length times cost, per-class token
-                                                    buckets
-egress       clk_core, clk_modem  wtm_egress        Buffer banks, egress FIFO, 64 to 32 bit
-                                                    conversion, framer outputs
-profile      clk_modem, clk_core  wtm_profile       Profile capture and handshake
-apb          pclk, clk_core       wtm_apb_bridge    APB4 slave and handshake to the core
-registers    clk_core             wtm_registers     Configuration, staging, context
-                                                    commands, counters
-wrappers     any                  (several)         SRAM, clock gate, synchronizer, reset
-                                                    synchronizer
-===========  ===================  ================  =========================================
+=============  =================  ==========================  ===========  ================================
+Unit           Module             Instance                    Clock        Function
+=============  =================  ==========================  ===========  ================================
+parser         wtm_parser         u_ingress.parser            clk_core     Input stage, header fields,
+                                                                           class, flow index
+admission      wtm_admission      u_ingress.admission         clk_core     Segment claims, class limits,
+                                                                           decision at the last beat
+context loop   wtm_context        u_ingress.flow_context      clk_core     Context read, compare, update,
+                                                                           write back, commands, epoch
+compressor     wtm_compressor     u_ingress.compressor        clk_core     Holding FIFO, header replacement,
+                                                                           realignment
+segmenter      wtm_segmenter      u_ingress.segmenter         clk_core     Buffer and link writes, frame
+                                                                           end, enqueue
+free list      wtm_free_list      u_ingress.free_list         clk_core     Free-segment bitmap and
+                                                                           prefetched segments
+queue manager  wtm_queue_manager  u_egress.u_queue_manager    clk_core     Class queues and descriptors
+scheduler      wtm_scheduler      u_egress.u_scheduler        clk_core     Strict priority and deficit
+                                                                           round robin
+accounting     wtm_accounting     u_egress.u_accounting       clk_core     Charge pipeline and token
+                                                                           buckets
+read-out       wtm_readout        u_egress.u_readout          clk_core     Buffer requests, link reads,
+                                                                           segment release
+buffer         wtm_buffer         u_egress.u_buffer           clk_core     Bank pins, pair channels, pair
+                                                                           select
+egress FIFO    wtm_egress_fifo    u_egress.u_fifo             both         Asynchronous word FIFO, write
+                                                                           side
+framer side    wtm_framer         u_egress.u_framer           clk_modem    FIFO read side, 64 to 32 bit
+                                                                           conversion, abort word
+drain          wtm_drain          u_egress.u_drain            clk_core     Compressed packets of the old
+                                                                           epoch
+registers      wtm_registers      u_registers                 clk_core     Register map, command
+                                                                           sequencer, counters
+APB bridge     wtm_apb_bridge     u_apb_bridge                pclk, core   APB4 slave and handshake
+profile        wtm_profile        u_profile                   modem, core  Profile capture and handshake
+=============  =================  ==========================  ===========  ================================
 
-The top ``winkle_tm`` holds the reset synchronizers, the peer-reset
-synchronizers (section 7), ``link_ram`` and the instances ``u_ingress``,
-``u_egress``, ``u_registers``, ``u_apb_bridge`` and ``u_profile``.
+The top also holds ``link_ram``, the reset synchronizers ``u_core_reset``,
+``u_modem_reset`` and ``u_apb_reset``, and the peer-reset synchronizers of
+section 7.1. The buffer holds the channels ``u_channel_a`` and ``u_channel_b``
+(``wtm_buffer_channel``) and the register ``u_pair_select``
+(``wtm_pair_select``). Every register field of ``u_registers`` is a
+``wtm_register_field``.
+
+The ingress and egress units meet in ``clk_core`` only. The segmenter drives
+the buffer write port and port A of ``link_ram``, whose address the read-out
+engine also watches for the same-address rule. The enqueue carries an accepted
+frame from the segmenter to the queue manager with a valid/ready handshake.
+The release returns one segment per cycle from the read-out engine to the free
+list and the admission counters. The epoch and the report of old-epoch frames
+go to the drain tracking, and ``DRAIN_DONE`` comes back.
 
 2.2 Parser
 ----------
 
-The input stage takes beats into a skid buffer, so ``sw_tready`` comes from a
-register and each ``sw_*`` input reaches a register through at most one level
-of logic. The parser extracts the Ethernet, VLAN, IPv4, IPv6 and UDP fields
-of the Winkle-TM Interface Specification, section 5, as their beats pass. The
-last header byte that it needs, the destination port of a double-tagged IPv6
-frame, is byte 65, so class, flow index and compressibility are known by
-beat 8 at the latest.
+The parser is a pipeline of the stages below. Each beat moves one stage per
+cycle unless a later stage holds it.
 
-``sw_tready`` is low while the input stage is full and while the core domain
-is in reset. After every core reset a resync flag makes the parser discard
-beats up to and including the first one with ``sw_tlast``.
+=======  ======================================================================
+Stage    Content
+=======  ======================================================================
+Capture  Every ``sw_*`` input is registered in every cycle, without an enable.
+Skid     Four entries. ``sw_tready`` is a register, set when the skid buffer
+         will hold at most two beats in the next cycle.
+A        Beat index, saturating at 255. EtherType and tag decode on beats 1
+         and 2, capture of the IP header bytes on beats 1 to 3, layer-3 kind
+         and tag count from beat 2, header point.
+B        Flow hash, capture of the template region R, claim at beats 0, 8,
+         16 and so on below beat 192, frame end with its length, class and
+         drop flags.
+Events   Frame start, claim and frame end to the admission unit, registered
+         one cycle after stage B.
+=======  ======================================================================
+
+The header point is the beat that completes R for an IP frame, beat 3 for any
+other frame, or the last beat if that comes first. When it leaves stage B, the
+header register (clock gated) takes the flow index, the template region, the
+compressible flag, the IPv6 flag, the tag count and a 3-bit frame identifier,
+and holds them for the context loop. The flow hash is kept only for a
+compressible frame, and any other frame has flow index 0. The IP version
+nibble is not checked and the DF bit is ignored.
+
+The last header byte that the parser needs, the destination port of a
+double-tagged IPv6 frame, is byte 65, so class, flow index and compressibility
+are known by beat 8 at the latest. The class is looked up in the DSCP map, the
+PCP map or ``DEFAULT_CLASS`` in two registered steps. A value of
+``NUM_CLASSES`` or more is taken as ``NUM_CLASSES`` - 1, whichever of the
+three gave it.
+
+Stage B waits at a header point while the previous header is still held, and
+at a last beat while four frames have ended in the parser but not yet in the
+segmenter. It also waits when the compressor's holding FIFO is full.
+``sw_tready`` is low while the skid buffer holds three beats or more and while
+the core domain is in reset. After every core reset a resync flag marks the
+next frame that ends, which is the partial frame up to the first ``sw_tlast``.
+It passes through the normal path and is dropped there once.
 
 2.3 Admission at the last beat
 ------------------------------
 
-The accept or drop decision is made when the last beat of a frame enters the
-parser and is registered at most 2 cycles later. It does not wait for the
-segmenter. Buffer is claimed by uncompressed size while the frame arrives, one
-segment at beats 0, 8, 16 and so on, from an ``available`` counter of free
-segments that are not yet claimed. A claim that finds ``available`` at 0 marks
-the frame as having no buffer. The class limit compares the class occupancy
-plus the frame's claims with ``CLASS_LIMIT``.
+The accept or drop decision is made from the last beat of a frame, and does
+not wait for the segmenter. Buffer is claimed by uncompressed size while the
+frame arrives, one segment with each claim event, from an ``available``
+counter of free segments that are not yet claimed. A claim that finds
+``available`` at 0 marks the frame as having no buffer, and the frame makes no
+further claim. The steps of the decision are below, with t the cycle in which
+the last beat leaves stage B.
 
-Because the decision no longer waits for the compressed frame to be written,
-the next frame's context read can start right after it, and ingress keeps one
+=====  ========================================================================
+Cycle  Step
+=====  ========================================================================
+t      The frame end takes the length, the class, the resync flag, the
+       ``sw_tuser`` bit and the runt and giant flags.
+t+1    The room of every class, ``CLASS_LIMIT`` less its occupancy, is
+       registered with the frame's claims and its no-buffer flag. A limit
+       below the occupancy gives a negative room.
+t+2    The frame is accepted when no drop cause of the length, resync or
+       ``sw_tuser`` applies, its claims fit the room of its class, and no
+       claim failed. The decision is registered into a decided and an
+       accepted bit per frame identifier and into a four-entry decision
+       FIFO for the segmenter, and the counter events are raised.
+t+3    The context loop sees the decision.
+t+4    The class occupancy grows by the claims of an accepted frame.
+=====  ========================================================================
+
+Because the decision does not wait for the compressed frame to be written, the
+next frame's context read can start right after it, and ingress keeps one
 64-byte frame per 8 cycles. With the decision at the segmenter, the wait had
 limited ingress to one 64-byte frame per 10 cycles.
 
-2.4 Compressor and context loop
--------------------------------
+2.4 Context loop
+----------------
 
-The compressor holds the frame's beats in a FIFO while it reads the flow's
-context, compares the template region and computes the compressed length and
-the sequence update. It then writes the new EtherType and the 6-byte header
-and moves the rest of the frame 6 bytes earlier, across beat boundaries.
+The context loop reads the flow's context, compares the template, computes the
+compressed header's sequence number and the update, and writes the update
+back. The loop is fixed at four cycles from the read issue to the
+pending-update register, so that the next frame of a flow sees the update
+within 4 cycles. Its cycles are below, with h the cycle in which the header
+register is loaded.
 
-The context loop is fixed at four cycles, as below, so that the next frame of
-a flow sees the updated context within 4 cycles.
+========  =====================================================================
+Cycle     Step
+========  =====================================================================
+h+1       Read issue. The flow index is registered into the pin registers of
+          ``ctx_ram_lo`` and ``ctx_ram_hi``.
+c1 (h+2)  The address is at the macro pins, and the macros are clocked at the
+          end of the cycle.
+c2 (h+3)  The macro outputs are loaded into the context read register, with
+          no logic in front of it. The flow's valid bit, the bypass select
+          and the compare of the template region with the pending update's
+          template are registered.
+c3 (h+4)  The bypass mux, the 96-bit compare, the compress decision and the
+          sequence increment are computed into the pending-update register.
+          The result goes to the compressor and the header register is
+          released.
+c4 on     The update is visible through the bypass. It is written back in
+          the first cycle from c4 on in which the frame's decision is
+          visible, if the frame is accepted.
+========  =====================================================================
 
-=====  =================================================================
-Cycle  Step
-=====  =================================================================
-c1     The flow index is registered into the address inputs of
-       ctx_ram_lo and ctx_ram_hi.
-c2     The macros are read into the context read register, with no logic
-       in front of it.
-c3     The bypass mux, the template compare, the compressed length and
-       the sequence update are computed into the pending-update register.
-c4     The update is visible through the bypass to every later read.
-=====  =================================================================
+The read issues only when c1 to c3 are empty, no update waits for its
+decision, no command is pending and the compressor can take a result. A header
+of a frame that is not compressible passes to the compressor in one cycle
+without a read. The increment is formed bit by bit from a reduction of the
+lower bits, which keeps it to a few gate levels inside c3.
 
-The bypass mux in c3 selects the pending-update register instead of the
-context read register when both hold the same flow. Cycle c3 is the one cycle
-of logic in the loop.
+A frame is compressed when ``CTRL.COMPRESS_EN`` is 1 in c3, the flow is valid
+and the template matches. The pending update is written back only when the
+frame is accepted, and is discarded when it is dropped, so the context never
+runs ahead of what the far end has received. A frame that is not compressed
+leaves no update. The decision arrives three cycles after the last beat leaves
+stage B, which can be before or after c3. The write back loads the pin
+registers, and ``ctx_ram_hi`` alone is written, with
+{template[95:64], sequence + 1}, at the end of the next cycle, because the low
+template word does not change. The next read issues at the earliest in that cycle, so its c1 comes
+after the write and a read never meets the write back on the single port. With
+this order the bypass always selects a value equal to the macro's. It is kept,
+so that the loop stays correct if the read is ever issued earlier.
 
-The pending update is written back only when its frame is accepted, the
-template matches, the flow is valid and compression is enabled. It is
-discarded when the frame is dropped or does not match, so the context never
-runs ahead of what the far end has received. The write back owns the single
-port of the context macros in its cycle, and a read that falls in that cycle
-waits one cycle. The next frame's context read issues only after the previous
-frame's decision, so the pending-update register holds at most one update.
-With the decision at the parser this costs no ingress cycle.
+Context commands from the register block run only when c1 to c3 are empty and
+never in a write-back cycle, and no read issues while a command is pending.
+Their effects are below.
 
-An APB install to a flow with a pending update replaces the pending update as
-well as the stored context. A suspend clears the flow's valid bit, in the
-valid array and in the pending update, and flips the epoch bit. Every
-compressed frame carries the epoch of its compression into its descriptor.
+=========  ====================================================================
+Command    Effect
+=========  ====================================================================
+install    Writes both macros and sets the valid bit. A pending update of the
+           same flow, whether it still waits for its decision or not, is
+           replaced by the installed template and sequence, so its write back
+           writes the installed context.
+read back  Reads both macros, and three cycles later loads the template and
+           sequence into the command registers, which the register block
+           copies into the staging registers. It returns the committed macro
+           content, not an update still waiting for its decision.
+suspend    With ``DRAIN_DONE`` at 1, clears the valid bit, also in a pending
+           update of the same flow, and flips the epoch. With ``DRAIN_DONE``
+           at 0 it changes nothing and pulses the reject flag.
+=========  ====================================================================
 
-2.5 Segmenter
--------------
+Every compressed frame carries the epoch of its c3 into its descriptor. The
+context unit counts compressed frames per epoch from the cycle after c3 until
+their enqueue handshake or their drop, and reports old-epoch frames to the
+drain tracking (section 2.11).
 
-The segmenter writes each frame, compressed or not, into segments taken from
-the free-segment bitmap, and only ever from the frame's claims. The buffer
-write port is always granted. Each segment's successor and a last-segment flag
-are written into ``link_ram`` through port A. When the frame is written, the
-segmenter returns its unused claims to ``available`` and to the class
-occupancy and hands the packet (first segment, class, stored length, flow
-index, compressed flag and epoch) to the queue manager. A dropped frame's
-written segments are freed and all its claims returned.
-
-2.6 Queue manager and scheduler
--------------------------------
-
-The queue manager alone owns the per-class head, tail and count registers and
-every write to ``desc_ram``, so no two units ever update a queue. The rules
-of its operations are given in section 4.
-
-The scheduler serves eligible strict classes first, the highest index first,
-and shares the rest among the other classes by deficit round robin. It makes
-its choice when the previous packet's read-out ends. It reads the packet's
-segments ahead, following ``link_ram`` through port B, so that the egress
-FIFO gets one word per core cycle while it has room. When a packet has been
-read out, the scheduler pops it and releases its segments to the segmenter,
-one per cycle. While the core side sees the modem domain in reset, the
-scheduler chooses nothing.
-
-2.7 Accounting
+2.5 Compressor
 --------------
 
-The accounting unit holds the cost of the current profile, 16 bits in 8.8
-fixed point. When a packet is chosen, a pipelined multiplier forms (stored
-length x cost) >> 8 and subtracts it from the class bucket before the next
-choice. Each bucket is a signed 28-bit register with 20 integer and 8
-fractional bits. Every core cycle it gains ``CLASS_RATE`` and saturates at
-``CLASS_BURST``.
+The compressor holds the beats of a frame in a 16-beat FIFO, one clock gate
+per entry, until the frame's result arrives from the context loop in a
+four-entry result FIFO. The output stage works on a registered window of the
+two oldest beats, so the FIFO read mux stays out of its decision path. It
+replaces the EtherType that precedes layer 3 by ``COMP_ETYPE`` in beat 1
+(lanes 4 and 5, untagged) or beat 2 (lanes 0 and 1 with one tag, lanes 4 and 5
+with two). R starts at byte 2 + 4q with q = 6 (IPv4) or 11 (IPv6) plus the tag
+count, so it lies in beat q/2 from lane 2 or lane 6. The 6-byte header is
+written at R, and from there on output beat k takes lanes 6 and 7 of input
+beat k and lanes 0 to 5 of input beat k+1. In a compressed frame a last input
+beat of 6 bytes or fewer is merged into the beat before it. A two-beat output
+queue gives the output stage a registered room flag.
 
-2.8 Egress
-----------
+2.6 Segmenter and free list
+---------------------------
 
-A buffer read takes four cycles from the request to the data at the egress
-FIFO, as below. Writes from the segmenter have priority per bank, and a read
-to the bank written in the same cycle waits one cycle.
+The segmenter writes each frame, compressed or not, into the buffer one word
+per cycle. At words 0, 8, 16 and so on below word 192 it takes a segment from
+four segments that the free list keeps ready, as long as any claim is
+outstanding. A frame whose drop is already decided at its first word is not
+written at all, and a frame that finds no claim outstanding stops writing,
+because it will be dropped. An accepted frame never does, since its claims
+cover its segments. At the last word the segmenter waits for the frame's
+decision, and for an accepted frame also for room in its enqueue queue.
 
-=====  ===================================================================
+The buffer write port is always granted. Link words go through port A of
+``link_ram``. When a segment other than the first is taken, the previous
+segment's entry gets its number. The last segment of an accepted frame gets
+0x8000 (last flag, next 0). When both fall on one word, the last flag is
+written one cycle later, where the next frame's first word has no link write.
+
+At the frame end the decision is taken from the decision FIFO. One cycle later
+the unused claims go back to ``available`` and to the class occupancy, and the
+free list keeps the frame's segments (accepted) or frees them all in one cycle
+(dropped). An accepted frame passes through a staging register, which holds it
+until its last buffer write has been presented, and a two-entry queue to the
+enqueue port. Its stored length is the uncompressed length less 6 when it is
+compressed.
+
+The free list holds a 256-bit free bitmap and a bitmap of the segments taken
+by the frame being written. A three-cycle search finds the lowest free
+segment, first within each group of 16 and then over the groups, and pushes it
+into the four prefetched slots. Released segments go back to the bitmap. A
+release from the read-out engine is registered once at the ingress boundary,
+so that the bitmap and the counters see it in the same cycle.
+
+2.7 Scheduler
+-------------
+
+The scheduler chooses the next packet when the read-out engine has been idle
+for two cycles, no chosen packet waits to start, the accounting pipeline is
+empty and the egress FIFO is not being flushed (section 2.10). The rules of
+the choice are in the Winkle-TM Interface Specification, section 7, and are
+carried out as below.
+
+- Eligibility is registered in every cycle. A class is eligible when its
+  queue is not empty, its only packet is not waiting for its pop, and its
+  bucket is at least 0 if it is shaped.
+- The highest eligible strict class is chosen first.
+- Otherwise the round-robin pointer's class is chosen while its head's
+  stored length fits its deficit. Else the pointer moves to the next
+  eligible round-robin class after it, wrapping round to itself, which adds
+  its quantum. That class is chosen if its head then fits, and otherwise
+  nothing is chosen in this cycle.
+- The tests of the head length against the deficit, and against the deficit
+  plus the quantum, are registered. A deficit changes in the cycle after the
+  decision, and its class is not decided on for two cycles after a change.
+- Deficits are 13 bits and saturate, an empty class's deficit is cleared to
+  0, and the pointer resets to ``NUM_CLASSES`` - 1, so class 0 is visited
+  first.
+
+The chosen packet starts when the read-out engine is idle and its class has no
+pop in progress, because only then does the head register of the class hold
+the packet behind the one just sent.
+
+2.8 Accounting
+--------------
+
+The charge of a packet is formed in a pipeline from its descriptor read, and
+the scheduler waits for it before the next choice. Its steps are below, with d
+the cycle in which the descriptor read returns.
+
+=====  ========================================================================
 Cycle  Step
-=====  ===================================================================
-1      The request is registered into the bank's address register in its
-       pair channel.
-2      The bank is read.
-3      The pair's 2:1 read mux feeds the channel register.
-4      The pair-select register beside the egress FIFO takes one of the
-       two channel registers.
-=====  ===================================================================
+=====  ========================================================================
+d+1    The stored length, the current profile cost and the class are
+       registered.
+d+2    Two 11 x 8 products, length x cost[7:0] and length x cost[15:8].
+d+3    charge = high product + (low product >> 8), which equals
+       (length x cost) >> 8.
+d+4    delta = ``CLASS_RATE`` - 256 x charge, and the charged class is
+       decoded. The bucket takes the delta at the end of the cycle.
+=====  ========================================================================
 
-The egress FIFO holds 16 entries of {data[63:0], byte count, last, error}. Its
-Gray pointers cross through 4-stage synchronizers, and its entries are written
-through clock gates. The modem side sends the low half of each entry before
-the high half and skips the high half when it holds no byte. Its read pointer
-advances when the last half of an entry has been taken. The framer outputs
-come from registers, and ``fr_ready`` reaches a register through at most one
-level of logic.
+Every class is charged, shaped or not. Each bucket is a signed register of 29
+bits in units of 1/256 byte, of which 8 are fractional. It resets to 4096
+bytes and gains ``CLASS_RATE`` in every cycle, the charge cycle included. The
+ceiling compares the bucket before the add, which keeps the adder and the
+compare side by side. A bucket can therefore stand above its ceiling by less
+than two rates (2 x ``CLASS_RATE`` units) for one cycle. The register has one bit
+more than the 28 that the range alone needs, to hold that overshoot. A
+``CLASS_BURST`` with bit 19 set is taken as 0x7FFFF, so that the ceiling stays
+below 2^19 bytes, and the floor is -2^19 bytes.
 
-The modem side sends the abort word of the Winkle-TM Interface Specification,
-section 8, once after every modem reset, and when it sees the core domain in
-reset while the framer has taken part of a packet.
+2.9 Read-out and buffer read path
+---------------------------------
 
-2.9 Profile
------------
+The read-out engine takes a started packet, issues its descriptor read and the
+link read of its first segment, and forms one buffer request per cycle. Word 0
+of every later segment takes its segment number from ``link_ram`` through port
+B. The last word is known from the stored length that the descriptor read
+returns, and since the shortest stored packet (58 bytes) reaches word 7, words
+0 to 6 go out before it returns. A request is formed only when the egress FIFO
+has room for it, counted against every word that is requested but not yet
+taken by the modem side. A port-B link read at the edge where port A writes
+the same entry is presented again in the next cycle.
 
-The modem side registers ``prof_valid``, ``prof_id`` and ``prof_cost``, latches
-the latest value on every ``prof_valid`` and sends it to the core side by a
-toggle handshake. A value that arrives during a handshake is sent next. After
-a core reset the modem side sends its latest value again. The core side gives
-the cost, the identifier and the seen flag to the accounting unit and to the
+A buffer read takes four cycles from the request to the word at the egress
+FIFO, as below, with r the cycle in which the request is accepted. A request
+to the bank that the segmenter writes in the same cycle waits one cycle. Each
+request carries a tag of {last, byte count, class, compressed, epoch} down the
+stages.
+
+=====  ========================================================================
+Cycle  Step
+=====  ========================================================================
+r      The bank's pin registers in its pair channel are loaded.
+r+1    The bank is clocked at the end of the cycle.
+r+2    The bank output passes the pair's 2:1 mux into the channel register.
+r+3    The pair-select register beside the egress FIFO takes channel A or B.
+r+4    The word and its tag are at the egress FIFO and written at the end of
+       the cycle.
+=====  ========================================================================
+
+A segment other than the first goes back to the free list once the request for
+its last word has been accepted, because the bank read then comes before any
+new write to it. The first segment holds the descriptor and goes back one
+cycle after the pop of the packet is accepted.
+
+When a modem reset is seen while a packet is still being requested, the rest
+of the packet is walked without bank reads, so that its segments are still
+released, and its skipped last word reports the packet as dropped. A packet
+whose last request was already formed counts as sent.
+
+2.10 Egress FIFO and framer side
+--------------------------------
+
+The egress FIFO holds 16 entries of 69 bits, given below. It has no error bit,
+because the abort word is made on the modem side.
+
+=============  =====  ======================================================
+Field          Bits   Contents
+=============  =====  ======================================================
+data           64     Eight frame bytes in the lane order of ``sw_tdata``
+count          4      Bytes in the word, 1 to 8
+last           1      Last word of the packet
+=============  =====  ======================================================
+
+The entries are written through one clock gate each. The 5-bit Gray pointers
+cross through 4-stage synchronizers. The write side holds its pointer at 0 and
+writes nothing for 8 cycles after its own reset, and while the core side sees
+the modem domain in reset and for 8 cycles beyond. The scheduler chooses
+nothing meanwhile. The 8 cycles let the synchronized read pointer lose every
+value from before the reset.
+
+The modem side sends the low half of each entry before the high half, and a
+last entry of 4 bytes or fewer has its low half only. Its release pointer
+advances when the final half of an entry is taken, and is the read pointer
+that goes back to the core side. The framer outputs are registers. Both their
+next states are prepared, one for a word taken and one for a word held, and
+``fr_ready`` only selects between them, so it reaches the registers through
+one mux.
+
+The abort word (``fr_last``, ``fr_error``, no byte) is sent once after every
+modem reset, power-up included, and when the modem side sees the core domain
+in reset while a packet is open on the port. A word already on the outputs is
+held until it is taken, and the abort word follows only when that word is not
+the packet's last. The modem side fetches nothing and holds its pointers at 0
+for 8 cycles after its own reset, and while it sees the core domain in reset
+and for 8 cycles beyond.
+
+2.11 Drain tracking
+-------------------
+
+``DRAIN_DONE`` is registered from three sources, and is 1 when none of them
+holds a compressed frame of the old epoch:
+
+- The context unit's count of compressed frames per epoch from the cycle
+  after c3 until the enqueue handshake or the drop.
+- A count per epoch of compressed packets from the enqueue handshake until
+  their last word reaches the egress FIFO or the packet is dropped.
+- A mark on the FIFO entry that holds the last word of a compressed packet,
+  kept until the synchronized read pointer passes it, that is until the
+  framer has taken the word. A flush of the write side clears every mark.
+
+A suspend is carried out only while ``DRAIN_DONE`` is 1, so nothing of the
+epoch before the old one is left and a single epoch bit is enough.
+
+2.12 Profile
+------------
+
+The modem side registers ``prof_valid``, ``prof_id`` and ``prof_cost``,
+latches the latest value on every ``prof_valid`` and sends it to the core side
+by a toggle handshake, through a staging register loaded at the send. A value
+that arrives during a handshake is sent next. A core reset makes the latest
+value pending again, if the modem side holds one since its own last reset. A
+modem reset clears the latest value, and the core keeps its cost. A value
+reaches the core in about 9 ``clk_core`` cycles. The core side gives the cost
+to the accounting unit, and the cost, the identifier and the seen flag to the
 registers.
 
-2.10 APB bridge
+2.13 APB bridge
 ---------------
 
-The pclk side is an APB4 slave. It loads the address, write data, strobes and
-direction of an access into staging registers through a clock gate and
-toggles a request, which crosses to the core side through a 4-stage
-synchronizer. The core side presents one request at a time to the register
-block and returns its answer by an acknowledge toggle, through a 4-stage
-synchronizer the other way. The pclk side holds ``apb_pready`` low until the
-acknowledge arrives. While it sees the core domain in reset it ends every
-access at once with ``apb_pslverr``.
+The pclk side registers every APB input and opens a transfer on ``apb_psel``
+alone. It loads the address, write data, strobes and direction into staging
+registers through a clock gate and toggles a request, which crosses to the
+core side through a 4-stage synchronizer. The core side presents one request
+at a time to the register block and returns its answer by an acknowledge
+toggle, through a 4-stage synchronizer the other way. ``apb_prdata`` is loaded
+only by a read that is answered, and keeps its value otherwise. A transfer
+takes 11 ``pclk`` cycles from its setup phase to the cycle with
+``apb_pready``, or 12 when a synchronizer samples late.
 
-2.11 Registers
+While the pclk side sees the core domain in reset, ``apb_pready`` and
+``apb_pslverr`` are set from ``apb_psel`` through one gate into their
+registers, so a refused transfer ends with no wait state. A transfer in
+progress when the reset is seen is refused as well. For 2 cycles after an APB
+reset the core-reset flag still reads as asserted, so the pclk side lets a
+transfer wait instead of refusing it. The cycle after every reply is skipped,
+because the input register then still holds the finished transfer.
+
+2.14 Registers
 --------------
 
 The register block holds the global and per-class configuration, the context
-staging registers, the context command sequencer, the status bits and the
-counters. Configuration banks are loaded through clock gates. The read mux
-over more than a hundred registers is pipelined. The address decode is
-registered, and then the mux output, before the answer goes back to the
-bridge.
+staging registers, the command sequencer, the status bits and the counters.
+The address decode is registered, and then the read mux, so the answer goes
+back to the bridge two cycles after the request. Each writable field has one
+clock gate per byte lane, which is also open while reset is asserted, so that
+the field takes its reset value.
 
-2.12 Wrappers
+A write to ``CTX_COMMAND`` with a nonzero operation starts the command
+sequencer, whose busy state is read as ``STATUS.CTX_BUSY``. It offers the
+command to the context loop and stays busy until the command completes, and a
+read back then copies its result into the staging registers and ``CTX_STATE``.
+While it is busy, writes to ``CTX_COMMAND`` and to the staging registers are
+ignored. The reject pulse of a suspend comes with the command's completion, so
+``SUSPEND_REJECT`` is set in the cycle in which ``CTX_BUSY`` falls.
+
+Counter events are registered once before the counters. A class-limit drop and
+a modem drop of one class can fall in one cycle, so ``CLASS_DROPS`` can grow
+by 2.
+
+2.15 Wrappers
 -------------
 
 Every SRAM, clock gate and synchronizer is placed behind a wrapper, listed
@@ -281,7 +550,7 @@ wtm_sram_2p256x32    RM_IHPSG13_2P_256x32_c2_bm_bist, instance sram
 wtm_sram_2p256x16    RM_IHPSG13_2P_256x16_c2_bm_bist, instance sram
 wtm_clock_gate       sg13g2_slgcp_1, test enable on scan_en
 wtm_sync             Synchronizer of STAGES flip-flops, for levels, toggles and
-                     Gray pointers
+                     Gray pointers, cleared by its own domain's reset
 wtm_reset_sync       Asynchronous assert, two-stage release, bypassed by
                      scan_mode
 ===================  =========================================================
@@ -292,41 +561,65 @@ wtm_reset_sync       Asynchronous assert, two-stage release, bypassed by
 3.1 Macros
 ----------
 
-The eight macros are the kit's. Their instance names are fixed, because the
-floorplan and the skew scripts find them by name.
+The eight macros are the kit's, each inside a wrapper as the instance
+``sram``. The wrapper instance names are fixed, because the floorplan and the
+skew scripts find each macro by the wrapper name in its path. The macros are
+listed below.
 
-===========  ===============================  ===========  ==================================
-Instance     Macro                            Parent       Port use
-===========  ===============================  ===========  ==================================
-ctx_ram_lo   RM_IHPSG13_1P_512x64_c2_bm_bist  u_ingress    One port, shared by the pipeline
-                                                           read, the write back and the APB
-                                                           commands
-ctx_ram_hi   RM_IHPSG13_1P_512x64_c2_bm_bist  u_ingress    As ctx_ram_lo
-buf_ram0     RM_IHPSG13_1P_512x64_c2_bm_bist  u_egress     One port, segmenter write before
-                                                           scheduler read
-buf_ram1     RM_IHPSG13_1P_512x64_c2_bm_bist  u_egress     As buf_ram0
-buf_ram2     RM_IHPSG13_1P_512x64_c2_bm_bist  u_egress     As buf_ram0
-buf_ram3     RM_IHPSG13_1P_512x64_c2_bm_bist  u_egress     As buf_ram0
-link_ram     RM_IHPSG13_2P_256x16_c2_bm_bist  winkle_tm    A: segmenter write, B: scheduler
-                                                           read
-desc_ram     RM_IHPSG13_2P_256x32_c2_bm_bist  u_egress     A: queue manager write with bit
-                                                           mask, B: scheduler read
-===========  ===============================  ===========  ==================================
+===========  ===============================  ====================================
+Instance     Macro                            Port use
+===========  ===============================  ====================================
+ctx_ram_lo   RM_IHPSG13_1P_512x64_c2_bm_bist  One port, shared by the pipeline
+                                              read, the write back and the
+                                              commands
+ctx_ram_hi   RM_IHPSG13_1P_512x64_c2_bm_bist  As ctx_ram_lo
+buf_ram0     RM_IHPSG13_1P_512x64_c2_bm_bist  One port, segmenter write before
+                                              read-out
+buf_ram1     RM_IHPSG13_1P_512x64_c2_bm_bist  As buf_ram0
+buf_ram2     RM_IHPSG13_1P_512x64_c2_bm_bist  As buf_ram0
+buf_ram3     RM_IHPSG13_1P_512x64_c2_bm_bist  As buf_ram0
+link_ram     RM_IHPSG13_2P_256x16_c2_bm_bist  A: segmenter write, B: read-out
+                                              read
+desc_ram     RM_IHPSG13_2P_256x32_c2_bm_bist  A: queue manager write with bit
+                                              mask, B: queue manager read
+===========  ===============================  ====================================
 
-The buffer banks sit in the pair channels of ``u_egress``, ``buf_ram0`` and
-``buf_ram1`` in pair A and ``buf_ram2`` and ``buf_ram3`` in pair B. Every
-macro has ``A_DLY`` (and ``B_DLY``) tied to 1 and its BIST inputs tied
-inactive.
+The kit instances lie at the paths below.
 
-Every macro input pin (address, data, enables, bit mask) is driven by a
-flip-flop without reset, with nothing but wire between them. An asynchronous
-reset therefore never changes a macro input between clock edges, where it
-could write a random word. No reset clears a macro, and no state depends on
-its contents until they are written again.
+===========  ===================================================================
+Instance     Path of the kit macro
+===========  ===================================================================
+ctx_ram_lo   u_ingress.ctx_ram_lo.sram
+ctx_ram_hi   u_ingress.ctx_ram_hi.sram
+buf_ram0     u_egress.u_buffer.buf_ram0.sram (pair A, upper)
+buf_ram1     u_egress.u_buffer.buf_ram1.sram (pair A, lower)
+buf_ram2     u_egress.u_buffer.buf_ram2.sram (pair B, upper)
+buf_ram3     u_egress.u_buffer.buf_ram3.sram (pair B, lower)
+link_ram     link_ram.sram
+desc_ram     u_egress.u_queue_manager.desc_ram.sram
+===========  ===================================================================
+
+The pin registers of each bank pair, its write data, its 2:1 read mux and its
+channel register are in ``u_egress.u_buffer.u_channel_a`` and
+``u_egress.u_buffer.u_channel_b``. The pin registers of the context macros are
+in ``u_ingress.flow_context``, those of port A of ``link_ram`` in
+``u_ingress.segmenter`` and those of port B in ``u_egress.u_readout``.
+
+Every macro input pin that changes is driven by a flip-flop without reset,
+with nothing but wire between them. An asynchronous reset therefore never
+changes a macro input between clock edges, where it could write a random word.
+Pins that never change are tied instead. The bit masks of the buffer banks,
+the context macros and port A of ``link_ram`` are tied to all ones, since
+those macros are written in whole words. The unused enables, data and bit
+masks of the two-port macros are tied to 0, ``A_DLY`` and ``B_DLY`` to 1, and
+the BIST inputs inactive. The memory and read enables of port B of
+``desc_ram`` share one flip-flop, as do those of port B of ``link_ram``. No
+reset clears a macro, and no state depends on its contents until they are
+written again.
 
 The two-port macros have no conflict handling of their own. A port-B read
-therefore waits one cycle whenever its address equals the port-A write
-address of the same cycle.
+therefore waits one cycle whenever its address equals the port-A write address
+of the same cycle.
 
 3.2 Address maps
 ----------------
@@ -340,10 +633,10 @@ ctx_ram_lo  flow     template[63:0]
 ctx_ram_hi  flow     {template[95:64], sequence[31:0]}
 ==========  =======  ==========================================
 
-Word w (0 to 7) of segment s (0 to 255) is held in bank w mod 4 at address
-2s + w/4, so consecutive words of a segment fall into consecutive banks. A
-word holds 8 frame bytes in the lane order of ``sw_tdata``. The banks are
-mapped as below.
+Word w (0 to 7) of segment s (0 to 255) is held in bank w mod 4 at address 2s
++ w/4, so consecutive words of a segment fall into consecutive banks. A word
+holds 8 frame bytes in the lane order of ``sw_tdata``. The banks are mapped as
+below.
 
 ===========  ===============  ====================================
 Macro        Address          Data
@@ -373,19 +666,18 @@ desc_ram    first      [31:24]   Next packet in the class queue
 ==========  =========  ========  ==========================================
 
 The next field has no null code, because the count of the class queue tells
-the pop where the queue ends.
+the pop where the queue ends. An enqueue writes it as 0.
 
 4 Class queues
 ==============
 
-The class queues are linked lists of descriptors, kept by the queue manager
-under the rules below.
+The class queues are linked lists of descriptors. The queue manager alone owns
+the per-class head, tail, count and head-length registers and every write to
+``desc_ram``, under the rules below.
 
-- Queue operations are serialized. An enqueue is one atomic operation and
-  takes at most 4 cycles. It tests for an empty queue, writes ``desc[Q]``,
-  writes ``desc[tail].next = Q`` through the bit mask when the queue was not
-  empty, and updates the tail, the head when the queue was empty, and the
-  count. A pop of the same class waits until the enqueue is complete.
+- Queue operations are serialized, and a pop goes before a waiting enqueue.
+  An enqueue is one atomic operation of 2 cycles, and a pop of the same class
+  waits until it is complete.
 - A pop reads ``desc[head].next`` only after the head packet has been read
   out in full. With a count of 1 it takes no next and empties the queue.
 - A read of ``desc[P]`` that is in flight when ``desc[P].next`` is written
@@ -394,14 +686,48 @@ under the rules below.
   its pop, so a descriptor is never reused while it is still the tail of a
   queue.
 
+The operations take the cycles below. An enqueue of packet Q takes 2 cycles, a
+pop 1 cycle with a count of 1 and 4 cycles otherwise.
+
+==============================  ===============================================
+Operation and cycle             Step
+==============================  ===============================================
+Enqueue, cycle 1                ``desc[Q]`` is written whole through port A.
+Enqueue, cycle 2                ``desc[tail].next`` = Q through the bit mask
+                                when the count is not 0. The tail becomes Q,
+                                the head and head length become Q's when the
+                                count is 0, and the count grows by 1.
+Pop, count 1                    The count falls to 0.
+Pop, count 2 or more, cycle 1   The count falls by 1, and the read of
+                                ``desc[head]`` is issued on port B.
+Pop, count 2 or more, cycle 2   The address is at the pins.
+Pop, count 2 or more, cycle 3   The macro output is registered. A next field
+                                that port A writes at the same edge is taken
+                                in its place.
+Pop, count 2 or more, cycle 4   The head becomes the next packet, and the head
+                                length its stored length.
+==============================  ===============================================
+
+Port B serves the pop read first, then the descriptor read of a started
+packet, then the look-ahead read below. A descriptor read also waits while a
+pop is pending, so that only one packet is served at a time.
+
+Deficit round robin needs each head's stored length before the choice. Each
+class therefore has a head-length register, loaded with its head. The length
+of the packet behind the one being sent comes from the enqueue that links to
+that packet, or from a look-ahead read of ``desc[next]``, issued once the
+packet's own descriptor read has returned with a count of 2 or more. A pop
+waits for the look-ahead read, so every new head has its length. While a class
+waits for its pop, it shows the scheduler the length behind its head.
+
 Before these rules, a pop between the two writes of an enqueue could read a
 next field that was about to be written, lose the new packet and block its
 class.
 
 The segment counts obey one invariant, which an assertion holds. The sum of
 ``available``, the claims not yet used and the segments in use is always 256.
-A second assertion holds the count of each class queue equal to the number of
-descriptors linked in it.
+Further assertions hold a one-packet queue's head equal to its tail, and each
+head length equal to the stored length that its descriptor read returns.
 
 5 Compression
 =============
@@ -410,25 +736,22 @@ The frame format is given in the Winkle-TM Interface Specification, section 5.
 Its design points are these.
 
 The context of each flow is a 96-bit template and a 32-bit sequence number in
-the context macros, and a valid bit in a 512-bit array of flip-flops. A core
-reset clears the valid array, an install sets a flow's bit and a suspend
-clears it.
+the context macros, and a valid bit in a 512-bit array of flip-flops, written
+through one clock gate per 32 flows. A core reset clears the valid array, an
+install sets a flow's bit and a suspend clears it.
 
 The compressed header carries the full 32-bit sequence number. Frames of one
 flow can be given different classes and then leave in another order, and a
 header with only the low bits of the sequence number would then be decoded
 wrongly at the far end.
 
-A template in use is replaced by two commands, a suspend and later an
-install, so that no frame compressed with the old template is still in the
-block when the far end is updated. ``STATUS.DRAIN_DONE`` is 1 when no
-compressed frame of the old epoch is in the compressor, the buffer, the queues
-or the egress FIFO. It is formed from the compressor's report of old-epoch
-frames not yet enqueued and from a count of compressed frames per epoch,
-raised at the enqueue and lowered when the framer has taken a frame's last
-word or a reset has dropped the frame. A suspend while ``DRAIN_DONE`` is 0 is
-ignored and sets ``SUSPEND_REJECT``. Since a suspend is only carried out when
-nothing of the older epoch is left, a single epoch bit is enough.
+A template in use is replaced by two commands, a suspend and later an install,
+so that no frame compressed with the old template is still in the block when
+the far end is updated. The procedure is given in the Winkle-TM Interface
+Specification, section 12, and the reasons for its order in section 14. A
+suspend flips the epoch only when ``DRAIN_DONE`` is 1, and is otherwise
+refused with ``SUSPEND_REJECT``. Each compressed frame carries its epoch, and
+``DRAIN_DONE`` tracks the frames of the old epoch as given in section 2.11.
 
 6 Clocks and modes
 ==================
@@ -463,25 +786,33 @@ shift    1        1          Scan shift, every clock at 25 MHz
 Each domain has its own active-low reset, asserted asynchronously and released
 through ``wtm_reset_sync`` into a local reset. The other domains see the local
 reset, which is a flip-flop output, only as a peer flag that enters through a
-2-stage ``wtm_sync`` and is used as a synchronous clear. The domains and
-their flags are listed below.
+2-stage ``wtm_sync`` and is used as a synchronous clear. The domains and their
+flags are listed below.
 
 =========  ===========  ===========  ==================================================
-Domain     Port         Local        Peer flags
+Domain     Port         Local        Peer flags (synchronizer instance)
 =========  ===========  ===========  ==================================================
-clk_core   rst_core_n   core_rst_n   core_in_reset in clk_modem and in pclk
-clk_modem  rst_modem_n  modem_rst_n  modem_in_reset in clk_core
-pclk       rst_apb_n    apb_rst_n    apb_in_reset in clk_core
+clk_core   rst_core_n   core_rst_n   core_in_reset in clk_modem (u_core_reset_modem)
+                                     and in pclk (u_core_reset_apb)
+clk_modem  rst_modem_n  modem_rst_n  modem_in_reset in clk_core (u_modem_reset_core)
+pclk       rst_apb_n    apb_rst_n    apb_in_reset in clk_core (u_apb_reset_core)
 =========  ===========  ===========  ==================================================
 
 A remote reset never reaches a flip-flop of another domain asynchronously.
 Used as an asynchronous reset, it could arrive in the middle of a cycle and
 clear ``fr_last`` without ``fr_error``, or ``apb_pready`` without
-``apb_pslverr``. The Gray pointers and the toggles cross through 4-stage synchronizers, two
-stages more than the peer flags, so that a clear always arrives before any
-pointer or toggle that the reset has changed. Both ends of each toggle
-handshake clear their request and acknowledge state while either side is in
-reset, so the toggles never lose their pairing.
+``apb_pslverr``. The Gray pointers and the toggles cross through 4-stage
+synchronizers, two stages more than the peer flags, so that a clear always
+arrives before any pointer or toggle that the reset has changed. Both ends of
+each toggle handshake clear their request and acknowledge state while either
+side is in reset, so the toggles never lose their pairing.
+
+Each peer-flag synchronizer is cleared by the reset of the domain that it sits
+in, so a flag also reads as asserted while its own domain is in reset and for
+two cycles after. Each side of the egress FIFO stays empty for 8 cycles after
+its own reset and after its peer flag falls (section 2.10). The pclk side of
+the bridge lets a transfer wait for the two cycles after an APB reset instead
+of refusing it (section 2.13).
 
 7.2 Reset of one domain alone
 -----------------------------
@@ -491,23 +822,29 @@ Specification, section 13. Inside the block it has the effects below.
 
 A core reset returns every core register to its reset value. The queues are
 emptied, every segment is freed, ``available`` is 256, every flow is invalid,
-the epoch is 0 and the buckets are full. The resync flag is set. The macros
-keep their contents, which are no longer referenced. On seeing
-``core_in_reset``, the modem side stops taking entries from the egress FIFO,
-empties its side and sends the abort word if the framer has taken part of a
-packet. The pclk side ends every access with ``apb_pslverr``, and the profile
-sender clears its handshake and keeps its value to send again.
+the epoch is 0 and the buckets hold 4096 bytes. The resync flag is set. The
+macros keep their contents, which are no longer referenced. On seeing
+``core_in_reset``, the modem side fetches nothing from the egress FIFO, holds
+its pointers at 0, and sends the abort word if a packet is open on the port. A
+word already on the framer outputs is held until it is taken first. The pclk
+side clears its request toggle and refuses every access with ``apb_pslverr``.
+The profile sender clears its toggle and makes its latest value pending again,
+if it holds one.
 
 A modem reset clears the FIFO read side, the framer outputs and the profile
-sender, and sets the flag that sends the abort word after the release. On
-seeing ``modem_in_reset``, the core side empties its side of the FIFO,
-releases the packet being read out and counts it as dropped, chooses no
-packet, and clears its end of the profile handshake. Queued packets and the
-buffer are not touched.
+sender with its latest value, and sets the flag that sends the abort word
+after the release. On seeing ``modem_in_reset``, the core side holds its side
+of the FIFO empty, chooses no packet and clears its end of the profile
+handshake. The read-out engine walks the rest of a packet that it is still
+requesting without bank reads, so that the segments are released and the
+packet is counted as dropped (section 2.9). Queued packets and the buffer are
+not touched.
 
 An APB reset clears only the pclk side of the bridge. On seeing
-``apb_in_reset``, the core side ends a transfer that it had started without
-a change to any register.
+``apb_in_reset``, the core side clears its toggles and captures no new
+request. A request that it had already captured still completes at the
+register block, so a write in flight takes effect whole or not at all, and the
+answer is dropped.
 
 8 Crossings
 ===========
@@ -787,8 +1124,26 @@ delay cells to their group's target. Late offsets, if timing calls for any,
 are made with buffers on leaf nets after the tree and before timing repair.
 
 Clock gates (``sg13g2_slgcp_1`` behind ``wtm_clock_gate``, test enable on
-``scan_en``) gate the per-class state, the configuration banks, the egress
-FIFO entries and the APB staging registers.
+``scan_en``) gate the registers below, each of which loads only on an event.
+
+===================  ===========================================================
+Unit                 Gated registers
+===================  ===========================================================
+parser               Header register
+context loop         Command and staging registers, valid array (one gate per
+                     32 flows)
+compressor           Holding FIFO entries
+queue manager        Head, tail and count of each class
+scheduler            Deficit of each class
+buffer               Write data of each bank, channel registers, pair-select
+                     register
+egress FIFO          Entries
+registers            Every writable field, one gate per byte lane
+APB bridge           Staging registers (pclk), request capture and answer
+                     registers (clk_core)
+profile              Latest value and staging registers (clk_modem), profile
+                     value (clk_core)
+===================  ===========================================================
 
 The hold-buffer area, against its budget of 8% of the standard-cell area, is
 to be measured by the routed run.
@@ -797,8 +1152,8 @@ to be measured by the routed run.
 ---------
 
 Every flip-flop is a scan flip-flop. Chains never mix clock domains and hold
-at most 500 flip-flops each. Within a domain a chain runs from the latest
-skew group to the earliest, so that no shift path launches early into a late
+at most 500 flip-flops each. Within a domain a chain runs from the latest skew
+group to the earliest, so that no shift path launches early into a late
 capture. No chain ends on the first stage of a synchronizer. The number of
 chains is the sum over the domains of the flip-flop count divided by 500,
 rounded up. ``SCAN_CHAINS`` is 24 until the first synthesis gives the counts.
@@ -808,34 +1163,108 @@ edge.
 14 Protocol models
 ==================
 
+14.1 Models
+-----------
+
 Header compression keeps per-flow state that the far end must track, and the
 context loop reads that state and writes it later. Both are therefore checked
-by two Murphi models. ``make model`` runs
-them outside CI with rumur, whose C output is compiled with ``-O2 -mcx16``.
-Each model must finish within five minutes, and one that does not is cut down
-and its cuts are listed here.
+by two Murphi models, run by ``make model`` outside CI with rumur, whose C
+output is compiled with ``-O2 -mcx16``. A model that runs past five minutes is
+to be cut down, and both finish well within that.
 
-The message model holds two flows, one context slot on each side (compressor
-and far-end decompressor), an APB install with the two-step replacement
-(suspend, drain, far-end update, install), frames that can be dropped at the
-decision or fail to match, and frames in flight in two classes, so that they
-can be reordered. The sequence number is a small counter carried whole in the
-header. A message that a state does not expect is an error. It checks that
-the far end never receives a compressed header that it cannot decode or
-decodes wrongly, and that nothing deadlocks. It leaves out the byte format,
-the buffer and the scheduler beyond reordering, resets, and the wrap of the
-32-bit sequence number.
+The message model holds two flows hashed to one flow index, the context slot
+at each end, two class queues and an in-order link of three frames each, and
+the egress FIFO entry. The driver suspends, waits for ``DRAIN_DONE``, sends
+the far-end update through the block, waits for its acknowledgement and
+installs, while a suspend of another flow may flip the epoch. Compressed
+frames are reordered between the classes and lost by a modem reset or on the
+air. The far end must hold a context for every compressed header, restore its
+template under the same install and never see a sequence number twice. No
+message may arrive in a state that does not expect it, and every frame must
+remain deliverable. The sequence number runs through four frames per install,
+and the driver through four installs.
 
-The pipeline model follows the four-cycle loop of section 2.4 cycle by cycle,
-with the context macro and its single port, the pending-update register, the
-bypass, the write-back cycle, the APB install that replaces a pending update,
-the suspend and the accept or drop decision, for two colliding flows and
-back-to-back frames. It has only the stalls and bypasses stated in this
-document. It checks that every read sees the latest accepted context, that no
-accepted update is lost, that the context never runs ahead of what was
-accepted, and that nothing deadlocks. It leaves out the parser, the template
-contents (a match is a free choice), the buffer and resets.
+The pipeline model steps c1, the read in c2, the bypass and update into the
+pending-update register in c3, and the write back, cycle by cycle, for two
+flows, two templates, the valid array and one install or suspend at a time.
+The decision arrives in c1 or c2, and the next frame may enter c1 in the
+following cycle. In c3 the loop must see the latest accepted valid bit,
+template and sequence number, the stored context must never fall behind or run
+ahead, and the loop must always drain. The sequence number counts modulo 3,
+enough to tell one step behind from one step ahead.
 
-The models have not been run yet. Their state counts and run times, the
-points decided while writing them, and each counterexample with the
-testbench case it has become, are to be added here.
+The models leave out the items below.
+
+==========  ===================================================================
+Model       Left out
+==========  ===================================================================
+message     Core reset, loss of the far-end update, frames sent unchanged
+pipeline    Read back, core reset, the epoch tag
+==========  ===================================================================
+
+The runs of both models find no error. Their sizes and times, on the two
+threads that ``make model`` sets, are below.
+
+==========  ========  ===========  ===========
+Model       States    Rules fired  Time
+==========  ========  ===========  ===========
+message     173,198   821,714      2 s
+pipeline    488,592   7,173,360    about 1 min
+==========  ========  ===========  ===========
+
+14.2 Rules decided in the models
+--------------------------------
+
+Three rules were decided while writing the models:
+
+- An install takes the context port only in a cycle that neither a write back
+  nor a waiting read uses.
+- An install or a suspend acts after c3 in its cycle, on the pending update
+  and on the context read register loaded in that cycle as well.
+- The far-end update is sent through the block after ``DRAIN_DONE``, and the
+  install waits for its acknowledgement. The procedure is given in the
+  Winkle-TM Interface Specification, section 12.
+
+14.3 Counterexamples
+--------------------
+
+The counterexamples below were found and fixed. Numbers 1 to 3 come from the
+pipeline model, 4 and 5 from the message model. Each must become a testbench
+case that sweeps the command or the update over the cycles around the frames
+involved.
+
+===  =====  ========================================================  ==============================================
+No.  Steps  Failure                                                   Fix
+===  =====  ========================================================  ==============================================
+1    4      An install acts in the cycle in which c3 loads an update  The install also replaces the update loaded in
+            of its flow, which is then written back over it.          its cycle and cancels its write back.
+2    5      A suspend acts in the cycle of a read of its flow, and    The suspend also clears the valid bit in the
+            c3 compresses the frame under the new epoch.              read register loaded in its cycle.
+3    5      A suspend acts in the cycle in which c3 loads an update   The suspend also clears the valid bit of the
+            of its flow, and the next frame bypasses it.              update loaded in its cycle.
+4    6      The install follows the update at once, and a new frame   The install waits for the far end's
+            in class 1 overtakes the update in class 0.               acknowledgement.
+5    9      The update overtakes an old frame that the framer has     The update is sent through the block.
+            taken but the far end has not yet received.
+===  =====  ========================================================  ==============================================
+
+14.4 The RTL against the pipeline model
+---------------------------------------
+
+The RTL of section 2.4 differs from the pipeline model in two points.
+
+Commands run only when c1 to c3 are empty and never in a write-back cycle, and
+no read issues while a command is pending. The cycles of counterexamples 1 to
+3, in which a command meets a read or an update loaded in its own cycle,
+therefore cannot occur. The fixes are kept where they still apply. An install
+replaces a pending update of its flow, so that its write back writes the
+installed context, and a suspend clears the valid bit of a pending update of
+its flow.
+
+In the model the decision is known by c2. In the RTL it is known three cycles
+after the last beat leaves the parser. For a frame whose last beat leaves two
+or more cycles after its header point, the update therefore waits in the
+pending-update register after c3, and no read issues until its write back. The
+model has no such wait, so it does not cover a command that acts during it.
+That case is left to the testbench sweeps of counterexamples 1 and 3, which
+must run over the wait as well.
