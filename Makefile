@@ -7,6 +7,7 @@ CONFIG     := signoff/winkle_tm.toml
 CHECK_CORES ?= 8
 
 include flow/flow.mk
+include scripts/scripts.mk
 
 .PHONY: all ci bench mutants coverage model signoff clean
 

@@ -1,0 +1,122 @@
+# ============================================================================
+# scripts.mk  The project's own measurements and their bad inputs
+# ============================================================================
+
+FLOW_RESULTS        ?= build/flow/results/ihp-sg13g2/winkle_tm/base
+FLOW_LOGS           ?= build/flow/logs/ihp-sg13g2/winkle_tm/base
+
+SCRIPT_WORK         ?= build/scripts
+SCRIPT_REPORTS      ?= build/reports
+SCRIPT_THREADS      ?= 2
+OPENROAD_SCRIPT      = openroad -no_init -no_splash -threads $(SCRIPT_THREADS) -exit
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# SKEW_SPEF may name extracted parasitics. Left empty, a routed database is
+# extracted and a placed one estimated.
+SKEW_ODB            ?= $(FLOW_RESULTS)/6_final.odb
+SKEW_SPEF           ?=
+HOLD_ODB            ?= $(FLOW_RESULTS)/6_final.odb
+FLOORPLAN_ODB       ?= $(FLOW_RESULTS)/2_floorplan.odb
+FOUR_STATE_NETLISTS ?= $(FLOW_RESULTS)/1_synth.v $(FLOW_RESULTS)/6_final.v
+SCAN_NETLIST        ?= $(FLOW_RESULTS)/6_final.v
+SCAN_CHAIN_TABLE    ?= $(FLOW_RESULTS)/scan_chains.tsv
+SKEW_DOC            ?= doc/skew_schedule.rst
+SKEW_RUN            ?= runs/skew_schedule.rst
+
+.PHONY: own-checks skew hold-budget four-state scan-shift
+.PHONY: own-checks-bad skew-bad hold-budget-bad four-state-bad scan-shift-bad
+
+# ----------------------------------------------------------------------------
+# Measurements
+# ----------------------------------------------------------------------------
+# Every check runs even when an earlier one fails, and the failures are
+# listed at the end.
+own-checks:
+	@failed=""; \
+	for check in skew hold-budget four-state scan-shift; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: all passed"
+
+# Both corners, then the skew schedule tables. A corner that cannot run
+# leaves no report, so the tables cannot be made from an old one.
+skew:
+	@mkdir -p $(SCRIPT_REPORTS)
+	@status=0; \
+	for corner in slow fast; do \
+	  rm -f $(SCRIPT_REPORTS)/skew_$$corner.tsv; \
+	  SKEW_ODB=$(SKEW_ODB) SKEW_SPEF=$(SKEW_SPEF) SKEW_CORNER=$$corner SKEW_REPORTS=$(SCRIPT_REPORTS) \
+	    $(OPENROAD_SCRIPT) scripts/clock_skew.tcl || status=1; \
+	done; \
+	python3 scripts/skew_table.py --reports $(SCRIPT_REPORTS) --doc $(SKEW_DOC) --runs $(SKEW_RUN) || status=1; \
+	exit $$status
+
+hold-budget:
+	HOLD_ODB=$(HOLD_ODB) FLOORPLAN_ODB=$(FLOORPLAN_ODB) HOLD_LOGS=$(FLOW_LOGS) \
+	  $(OPENROAD_SCRIPT) scripts/hold_buffers.tcl
+
+four-state:
+	@status=0; \
+	for netlist in $(FOUR_STATE_NETLISTS); do \
+	  scripts/four_state.sh $$netlist $(SCRIPT_WORK)/four_state/$$(basename $$netlist .v) || status=1; \
+	done; \
+	exit $$status
+
+scan-shift:
+	scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAIN_TABLE) $(SCRIPT_WORK)/scan_shift
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+# Each target damages a copy of the flow's result and must fail.
+# own-checks-bad passes only when every one of them fails on the miss
+# that its damage causes, not on some other miss or an error.
+own-checks-bad:
+	@mkdir -p $(SCRIPT_WORK)
+	@status=0; \
+	for entry in "skew-bad|^MISS  pclk port register u_apb_bridge.apb_pready" \
+	             "hold-budget-bad|^MISS  hold-buffer area" \
+	             "four-state-bad|^four_state_tb: fr_valid is x" \
+	             "scan-shift-bad|^scan_shift_tb: chain 0 gave"; do \
+	  target=$${entry%%|*}; \
+	  pattern=$${entry#*|}; \
+	  log=$(SCRIPT_WORK)/$$target.log; \
+	  if $(MAKE) --no-print-directory $$target > $$log 2>&1; then \
+	    echo "$$target: the check accepted its bad input"; status=1; \
+	  elif grep -q "$$pattern" $$log; then \
+	    echo "$$target: rejected, as it must be ($$(grep -m 1 "$$pattern" $$log))"; \
+	  else \
+	    echo "$$target: failed without the expected miss, see $$log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+skew-bad:
+	@mkdir -p $(SCRIPT_WORK)/skew_bad
+	SKEW_ODB=$(SKEW_ODB) BAD_ODB=$(SCRIPT_WORK)/skew_bad/late_port_register.odb \
+	  $(OPENROAD_SCRIPT) tests/cases/late_port_register.tcl
+	SKEW_ODB=$(SCRIPT_WORK)/skew_bad/late_port_register.odb SKEW_CORNER=slow \
+	  SKEW_REPORTS=$(SCRIPT_WORK)/skew_bad $(OPENROAD_SCRIPT) scripts/clock_skew.tcl
+
+hold-budget-bad:
+	@rm -rf $(SCRIPT_WORK)/hold_bad
+	@mkdir -p $(SCRIPT_WORK)/hold_bad/logs
+	cp $(FLOW_LOGS)/*.log $(SCRIPT_WORK)/hold_bad/logs/
+	HOLD_ODB=$(HOLD_ODB) BAD_ODB=$(SCRIPT_WORK)/hold_bad/excess_hold_repair.odb \
+	  $(OPENROAD_SCRIPT) tests/cases/excess_hold_repair.tcl > $(SCRIPT_WORK)/hold_bad/logs/excess_hold_repair.log 2>&1
+	HOLD_ODB=$(SCRIPT_WORK)/hold_bad/excess_hold_repair.odb FLOORPLAN_ODB=$(FLOORPLAN_ODB) \
+	  HOLD_LOGS=$(SCRIPT_WORK)/hold_bad/logs $(OPENROAD_SCRIPT) scripts/hold_buffers.tcl
+
+four-state-bad:
+	python3 tests/cases/cut_control_reset.py --port fr_valid $(lastword $(FOUR_STATE_NETLISTS)) \
+	  $(SCRIPT_WORK)/four_state_bad/cut_control_reset.v
+	scripts/four_state.sh $(SCRIPT_WORK)/four_state_bad/cut_control_reset.v $(SCRIPT_WORK)/four_state_bad
+
+scan-shift-bad:
+	python3 tests/cases/break_scan_chain.py --chain 0 $(SCAN_NETLIST) \
+	  $(SCRIPT_WORK)/scan_shift_bad/break_scan_chain.v
+	scripts/scan_shift.sh $(SCRIPT_WORK)/scan_shift_bad/break_scan_chain.v $(SCAN_CHAIN_TABLE) \
+	  $(SCRIPT_WORK)/scan_shift_bad
