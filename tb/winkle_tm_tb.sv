@@ -1,0 +1,2142 @@
+// ============================================================================
+// winkle_tm_tb.sv  Self-checking top-level testbench of winkle_tm
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module winkle_tm_tb;
+
+  import wtm_pkg::*;
+  import wtm_model_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real  core_period  = 8.695;
+  real  modem_period = 10.0;
+  real  apb_period   = 20.0;
+
+  logic clk_core     = 1'b0;
+  logic clk_modem    = 1'b0;
+  logic pclk         = 1'b0;
+  logic rst_core_n   = 1'b1;
+  logic rst_modem_n  = 1'b1;
+  logic rst_apb_n    = 1'b1;
+
+  // Odd phase offsets keep the three edges apart
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    #(1.3);
+    forever begin
+      #(modem_period / 2.0);
+      clk_modem = ~clk_modem;
+    end
+  end
+
+  initial begin
+    #(3.1);
+    forever begin
+      #(apb_period / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic [63:0]            sw_tdata;
+  logic [7:0]             sw_tkeep;
+  logic                   sw_tlast;
+  logic                   sw_tuser;
+  logic                   sw_tvalid;
+  logic                   sw_tready;
+  logic [31:0]            fr_data;
+  logic [3:0]             fr_keep;
+  logic                   fr_last;
+  logic                   fr_error;
+  logic                   fr_valid;
+  logic                   fr_ready;
+  logic                   apb_psel;
+  logic                   apb_penable;
+  logic                   apb_pwrite;
+  logic [11:0]            apb_paddr;
+  logic [31:0]            apb_pwdata;
+  logic [3:0]             apb_pstrb;
+  logic [2:0]             apb_pprot;
+  logic [31:0]            apb_prdata;
+  logic                   apb_pready;
+  logic                   apb_pslverr;
+  logic                   prof_valid;
+  logic [3:0]             prof_id;
+  logic [15:0]            prof_cost;
+  logic                   scan_en   = 1'b0;
+  logic                   scan_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in   = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  winkle_tm dut (
+    .clk_core    (clk_core),
+    .clk_modem   (clk_modem),
+    .pclk        (pclk),
+    .rst_core_n  (rst_core_n),
+    .rst_modem_n (rst_modem_n),
+    .rst_apb_n   (rst_apb_n),
+    .sw_tdata    (sw_tdata),
+    .sw_tkeep    (sw_tkeep),
+    .sw_tlast    (sw_tlast),
+    .sw_tuser    (sw_tuser),
+    .sw_tvalid   (sw_tvalid),
+    .sw_tready   (sw_tready),
+    .fr_data     (fr_data),
+    .fr_keep     (fr_keep),
+    .fr_last     (fr_last),
+    .fr_error    (fr_error),
+    .fr_valid    (fr_valid),
+    .fr_ready    (fr_ready),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_pstrb   (apb_pstrb),
+    .apb_pprot   (apb_pprot),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .prof_valid  (prof_valid),
+    .prof_id     (prof_id),
+    .prof_cost   (prof_cost),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Agents
+  // ==========================================================================
+
+  wtm_axis_source source (
+    .clk    (clk_core),
+    .tdata  (sw_tdata),
+    .tkeep  (sw_tkeep),
+    .tlast  (sw_tlast),
+    .tuser  (sw_tuser),
+    .tvalid (sw_tvalid),
+    .tready (sw_tready)
+  );
+
+  wtm_framer_sink sink (
+    .clk   (clk_modem),
+    .rst_n (rst_modem_n),
+    .data  (fr_data),
+    .keep  (fr_keep),
+    .last  (fr_last),
+    .error (fr_error),
+    .valid (fr_valid),
+    .ready (fr_ready)
+  );
+
+  wtm_apb_master apb (
+    .clk     (pclk),
+    .rst_n   (rst_apb_n),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .pstrb   (apb_pstrb),
+    .pprot   (apb_pprot),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  wtm_profile_source profile (
+    .clk   (clk_modem),
+    .valid (prof_valid),
+    .id    (prof_id),
+    .cost  (prof_cost)
+  );
+
+  // ==========================================================================
+  // Model and scoreboard
+  // ==========================================================================
+
+  typedef struct {
+    int unsigned serial;
+    int          class_index;
+    int          length;
+    realtime     first_at;
+    realtime     last_at;
+  } delivery_t;
+
+  typedef struct {
+    tuple_t    tuple;
+    bit        ipv6;
+    int        flow;
+    bit [95:0] template;
+  } flow_entry_t;
+
+  // A packet counts as queued for the egress figure this long after its last
+  // beat. It covers the decision, the segment writes, the enqueue, the buffer
+  // read and the four-stage pointer synchronizer into the modem domain.
+  localparam realtime ELIGIBLE_DELAY = 500.0;
+
+  // Back-to-back 64-byte frames in the ingress measurement
+  localparam int BURST = 96;
+
+  // Classes with their own roles in directed runs
+  localparam int RACE_CLASS    = 2;
+  localparam int SHAPED_CLASS  = 3;
+  localparam int LIMITED_CLASS = 1;
+
+  wtm_model    model;
+  wtm_random   random;
+  string       test_name      = "";
+  int          seed           = 1;
+  int unsigned next_serial    = 1;
+  bit          throttle       = 1'b1;
+  bit          checks_armed   = 1'b0;
+
+  // Reset windows the scoreboard allows for
+  bit          core_flush     = 1'b0;
+  bit          cut_allowed    = 1'b0;
+  int          aborts_due     = 0;
+  int          cut_packets    = 0;
+  int          aborted_packets = 0;
+  delivery_t   delivered [$];
+  int          delivered_total = 0;
+
+  function automatic void fail(string reason);
+    bench_fail($sformatf("%s: %s (at %0.1f ns)", test_name, reason, $realtime));
+  endfunction
+
+  function automatic void handle_seen(wtm_seen record);
+    wtm_packet packet;
+    string     reason;
+    delivery_t delivery;
+
+    case (record.kind)
+      SEEN_GOOD: begin
+        if (aborts_due > 0) begin
+          fail($sformatf("packet serial %0d reached the framer before the abort word due after modem reset",
+                         serial_of(record.data)));
+        end
+        reason = model.observe(record.data, packet);
+        if (reason != "") begin
+          fail(reason);
+        end
+        delivery.serial      = packet.serial;
+        delivery.class_index = packet.class_index;
+        delivery.length      = record.data.size();
+        delivery.first_at    = record.first_at;
+        delivery.last_at     = record.last_at;
+        delivered.push_back(delivery);
+        delivered_total++;
+      end
+      SEEN_CUT: begin
+        if (!cut_allowed) begin
+          fail("a packet was cut without a modem reset");
+        end
+        if (record.data.size() < 12) begin
+          fail("a modem reset cut a packet before its serial was sent");
+        end
+        reason = model.observe_cut(record.data, packet);
+        if (reason != "") begin
+          fail(reason);
+        end
+        model.modem_drops++;
+        model.class_drops[packet.class_index]++;
+        cut_packets++;
+      end
+      SEEN_ABORTED: begin
+        if (!core_flush) begin
+          fail($sformatf("packet ended by an abort word without a core reset, after %0d bytes", record.data.size()));
+        end
+        reason = model.observe_cut(record.data, packet);
+        if (reason != "") begin
+          fail(reason);
+        end
+        aborted_packets++;
+      end
+      SEEN_LONE_ABORT: begin
+        if (aborts_due == 0) begin
+          fail("abort word with no packet in flight and no modem reset before it");
+        end
+        aborts_due--;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Records are taken on the falling edge, after the sink's rising-edge work
+  initial begin
+    forever begin
+      @(negedge clk_modem);
+      while (sink.seen.size() != 0) begin
+        handle_seen(sink.seen.pop_front());
+      end
+      if (model != null) begin
+        sink.queued = model.queued_since($realtime, ELIGIBLE_DELAY);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Port rules during reset
+  // ==========================================================================
+
+  always @(posedge clk_core) begin
+    if (checks_armed && !rst_core_n && sw_tready) begin
+      fail("sw_tready is high during core reset");
+    end
+    if (checks_armed && scan_out != '0) begin
+      fail("scan_out is not 0 in mode func");
+    end
+  end
+
+  logic [31:0] last_prdata = '0;
+
+  always @(posedge pclk) begin
+    if (checks_armed && !rst_apb_n && (apb_pready || apb_pslverr || apb_prdata != 32'h0)) begin
+      fail("APB outputs are not 0 during APB reset");
+    end
+    if (checks_armed && rst_apb_n && apb_prdata != last_prdata
+        && !(apb_psel && apb_penable && apb_pready && !apb_pwrite)) begin
+      fail("apb_prdata changed outside the end of a read");
+    end
+    last_prdata <= apb_prdata;
+  end
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  // Every access runs in one server process. Verilator inlines a task into
+  // each process that calls it, so the bench calls the drivers only from
+  // here and from the frame server below, to keep its build short.
+  typedef struct {
+    bit        write;
+    bit [11:0] address;
+    bit [31:0] data;
+    bit [3:0]  strobe;
+    bit        start_now;
+  } apb_request_t;
+
+  typedef struct {
+    bit [31:0] read_data;
+    bit        error;
+    bit        abandoned;
+    int        wait_cycles;
+  } apb_answer_t;
+
+  apb_request_t apb_requests[$];
+  apb_answer_t  apb_answers[int];
+  int           apb_issued = 0;
+  int           apb_served = 0;
+  event         apb_requested;
+  event         apb_answered;
+
+  initial begin
+    apb_request_t request;
+    apb_answer_t  answer;
+    forever begin
+      while (apb_requests.size() == 0) begin
+        @(apb_requested);
+      end
+      request = apb_requests.pop_front();
+      apb.access(request.write, request.address, request.data, request.strobe, request.start_now,
+                 answer.read_data, answer.error, answer.abandoned, answer.wait_cycles);
+      apb_served++;
+      apb_answers[apb_served] = answer;
+      -> apb_answered;
+    end
+  end
+
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] data,
+                            input bit [3:0] strobe, input bit start_now,
+                            output bit [31:0] read_data, output bit error, output bit abandoned,
+                            output int wait_cycles);
+    int ticket;
+    apb_requests.push_back('{write, address, data, strobe, start_now});
+    apb_issued++;
+    ticket = apb_issued;
+    -> apb_requested;
+    while (apb_served < ticket) begin
+      @(apb_answered);
+    end
+    read_data   = apb_answers[ticket].read_data;
+    error       = apb_answers[ticket].error;
+    abandoned   = apb_answers[ticket].abandoned;
+    wait_cycles = apb_answers[ticket].wait_cycles;
+    apb_answers.delete(ticket);
+  endtask
+
+  task automatic reg_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe = 4'hF);
+    bit [31:0] read_data;
+    bit        error;
+    bit        abandoned;
+    int        wait_cycles;
+    apb_access(1'b1, address, data, strobe, 1'b0, read_data, error, abandoned, wait_cycles);
+    if (error || abandoned) begin
+      fail($sformatf("APB write to %03h ended with pslverr", address));
+    end
+    model.write_register(address, data, strobe);
+  endtask
+
+  task automatic reg_read(input bit [11:0] address, output bit [31:0] data);
+    bit error;
+    bit abandoned;
+    int wait_cycles;
+    apb_access(1'b0, address, 32'h0, 4'h0, 1'b0, data, error, abandoned, wait_cycles);
+    if (error || abandoned) begin
+      fail($sformatf("APB read of %03h ended with pslverr", address));
+    end
+  endtask
+
+  task automatic expect_register(input bit [11:0] address, input bit [31:0] expected,
+                                 input bit [31:0] mask, input string what);
+    bit [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (expected & mask)) begin
+      fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h",
+                     what, address, data, expected, mask));
+    end
+  endtask
+
+  task automatic check_counters(input string when);
+    bit [11:0] address;
+    expect_register(REG_RX_FRAMES,   model.rx_frames,   32'hFFFF_FFFF, {when, ", RX_FRAMES"});
+    expect_register(REG_RX_DROPS,    model.rx_drops,    32'hFFFF_FFFF, {when, ", RX_DROPS"});
+    expect_register(REG_COMPRESSED,  model.compressed,  32'hFFFF_FFFF, {when, ", COMPRESSED"});
+    expect_register(REG_MODEM_DROPS, model.modem_drops, 32'hFFFF_FFFF, {when, ", MODEM_DROPS"});
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      address = class_address(class_index, CLASS_TX_FRAMES);
+      expect_register(address, model.expected_counter(address), 32'hFFFF_FFFF,
+                      $sformatf("%s, CLASS_TX_FRAMES of class %0d", when, class_index));
+      address = class_address(class_index, CLASS_DROPS);
+      expect_register(address, model.expected_counter(address), 32'hFFFF_FFFF,
+                      $sformatf("%s, CLASS_DROPS of class %0d", when, class_index));
+      address = class_address(class_index, CLASS_STATE);
+      expect_register(address, model.expected_counter(address), 32'h01FF_01FF,
+                      $sformatf("%s, CLASS_STATE of class %0d holding %s", when, class_index,
+                                model.describe_class(class_index)));
+    end
+  endtask
+
+  task automatic set_class(input int class_index, input int limit, input int quantum, input int rate,
+                           input int burst, input bit strict, input bit shaped);
+    reg_write(class_address(class_index, CLASS_LIMIT),   32'(limit));
+    reg_write(class_address(class_index, CLASS_QUANTUM), 32'(quantum));
+    reg_write(class_address(class_index, CLASS_RATE),    32'(rate));
+    reg_write(class_address(class_index, CLASS_BURST),   32'(burst));
+    reg_write(class_address(class_index, CLASS_CONFIG),  {30'b0, shaped, strict});
+  endtask
+
+  // Standard maps: DSCP d to class (d / 4) mod NUM_CLASSES, PCP p to class p
+  function automatic int dscp_for(int class_index);
+    return 4 * class_index + 1;
+  endfunction
+
+  task automatic program_maps();
+    bit [31:0] value;
+    for (int register_index = 0; register_index < 8; register_index++) begin
+      for (int entry = 0; entry < 8; entry++) begin
+        value[4 * entry +: 4] = 4'(((8 * register_index + entry) / 4) % NUM_CLASSES);
+      end
+      reg_write(REG_DSCP_MAP + 12'(4 * register_index), value);
+    end
+    for (int pcp = 0; pcp < 8; pcp++) begin
+      value[4 * pcp +: 4] = 4'(pcp % NUM_CLASSES);
+    end
+    reg_write(REG_PCP_MAP, value);
+    reg_write(REG_DEFAULT_CLASS, 32'h0);
+  endtask
+
+  task automatic enable_compression(input bit enable);
+    reg_write(REG_CTRL, {COMP_ETYPE_RESET, 15'b0, enable});
+  endtask
+
+  // ==========================================================================
+  // Contexts
+  // ==========================================================================
+
+  task automatic wait_context_idle();
+    bit [31:0] status;
+    for (int poll = 0; poll < 100; poll++) begin
+      reg_read(REG_STATUS, status);
+      if (!status[STATUS_CTX_BUSY]) begin
+        return;
+      end
+    end
+    fail("STATUS.CTX_BUSY stayed set for 100 reads");
+  endtask
+
+  task automatic context_command(input bit [1:0] op, input int flow);
+    wait_context_idle();
+    reg_write(REG_CTX_COMMAND, {14'b0, op, 7'b0, 9'(flow)});
+    wait_context_idle();
+  endtask
+
+  task automatic install(input int flow, input bit [95:0] template, input bit [31:0] sequence_number);
+    reg_write(REG_CTX_TEMPLATE0, template[31:0]);
+    reg_write(REG_CTX_TEMPLATE1, template[63:32]);
+    reg_write(REG_CTX_TEMPLATE2, template[95:64]);
+    reg_write(REG_CTX_SEQUENCE,  sequence_number);
+    context_command(OP_INSTALL, flow);
+    model.install(flow, template, sequence_number);
+  endtask
+
+  task automatic suspend(input int flow, output bit taken);
+    context_command(OP_SUSPEND, flow);
+    taken = model.suspend(flow);
+  endtask
+
+  task automatic check_context(input int flow, input string what);
+    bit [31:0] word;
+    context_command(OP_READ_BACK, flow);
+    reg_read(REG_CTX_STATE, word);
+    if (word[0] != model.context_valid[flow]) begin
+      fail($sformatf("%s: flow %0d reads valid %0b, expected %0b", what, flow, word[0], model.context_valid[flow]));
+    end
+    if (model.context_valid[flow]) begin
+      expect_register(REG_CTX_TEMPLATE0, model.context_template[flow][31:0],  32'hFFFF_FFFF, what);
+      expect_register(REG_CTX_TEMPLATE1, model.context_template[flow][63:32], 32'hFFFF_FFFF, what);
+      expect_register(REG_CTX_TEMPLATE2, model.context_template[flow][95:64], 32'hFFFF_FFFF, what);
+      expect_register(REG_CTX_SEQUENCE,  model.context_sequence[flow],        32'hFFFF_FFFF, what);
+    end
+    model.registers[REG_CTX_TEMPLATE0] = model.context_template[flow][31:0];
+    model.registers[REG_CTX_TEMPLATE1] = model.context_template[flow][63:32];
+    model.registers[REG_CTX_TEMPLATE2] = model.context_template[flow][95:64];
+    model.registers[REG_CTX_SEQUENCE]  = model.context_sequence[flow];
+  endtask
+
+  // ==========================================================================
+  // Frames
+  // ==========================================================================
+
+  function automatic tuple_t make_tuple(int index, bit ipv6);
+    tuple_t tuple;
+    if (ipv6) begin
+      tuple.source      = {32'h2001_0DB8, 32'h0000_00A1, 32'h0000_0000, 32'(index * 977 + 5)};
+      tuple.destination = {32'h2001_0DB8, 32'h0000_00B2, 32'(index), 32'h0000_0001};
+    end else begin
+      tuple.source      = {96'h0, 8'd10, 8'd20, 8'(index >> 8), 8'(index)};
+      tuple.destination = {96'h0, 8'd10, 8'd30, 8'(index * 7 >> 8), 8'(index * 7 + 1)};
+    end
+    tuple.source_port      = 16'(4000 + 3 * index);
+    tuple.destination_port = 16'(5000 + 11 * index);
+    return tuple;
+  endfunction
+
+  function automatic flow_entry_t make_flow(tuple_t tuple, bit ipv6);
+    flow_entry_t entry;
+    frame_spec_t spec;
+    header_t     header;
+    spec.kind   = ipv6 ? FRAME_IPV6_UDP : FRAME_IPV4_UDP;
+    spec.tags   = 0;
+    spec.pcp    = '0;
+    spec.dscp   = '0;
+    spec.length = 200;
+    spec.tuple  = tuple;
+    spec.serial = 0;
+    header      = parse(make_frame(spec));
+    entry.tuple    = tuple;
+    entry.ipv6     = ipv6;
+    entry.flow     = int'(header.flow);
+    entry.template = header.template;
+    return entry;
+  endfunction
+
+  // Flows with distinct indices, IPv4 and IPv6 alternating
+  function automatic void pick_flows(int count, int first_index, ref flow_entry_t flows[$]);
+    flow_entry_t entry;
+    bit          taken [int];
+    int          index;
+    index = first_index;
+    flows.delete();
+    while (flows.size() < count) begin
+      entry = make_flow(make_tuple(index, flows.size() % 2 == 1), flows.size() % 2 == 1);
+      if (!taken.exists(entry.flow)) begin
+        taken[entry.flow] = 1'b1;
+        flows.push_back(entry);
+      end
+      index++;
+    end
+  endfunction
+
+  function automatic frame_spec_t frame_spec(frame_kind_t kind, int tags, int class_index, int length,
+                                              tuple_t tuple);
+    frame_spec_t spec;
+    spec.kind   = kind;
+    spec.tags   = tags;
+    spec.pcp    = 3'(class_index);
+    spec.dscp   = 6'(dscp_for(class_index));
+    spec.length = length;
+    spec.tuple  = tuple;
+    spec.serial = next_serial;
+    next_serial++;
+    return spec;
+  endfunction
+
+  function automatic frame_spec_t flow_spec(flow_entry_t entry, int tags, int class_index, int length);
+    return frame_spec(entry.ipv6 ? FRAME_IPV6_UDP : FRAME_IPV4_UDP, tags, class_index, length, entry.tuple);
+  endfunction
+
+  function automatic frame_spec_t plain_spec(int class_index, int length);
+    return frame_spec(FRAME_IPV4_TCP, 0, class_index, length, make_tuple(900, 1'b0));
+  endfunction
+
+  // Random traffic: compressible flows, other IP, non-IP, tags and lengths
+  function automatic frame_spec_t random_spec(wtm_random generator, ref flow_entry_t flows[$],
+                                               input int short_percent);
+    frame_kind_t kind;
+    int          pick;
+    int          tags;
+    int          length;
+    int          class_index;
+    tuple_t      tuple;
+
+    pick        = generator.range(0, 99);
+    tags        = generator.chance(60) ? 0 : (generator.chance(80) ? 1 : 2);
+    class_index = generator.range(0, NUM_CLASSES - 1);
+    length      = generator.chance(short_percent) ? 64 : generator.range(64, 1536);
+    tuple       = make_tuple(generator.range(1000, 1200), 1'b0);
+    if (pick < 50 && flows.size() != 0) begin
+      return flow_spec(flows[generator.range(0, flows.size() - 1)], tags, class_index, length);
+    end
+    if (pick < 58) begin
+      kind = FRAME_IPV4_UDP;
+    end else if (pick < 64) begin
+      kind  = FRAME_IPV6_UDP;
+      tuple = make_tuple(generator.range(1000, 1200), 1'b1);
+    end else if (pick < 72) begin
+      kind = FRAME_IPV4_TCP;
+    end else if (pick < 76) begin
+      kind = FRAME_IPV6_TCP;
+    end else if (pick < 80) begin
+      kind = FRAME_IPV4_FRAGMENT;
+    end else if (pick < 84) begin
+      kind = FRAME_IPV4_OPTIONS;
+    end else begin
+      kind = FRAME_OTHER;
+      if (generator.chance(10)) begin
+        tags = 3;
+      end
+    end
+    return frame_spec(kind, tags, class_index, length, tuple);
+  endfunction
+
+  // Waits while the model cannot tell whether the frame would find room
+  task automatic wait_for_room(input byte_queue_t frame, input bit user);
+    bit       unsure;
+    header_t  header;
+    int       claims;
+    realtime  start;
+
+    if (!throttle || user || model.resync_pending || frame.size() < MIN_FRAME || frame.size() > MAX_FRAME) begin
+      return;
+    end
+    header = parse(frame);
+    claims = (frame.size() + SEGMENT_BYTES - 1) / SEGMENT_BYTES;
+    start  = $realtime;
+    forever begin
+      void'(model.buffer_verdict(model.classify(header), claims, $realtime, unsure));
+      if (!unsure) begin
+        return;
+      end
+      @(posedge clk_core);
+      if ($realtime - start > 200000.0) begin
+        fail($sformatf("no room for a frame of %0d segments in 200 us, %0d packets pending",
+                       claims, model.pending_packets()));
+      end
+    end
+  endtask
+
+  // Frame server, for the same reason as the APB server
+  byte_queue_t frame_requests[$];
+  bit          frame_users[$];
+  verdict_t    frame_verdicts[int];
+  int          frame_issued = 0;
+  int          frame_served = 0;
+  event        frame_requested;
+  event        frame_answered;
+
+  initial begin
+    byte_queue_t frame;
+    bit          user;
+    verdict_t    verdict;
+    wtm_packet   packet;
+    forever begin
+      while (frame_requests.size() == 0) begin
+        @(frame_requested);
+      end
+      frame = frame_requests.pop_front();
+      user  = frame_users.pop_front();
+      wait_for_room(frame, user);
+      source.send(frame, user);
+      verdict = model.admit(frame, user, $realtime, packet);
+      if (verdict == VERDICT_UNKNOWN) begin
+        fail($sformatf("bench cannot predict the admission of serial %0d: %s", serial_of(frame), model.last_note));
+      end
+      frame_served++;
+      frame_verdicts[frame_served] = verdict;
+      -> frame_answered;
+    end
+  end
+
+  task automatic send_bytes(input byte_queue_t frame, input bit user, output verdict_t verdict);
+    int ticket;
+    frame_requests.push_back(frame);
+    frame_users.push_back(user);
+    frame_issued++;
+    ticket = frame_issued;
+    -> frame_requested;
+    while (frame_served < ticket) begin
+      @(frame_answered);
+    end
+    verdict = frame_verdicts[ticket];
+    frame_verdicts.delete(ticket);
+  endtask
+
+  task automatic send(input frame_spec_t spec, input bit user, output verdict_t verdict);
+    send_bytes(make_frame(spec), user, verdict);
+  endtask
+
+  task automatic send_expect(input frame_spec_t spec, input bit user, input verdict_t expected, input string what);
+    verdict_t verdict;
+    send(spec, user, verdict);
+    if (verdict != expected) begin
+      fail($sformatf("bench: %s, serial %0d gives verdict %s in the model, %s intended",
+                     what, spec.serial, verdict.name(), expected.name()));
+    end
+  endtask
+
+  task automatic idle_core(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  // ==========================================================================
+  // Waits
+  // ==========================================================================
+
+  task automatic wait_drained(input realtime limit);
+    realtime   start;
+    wtm_packet oldest;
+    start = $realtime;
+    while (model.pending_packets() != 0) begin
+      @(negedge clk_modem);
+      if ($realtime - start > limit) begin
+        oldest = model.oldest_pending();
+        fail($sformatf("%0d packets not delivered in %0.1f us, oldest serial %0d of class %0d",
+                       model.pending_packets(), limit / 1000.0, oldest.serial, oldest.class_index));
+      end
+    end
+    repeat (16) @(posedge clk_modem);
+    if (sink.in_packet) begin
+      fail("the framer holds a partly sent packet after every packet was delivered");
+    end
+  endtask
+
+  // Egress is frozen by a long packet that the framer does not take, so that
+  // every later packet stays in the buffer and buffer use is known exactly.
+  // The segments of the plug that were read out before the framer stalled
+  // are returned early, so its occupancy is read once the read-out has
+  // stopped, and must then stay put with the first segment still held.
+  task automatic freeze(input int plug_class);
+    wtm_packet plug;
+    bit [31:0] state;
+    bit [31:0] again;
+
+    wait_drained(200000.0);
+    sink.hold = 1'b1;
+    send_expect(plain_spec(plug_class, 1536), 1'b0, VERDICT_ACCEPT, "plug");
+    plug = model.by_serial[next_serial - 1];
+    idle_core(200);
+    reg_read(class_address(plug_class, CLASS_STATE), state);
+    idle_core(50);
+    reg_read(class_address(plug_class, CLASS_STATE), again);
+    if (state != again || state[24:16] != 9'd1 || state[8:0] == 9'd0 || state[8:0] > 9'd24) begin
+      fail($sformatf("CLASS_STATE of a class holding one stalled 1536-byte packet reads %08h, then %08h",
+                     state, again));
+    end
+    model.set_segments(plug, int'(state[8:0]));
+    model.frozen = 1'b1;
+  endtask
+
+  // Fills a frozen buffer until exactly leave_free segments are free, with
+  // 1024-byte frames in classes 0 and 2, then 64-byte frames in small_class
+  task automatic fill_buffer(input int leave_free, input int small_class);
+    int count;
+    count = 0;
+    while (SEGMENTS - model.used_segments - 16 >= leave_free) begin
+      send_expect(plain_spec(2 * (count % 2), 1024), 1'b0, VERDICT_ACCEPT, "fill");
+      idle_core(24);
+      count++;
+    end
+    while (SEGMENTS - model.used_segments > leave_free) begin
+      send_expect(plain_spec(small_class, 64), 1'b0, VERDICT_ACCEPT, "fill");
+      idle_core(24);
+    end
+  endtask
+
+  task automatic thaw();
+    model.frozen = 1'b0;
+    sink.hold    = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic power_up();
+    rst_core_n  = 1'b0;
+    rst_modem_n = 1'b0;
+    rst_apb_n   = 1'b0;
+    repeat (4) @(posedge pclk);
+    checks_armed = 1'b1;
+    sink.armed   = 1'b1;
+    repeat (4) @(posedge pclk);
+    #(3.7);
+    rst_core_n  = 1'b1;
+    #(6.1);
+    aborts_due  = 1;
+    rst_modem_n = 1'b1;
+    #(4.9);
+    rst_apb_n   = 1'b1;
+    repeat (8) @(posedge pclk);
+
+    // Power-up is also a modem reset, so the abort word comes first
+    for (int cycle = 0; cycle < 200 && aborts_due != 0; cycle++) begin
+      @(posedge clk_modem);
+    end
+    if (aborts_due != 0) begin
+      fail("no abort word on the framer after power-up");
+    end
+  endtask
+
+  // The parser drops up to and including the first sw_tlast after core reset
+  task automatic resync();
+    send_expect(plain_spec(0, 64), 1'b0, VERDICT_RESYNC, "first frame after core reset");
+  endtask
+
+  // A profile value reaches the core within 64 core cycles of its prof_valid
+  // or of the end of a core reset.
+  task automatic check_profile(input bit [3:0] id, input bit [15:0] cost, input string what);
+    idle_core(64);
+    expect_register(REG_PROFILE, {12'h000, id, cost}, 32'hFFFF_FFFF, what);
+    expect_register(REG_STATUS, 32'h1 << STATUS_PROFILE_SEEN, 32'h1 << STATUS_PROFILE_SEEN, what);
+  endtask
+
+  // ==========================================================================
+  // Background traffic
+  // ==========================================================================
+
+  bit           traffic_stop    = 1'b0;
+  bit           traffic_running = 1'b0;
+  int           traffic_short   = 20;
+  int           traffic_minimum = 64;
+  flow_entry_t  traffic_flows [$];
+
+  task automatic traffic_loop();
+    frame_spec_t spec;
+    verdict_t    verdict;
+    traffic_running = 1'b1;
+    while (!traffic_stop) begin
+      spec = random_spec(random, traffic_flows, traffic_short);
+      if (spec.length < traffic_minimum) begin
+        spec.length = traffic_minimum;
+      end
+      send(spec, 1'b0, verdict);
+    end
+    traffic_running = 1'b0;
+  endtask
+
+  task automatic start_traffic();
+    traffic_stop = 1'b0;
+    fork
+      traffic_loop();
+    join_none
+    idle_core(2);
+  endtask
+
+  task automatic stop_traffic();
+    traffic_stop = 1'b1;
+    while (traffic_running) begin
+      @(posedge clk_core);
+    end
+    traffic_stop = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Run: workload and egress_stall
+  // ==========================================================================
+
+  task automatic run_workload(input bit stalled);
+    flow_entry_t     flows [$];
+    frame_spec_t     spec;
+    verdict_t        verdict;
+    longint unsigned first_cycle;
+    longint unsigned burst_cycles = 0;
+    int              first_stalls;
+    real             frame_cycles;
+    real             words_per_cycle;
+
+    power_up();
+    resync();
+    program_maps();
+    enable_compression(1'b1);
+    pick_flows(12, 1, flows);
+    foreach (flows[index]) begin
+      install(flows[index].flow, flows[index].template, random.next());
+    end
+    source.noise          = 1'b1;
+    sink.random           = random;
+    sink.ready_percent    = stalled ? 100 : 98;
+    sink.stall_per_packet = stalled;
+    sink.measuring        = 1'b1;
+
+    // Mixed traffic
+    for (int count = 0; count < (stalled ? 50 : 100); count++) begin
+      send(random_spec(random, flows, 25), 1'b0, verdict);
+    end
+
+    // Back-to-back 64-byte frames into free buffer
+    if (!stalled) begin
+      while (model.used_segments > SEGMENTS - BURST - 24) begin
+        @(posedge clk_core);
+      end
+      for (int count = 0; count < BURST; count++) begin
+        case (count % 6)
+          0, 3:    spec = flow_spec(flows[count % 4], 0, count % NUM_CLASSES, 64);
+          1:       spec = flow_spec(flows[4 + count % 4], 1, count % NUM_CLASSES, 64);
+          2:       spec = frame_spec(FRAME_OTHER, count % 3, count % NUM_CLASSES, 64, make_tuple(1, 1'b0));
+          4:       spec = frame_spec(FRAME_IPV4_TCP, 2, count % NUM_CLASSES, 64, make_tuple(2, 1'b0));
+          default: spec = frame_spec(FRAME_IPV6_UDP, 0, count % NUM_CLASSES, 64, make_tuple(3, 1'b1));
+        endcase
+        send(spec, 1'b0, verdict);
+        if (verdict != VERDICT_ACCEPT) begin
+          fail($sformatf("burst frame %0d was not taken into free buffer", count));
+        end
+        if (count == 0) begin
+          first_cycle  = source.first_beat_cycle;
+          first_stalls = source.first_beat_stalls;
+        end
+      end
+      burst_cycles = source.last_beat_cycle - first_cycle + 1;
+      frame_cycles = real'(burst_cycles) / real'(BURST);
+      $display("FIGURE ingress_frame_cycles %0.3f", frame_cycles);
+      $display("ingress: %0d frames of 64 bytes in %0d core cycles, sw_tready low in %0d of them",
+               BURST, burst_cycles, source.stall_cycles - first_stalls);
+      for (int count = 0; count < 100; count++) begin
+        send(random_spec(random, flows, 25), 1'b0, verdict);
+      end
+    end
+
+    wait_drained(400000.0);
+    sink.measuring  = 1'b0;
+    words_per_cycle = real'(sink.counted_words) / real'(sink.counted_cycles);
+    if (stalled) begin
+      $display("FIGURE stalled_egress_words_per_cycle %0.7f", words_per_cycle);
+      $display("FIGURE stalled_egress_counted_cycles %0d", sink.counted_cycles);
+    end else begin
+      $display("FIGURE egress_words_per_cycle %0.7f", words_per_cycle);
+      $display("FIGURE egress_counted_cycles %0d", sink.counted_cycles);
+    end
+    $display("egress: %0d words in %0d counted modem cycles", sink.counted_words, sink.counted_cycles);
+    if (!stalled && burst_cycles > 8 * BURST) begin
+      fail($sformatf("ingress takes %0.3f cycles per 64-byte frame, more than 8.0", frame_cycles));
+    end
+    if (sink.counted_cycles < 1000) begin
+      fail($sformatf("egress figure rests on only %0d cycles", sink.counted_cycles));
+    end
+    if (!stalled && sink.counted_words < sink.counted_cycles) begin
+      fail($sformatf("egress gives %0.7f words per cycle, less than 1.0", words_per_cycle));
+    end
+    if (stalled && sink.counted_words >= sink.counted_cycles) begin
+      fail("the egress figure does not show the injected stalls");
+    end
+    check_counters("after the workload");
+  endtask
+
+  // ==========================================================================
+  // Run: reset_core
+  // ==========================================================================
+
+  task automatic run_reset_core();
+    flow_entry_t     flows [$];
+    bit [31:0]       data;
+    bit              error;
+    bit              abandoned;
+    int              wait_cycles;
+    bit [31:0]       flight_data;
+    bit              flight_error;
+    bit              flight_abandoned;
+    int              flight_wait;
+    bit [31:0]       first_data;
+    bit              first_error;
+    bit              first_abandoned;
+    int              first_wait;
+    longint unsigned words_at_flush;
+    realtime         start;
+    bit              was_in_packet;
+    int              started_limit;
+
+    power_up();
+    resync();
+    program_maps();
+    enable_compression(1'b1);
+    pick_flows(6, 40, flows);
+    foreach (flows[index]) begin
+      install(flows[index].flow, flows[index].template, 32'h100 * index);
+    end
+    profile.send(4'd3, 16'h0180, 1'b0);
+    check_profile(4'd3, 16'h0180, "profile before core reset");
+
+    traffic_flows   = flows;
+    traffic_short   = 5;
+    traffic_minimum = 600;
+    start_traffic();
+
+    // Wait for a long frame on the switch and a packet on the framer
+    start = $realtime;
+    while (!(source.busy && source.frame_beats >= 2 && source.frame_length - source.frame_beats >= 8
+             && sink.in_packet && sink.packet_words >= 4)) begin
+      @(negedge clk_core);
+      if ($realtime - start > 100000.0) begin
+        fail("no moment with a frame and a packet both in flight");
+      end
+    end
+
+    // Core reset with an APB read and a profile in flight
+    was_in_packet = sink.in_packet;
+    fork
+      apb_access(1'b0, REG_ID, 32'h0, 4'h0, 1'b1, flight_data, flight_error, flight_abandoned, flight_wait);
+    join_none
+    profile.send(4'd5, 16'h0240, 1'b1);
+    #(4.3);
+    rst_core_n = 1'b0;
+    core_flush = 1'b1;
+    model.mark_all_at_risk();
+
+    // The modem side sees the reset within a few cycles, and starts no packet after
+    repeat (4) @(posedge clk_modem);
+    started_limit = sink.packets_started;
+
+    // While core is in reset: pslverr without wait state, a new profile kept
+    repeat (6) @(posedge pclk);
+    apb_access(1'b0, REG_ID, 32'h0, 4'h0, 1'b0, data, error, abandoned, wait_cycles);
+    if (!error || wait_cycles != 0) begin
+      fail($sformatf("APB read during core reset gave pslverr %0b after %0d wait cycles", error, wait_cycles));
+    end
+    apb_access(1'b1, REG_DEFAULT_CLASS, 32'h5, 4'hF, 1'b0, data, error, abandoned, wait_cycles);
+    if (!error || wait_cycles != 0) begin
+      fail("APB write during core reset ended without pslverr");
+    end
+    if (flight_error == 1'b0 && flight_data != ID_VALUE) begin
+      fail($sformatf("APB read in flight at core reset returned %08h without pslverr", flight_data));
+    end
+    profile.send(4'd11, 16'h0250, 1'b0);
+
+    // The packet in flight ends, good or by the abort word, and nothing follows
+    repeat (30) @(posedge clk_modem);
+    if (sink.in_packet) begin
+      fail("the framer packet in flight at core reset was not ended");
+    end
+    if (was_in_packet && aborted_packets != 1) begin
+      fail($sformatf("%0d abort words ended the long packet in flight at core reset, one expected", aborted_packets));
+    end
+    if (sink.packets_started != started_limit) begin
+      fail("a packet started on the framer after the modem side saw core reset");
+    end
+    model.reset_core();
+    words_at_flush = sink.words;
+    repeat (10) @(posedge clk_core);
+    if (!source.busy) begin
+      fail("bench: the switch frame is no longer in flight");
+    end
+
+    // Release in mid-frame, with an access on the switch, APB and framer in the first cycle
+    @(negedge clk_core);
+    #(1.1);
+    if (sink.words != words_at_flush) begin
+      fail("the framer sent words while core was in reset");
+    end
+    rst_core_n = 1'b1;
+    apb_access(1'b0, REG_ID, 32'h0, 4'h0, 1'b1, first_data, first_error, first_abandoned, first_wait);
+    if (!first_error && first_data != ID_VALUE) begin
+      fail($sformatf("APB read in the first cycle after core reset returned %08h without pslverr", first_data));
+    end
+    repeat (20) @(posedge clk_modem);
+    core_flush = 1'b0;
+
+    // The latest profile is sent again, the contexts are gone
+    check_profile(4'd11, 16'h0250, "profile sent again after core reset");
+    stop_traffic();
+    wait_drained(200000.0);
+    if (model.rx_drops != 1) begin
+      fail($sformatf("bench: %0d drops in the model after core reset, one resync drop intended", model.rx_drops));
+    end
+    check_counters("after core reset");
+    expect_register(REG_STATUS, 32'h11, 32'h17, "STATUS after core reset");
+    program_maps();
+    enable_compression(1'b1);
+    check_context(flows[0].flow, "context after core reset");
+    for (int count = 0; count < 8; count++) begin
+      send_expect(flow_spec(flows[count % flows.size()], 0, count % NUM_CLASSES, 200), 1'b0, VERDICT_ACCEPT,
+                  "flow frame after core reset");
+    end
+    wait_drained(100000.0);
+    if (model.compressed != 0) begin
+      fail("bench: a frame was compressed after core reset in the model");
+    end
+
+    // Contexts installed again work from the first frame
+    install(flows[0].flow, flows[0].template, 32'hC0DE_0000);
+    install(flows[1].flow, flows[1].template, 32'hFFFF_FFFF);
+    for (int count = 0; count < 6; count++) begin
+      send_expect(flow_spec(flows[count % 2], count % 3, count % NUM_CLASSES, 120 + 50 * count), 1'b0,
+                  VERDICT_ACCEPT, "flow frame after a new install");
+    end
+    wait_drained(100000.0);
+    if (model.compressed != 6) begin
+      fail("bench: the model did not compress the frames after the new install");
+    end
+
+    // Second core reset, quiet, with a write and a profile in the first cycle after it
+    @(negedge clk_core);
+    #(2.3);
+    rst_core_n = 1'b0;
+    model.reset_core();
+    repeat (12) @(posedge clk_core);
+    #(0.7);
+    rst_core_n = 1'b1;
+    fork
+      profile.send(4'd6, 16'h0140, 1'b1);
+    join_none
+    apb_access(1'b1, REG_DEFAULT_CLASS, 32'h3, 4'hF, 1'b1, first_data, first_error, first_abandoned, first_wait);
+    if (!first_error) begin
+      model.write_register(REG_DEFAULT_CLASS, 32'h3, 4'hF);
+    end
+    check_profile(4'd6, 16'h0140, "profile in the first cycle after core reset");
+    expect_register(REG_DEFAULT_CLASS, model.register_value(REG_DEFAULT_CLASS), 32'hFFFF_FFFF,
+                    "write in the first cycle after core reset");
+    resync();
+    program_maps();
+    send_expect(plain_spec(2, 300), 1'b0, VERDICT_ACCEPT, "frame after the second core reset");
+    wait_drained(100000.0);
+    check_counters("after the second core reset");
+  endtask
+
+  // ==========================================================================
+  // Run: reset_modem
+  // ==========================================================================
+
+  task automatic run_reset_modem();
+    flow_entry_t flows [$];
+    bit [31:0]   flight_data;
+    bit          flight_error;
+    bit          flight_abandoned;
+    int          flight_wait;
+    bit [31:0]   first_data;
+    bit          first_error;
+    bit          first_abandoned;
+    int          first_wait;
+    bit [31:0]   word;
+    realtime     start;
+
+    power_up();
+    resync();
+    program_maps();
+    enable_compression(1'b1);
+    pick_flows(6, 60, flows);
+    foreach (flows[index]) begin
+      install(flows[index].flow, flows[index].template, 32'h1000 * index + 7);
+    end
+    profile.send(4'd2, 16'h0100, 1'b0);
+    check_profile(4'd2, 16'h0100, "profile before modem reset");
+
+    // Long frames only, so that the cut packet is still being read out of the buffer
+    traffic_flows   = flows;
+    traffic_short   = 0;
+    traffic_minimum = 1200;
+    start_traffic();
+
+    start = $realtime;
+    while (!(sink.in_packet && sink.packet_words >= 100 && model.pending_packets() >= 4)) begin
+      @(negedge clk_modem);
+      if ($realtime - start > 200000.0) begin
+        fail("no long packet in flight with others queued");
+      end
+    end
+
+    // Modem reset with an APB read and a profile in flight
+    fork
+      apb_access(1'b0, REG_ID, 32'h0, 4'h0, 1'b1, flight_data, flight_error, flight_abandoned, flight_wait);
+    join_none
+    profile.send(4'd4, 16'h0200, 1'b1);
+    #(12.7);
+    cut_allowed = 1'b1;
+    rst_modem_n = 1'b0;
+    repeat (40) @(posedge clk_core);
+    if (flight_error || flight_abandoned || flight_data != ID_VALUE) begin
+      fail($sformatf("APB read in flight at modem reset returned %08h with pslverr %0b", flight_data, flight_error));
+    end
+    if (cut_packets != 1) begin
+      fail($sformatf("%0d packets cut by the modem reset, one expected", cut_packets));
+    end
+
+    // Release, with an access on every port in the first cycle
+    @(negedge clk_modem);
+    #(2.9);
+    aborts_due  = 1;
+    cut_allowed = 1'b0;
+    rst_modem_n = 1'b1;
+    fork
+      profile.send(4'd7, 16'h0300, 1'b1);
+    join_none
+    apb_access(1'b0, REG_ID, 32'h0, 4'h0, 1'b1, first_data, first_error, first_abandoned, first_wait);
+    if (first_error || first_data != ID_VALUE) begin
+      fail($sformatf("APB read in the first cycle after modem reset returned %08h with pslverr %0b",
+                     first_data, first_error));
+    end
+    start = $realtime;
+    while (aborts_due != 0) begin
+      @(negedge clk_modem);
+      if ($realtime - start > 20000.0) begin
+        fail("no abort word on the framer after modem reset");
+      end
+    end
+
+    // Profile handshakes across the modem reset give whole values
+    idle_core(64);
+    reg_read(REG_PROFILE, word);
+    if (!(word[19:0] == {4'd2, 16'h0100} || word[19:0] == {4'd4, 16'h0200} || word[19:0] == {4'd7, 16'h0300})) begin
+      fail($sformatf("PROFILE reads %05h after modem reset, which no handshake sent", word[19:0]));
+    end
+    profile.send(4'd9, 16'h0180, 1'b0);
+    check_profile(4'd9, 16'h0180, "profile after modem reset");
+
+    stop_traffic();
+    wait_drained(400000.0);
+    check_counters("after modem reset");
+    if (model.modem_drops != 1) begin
+      fail("bench: the model counts no modem drop");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: reset_apb
+  // ==========================================================================
+
+  task automatic run_reset_apb();
+    flow_entry_t flows [$];
+    bit [31:0]   flight_data;
+    bit          flight_error;
+    bit          flight_abandoned;
+    int          flight_wait;
+    bit [31:0]   first_data;
+    bit          first_error;
+    bit          first_abandoned;
+    int          first_wait;
+    bit [31:0]   word;
+    realtime     start;
+
+    power_up();
+    resync();
+    program_maps();
+    enable_compression(1'b1);
+    pick_flows(6, 80, flows);
+    foreach (flows[index]) begin
+      install(flows[index].flow, flows[index].template, 32'hFFFF_FF00 + index);
+    end
+
+    // Build a backlog, then keep traffic running through the APB reset
+    traffic_flows      = flows;
+    traffic_short      = 20;
+    traffic_minimum    = 64;
+    sink.random        = random;
+    sink.ready_percent = 60;
+    start_traffic();
+    start = $realtime;
+    while (model.used_segments < 60) begin
+      @(posedge clk_core);
+      if ($realtime - start > 200000.0) begin
+        fail("no backlog built up");
+      end
+    end
+
+    // APB reset in the middle of a write, with a profile in flight
+    @(posedge pclk);
+    #(1.9);
+    fork
+      apb_access(1'b1, REG_CTX_TEMPLATE0, 32'hA5A5_0F0F, 4'hF, 1'b1, flight_data, flight_error,
+                 flight_abandoned, flight_wait);
+    join_none
+    profile.send(4'd3, 16'h0155, 1'b1);
+    #(27.3);
+    rst_apb_n = 1'b0;
+    repeat (24) @(posedge pclk);
+    if (!flight_abandoned && flight_error) begin
+      fail("APB write in flight at APB reset ended with pslverr");
+    end
+
+    // Release, with an access on every port in the first cycle
+    @(negedge pclk);
+    #(3.3);
+    rst_apb_n = 1'b1;
+    fork
+      profile.send(4'd8, 16'h0120, 1'b1);
+    join_none
+    apb.wait_limit = 18;
+    apb_access(1'b0, REG_ID, 32'h0, 4'h0, 1'b1, first_data, first_error, first_abandoned, first_wait);
+    apb.wait_limit = 15;
+    if (first_error || first_abandoned || first_data != ID_VALUE) begin
+      fail($sformatf("APB read in the first cycle after APB reset returned %08h with pslverr %0b",
+                     first_data, first_error));
+    end
+    check_profile(4'd8, 16'h0120, "profile in the first cycle after APB reset");
+
+    // The write in flight took effect whole or not at all
+    reg_read(REG_CTX_TEMPLATE0, word);
+    if (word != model.register_value(REG_CTX_TEMPLATE0) && word != 32'hA5A5_0F0F) begin
+      fail($sformatf("CTX_TEMPLATE0 reads %08h after a write cut by APB reset", word));
+    end
+    model.registers[REG_CTX_TEMPLATE0] = word;
+
+    // Packets queued before the reset come out whole
+    stop_traffic();
+    sink.ready_percent = 100;
+    wait_drained(400000.0);
+    check_counters("after APB reset");
+  endtask
+
+  // ==========================================================================
+  // Run: queue_race
+  // ==========================================================================
+
+  task automatic run_queue_race();
+    int            started;
+
+    power_up();
+    resync();
+    program_maps();
+
+    // A second packet enqueued at every core cycle around the pop of the first
+    for (int offset = 0; offset < 112; offset++) begin
+      started = sink.packets_started;
+      send_expect(plain_spec(RACE_CLASS, 256), 1'b0, VERDICT_ACCEPT, "race head");
+      while (sink.packets_started == started) begin
+        @(posedge clk_core);
+      end
+      idle_core(offset);
+      send_expect(plain_spec(RACE_CLASS, 64), 1'b0, VERDICT_ACCEPT, "race follower");
+      wait_drained(50000.0);
+      if (offset % 16 == 15) begin
+        expect_register(class_address(RACE_CLASS, CLASS_STATE), 32'h0, 32'h01FF_01FF,
+                        $sformatf("race class empty after offset %0d", offset));
+      end
+    end
+    check_counters("after the race");
+
+    // Every segment is free again: exactly 256 fit, one more does not
+    freeze(NUM_CLASSES - 1);
+    fill_buffer(0, RACE_CLASS);
+    send_expect(plain_spec(RACE_CLASS, 64), 1'b0, VERDICT_NO_BUFFER, "one segment too many");
+    idle_core(24);
+    expect_register(class_address(RACE_CLASS, CLASS_STATE), model.expected_counter(class_address(RACE_CLASS, CLASS_STATE)),
+                    32'h01FF_01FF, "race class with a full buffer");
+    thaw();
+    wait_drained(400000.0);
+    check_counters("after the buffer fill");
+  endtask
+
+  // ==========================================================================
+  // Run: context
+  // ==========================================================================
+
+  task automatic run_context();
+    flow_entry_t flows [$];
+    flow_entry_t first;
+    flow_entry_t second;
+    flow_entry_t third;
+    flow_entry_t fourth;
+    int          low_class;
+    int          high_class;
+    int          unused_flow;
+    wtm_packet   in_flight;
+
+    low_class  = 1;
+    high_class = NUM_CLASSES - 2;
+    power_up();
+    resync();
+    program_maps();
+    enable_compression(1'b1);
+    pick_flows(4, 120, flows);
+    first  = flows[0];
+    second = flows[1];
+    third  = flows[2];
+    fourth = flows[3];
+    install(first.flow,  first.template,  32'd100);
+    install(second.flow, second.template, 32'hFFFF_FFFA);
+    install(third.flow,  third.template,  32'h7FFF_FFF8);
+    install(fourth.flow, fourth.template, 32'h0001_0000);
+
+    // Every other frame dropped by sw_tuser
+    for (int count = 0; count < 12; count++) begin
+      send_expect(flow_spec(first, count % 3, count % NUM_CLASSES, 100 + 37 * count), count % 2 == 1,
+                  (count % 2 == 1) ? VERDICT_USER : VERDICT_ACCEPT, "sw_tuser drop");
+    end
+    wait_drained(100000.0);
+
+    // Every other frame dropped for want of a free segment
+    freeze(NUM_CLASSES - 1);
+    fill_buffer(3, 0);
+    send_expect(flow_spec(first, 0, 3, 1000), 1'b0, VERDICT_NO_BUFFER, "flow frame without room");
+    idle_core(40);
+    send_expect(flow_spec(first, 0, 3, 100),  1'b0, VERDICT_ACCEPT,    "flow frame in two segments");
+    idle_core(40);
+    send_expect(flow_spec(first, 1, 4, 1000), 1'b0, VERDICT_NO_BUFFER, "flow frame without room");
+    idle_core(40);
+    send_expect(flow_spec(first, 0, 4, 64),   1'b0, VERDICT_ACCEPT,    "flow frame in the last segment");
+    idle_core(40);
+    send_expect(flow_spec(first, 0, 5, 64),   1'b0, VERDICT_NO_BUFFER, "flow frame with a full buffer");
+    idle_core(40);
+    thaw();
+    send_expect(flow_spec(first, 0, 5, 300),  1'b0, VERDICT_ACCEPT,    "flow frame after the buffer drains");
+    wait_drained(400000.0);
+
+    // Back-to-back minimum frames of two alternating flows, then of one flow
+    for (int count = 0; count < 24; count++) begin
+      send_expect(flow_spec((count % 2 == 0) ? first : fourth, 0, count % NUM_CLASSES, 64), 1'b0,
+                  VERDICT_ACCEPT, "alternating flows");
+    end
+    for (int count = 0; count < 8; count++) begin
+      send_expect(flow_spec(fourth, 0, 2, 64), 1'b0, VERDICT_ACCEPT, "same flow pair");
+    end
+    for (int count = 0; count < 12; count++) begin
+      send_expect(flow_spec((count % 3 == 0) ? second : first, 0, 0, 64 + 8 * (count % 2)), 1'b0,
+                  VERDICT_ACCEPT, "mixed pairs");
+    end
+    wait_drained(100000.0);
+
+    // Full sequence numbers across a long wait in a low class
+    reg_write(class_address(high_class, CLASS_CONFIG), 32'h1);
+    freeze(NUM_CLASSES - 1);
+    for (int count = 0; count < 16; count++) begin
+      send_expect(flow_spec((count < 8) ? third : second, 0, (count % 2 == 0) ? low_class : high_class,
+                            128 + 16 * count), 1'b0, VERDICT_ACCEPT, "sequence across classes");
+      idle_core(10);
+    end
+    thaw();
+    wait_drained(200000.0);
+    reg_write(class_address(high_class, CLASS_CONFIG), 32'h0);
+
+    // Install while a frame of that flow is in flight
+    reg_write(REG_CTX_TEMPLATE0, first.template[31:0]);
+    reg_write(REG_CTX_TEMPLATE1, first.template[63:32]);
+    reg_write(REG_CTX_TEMPLATE2, first.template[95:64]);
+    reg_write(REG_CTX_SEQUENCE,  32'h1234_0000);
+    wait_context_idle();
+    fork
+      send_expect(flow_spec(first, 0, 3, 1536), 1'b0, VERDICT_ACCEPT, "frame in flight at install");
+    join_none
+    idle_core(2);
+    while (source.frame_beats < 30) begin
+      @(posedge clk_core);
+    end
+    reg_write(REG_CTX_COMMAND, {14'b0, OP_INSTALL, 7'b0, 9'(first.flow)});
+    if (!source.busy || source.frame_beats > source.frame_length - 8) begin
+      fail("bench: the frame in flight ended before the install");
+    end
+    while (source.busy) begin
+      @(posedge clk_core);
+    end
+    @(posedge clk_core);
+    in_flight = model.by_serial[next_serial - 1];
+    model.allow_sequence(in_flight, 32'h1234_0000);
+    model.install(first.flow, first.template, 32'h1234_0000);
+    wait_context_idle();
+    wait_drained(100000.0);
+    if (in_flight.took_alternative) begin
+      model.context_sequence[first.flow] = 32'h1234_0001;
+    end
+    $display("context: the frame in flight at the install took the %0s context",
+             in_flight.took_alternative ? "new" : "old");
+    for (int count = 0; count < 3; count++) begin
+      send_expect(flow_spec(first, 0, 3, 80), 1'b0, VERDICT_ACCEPT, "frame after install");
+    end
+    wait_drained(100000.0);
+
+    // Stored contexts
+    foreach (flows[index]) begin
+      check_context(flows[index].flow, "context read back");
+    end
+    unused_flow = 0;
+    while (unused_flow == first.flow || unused_flow == second.flow || unused_flow == third.flow
+           || unused_flow == fourth.flow) begin
+      unused_flow++;
+    end
+    check_context(unused_flow, "flow never installed");
+    check_counters("after the context run");
+  endtask
+
+  // ==========================================================================
+  // Run: template_replace
+  // ==========================================================================
+
+  task automatic run_template_replace();
+    flow_entry_t flows [$];
+    flow_entry_t old_flow;
+    flow_entry_t other;
+    flow_entry_t new_flow;
+    tuple_t      tuple;
+    bit          taken;
+    bit [31:0]   status;
+    realtime     start;
+    realtime     drained_at;
+    int          candidate;
+
+    power_up();
+    resync();
+    program_maps();
+    enable_compression(1'b1);
+    pick_flows(2, 200, flows);
+    old_flow = flows[0];
+    other    = flows[1];
+
+    // A new tuple with the same flow index
+    candidate = 3000;
+    do begin
+      tuple    = make_tuple(candidate, old_flow.ipv6);
+      new_flow = make_flow(tuple, old_flow.ipv6);
+      candidate++;
+    end while (new_flow.flow != old_flow.flow || new_flow.template == old_flow.template);
+
+    install(old_flow.flow, old_flow.template, 32'h10);
+    install(other.flow,    other.template,    32'h500);
+    set_class(SHAPED_CLASS, 256, 1536, 192, 0, 1'b0, 1'b1);
+
+    // Frames of the old template wait in the shaped class
+    for (int count = 0; count < 8; count++) begin
+      send_expect(flow_spec(old_flow, 0, SHAPED_CLASS, 200), 1'b0, VERDICT_ACCEPT, "old template");
+    end
+    expect_register(REG_STATUS, 32'h1, 32'h3, "drain done before the suspend");
+
+    // Suspend, then a suspend that must be rejected while old frames remain
+    suspend(old_flow.flow, taken);
+    if (!taken) begin
+      fail("bench: the model rejects the first suspend");
+    end
+    expect_register(REG_STATUS, 32'h2, 32'h3, "epoch flipped, old frames queued");
+    send_expect(flow_spec(old_flow, 0, SHAPED_CLASS, 180), 1'b0, VERDICT_ACCEPT, "suspended flow");
+    send_expect(flow_spec(old_flow, 0, 0, 180),           1'b0, VERDICT_ACCEPT, "suspended flow");
+    suspend(other.flow, taken);
+    if (taken) begin
+      fail("bench: the model takes the second suspend");
+    end
+    expect_register(REG_STATUS, 32'h6, 32'h7, "suspend rejected");
+    send_expect(flow_spec(other, 0, 0, 150), 1'b0, VERDICT_ACCEPT, "flow kept valid by the rejected suspend");
+    reg_write(REG_STATUS, 32'h0);
+    expect_register(REG_STATUS, 32'h4, 32'h4, "SUSPEND_REJECT kept by a write of 0");
+    reg_write(REG_STATUS, 32'h1 << STATUS_SUSPEND_REJECT);
+    expect_register(REG_STATUS, {29'b0, model.suspend_reject, 2'b0}, 32'h4, "SUSPEND_REJECT cleared by a write of 1");
+
+    // DRAIN_DONE rises only when the last old frame has left
+    start      = $realtime;
+    drained_at = 0.0;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (model.old_epoch_pending() == 0 && drained_at == 0.0) begin
+        drained_at = $realtime;
+      end
+      if (status[STATUS_DRAIN_DONE]) begin
+        if (model.old_epoch_pending() != 0) begin
+          fail($sformatf("DRAIN_DONE read as 1 with %0d old-epoch packets not yet sent", model.old_epoch_pending()));
+        end
+        break;
+      end
+      if (drained_at != 0.0 && $realtime - drained_at > 2000.0) begin
+        fail("DRAIN_DONE still 0 two microseconds after the last old-epoch packet");
+      end
+      if ($realtime - start > 300000.0) begin
+        fail("DRAIN_DONE never rose");
+      end
+    end
+
+    // The far end's update goes through the block, then the new template
+    send_expect(frame_spec(FRAME_OTHER, 1, 0, 96, tuple), 1'b0, VERDICT_ACCEPT, "far-end update");
+    wait_drained(100000.0);
+    install(new_flow.flow, new_flow.template, 32'hABCD_0000);
+    for (int count = 0; count < 6; count++) begin
+      send_expect(flow_spec((count % 3 == 2) ? old_flow : new_flow, 0, (count % 2 == 0) ? SHAPED_CLASS : 0, 120),
+                  1'b0, VERDICT_ACCEPT, "new template");
+    end
+    wait_drained(300000.0);
+    expect_register(REG_STATUS, 32'h3, 32'h7, "drained in the new epoch");
+    check_context(new_flow.flow, "replaced context");
+    check_counters("after the template replacement");
+  endtask
+
+  // ==========================================================================
+  // Run: registers
+  // ==========================================================================
+
+  task automatic run_registers();
+    register_info_t  info;
+    bit [31:0]       pattern;
+    bit              taken;
+    bit [11:0]       unmapped [$];
+    flow_entry_t     flows [$];
+    int              last_address;
+
+    power_up();
+
+    // Reset values over the whole map in use
+    last_address = int'(REG_CLASS_BASE) + 32 * NUM_CLASSES + 64;
+    for (int address = 0; address < last_address; address += 4) begin
+      info = describe_register(12'(address));
+      case (info.kind)
+        KIND_RO, KIND_RW, KIND_COUNTER, KIND_STATUS, KIND_COMMAND, KIND_UNMAPPED:
+          expect_register(12'(address), info.reset_value, 32'hFFFF_FFFF, "reset value");
+        default: ;
+      endcase
+    end
+
+    // RW registers: all ones, zeros and single byte lanes
+    for (int address = 0; address < last_address; address += 4) begin
+      info = describe_register(12'(address));
+      if (info.kind != KIND_RW) begin
+        continue;
+      end
+      reg_write(12'(address), 32'hFFFF_FFFF);
+      expect_register(12'(address), info.mask, 32'hFFFF_FFFF, "all ones");
+      reg_write(12'(address), 32'h0);
+      expect_register(12'(address), 32'h0, 32'hFFFF_FFFF, "all zeros");
+      for (int lane = 0; lane < 4; lane++) begin
+        pattern = 32'h5AC3_96E1 ^ (32'h1111_1111 * lane);
+        reg_write(12'(address), pattern, 4'(1 << lane));
+        expect_register(12'(address), model.register_value(12'(address)), 32'hFFFF_FFFF,
+                        $sformatf("strobe lane %0d", lane));
+      end
+      reg_write(12'(address), info.reset_value);
+    end
+
+    // RO registers and counters ignore writes
+    for (int address = 0; address < last_address; address += 4) begin
+      info = describe_register(12'(address));
+      if (info.kind == KIND_RO || info.kind == KIND_COUNTER) begin
+        reg_write(12'(address), 32'hFFFF_FFFF);
+        expect_register(12'(address), info.reset_value, 32'hFFFF_FFFF, "read-only after a write");
+      end
+    end
+
+    // Unmapped addresses read 0 after a write, without error
+    unmapped = '{12'h018, 12'h01C, 12'h058, 12'h05C, 12'h070, 12'h0FC, 12'h7FC, 12'hFFC,
+                 12'(int'(REG_CLASS_BASE) + 32 * NUM_CLASSES)};
+    foreach (unmapped[index]) begin
+      reg_write(unmapped[index], 32'hFFFF_FFFF);
+      expect_register(unmapped[index], 32'h0, 32'hFFFF_FFFF, "unmapped address");
+    end
+
+    // Counters and W1C with traffic
+    resync();
+    program_maps();
+    enable_compression(1'b1);
+    pick_flows(3, 300, flows);
+    foreach (flows[index]) begin
+      install(flows[index].flow, flows[index].template, 32'h77 * index);
+    end
+    check_context(flows[1].flow, "read back");
+    expect_register(REG_CTX_STATE, 32'h1, 32'h1, "CTX_STATE of an installed flow");
+    freeze(NUM_CLASSES - 1);
+    for (int count = 0; count < 6; count++) begin
+      send_expect(flow_spec(flows[count % 3], count % 2, count % NUM_CLASSES, 150 + 10 * count), 1'b0,
+                  VERDICT_ACCEPT, "counted frame");
+    end
+    send_expect(plain_spec(1, 63), 1'b0, VERDICT_SHORT, "short frame");
+    send_expect(plain_spec(1, 90), 1'b1, VERDICT_USER,  "sw_tuser frame");
+    idle_core(40);
+    check_counters("frozen");
+    suspend(flows[0].flow, taken);
+    suspend(flows[1].flow, taken);
+    expect_register(REG_STATUS, 32'h6, 32'h7, "suspend rejected while frozen");
+    reg_write(REG_STATUS, 32'hFFFF_FFFB);
+    expect_register(REG_STATUS, 32'h6, 32'h7, "W1C bit kept by a write of its other bits");
+    reg_write(REG_STATUS, 32'h4, 4'h2);
+    expect_register(REG_STATUS, 32'h2, 32'h7, "W1C bit cleared by a whole-word write");
+    expect_register(REG_CTX_COMMAND, 32'h0, 32'hFFFF_FFFF, "CTX_COMMAND reads 0");
+    reg_write(REG_CTX_COMMAND, {14'b0, 2'b00, 7'b0, 9'(flows[2].flow)});
+    expect_register(REG_CTX_TEMPLATE0, model.register_value(REG_CTX_TEMPLATE0), 32'hFFFF_FFFF,
+                    "operation 0 ignored");
+    thaw();
+    wait_drained(200000.0);
+    expect_register(REG_STATUS, 32'h3, 32'h3, "drained");
+    check_counters("after the register run");
+  endtask
+
+  // ==========================================================================
+  // Run: scheduling
+  // ==========================================================================
+
+  task automatic run_scheduling();
+    flow_entry_t flows [$];
+    int          rank [NUM_CLASSES];
+    int          previous_rank;
+    int          counts [NUM_CLASSES];
+    int          top_class;
+    int          next_class;
+    int          shaped_class;
+    realtime     starts [$];
+    real         interval;
+    real         expected;
+    int          first_index;
+    bit          shaped_sent;
+
+    top_class    = NUM_CLASSES - 1;
+    next_class   = NUM_CLASSES - 2;
+    shaped_class = 1;
+    power_up();
+    resync();
+    program_maps();
+
+    // Strict priority: higher strict class first, then the rest
+    reg_write(class_address(top_class,  CLASS_CONFIG), 32'h1);
+    reg_write(class_address(next_class, CLASS_CONFIG), 32'h1);
+    freeze(top_class);
+    for (int count = 0; count < 16; count++) begin
+      case (count % 4)
+        0:       send_expect(plain_spec(0, 256), 1'b0, VERDICT_ACCEPT, "low class");
+        1:       send_expect(plain_spec(next_class, 256), 1'b0, VERDICT_ACCEPT, "second strict class");
+        2:       send_expect(plain_spec(1, 256), 1'b0, VERDICT_ACCEPT, "low class");
+        default: send_expect(plain_spec(top_class, 256), 1'b0, VERDICT_ACCEPT, "top strict class");
+      endcase
+    end
+    idle_core(40);
+    delivered.delete();
+    thaw();
+    wait_drained(200000.0);
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      rank[class_index] = 0;
+    end
+    rank[top_class]  = 2;
+    rank[next_class] = 1;
+    previous_rank    = 3;
+    foreach (delivered[index]) begin
+      if (rank[delivered[index].class_index] > previous_rank) begin
+        fail($sformatf("class %0d sent after a class of lower priority (packet %0d of %0d)",
+                       delivered[index].class_index, index, delivered.size()));
+      end
+      previous_rank = rank[delivered[index].class_index];
+    end
+
+    // DRR shares by quantum, 128-byte packets: 12, 4 and 2 per round
+    reg_write(class_address(next_class, CLASS_CONFIG), 32'h0);
+    reg_write(class_address(0, CLASS_QUANTUM), 32'd1536);
+    reg_write(class_address(1, CLASS_QUANTUM), 32'd512);
+    reg_write(class_address(2, CLASS_QUANTUM), 32'd256);
+    freeze(top_class);
+    for (int count = 0; count < 36; count++) begin
+      send_expect(plain_spec(0, 128), 1'b0, VERDICT_ACCEPT, "quantum 1536");
+      if (count < 24) begin
+        send_expect(plain_spec(1, 128), 1'b0, VERDICT_ACCEPT, "quantum 512");
+        send_expect(plain_spec(2, 128), 1'b0, VERDICT_ACCEPT, "quantum 256");
+      end
+    end
+    idle_core(40);
+    delivered.delete();
+    thaw();
+    wait_drained(200000.0);
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      counts[class_index] = 0;
+    end
+    foreach (delivered[index]) begin
+      counts[delivered[index].class_index]++;
+      if (delivered[index].class_index == 0 && counts[0] == 36) begin
+        break;
+      end
+    end
+    $display("scheduling: DRR sent %0d, %0d and %0d packets by the last of class 0", counts[0], counts[1], counts[2]);
+    if (counts[1] < 8 || counts[1] > 12 || counts[2] < 4 || counts[2] > 6) begin
+      fail($sformatf("DRR shares %0d:%0d:%0d, expected about 36:12:6", counts[0], counts[1], counts[2]));
+    end
+
+    // Shaper: 518-byte frames compress to 512, RATE 512 gives 2 bytes per cycle
+    enable_compression(1'b1);
+    pick_flows(1, 400, flows);
+    install(flows[0].flow, flows[0].template, 32'h0);
+    set_class(shaped_class, 256, 1536, 512, 2048, 1'b0, 1'b1);
+    profile.send(4'd1, 16'h0100, 1'b0);
+    check_profile(4'd1, 16'h0100, "profile of cost 1.0");
+    delivered.delete();
+    shaped_sent = 1'b0;
+    fork
+      begin
+        for (int count = 0; count < 30; count++) begin
+          send_expect(flow_spec(flows[0], 0, shaped_class, 518), 1'b0, VERDICT_ACCEPT, "shaped");
+        end
+        shaped_sent = 1'b1;
+      end
+    join_none
+
+    // Change the profile while the class is shaped
+    while (delivered.size() < 15) begin
+      @(posedge clk_core);
+    end
+    profile.send(4'd2, 16'h0200, 1'b0);
+    check_profile(4'd2, 16'h0200, "profile of cost 2.0");
+    first_index = delivered.size();
+    while (!shaped_sent) begin
+      @(posedge clk_core);
+    end
+    wait_drained(400000.0);
+    foreach (delivered[index]) begin
+      starts.push_back(delivered[index].first_at);
+    end
+
+    // Cost 1.0: 256 cycles per packet once the burst is spent
+    interval = (starts[14] - starts[8]) / 6.0 / core_period;
+    expected = 512.0 * 256.0 / 512.0;
+    $display("scheduling: %0.1f core cycles per packet at cost 1.0, %0.1f expected", interval, expected);
+    if (interval < 0.95 * expected || interval > 1.05 * expected) begin
+      fail($sformatf("shaped rate at cost 1.0 gives %0.1f cycles per packet, expected %0.1f", interval, expected));
+    end
+
+    // Cost 2.0: twice the time, from two packets after the change
+    interval = (starts[29] - starts[first_index + 3]) / real'(26 - first_index) / core_period;
+    expected = 2.0 * expected;
+    $display("scheduling: %0.1f core cycles per packet at cost 2.0, %0.1f expected", interval, expected);
+    if (interval < 0.95 * expected || interval > 1.05 * expected) begin
+      fail($sformatf("shaped rate at cost 2.0 gives %0.1f cycles per packet, expected %0.1f", interval, expected));
+    end
+    check_counters("after scheduling");
+  endtask
+
+  // ==========================================================================
+  // Run: drops
+  // ==========================================================================
+
+  task automatic run_drops();
+    frame_spec_t spec;
+
+    power_up();
+    resync();
+    program_maps();
+
+    // Length and sw_tuser
+    send_expect(plain_spec(1, 63),   1'b0, VERDICT_SHORT,  "63 bytes");
+    send_expect(plain_spec(1, 64),   1'b0, VERDICT_ACCEPT, "64 bytes");
+    send_expect(plain_spec(1, 1536), 1'b0, VERDICT_ACCEPT, "1536 bytes");
+    send_expect(plain_spec(1, 1537), 1'b0, VERDICT_LONG,   "1537 bytes");
+    send_expect(plain_spec(1, 2100), 1'b0, VERDICT_LONG,   "2100 bytes");
+    send_expect(plain_spec(1, 20),   1'b0, VERDICT_SHORT,  "20 bytes");
+    send_expect(plain_spec(2, 64),   1'b1, VERDICT_USER,   "sw_tuser");
+    send_expect(plain_spec(2, 777),  1'b1, VERDICT_USER,   "sw_tuser");
+    send_expect(plain_spec(2, 63),   1'b1, VERDICT_SHORT,  "short with sw_tuser");
+    send_expect(plain_spec(2, 1536), 1'b1, VERDICT_USER,   "sw_tuser");
+    send_expect(plain_spec(2, 65),   1'b0, VERDICT_ACCEPT, "65 bytes");
+    wait_drained(100000.0);
+    check_counters("after length drops");
+
+    // Classes beyond the last, by DSCP, PCP and the default class
+    reg_write(REG_DSCP_MAP + 12'h1C, 32'hF000_0000);
+    reg_write(REG_PCP_MAP, 32'hF000_0000);
+    reg_write(REG_DEFAULT_CLASS, 32'hE);
+    spec      = frame_spec(FRAME_IPV4_UDP, 0, 0, 100, make_tuple(5, 1'b0));
+    spec.dscp = 6'd63;
+    send_expect(spec, 1'b0, VERDICT_ACCEPT, "DSCP mapped beyond the last class");
+    spec      = frame_spec(FRAME_IPV4_TCP, 1, 0, 120, make_tuple(6, 1'b0));
+    spec.dscp = 6'd62;
+    spec.pcp  = 3'd7;
+    send_expect(spec, 1'b0, VERDICT_ACCEPT, "tagged IP frame classified by DSCP");
+    spec      = frame_spec(FRAME_OTHER, 2, 0, 130, make_tuple(6, 1'b0));
+    spec.pcp  = 3'd7;
+    send_expect(spec, 1'b0, VERDICT_ACCEPT, "PCP mapped beyond the last class");
+    spec      = frame_spec(FRAME_OTHER, 0, 0, 140, make_tuple(6, 1'b0));
+    send_expect(spec, 1'b0, VERDICT_ACCEPT, "default class beyond the last");
+    spec      = frame_spec(FRAME_IPV4_UDP, 3, 0, 150, make_tuple(6, 1'b0));
+    spec.pcp  = 3'd7;
+    send_expect(spec, 1'b0, VERDICT_ACCEPT, "third tag");
+    wait_drained(100000.0);
+    if (model.class_tx[NUM_CLASSES - 1] != 4 || model.class_tx[0] != 1) begin
+      fail("bench: the model does not place the frames as intended");
+    end
+    check_counters("after classes beyond the last");
+    program_maps();
+
+    // Class limit, with egress frozen
+    reg_write(class_address(LIMITED_CLASS, CLASS_LIMIT), 32'd4);
+    freeze(NUM_CLASSES - 1);
+    send_expect(plain_spec(LIMITED_CLASS, 128), 1'b0, VERDICT_ACCEPT, "under the class limit");
+    idle_core(24);
+    send_expect(plain_spec(LIMITED_CLASS, 100), 1'b0, VERDICT_ACCEPT, "up to the class limit");
+    idle_core(24);
+    send_expect(plain_spec(LIMITED_CLASS, 64),  1'b0, VERDICT_LIMIT,  "over the class limit");
+    idle_core(24);
+    send_expect(plain_spec(LIMITED_CLASS, 200), 1'b0, VERDICT_LIMIT,  "over the class limit");
+    idle_core(24);
+    check_counters("at the class limit");
+
+    // No free segment
+    fill_buffer(1, 0);
+    send_expect(plain_spec(2, 128), 1'b0, VERDICT_NO_BUFFER, "two segments with one free");
+    idle_core(24);
+    send_expect(plain_spec(2, 64),  1'b0, VERDICT_ACCEPT,    "the last segment");
+    idle_core(24);
+    send_expect(plain_spec(0, 64),  1'b0, VERDICT_NO_BUFFER, "no segment free");
+    idle_core(24);
+    send_expect(plain_spec(LIMITED_CLASS, 64), 1'b0, VERDICT_LIMIT, "limit before buffer");
+    idle_core(24);
+    check_counters("with a full buffer");
+    thaw();
+    wait_drained(400000.0);
+    check_counters("after drops");
+  endtask
+
+  // ==========================================================================
+  // Run: random
+  // ==========================================================================
+
+  task automatic run_random();
+    flow_entry_t flows [$];
+    frame_spec_t spec;
+    verdict_t    verdict;
+    bit          user;
+    bit [31:0]   value;
+    bit          taken;
+    int          kind;
+
+    power_up();
+    resync();
+    for (int round = 0; round < 3; round++) begin
+
+      // Random configuration at a quiet moment
+      for (int register_index = 0; register_index < 8; register_index++) begin
+        reg_write(REG_DSCP_MAP + 12'(4 * register_index), random.next());
+      end
+      reg_write(REG_PCP_MAP, random.next());
+      reg_write(REG_DEFAULT_CLASS, 32'(random.range(0, 15)));
+      reg_write(REG_CTRL, {16'h88B5, 15'b0, 1'(random.chance(80))});
+      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+        set_class(class_index, random.range(48, 256), random.range(64, 1536), random.range(512, 4000),
+                  random.range(0, 8000), random.chance(20), random.chance(30));
+      end
+      pick_flows(8, 500 + 40 * round, flows);
+      foreach (flows[index]) begin
+        if (random.chance(75)) begin
+          install(flows[index].flow, flows[index].template, random.next());
+        end
+      end
+      if (round == 2) begin
+        suspend(flows[0].flow, taken);
+      end
+
+      // Traffic with gaps, drops and a varying framer
+      source.random      = random;
+      source.noise       = 1'b1;
+      source.gap_percent = random.range(0, 30);
+      sink.random        = random;
+      sink.ready_percent = random.range(50, 100);
+      for (int count = 0; count < 90; count++) begin
+        spec = random_spec(random, flows, 20);
+        kind = random.range(0, 99);
+        user = kind < 4;
+        if (kind >= 4 && kind < 7) begin
+          spec.length = random.chance(50) ? random.range(20, 63) : random.range(1537, 1700);
+        end
+        send(spec, user, verdict);
+        if (random.chance(10)) begin
+          idle_core(random.range(1, 60));
+        end
+        if (random.chance(5)) begin
+          sink.ready_percent = random.range(30, 100);
+        end
+      end
+      source.gap_percent = 0;
+      wait_drained(400000.0);
+      check_counters($sformatf("after random round %0d", round));
+      reg_read(REG_STATUS, value);
+      if (!value[STATUS_DRAIN_DONE]) begin
+        fail("DRAIN_DONE is 0 with every packet delivered");
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Model against the worked examples of the interface document
+  // ==========================================================================
+
+  function automatic void check_model();
+    frame_spec_t spec;
+    byte_queue_t frame;
+    byte_queue_t compressed_frame;
+    header_t     header;
+
+    // Flow index of 192.168.1.10:5000 to 10.0.0.1:6000
+    spec.kind                   = FRAME_IPV4_UDP;
+    spec.tags                   = 0;
+    spec.pcp                    = '0;
+    spec.dscp                   = '0;
+    spec.length                 = 100;
+    spec.tuple.source           = {96'h0, 32'hC0A8_010A};
+    spec.tuple.destination      = {96'h0, 32'h0A00_0001};
+    spec.tuple.source_port      = 16'd5000;
+    spec.tuple.destination_port = 16'd6000;
+    spec.serial                 = 32'h0102_0304;
+    header = parse(make_frame(spec));
+    if (!header.compressible || header.flow != 9'h12D) begin
+      fail($sformatf("bench model gives flow %03h for the worked example, not 12D", header.flow));
+    end
+
+    // Single-tagged IPv4 frame of n bytes: bytes 36 to n-7 carry bytes 42 to n-1
+    spec.tags = 1;
+    frame     = make_frame(spec);
+    header    = parse(frame);
+    compressed_frame = model.compress(frame, header, 32'h0A0B_0C0D);
+    if (header.l3_offset != 18 || header.region != 30 || compressed_frame.size() != 94
+        || compressed_frame[16] != 8'h88 || compressed_frame[17] != 8'hB5 || compressed_frame[32] != 8'h0A
+        || compressed_frame[35] != 8'h0D || compressed_frame[36] != frame[42]
+        || compressed_frame[93] != frame[99] || compressed_frame[29] != frame[29]) begin
+      fail("bench model does not lay out the worked compression example");
+    end
+  endfunction
+
+  // ==========================================================================
+  // Run processes
+  // ==========================================================================
+
+  // Each run has a process of its own, because Verilator inlines every task
+  // into its calling process and one process holding all runs took half an
+  // hour to compile.
+  string run_names [12] = '{"workload", "egress_stall", "reset_core", "reset_modem", "reset_apb",
+                            "queue_race", "context", "template_replace", "registers", "scheduling",
+                            "drops", "random"};
+  int    run_code       = -2;
+  bit    run_finished   = 1'b0;
+
+  initial begin
+    wait (run_code == 0);
+    run_workload(1'b0);
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 1);
+    run_workload(1'b1);
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 2);
+    run_reset_core();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 3);
+    run_reset_modem();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 4);
+    run_reset_apb();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 5);
+    run_queue_race();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 6);
+    run_context();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 7);
+    run_template_replace();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 8);
+    run_registers();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 9);
+    run_scheduling();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 10);
+    run_drops();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 11);
+    run_random();
+    run_finished = 1'b1;
+  end
+
+  // ==========================================================================
+  // Run selection and watchdog
+  // ==========================================================================
+
+  initial begin
+    realtime limit;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    void'($value$plusargs("seed=%d", seed));
+    random = new(64'(seed));
+    model  = new();
+    source.random = random;
+    sink.random   = random;
+    limit = 3000000.0;
+    check_model();
+
+    fork
+      begin
+        #(limit);
+        fail($sformatf("watchdog: the run did not end within %0.0f us", limit / 1000.0));
+      end
+    join_none
+
+    run_code = -1;
+    foreach (run_names[index]) begin
+      if (run_names[index] == test_name) begin
+        run_code = index;
+      end
+    end
+    if (run_code < 0) begin
+      fail($sformatf("unknown run %s", test_name));
+    end
+    wait (run_finished);
+
+    if (!bench_failed) begin
+      $display("%s: %0d packets delivered, %0.1f us simulated", test_name, delivered_total, $realtime / 1000.0);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
