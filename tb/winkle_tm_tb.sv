@@ -1354,8 +1354,9 @@ module winkle_tm_tb;
     fill_buffer(0, RACE_CLASS);
     send_expect(plain_spec(RACE_CLASS, 64), 1'b0, VERDICT_NO_BUFFER, "one segment too many");
     idle_core(24);
-    expect_register(class_address(RACE_CLASS, CLASS_STATE), model.expected_counter(class_address(RACE_CLASS, CLASS_STATE)),
-                    32'h01FF_01FF, "race class with a full buffer");
+    expect_register(class_address(RACE_CLASS, CLASS_STATE),
+                    model.expected_counter(class_address(RACE_CLASS, CLASS_STATE)), 32'h01FF_01FF,
+                    "race class with a full buffer");
     thaw();
     wait_drained(400000.0);
     check_counters("after the buffer fill");
