@@ -19,6 +19,7 @@ module wtm_context
   input  logic [1:0]            hdr_tags,
   input  logic [95:0]           hdr_template,
   output logic                  hdr_release,
+  output logic                  hdr_last_use,
 
   input  logic [7:0]            decided,
   input  logic [7:0]            accepted,
@@ -161,6 +162,7 @@ module wtm_context
   assign read_back_go = command_go && (command_op == OP_READ_BACK);
   assign suspend_go   = command_go && (command_op == OP_SUSPEND) && drain_done;
   assign hdr_release  = pass_through || c3;
+  assign hdr_last_use = c3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -79,6 +79,7 @@ module wtm_ingress
   logic        beat_last;
 
   logic        hdr_release;
+  logic        hdr_last_use;
   logic        hdr_valid;
   logic [2:0]  hdr_id;
   logic [8:0]  hdr_flow;
@@ -202,6 +203,7 @@ module wtm_ingress
     .beat_count        (beat_count),
     .beat_last         (beat_last),
     .hdr_release       (hdr_release),
+    .hdr_last_use      (hdr_last_use),
     .hdr_valid         (hdr_valid),
     .hdr_id            (hdr_id),
     .hdr_flow          (hdr_flow),
@@ -277,6 +279,7 @@ module wtm_ingress
     .hdr_tags          (hdr_tags),
     .hdr_template      (hdr_template),
     .hdr_release       (hdr_release),
+    .hdr_last_use      (hdr_last_use),
     .decided           (decided),
     .accepted          (accepted),
     .comp_room         (comp_room),

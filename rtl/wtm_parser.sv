@@ -27,6 +27,7 @@ module wtm_parser
   output logic                  beat_last,
 
   input  logic                  hdr_release,
+  input  logic                  hdr_last_use,
   output logic                  hdr_valid,
   output logic [2:0]            hdr_id,
   output logic [8:0]            hdr_flow,
@@ -415,7 +416,10 @@ module wtm_parser
   logic [2:0]  open_count;
   logic [2:0]  open_count_next;
 
-  assign b_advance = b_valid && beat_room && !(b_header_point && hdr_valid) && !(b_last && open_full);
+  // A header in its last loop cycle (c3) is replaced at the same edge, so a
+  // header point at beat 3 can follow one at the last beat without a wait.
+  assign b_advance = b_valid && beat_room && !(b_header_point && hdr_valid && !hdr_last_use) &&
+                     !(b_last && open_full);
   assign b_free    = !b_valid || b_advance;
 
   always_ff @(posedge clk or negedge rst_n) begin
