@@ -215,7 +215,7 @@ module wtm_compressor
   logic [3:0]  frame_r_beat;
   logic        frame_r_mod6;
   logic [3:0]  frame_e_beat;
-  logic [2:0]  frame_e_lane;
+  logic        frame_e_lane4;
   logic        result_ready;
 
   assign result_ready = result_level != 3'd0;
@@ -252,9 +252,16 @@ module wtm_compressor
     shaped_last = head_last;
     pop_two     = 1'b0;
 
+    // Fixed lanes, since the EtherType only starts at lane 0 or 4. A variable
+    // part-select here does not simulate the same once Yosys has read it.
     if (active && frame_compress && (beat_index == frame_e_beat)) begin
-      shaped_data[8*frame_e_lane +: 8]     = cfg_comp_etype[15:8];
-      shaped_data[8*frame_e_lane + 8 +: 8] = cfg_comp_etype[7:0];
+      if (frame_e_lane4) begin
+        shaped_data[39:32] = cfg_comp_etype[15:8];
+        shaped_data[47:40] = cfg_comp_etype[7:0];
+      end else begin
+        shaped_data[7:0]   = cfg_comp_etype[15:8];
+        shaped_data[15:8]  = cfg_comp_etype[7:0];
+      end
     end
 
     if (in_region && (beat_index != frame_r_beat)) begin
@@ -308,7 +315,7 @@ module wtm_compressor
       frame_r_beat   <= {1'b0, result_r_beat[result_rd_ptr]};
       frame_r_mod6   <= result_r_mod6[result_rd_ptr];
       frame_e_beat   <= result_e_beat2[result_rd_ptr] ? 4'd2 : 4'd1;
-      frame_e_lane   <= result_e_lane4[result_rd_ptr] ? 3'd4 : 3'd0;
+      frame_e_lane4  <= result_e_lane4[result_rd_ptr];
     end
   end
 
