@@ -9,7 +9,7 @@ CHECK_CORES ?= 8
 include flow/flow.mk
 include scripts/scripts.mk
 
-.PHONY: all ci bench mutants coverage model signoff clean
+.PHONY: all ci ci-function bench mutants coverage model signoff clean
 
 all: place
 
@@ -32,8 +32,11 @@ model:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(CHECK_CORES) --out build/signoff/function
+
 # The bad-floorplan target must fail, so its failure is what passes here.
-ci: bench place check-floorplan signoff-early
+ci: ci-function place check-floorplan signoff-early
 	@if $(MAKE) --no-print-directory check-floorplan-bad > build/flow/check_bad.log 2>&1; then \
 	  echo "ci: the floorplan check accepted a macro inside the keep-out"; exit 1; \
 	else \
@@ -44,8 +47,11 @@ ci: bench place check-floorplan signoff-early
 # ----------------------------------------------------------------------------
 # Full sign-off from a clean checkout
 # ----------------------------------------------------------------------------
+# The own checks run whatever the verdict, and their misses are listed in
+# signoff/pending beside the command's.
 signoff: final
-	signoff run $(CONFIG) -j $(CHECK_CORES) --out build/signoff/winkle_tm
+	-signoff run $(CONFIG) -j $(CHECK_CORES) --out build/signoff/winkle_tm
+	$(MAKE) --no-print-directory own-checks
 
 clean:
 	rm -rf build/flow build/signoff build/model

@@ -94,6 +94,7 @@ set_false_path -hold -from $raw_resets
 # chain, which has no functional receiver. It is then bounded by one core
 # period rather than timed against a clock. Until then the outputs are tied
 # low and need nothing.
+set scan_in  [get_ports {scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]
 set stitched 0
 foreach start [get_fanin -to $scan_out -startpoints_only -flat] {
@@ -103,6 +104,14 @@ foreach start [get_fanin -to $scan_out -startpoints_only -flat] {
 }
 if {$stitched} {
   set_max_delay 8.695 -to $scan_out
+}
+
+# Each stitched scan input reaches only the scan data pin of its chain's
+# first flop, which scan_en = 0 shuts off here. It is bounded by one core
+# period like the resets, and its hold check is cut.
+if {$stitched} {
+  set_max_delay 8.695 -from $scan_in
+  set_false_path -hold -from $scan_in
 }
 
 # ----------------------------------------------------------------------------

@@ -91,19 +91,40 @@ set_false_path -hold -from $raw_resets
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-# Each chain stays in one domain, and the tester clocks all three in phase
-# in this mode, so every scan port is timed against each clock. A chain is
-# then timed against its own clock, whichever domain it serves. The tester
-# takes 16 ns of the 40 ns period on each side.
-set scan_in  [get_ports {scan_in[*]}]
-set scan_out [get_ports {scan_out[*]}]
+# Each chain stays in one domain, so each scan port is timed against the
+# clock of the flop at its end of the chain. The tester takes 16 ns of the
+# 40 ns period on each side. A port that reaches no flop yet, before the
+# chains are stitched, gets no delay.
+set chain_edges [dict create clk_core $core_edge clk_modem $modem_edge pclk $apb_edge]
 
-foreach clock {clk_core clk_modem pclk} {
-  set edge [at_mean_arrival $clock]
-  set_input_delay  {*}$edge -max 16.0 -add_delay $scan_in
-  set_input_delay  {*}$edge -min  0.0 -add_delay $scan_in
-  set_output_delay {*}$edge -max 16.0 -add_delay $scan_out
-  set_output_delay {*}$edge -min  0.0 -add_delay $scan_out
+proc chain_clock {register} {
+  set clock_pin [get_pins -of_objects $register -filter "name == CLK"]
+  return [get_name [lindex [get_property $clock_pin clocks] 0]]
+}
+
+foreach port [get_ports {scan_in[*]}] {
+  set ends [get_fanout -from $port -endpoints_only -flat]
+  if {![llength $ends]} {
+    continue
+  }
+  set edge [dict get $chain_edges [chain_clock [get_cells -of_objects [lindex $ends 0]]]]
+  set_input_delay {*}$edge -max 16.0 $port
+  set_input_delay {*}$edge -min  0.0 $port
+}
+
+foreach port [get_ports {scan_out[*]}] {
+  set register ""
+  foreach start [get_fanin -to $port -startpoints_only -flat] {
+    if {[get_property $start is_register_clock]} {
+      set register [get_cells -of_objects $start]
+    }
+  }
+  if {$register eq ""} {
+    continue
+  }
+  set edge [dict get $chain_edges [chain_clock $register]]
+  set_output_delay {*}$edge -max 16.0 $port
+  set_output_delay {*}$edge -min  0.0 $port
 }
 
 # ----------------------------------------------------------------------------

@@ -48,7 +48,7 @@ that covers each.
        a read in flight takes a next field written meanwhile, and a first
        segment is released only at the pop (Specification, section 4).
      - queue_race, random
-     - open
+     - closed
    * - 2
      - Frame N of a flow is compressed and its context written back, and N
        is then dropped at its last beat by ``sw_tuser`` or for lack of buffer.
@@ -61,7 +61,7 @@ that covers each.
      - context and both models of ``make model``. Sweep of counterexample 1
        of the Specification, section 14.3 (an install in the cycle in which
        c3 loads an update of its flow, which is then written back over it).
-     - open
+     - closed
    * - 3
      - A context read of another flow issued in the write-back cycle meets
        the write on the single port of the context macros.
@@ -72,7 +72,7 @@ that covers each.
        counterexample 1 of the Specification, section 14.3, in which the
        write back after an install of its flow overwrites the install on
        the single port.
-     - open
+     - closed
    * - 4
      - ``egress_words_per_cycle`` is not defined while nothing is queued, so
        it can fall below 1.0 with no fault, or pass while the egress path
@@ -82,7 +82,7 @@ that covers each.
        testbench's model, an eligible packet queued or a packet partly sent
        (Interface Specification, section 8).
      - workload, egress_stall (its figure must fall below 1.0)
-     - open
+     - closed
    * - 5
      - One side of a toggle handshake resets. On APB the core clears its
        acknowledge toggle while a request is pending, and the next access
@@ -95,7 +95,7 @@ that covers each.
        ``apb_pslverr`` during a core reset, and the profile value is kept and
        sent again after it (Specification, section 7).
      - reset_core, reset_modem, reset_apb
-     - open
+     - closed
    * - 6
      - ``rst_core_n`` is released while the switch is in the middle of a
        frame. The parser takes the tail as a new frame and reads payload as
@@ -105,7 +105,7 @@ that covers each.
        first ``sw_tlast``, counted as one drop (Interface Specification,
        section 13.1).
      - reset_core
-     - open
+     - closed
    * - 7
      - A macro's address or write-enable register is reset asynchronously in
        the middle of a clock period. The macro inputs change outside its
@@ -167,7 +167,7 @@ that covers each.
      - Queue operations are serialized. An enqueue is one atomic operation,
        and a pop of the same class waits for it (Specification, section 4).
      - queue_race, random
-     - open
+     - closed
    * - 13
      - The accept decision waited for the segmenter, and the next frame's
        context read waited for that decision. Back-to-back 64-byte frames
@@ -176,7 +176,7 @@ that covers each.
      - The decision is made when the last beat enters the parser, with
        segments claimed by uncompressed size (Specification, section 2.3).
      - workload (``ingress_frame_cycles``), drops
-     - open
+     - closed
    * - 14
      - A remote reset was applied asynchronously to logic of a domain that
        keeps running. Arriving in mid-cycle, it could clear ``fr_last``
@@ -189,7 +189,7 @@ that covers each.
        synchronizers, so the clear always comes first (Specification,
        section 7.1).
      - reset_core, reset_modem, reset_apb, sign-off crossing check
-     - open
+     - closed
    * - 15
      - A modem reset cuts a packet. ``fr_valid`` falls without ``fr_last``,
        and the framer joins the next packet's words to the cut one.
@@ -197,7 +197,7 @@ that covers each.
      - One abort word after every modem reset, before any new packet
        (Interface Specification, sections 8 and 13.2).
      - reset_modem
-     - open
+     - closed
    * - 16
      - A new template is installed while frames compressed with the old one
        are still queued. The far end, already given the new template,
@@ -212,7 +212,7 @@ that covers each.
        c3 loads an update of its flow), 4 (an install right after the
        far-end update) and 5 (a far-end update that overtakes an old frame
        taken by the framer).
-     - open
+     - closed
    * - 17
      - Frames of one flow with different DSCP values go to different classes
        and leave in another order. A header with only the low sequence bits
@@ -221,7 +221,7 @@ that covers each.
      - Every compressed header carries the full 32-bit sequence number
        (Interface Specification, section 5.5).
      - context, random, message model of ``make model``
-     - open
+     - closed
 
 3 Checks without a fault
 ========================

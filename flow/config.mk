@@ -42,6 +42,9 @@ export TYP_LIB_FILES    = $(STDCELL_LIB)_typ_1p20V_25C.lib \
                           $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 export LIB_FILES        = $(SLOW_LIB_FILES)
 
+# Wire estimates in every stage, fitted to the extracted layout
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -85,8 +88,49 @@ export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/report_place.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters
+# hold at most eight sinks. Trunk buffers every 300 um gave 1.9 ns of
+# insertion on clk_core and 0.5 ns of spread on clk_modem at placement,
+# against 2.1 ns and 0.7 ns at 200 um and 2.8 ns at 100 um. Only the root
+# nets get a tree: each copied clock gate drives its few registers itself
+# (clone_clock_gates.tcl).
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size 8 -distance_between_buffers 300 \
+                                -clk_nets {clk_core clk_modem pclk}
+
+# Timing is repaired in the hook, once the macro branches are hung and the
+# port delays count from the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
+export SETUP_SLACK_MARGIN     = 0.1
+
+# At 0.05 ns a few shift paths still missed hold by up to 30 ps once routed.
+export HOLD_SLACK_MARGIN      = 0.1
+
+# Nets that detour round the SRAMs extract above their global-route
+# estimate, and 26 pins ended over Liberty's 300 fF at sign-off, so the
+# design repair keeps 30% below the capacitance and slew limits.
+export CAP_MARGIN             = 30
+export SLEW_MARGIN            = 30
+
+# Stage summaries come from report_stage.tcl.
+export SKIP_REPORT_METRICS    = 1
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/report_global_route.tcl
+
+# Decap cells next to signal wires break the kit's Metal1 spacing.
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/report_final.tcl

@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk  Implementation targets for winkle_tm through placement
+# flow.mk  Implementation targets for winkle_tm
 # ============================================================================
 
 FLOW_HOME   ?= /opt/orfs/flow
@@ -11,6 +11,10 @@ FLOW_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/winkle_tm/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/winkle_tm/base
 FLOW_STAMPS  = $(FLOW_WORK)/stamps
 PLACED_ODB   = $(FLOW_RESULTS)/3_place.odb
+CTS_ODB      = $(FLOW_RESULTS)/4_cts.odb
+GRT_ODB      = $(FLOW_RESULTS)/5_1_grt.odb
+ROUTED_ODB   = $(FLOW_RESULTS)/5_route.odb
+FINAL_GDS    = $(FLOW_RESULTS)/6_final.gds
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -24,9 +28,16 @@ RTL_FILES        ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_INPUTS      = $(RTL_FILES) flow/config.mk flow/synth_keep.tcl flow/scan_flops.lib \
                     flow/scan_connect.tcl constraints/func.sdc
 FLOORPLAN_INPUTS  = flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
-                    flow/tapcell.tcl flow/pdn.tcl
+                    flow/tapcell.tcl flow/pdn.tcl flow/layer_rc.tcl
 PLACE_INPUTS      = flow/place.tcl flow/pins.tcl flow/macro_latency.sdc \
                     flow/report_place.tcl
+CTS_INPUTS        = flow/cts_prepare.tcl flow/share_ties.tcl flow/scan_stitch.tcl \
+                    flow/clone_clock_gates.tcl flow/cts_finish.tcl flow/clock_fanout.tcl \
+                    flow/skew_schedule.tcl flow/skew_schedule.tsv flow/flow.sdc \
+                    flow/report_stage.tcl
+GRT_INPUTS        = flow/global_route.tcl flow/report_global_route.tcl
+ROUTE_INPUTS      =
+FINAL_INPUTS      = flow/report_final.tcl
 
 # A stage runs again when the content of its inputs or of the stage before
 # it changes. File dates are not looked at, so a fresh checkout or a touch
@@ -50,7 +61,7 @@ endef
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan place cts route final
+.PHONY: synth floorplan place cts grt route final
 
 synth:
 	$(call run_stage,synth,$(SYNTH_INPUTS),,do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_RESULTS)/1_synth.odb)
@@ -61,9 +72,21 @@ floorplan: synth
 place: floorplan
 	$(call run_stage,place,$(PLACE_INPUTS),$(FLOW_STAMPS)/floorplan,do-place,$(PLACED_ODB))
 
-cts route final:
-	@echo "$@: this stage is not written yet"
-	@exit 1
+cts: place
+	$(call run_stage,cts,$(CTS_INPUTS),$(FLOW_STAMPS)/place,do-cts,$(CTS_ODB))
+
+# Global routing is a stage of its own, so that congestion and timing can
+# be judged before the detailed router runs.
+grt: cts
+	$(call run_stage,grt,$(GRT_INPUTS),$(FLOW_STAMPS)/cts,do-5_1_grt,$(GRT_ODB))
+
+route: grt
+	$(call run_stage,route,$(ROUTE_INPUTS),$(FLOW_STAMPS)/grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTED_ODB))
+
+# The GDS is streamed from the results folder, where the KLayout technology
+# file finds the LEF views.
+final: route
+	$(call run_stage,final,$(FINAL_INPUTS),$(FLOW_STAMPS)/route,do-final do-gds,$(FINAL_GDS))
 
 # ----------------------------------------------------------------------------
 # Checks on the placed database

@@ -36,5 +36,5 @@ view.max_hier()
 view.zoom_fit()
 
 # Keep the picture small enough for the README
-view.save_image(picture, 1200, 750)
+view.save_image(picture, 960, 600)
 print(f"layout_picture: wrote {picture}")

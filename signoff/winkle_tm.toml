@@ -13,8 +13,8 @@ layout  = "6_final"
 # Files from the flow
 # ----------------------------------------------------------------------------
 # 1_synth.v is the synthesized netlist once the scan enable is tied to
-# every scan flop. Before routing, -D layout=3_place judges the placed
-# database.
+# every scan flop. The chains are stitched at the start of clock tree
+# synthesis. Before routing, -D layout=3_place judges the placed database.
 [files]
 synth = "$results/1_synth.v"
 odb   = "$results/$layout.odb"
@@ -59,17 +59,6 @@ reason = "scan flops are mapped in synthesis and the chains are stitched after p
 what   = "unread_input"
 names  = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "the bridge ignores the protection type, registers are word aligned, and a transfer opens on apb_psel alone"
-
-# Both scan entries go once the chains are stitched after placement.
-[[allow]]
-what   = "unread_input"
-names  = ["scan_in"]
-reason = "scan inputs reach the chains only when they are stitched after placement"
-
-[[allow]]
-what   = "constant_output"
-names  = ["scan_out"]
-reason = "scan outputs are tied low in the RTL until the chains are stitched after placement"
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings
