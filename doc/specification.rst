@@ -164,9 +164,11 @@ PCP map or ``DEFAULT_CLASS`` in two registered steps. A value of
 ``NUM_CLASSES`` or more is taken as ``NUM_CLASSES`` - 1, whichever of the
 three gave it.
 
-Stage B waits at a header point while the previous header is still held, and
+Stage B waits at a header point while the previous header is still held,
+unless that header is in its last context-loop cycle (c3), in which case the
+new header is loaded at the edge where the old one is last used. It also waits
 at a last beat while four frames have ended in the parser but not yet in the
-segmenter. It also waits when the compressor's holding FIFO is full.
+segmenter, and when the compressor's holding FIFO is full.
 ``sw_tready`` is low while the skid buffer holds three beats or more and while
 the core domain is in reset. After every core reset a resync flag marks the
 next frame that ends, which is the partial frame up to the first ``sw_tlast``.
