@@ -15,5 +15,5 @@ r03a   b636a44                     routed, GDS        -1.600      -117.25     -0
 r03b   b636a44                     routed, GDS        -0.620      -15.19      -0.190 (slow)    0         0 (router) 1,073,395
 =====  ==========================  =================  ==========  ==========  ===============  ========  =========  ====================
 
-Records: r01_first_synthesis.rst, r02_first_placement.rst, r03_first_full_pass.rst.
+Records: r01_first_synthesis.rst, r02_first_placement.rst, r03_first_full_pass.rst, r04_first_signoff.rst.
 The skew schedule as measured is in skew_schedule.rst.
