@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Run 01: first synthesis and class count
-=====================================
+=======================================
 
 1 Purpose
 =========

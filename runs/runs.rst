@@ -6,14 +6,15 @@ The table below lists the runs that decided something. Timing is at the slow
 corner for setup and the worse corner for hold, in ns; area is standard-cell
 area without fill.
 
-=====  ==========================  =================  ==========  ==========  ===============  ========  =========  ====================
-Run    RTL commit                  Stage reached      WNS         TNS         Hold WNS         Overflow  DRC        Cell area (um2)
-=====  ==========================  =================  ==========  ==========  ===============  ========  =========  ====================
-r01    8fa177a                     synthesis          n/a         n/a         n/a              n/a       n/a        895,230 (4 classes)
-r02    6d4293f + control (8 cl.)   placement          +0.19       0           not timed        n/a       n/a        1,018,000 (8 classes)
-r03a   b636a44                     routed, GDS        -1.600      -117.25     -0.070 (slow)    0         0 (router) 1,070,119
-r03b   b636a44                     routed, GDS        -0.620      -15.19      -0.190 (slow)    0         0 (router) 1,073,395
-=====  ==========================  =================  ==========  ==========  ===============  ========  =========  ====================
+=====  ==========================  =================  ==========  ==========  ===============  ========  ==========  ====================
+Run    RTL commit                  Stage reached      WNS         TNS         Hold WNS         Overflow  DRC         Cell area (um2)
+=====  ==========================  =================  ==========  ==========  ===============  ========  ==========  ====================
+r01    8fa177a                     synthesis          n/a         n/a         n/a              n/a       n/a         895,230 (4 classes)
+r02    6d4293f + control (8 cl.)   placement          +0.19       0           not timed        n/a       n/a         1,018,000 (8 classes)
+r03a   b636a44                     routed, GDS        -1.600      -117.25     -0.070 (slow)    0         0 router    1,070,119
+r03b   b636a44                     routed, GDS        -0.620      -15.19      -0.190 (slow)    0         0 router    1,073,395
+r04    b636a44                     sign-off run       -1.274      n/a         -0.178 (slow)    0         0 deck      1,073,395
+=====  ==========================  =================  ==========  ==========  ===============  ========  ==========  ====================
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst, r03_first_full_pass.rst, r04_first_signoff.rst.
 The skew schedule as measured is in skew_schedule.rst.
