@@ -39,3 +39,13 @@ through the chain ends. The gate simulation failed on every run because the
 netlist still carried the compressor's variable EtherType select; it has not
 been rerun since the fix. Not yet traced: the rtl items (registers, macros),
 the grid item (pins), and the electrical misses.
+
+A second run on the same RTL, after the flow fixes now committed (wire
+capacitance fitted to the extraction, repair margins, clock-tree fanout and
+supply connection), passed grid and constrained as well. It left func setup
+at -0.930 ns (85 endpoints, slow corner), met func hold at every corner
+(+0.007 ns fast), met shift setup (+2.62 ns), and missed shift hold on the
+scan_in paths by 0.086 ns, three clock pins at 411 ps of slew and one pin
+at 303 fF. Gate simulation stopped because the bench requires scan_out to be
+0 in mode func, which a stitched netlist does not give, so power and IR drop
+still could not run.
