@@ -335,8 +335,14 @@ module wtm_context
     end
   end
 
+  // The data registers load in every c3, whatever the compare gives: only
+  // pending_valid and awaiting depend on it, so the 96-bit compare ends on a
+  // few flops instead of the load enables of 140. After a c3 that does not
+  // compress, pending_valid is 0 and the loaded values are never read
+  // (bypass, write back and install_hits_pending all need pending_valid or
+  // awaiting).
   always_ff @(posedge clk) begin
-    if (c3 && compress) begin
+    if (c3) begin
       pending_id       <= hdr_id;
       pending_flow     <= hdr_flow;
       pending_template <= context_template;
@@ -458,6 +464,7 @@ module wtm_context
       a_read_after_decision: assert (!read_issue || !awaiting);
       a_command_outside_loop: assert (!command_go || !loop_busy);
       a_comp_room: assert (!comp_push || comp_room);
+      a_awaiting_pending: assert (!awaiting || pending_valid);
       a_retire_drop: assert (!retire_drop_valid || (in_flight[retire_drop_epoch] != 5'd0));
       a_retire_enq: assert (!retire_enq_valid || (in_flight[retire_enq_epoch] != 5'd0));
     end
