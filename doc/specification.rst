@@ -608,7 +608,8 @@ in ``u_ingress.flow_context``, those of port A of ``link_ram`` in
 ``u_ingress.segmenter`` and those of port B in ``u_egress.u_readout``.
 
 Every macro input pin that changes is driven by a flip-flop without reset,
-with nothing but wire between them. An asynchronous reset therefore never
+with no logic between them. Buffers and the delay cells of hold repair may
+be placed on the way. An asynchronous reset therefore never
 changes a macro input between clock edges, where it could write a random word.
 Pins that never change are tied instead. The bit masks of the buffer banks,
 the context macros and port A of ``link_ram`` are tied to all ones, since

@@ -6,6 +6,7 @@ FLOW_RESULTS        ?= build/flow/results/ihp-sg13g2/winkle_tm/base
 FLOW_LOGS           ?= build/flow/logs/ihp-sg13g2/winkle_tm/base
 
 SCRIPT_WORK         ?= build/scripts
+PINRULE_WORK        ?= build/pinrule
 SCRIPT_REPORTS      ?= build/reports
 SCRIPT_THREADS      ?= 2
 OPENROAD_SCRIPT      = openroad -no_init -no_splash -threads $(SCRIPT_THREADS) -exit
@@ -22,11 +23,12 @@ FLOORPLAN_ODB       ?= $(FLOW_RESULTS)/2_floorplan.odb
 FOUR_STATE_NETLISTS ?= $(FLOW_RESULTS)/1_synth.v $(FLOW_RESULTS)/6_final.v
 SCAN_NETLIST        ?= $(FLOW_RESULTS)/6_final.v
 SCAN_CHAIN_TABLE    ?= $(FLOW_RESULTS)/scan_chains.tsv
+PINRULE_ODB         ?= $(FLOW_RESULTS)/6_final.odb
 SKEW_DOC            ?= doc/skew_schedule.rst
 SKEW_RUN            ?= runs/skew_schedule.rst
 
-.PHONY: own-checks skew hold-budget four-state scan-shift
-.PHONY: own-checks-bad skew-bad hold-budget-bad four-state-bad scan-shift-bad
+.PHONY: own-checks skew hold-budget four-state scan-shift pin-rule
+.PHONY: own-checks-bad skew-bad hold-budget-bad four-state-bad scan-shift-bad pin-rule-bad
 
 # ----------------------------------------------------------------------------
 # Measurements
@@ -35,7 +37,7 @@ SKEW_RUN            ?= runs/skew_schedule.rst
 # listed at the end.
 own-checks:
 	@failed=""; \
-	for check in skew hold-budget four-state scan-shift; do \
+	for check in skew hold-budget four-state scan-shift pin-rule; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -68,6 +70,9 @@ four-state:
 scan-shift:
 	scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAIN_TABLE) $(SCRIPT_WORK)/scan_shift
 
+pin-rule:
+	PINRULE_ODB=$(PINRULE_ODB) $(OPENROAD_SCRIPT) scripts/macro_pin_reset.tcl
+
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
@@ -80,7 +85,8 @@ own-checks-bad:
 	for entry in "skew-bad|^MISS  pclk port register u_apb_bridge.apb_pready" \
 	             "hold-budget-bad|^MISS  hold-buffer area" \
 	             "four-state-bad|^four_state_tb: fr_valid is x" \
-	             "scan-shift-bad|^scan_shift_tb: chain 0 gave"; do \
+	             "scan-shift-bad|^scan_shift_tb: chain 0 gave" \
+	             "pin-rule-bad|^MISS  u_egress.u_buffer.buf_ram0.sram A_ADDR\[0\] driven by"; do \
 	  target=$${entry%%|*}; \
 	  pattern=$${entry#*|}; \
 	  log=$(SCRIPT_WORK)/$$target.log; \
@@ -120,3 +126,10 @@ scan-shift-bad:
 	  $(SCRIPT_WORK)/scan_shift_bad/break_scan_chain.v
 	scripts/scan_shift.sh $(SCRIPT_WORK)/scan_shift_bad/break_scan_chain.v $(SCAN_CHAIN_TABLE) \
 	  $(SCRIPT_WORK)/scan_shift_bad
+
+pin-rule-bad:
+	@mkdir -p $(PINRULE_WORK)
+	@rm -f $(PINRULE_WORK)/reset_pin_register.odb
+	PINRULE_ODB=$(PINRULE_ODB) BAD_ODB=$(PINRULE_WORK)/reset_pin_register.odb \
+	  $(OPENROAD_SCRIPT) tests/cases/reset_pin_register.tcl
+	PINRULE_ODB=$(PINRULE_WORK)/reset_pin_register.odb $(OPENROAD_SCRIPT) scripts/macro_pin_reset.tcl
