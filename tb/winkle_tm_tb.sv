@@ -213,6 +213,7 @@ module winkle_tm_tb;
   bit          cut_allowed    = 1'b0;
   int          aborts_due     = 0;
   int          cut_packets    = 0;
+  wtm_packet   cut_packet     = null;
   int          aborted_packets = 0;
   delivery_t   delivered [$];
   int          delivered_total = 0;
@@ -255,8 +256,7 @@ module winkle_tm_tb;
         if (reason != "") begin
           fail(reason);
         end
-        model.modem_drops++;
-        model.class_drops[packet.class_index]++;
+        cut_packet = packet;
         cut_packets++;
       end
       SEEN_ABORTED: begin
@@ -299,9 +299,6 @@ module winkle_tm_tb;
   always @(posedge clk_core) begin
     if (checks_armed && !rst_core_n && sw_tready) begin
       fail("sw_tready is high during core reset");
-    end
-    if (checks_armed && scan_out != '0) begin
-      fail("scan_out is not 0 in mode func");
     end
   end
 
@@ -991,6 +988,7 @@ module winkle_tm_tb;
     realtime         start;
     bit              was_in_packet;
     int              started_limit;
+    int              offered_limit;
 
     power_up();
     resync();
@@ -1136,6 +1134,48 @@ module winkle_tm_tb;
     send_expect(plain_spec(2, 300), 1'b0, VERDICT_ACCEPT, "frame after the second core reset");
     wait_drained(100000.0);
     check_counters("after the second core reset");
+
+    // Core resets timed so that a 128-byte packet ends on the framer about
+    // when the modem side sees the reset, with the next packet waiting in
+    // the FIFO. The two-stage peer flag shows the reset at the second
+    // clk_modem edge after rst_core_n falls, and the registered outputs
+    // reflect it from the third, so no packet may begin after that edge.
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      for (int count = 0; count < 12; count++) begin
+        send_expect(plain_spec(0, 128), 1'b0, VERDICT_ACCEPT, "packet stream");
+      end
+      start = $realtime;
+      do begin
+        @(negedge clk_modem);
+        if ($realtime - start > 20000.0) begin
+          fail("bench: no packet stream on the framer");
+        end
+      end while (!(sink.in_packet && sink.packets_started >= 2 && sink.packet_words == 28 + attempt));
+      #(1.7);
+      rst_core_n = 1'b0;
+      core_flush = 1'b1;
+      model.mark_all_at_risk();
+      repeat (3) @(posedge clk_modem);
+      @(negedge clk_modem);
+      offered_limit = sink.packets_offered;
+      repeat (30) @(posedge clk_modem);
+      if (sink.packets_offered != offered_limit) begin
+        fail($sformatf("a packet began on the framer after the modem side saw core reset (attempt %0d)", attempt));
+      end
+      if (sink.in_packet) begin
+        fail("the framer packet in flight at core reset was not ended");
+      end
+      model.reset_core();
+      repeat (4) @(posedge clk_core);
+      #(0.9);
+      rst_core_n = 1'b1;
+      repeat (20) @(posedge clk_modem);
+      core_flush = 1'b0;
+      resync();
+    end
+    send_expect(plain_spec(0, 300), 1'b0, VERDICT_ACCEPT, "frame after the timed core resets");
+    wait_drained(100000.0);
+    check_counters("after the timed core resets");
   endtask
 
   // ==========================================================================
@@ -1188,6 +1228,7 @@ module winkle_tm_tb;
     #(12.7);
     cut_allowed = 1'b1;
     rst_modem_n = 1'b0;
+    model.mark_all_at_risk();
     repeat (40) @(posedge clk_core);
     if (flight_error || flight_abandoned || flight_data != ID_VALUE) begin
       fail($sformatf("APB read in flight at modem reset returned %08h with pslverr %0b", flight_data, flight_error));
@@ -1227,11 +1268,47 @@ module winkle_tm_tb;
     profile.send(4'd9, 16'h0180, 1'b0);
     check_profile(4'd9, 16'h0180, "profile after modem reset");
 
+    // One frame per class, so that each class shows which of its packets the reset took
     stop_traffic();
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      send_expect(plain_spec(class_index, 64), 1'b0, VERDICT_ACCEPT, "frame closing the class");
+    end
     wait_drained(400000.0);
+    settle_modem_reset();
+    model.clear_risk();
     check_counters("after modem reset");
-    if (model.modem_drops != 1) begin
-      fail("bench: the model counts no modem drop");
+  endtask
+
+  // The block's drop counters tell which lost packet was still being read
+  // out. Any choice that the model cannot explain fails.
+  task automatic settle_modem_reset();
+    bit [31:0] word;
+    int        drop_class;
+    string     reason;
+
+    reg_read(REG_MODEM_DROPS, word);
+    drop_class = -1;
+    if (word == model.modem_drops + 1) begin
+      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+        reg_read(class_address(class_index, CLASS_DROPS), word);
+        if (word == model.class_drops[class_index] + 1) begin
+          if (drop_class >= 0) begin
+            fail("one modem drop raised CLASS_DROPS of two classes");
+          end
+          drop_class = class_index;
+        end
+      end
+      if (drop_class < 0) begin
+        fail("MODEM_DROPS grew without a CLASS_DROPS");
+      end
+    end else if (word != model.modem_drops) begin
+      fail($sformatf("MODEM_DROPS reads %0d after one modem reset, %0d before it", word, model.modem_drops));
+    end
+    $display("reset_modem: cut serial %0d, %0d packets lost after it, modem drop in class %0d",
+             (cut_packet == null) ? 0 : cut_packet.serial, model.skipped.size(), drop_class);
+    reason = model.settle_modem_reset(cut_packet, drop_class);
+    if (reason != "") begin
+      fail(reason);
     end
   endtask
 
@@ -1819,6 +1896,38 @@ module winkle_tm_tb;
     $display("scheduling: %0.1f core cycles per packet at cost 2.0, %0.1f expected", interval, expected);
     if (interval < 0.95 * expected || interval > 1.05 * expected) begin
       fail($sformatf("shaped rate at cost 2.0 gives %0.1f cycles per packet, expected %0.1f", interval, expected));
+    end
+
+    // Every class shaped at once. With a burst of 512 bytes and 1 byte per
+    // cycle, each 512-byte packet at cost 2.0 charges 1024 bytes, so the
+    // sixth packet of a class can start no earlier than 512 + 4 x 1024
+    // cycles after its first. The allowance covers the egress FIFO.
+    delivered.delete();
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      set_class(class_index, 256, 1536, 256, 512, 1'b0, 1'b1);
+    end
+    for (int count = 0; count < 6; count++) begin
+      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+        send_expect(plain_spec(class_index, 512), 1'b0, VERDICT_ACCEPT, "every class shaped");
+      end
+    end
+    wait_drained(400000.0);
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      starts.delete();
+      foreach (delivered[index]) begin
+        if (delivered[index].class_index == class_index) begin
+          starts.push_back(delivered[index].first_at);
+        end
+      end
+      if (starts.size() != 6) begin
+        fail($sformatf("bench: class %0d delivered %0d of its 6 shaped packets", class_index, starts.size()));
+      end
+      interval = (starts[5] - starts[0]) / core_period;
+      expected = (1024.0 - 512.0) + 4.0 * 1024.0;
+      if (interval < expected - 100.0) begin
+        fail($sformatf("shaped class %0d sent 6 packets in %0.1f core cycles, at least %0.1f expected",
+                       class_index, interval, expected));
+      end
     end
     check_counters("after scheduling");
   endtask

@@ -38,6 +38,7 @@ module wtm_framer_sink
   realtime         first_at         = 0.0;
   int              packet_words     = 0;
   int              packets_started  = 0;
+  int              packets_offered  = 0;
   longint unsigned words            = 0;
   bit              stalled          = 1'b0;
 
@@ -93,6 +94,11 @@ module wtm_framer_sink
       end
       held = 1'b0;
     end else begin
+
+      // First word of a packet, counted when it is first presented
+      if (valid && !error && !in_packet && !held) begin
+        packets_offered++;
+      end
 
       // A presented word must stay until it is taken
       if (held && !(valid && data == held_data && keep == held_keep && last == held_last

@@ -56,6 +56,7 @@ package wtm_model_pkg;
   localparam bit [1:0] OP_SUSPEND   = 2'd3;
 
   localparam int SEGMENT_BYTES = 64;
+  localparam int FIFO_WORDS    = 16;
 
   // Register kinds
   typedef enum int {
@@ -520,6 +521,9 @@ package wtm_model_pkg;
     realtime   transient_until;
     realtime   transient_window;
 
+    // Packets at risk that a later packet of their class overtook
+    wtm_packet skipped [$];
+
     // Expected counters
     int unsigned rx_frames;
     int unsigned rx_drops;
@@ -570,6 +574,7 @@ package wtm_model_pkg;
         context_valid[flow] = 1'b0;
       end
       by_serial.delete();
+      skipped.delete();
       epoch              = 1'b0;
       suspend_reject     = 1'b0;
       used_segments      = 0;
@@ -904,6 +909,7 @@ package wtm_model_pkg;
           return $sformatf("class %0d out of order: serial %0d arrived before serial %0d",
                            class_index, serial, queue[class_index][0].serial);
         end
+        skipped.push_back(queue[class_index][0]);
         release_packet(queue[class_index][0]);
       end
       difference = data_difference(seen, packet.data, 1'b0);
@@ -1001,6 +1007,7 @@ package wtm_model_pkg;
     endfunction
 
     function void mark_all_at_risk();
+      skipped.delete();
       for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
         foreach (queue[class_index][position]) begin
           queue[class_index][position].at_risk = 1'b1;
@@ -1014,6 +1021,64 @@ package wtm_model_pkg;
           queue[class_index][position].at_risk = 1'b0;
         end
       end
+    endfunction
+
+    // Counts the packets that a modem reset took, given the class whose drop
+    // counter the block raised (-1 for none). They are the packet cut at the
+    // framer and the packets read out after it. Only the last of them can be
+    // the one still being read out, which is dropped, and the others were
+    // read in full into the egress FIFO and count as sent.
+    function string settle_modem_reset(wtm_packet cut, int drop_class);
+      wtm_packet lost [$];
+      wtm_packet dropped;
+      int        read_words;
+
+      if (cut != null) begin
+        lost.push_back(cut);
+      end
+      foreach (skipped[index]) begin
+        lost.push_back(skipped[index]);
+      end
+
+      // Dropped packet
+      dropped = null;
+      if (drop_class >= 0) begin
+        if (skipped.size() == 0) begin
+          dropped = cut;
+        end
+        foreach (skipped[index]) begin
+          if (skipped[index].class_index == drop_class) begin
+            dropped = skipped[index];
+          end
+        end
+        if (dropped == null || dropped.class_index != drop_class) begin
+          return $sformatf("modem drop counted in class %0d, which lost no packet read out last (%0d lost)",
+                           drop_class, lost.size());
+        end
+      end
+
+      // Packets read in full must have fitted the egress FIFO together
+      read_words = 0;
+      foreach (skipped[index]) begin
+        if (skipped[index] != dropped) begin
+          read_words += (skipped[index].data.size() + 7) / 8;
+        end
+      end
+      if (read_words > FIFO_WORDS) begin
+        return $sformatf("%0d packets lost after the cut one hold %0d words, more than the egress FIFO",
+                         skipped.size(), read_words);
+      end
+
+      foreach (lost[index]) begin
+        if (lost[index] == dropped) begin
+          modem_drops++;
+          class_drops[lost[index].class_index]++;
+        end else begin
+          class_tx[lost[index].class_index]++;
+        end
+      end
+      skipped.delete();
+      return "";
     endfunction
 
     // ------------------------------------------------------------------------
