@@ -67,7 +67,9 @@ scan_out        out  SCAN_CHAINS  shift      Scan chain outputs, tied 0 in the R
 
 In mode ``func`` the testbench holds ``scan_en``, ``scan_mode`` and ``scan_in``
 at 0. The scan chains are stitched after placement, so ``scan_out`` is
-constant 0 in RTL simulation.
+constant 0 in RTL simulation. In the stitched netlist each ``scan_out`` bit
+follows the last flip-flop of its chain, and in mode ``func`` it carries no
+meaning.
 
 3 Clocks and resets
 ===================
