@@ -719,6 +719,26 @@ module winkle_tm_tb;
     end
   endtask
 
+  // Frames queued at once go out back to back, without a gap between them
+  task automatic send_burst(input frame_spec_t specs [$], output verdict_t verdicts [$]);
+    int first_ticket;
+    first_ticket = frame_issued + 1;
+    foreach (specs[index]) begin
+      frame_requests.push_back(make_frame(specs[index]));
+      frame_users.push_back(1'b0);
+      frame_issued++;
+    end
+    -> frame_requested;
+    while (frame_served < frame_issued) begin
+      @(frame_answered);
+    end
+    verdicts.delete();
+    for (int ticket = first_ticket; ticket <= frame_issued; ticket++) begin
+      verdicts.push_back(frame_verdicts[ticket]);
+      frame_verdicts.delete(ticket);
+    end
+  endtask
+
   task automatic idle_core(input int cycles);
     repeat (cycles) @(posedge clk_core);
   endtask
@@ -1767,6 +1787,40 @@ module winkle_tm_tb;
   // Run: scheduling
   // ==========================================================================
 
+  // Order of service under deficit round robin for packets that are all
+  // queued before the first choice, from the pointer's reset position
+  function automatic void drr_order(input int classes [$], input int lengths [$], input int quanta [NUM_CLASSES],
+                                    output int order [$]);
+    int queued [NUM_CLASSES][$];
+    int deficit [NUM_CLASSES];
+    int pointer;
+    int left;
+    foreach (classes[index]) begin
+      queued[classes[index]].push_back(lengths[index]);
+    end
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      deficit[class_index] = 0;
+    end
+    order.delete();
+    pointer = NUM_CLASSES - 1;
+    left    = classes.size();
+    while (left > 0) begin
+      pointer = (pointer + 1) % NUM_CLASSES;
+      if (queued[pointer].size() == 0) begin
+        continue;
+      end
+      deficit[pointer] += quanta[pointer];
+      while (queued[pointer].size() != 0 && queued[pointer][0] <= deficit[pointer]) begin
+        deficit[pointer] -= queued[pointer].pop_front();
+        order.push_back(pointer);
+        left--;
+      end
+      if (queued[pointer].size() == 0) begin
+        deficit[pointer] = 0;
+      end
+    end
+  endfunction
+
   task automatic run_scheduling();
     flow_entry_t flows [$];
     int          rank [NUM_CLASSES];
@@ -1780,6 +1834,10 @@ module winkle_tm_tb;
     real         expected;
     int          first_index;
     bit          shaped_sent;
+    int          order_classes [$];
+    int          order_lengths [$];
+    int          quanta [NUM_CLASSES];
+    int          expected_order [$];
 
     top_class    = NUM_CLASSES - 1;
     next_class   = NUM_CLASSES - 2;
@@ -1847,6 +1905,44 @@ module winkle_tm_tb;
     $display("scheduling: DRR sent %0d, %0d and %0d packets by the last of class 0", counts[0], counts[1], counts[2]);
     if (counts[1] < 8 || counts[1] > 12 || counts[2] < 4 || counts[2] > 6) begin
       fail($sformatf("DRR shares %0d:%0d:%0d, expected about 36:12:6", counts[0], counts[1], counts[2]));
+    end
+
+    // DRR order with packets queued behind a packet in flight. The plug of
+    // class 0 leaves 64 bytes of its 1600-byte quantum, which the 64-byte
+    // packet queued behind it fits, so that packet goes before class 1. The
+    // plug is alone when chosen and the rest are queued before it ends, so
+    // the order is that of all packets queued at once.
+    reg_write(class_address(0, CLASS_QUANTUM), 32'd1600);
+    reg_write(class_address(1, CLASS_QUANTUM), 32'd256);
+    freeze(0);
+    order_classes = '{0};
+    order_lengths = '{1536};
+    for (int count = 0; count < 3; count++) begin
+      send_expect(plain_spec(0, 64 + 8 * count), 1'b0, VERDICT_ACCEPT, "behind the plug");
+      send_expect(plain_spec(1, 128), 1'b0, VERDICT_ACCEPT, "quantum 256");
+      send_expect(plain_spec(1, 128), 1'b0, VERDICT_ACCEPT, "quantum 256");
+      order_classes = {order_classes, 0, 1, 1};
+      order_lengths = {order_lengths, 64 + 8 * count, 128, 128};
+      idle_core(40);
+    end
+    delivered.delete();
+    thaw();
+    wait_drained(200000.0);
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      quanta[class_index] = 1536;
+    end
+    quanta[0] = 1600;
+    quanta[1] = 256;
+    drr_order(order_classes, order_lengths, quanta, expected_order);
+    if (delivered.size() != expected_order.size()) begin
+      fail($sformatf("bench: %0d packets delivered behind the plug, %0d sent", delivered.size(),
+                     expected_order.size()));
+    end
+    foreach (expected_order[index]) begin
+      if (index < delivered.size() && delivered[index].class_index != expected_order[index]) begin
+        fail($sformatf("DRR order: packet %0d came from class %0d, class %0d expected", index,
+                       delivered[index].class_index, expected_order[index]));
+      end
     end
 
     // Shaper: 518-byte frames compress to 512, RATE 512 gives 2 bytes per cycle
@@ -1938,6 +2034,8 @@ module winkle_tm_tb;
 
   task automatic run_drops();
     frame_spec_t spec;
+    frame_spec_t specs [$];
+    verdict_t    verdicts [$];
 
     power_up();
     resync();
@@ -1983,6 +2081,28 @@ module winkle_tm_tb;
     end
     check_counters("after classes beyond the last");
     program_maps();
+
+    // Runts back to back with longer frames. Each runt claims a segment and
+    // gives it back only when the segmenter reaches its end, so several
+    // unused claims are held at once.
+    for (int round = 0; round < 2; round++) begin
+      specs.delete();
+      for (int count = 0; count < 12; count++) begin
+        specs.push_back(plain_spec(count % NUM_CLASSES, 1 + count % 8));
+        specs.push_back(plain_spec(count % NUM_CLASSES, 1 + count % 5));
+        specs.push_back(frame_spec(FRAME_IPV6_UDP, 2, count % NUM_CLASSES, 73 + count % 7 + 100 * round,
+                                   make_tuple(3, 1'b1)));
+      end
+      send_burst(specs, verdicts);
+      foreach (verdicts[index]) begin
+        if (verdicts[index] != ((index % 3 == 2) ? VERDICT_ACCEPT : VERDICT_SHORT)) begin
+          fail($sformatf("bench: frame %0d of the runt burst gives verdict %s in the model", index,
+                         verdicts[index].name()));
+        end
+      end
+      wait_drained(100000.0);
+    end
+    check_counters("after runts between frames");
 
     // Class limit, with egress frozen
     reg_write(class_address(LIMITED_CLASS, CLASS_LIMIT), 32'd4);
