@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/clock_fanout.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
 source $::env(FLOW_DIR)/skew_schedule.tcl
 
 # ----------------------------------------------------------------------------

@@ -33,6 +33,7 @@ PLACE_INPUTS      = flow/place.tcl flow/pins.tcl flow/macro_latency.sdc \
                     flow/report_place.tcl
 CTS_INPUTS        = flow/cts_prepare.tcl flow/share_ties.tcl flow/scan_stitch.tcl \
                     flow/clone_clock_gates.tcl flow/cts_finish.tcl flow/clock_fanout.tcl \
+                    flow/clock_balance.tcl \
                     flow/skew_schedule.tcl flow/skew_schedule.tsv flow/flow.sdc \
                     flow/report_stage.tcl
 GRT_INPUTS        = flow/global_route.tcl flow/report_global_route.tcl

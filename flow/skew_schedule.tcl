@@ -19,6 +19,12 @@ set approach  [expr {round(60.0 * $dbu)}]
 set tolerance 0.05e-9
 set rounds    8
 
+# The register tree reads slower at placement than once extracted, and the
+# branch trunks of large buffers hardly change, so every offset shrank by
+# 0.14 to 0.23 ns from this stage to the routed layout of run 03b. The
+# branches are therefore padded to their target less this lead.
+set extraction_lead 0.15e-9
+
 # ----------------------------------------------------------------------------
 # Schedule table
 # ----------------------------------------------------------------------------
@@ -106,7 +112,7 @@ dict for {macro iterms} $by_macro {
     foreach pattern $patterns {
       if {$group eq "" && $row_clock eq $clock && [string match $pattern $macro]} {
         set group  $name
-        set offset [expr {$target * 1e-9}]
+        set offset [expr {$target * 1e-9 - $extraction_lead}]
       }
     }
   }
@@ -277,7 +283,7 @@ foreach branch $branches {
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 set report [open $::env(REPORTS_DIR)/4_skew_schedule.rpt w]
-puts $report [format "%-40s %-10s %10s %10s %10s %6s" macro group target_ns slow_ns fast_ns pads]
+puts $report [format "%-40s %-10s %10s %10s %10s %6s" macro group aim_ns slow_ns fast_ns pads]
 set missed 0
 foreach branch $branches {
   set clock  [dict get $branch clock]
