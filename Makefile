@@ -49,7 +49,7 @@ ci: ci-function place check-floorplan signoff-early
 # ----------------------------------------------------------------------------
 # The own checks run whatever the verdict, and their misses are listed in
 # signoff/pending beside the command's.
-signoff: final
+signoff: eco
 	-signoff run $(CONFIG) -j $(CHECK_CORES) --out build/signoff/winkle_tm
 	$(MAKE) --no-print-directory own-checks
 

@@ -15,6 +15,8 @@ CTS_ODB      = $(FLOW_RESULTS)/4_cts.odb
 GRT_ODB      = $(FLOW_RESULTS)/5_1_grt.odb
 ROUTED_ODB   = $(FLOW_RESULTS)/5_route.odb
 FINAL_GDS    = $(FLOW_RESULTS)/6_final.gds
+ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/winkle_tm/eco
+ECO_GDS      = $(ECO_RESULTS)/6_final.gds
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -39,11 +41,13 @@ CTS_INPUTS        = flow/cts_prepare.tcl flow/share_ties.tcl flow/scan_stitch.tc
 GRT_INPUTS        = flow/global_route.tcl flow/report_global_route.tcl
 ROUTE_INPUTS      =
 FINAL_INPUTS      = flow/report_final.tcl
+ECO_INPUTS        = flow/eco.tcl
 
 # A stage runs again when the content of its inputs or of the stage before
 # it changes. File dates are not looked at, so a fresh checkout or a touch
 # reruns nothing.
 #   $(1) stage  $(2) inputs  $(3) earlier stamp  $(4) ORFS targets  $(5) result
+#   $(6) command in place of the plain flow call, if any
 define run_stage
 	@mkdir -p $(FLOW_STAMPS)
 	@hash=$$( { echo $(2); cat $(2) $(3); } | sha256sum | cut -d' ' -f1 ); \
@@ -53,7 +57,7 @@ define run_stage
 	else \
 	  rm -f $(FLOW_STAMPS)/$(1); \
 	  start=$$(date +%s); \
-	  $(ORFS) $(4) || exit 1; \
+	  ( $(if $(6),$(6),$(ORFS)) $(4) ) || exit 1; \
 	  echo "$(1): $$(( $$(date +%s) - start )) s"; \
 	  echo $$hash > $(FLOW_STAMPS)/$(1); \
 	fi
@@ -62,7 +66,7 @@ endef
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan place cts grt route final
+.PHONY: synth floorplan place cts grt route final eco
 
 synth:
 	$(call run_stage,synth,$(SYNTH_INPUTS),,do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_RESULTS)/1_synth.odb)
@@ -88,6 +92,22 @@ route: grt
 # file finds the LEF views.
 final: route
 	$(call run_stage,final,$(FINAL_INPUTS),$(FLOW_STAMPS)/route,do-final do-gds,$(FINAL_GDS))
+
+# Repairs on the routed database, in a flow variant of its own: eco.tcl
+# writes 6_1_fill.odb there, and the flow's final report and GDS follow.
+# The typical corner is loaded for the clock-pin slew limit.
+ECO_SETUP = mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/6_1_fill.odb && \
+            cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb && \
+            cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc && \
+            cp $(FLOW_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv && \
+            $(ORFS) FLOW_VARIANT=eco CORNERS="slow fast typ" RUN_LOG_NAME_STEM=6_0_eco \
+              ECO_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) RUN_SCRIPT=$(abspath flow/eco.tcl) run && \
+            test -f $(ECO_RESULTS)/6_1_fill.odb && \
+            cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
+            $(ORFS) FLOW_VARIANT=eco
+
+eco: final
+	$(call run_stage,eco,$(ECO_INPUTS),$(FLOW_STAMPS)/final,do-6_report do-gds,$(ECO_GDS),$(ECO_SETUP))
 
 # ----------------------------------------------------------------------------
 # Checks on the placed database

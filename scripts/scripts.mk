@@ -4,6 +4,7 @@
 
 FLOW_RESULTS        ?= build/flow/results/ihp-sg13g2/winkle_tm/base
 FLOW_LOGS           ?= build/flow/logs/ihp-sg13g2/winkle_tm/base
+LAYOUT_RESULTS      ?= build/flow/results/ihp-sg13g2/winkle_tm/eco
 
 SCRIPT_WORK         ?= build/scripts
 PINRULE_WORK        ?= build/pinrule
@@ -16,14 +17,14 @@ OPENROAD_SCRIPT      = openroad -no_init -no_splash -threads $(SCRIPT_THREADS) -
 # ----------------------------------------------------------------------------
 # SKEW_SPEF may name extracted parasitics. Left empty, a routed database is
 # extracted and a placed one estimated.
-SKEW_ODB            ?= $(FLOW_RESULTS)/6_final.odb
+SKEW_ODB            ?= $(LAYOUT_RESULTS)/6_final.odb
 SKEW_SPEF           ?=
-HOLD_ODB            ?= $(FLOW_RESULTS)/6_final.odb
+HOLD_ODB            ?= $(LAYOUT_RESULTS)/6_final.odb
 FLOORPLAN_ODB       ?= $(FLOW_RESULTS)/2_floorplan.odb
-FOUR_STATE_NETLISTS ?= $(FLOW_RESULTS)/1_synth.v $(FLOW_RESULTS)/6_final.v
-SCAN_NETLIST        ?= $(FLOW_RESULTS)/6_final.v
-SCAN_CHAIN_TABLE    ?= $(FLOW_RESULTS)/scan_chains.tsv
-PINRULE_ODB         ?= $(FLOW_RESULTS)/6_final.odb
+FOUR_STATE_NETLISTS ?= $(FLOW_RESULTS)/1_synth.v $(LAYOUT_RESULTS)/6_final.v
+SCAN_NETLIST        ?= $(LAYOUT_RESULTS)/6_final.v
+SCAN_CHAIN_TABLE    ?= $(LAYOUT_RESULTS)/scan_chains.tsv
+PINRULE_ODB         ?= $(LAYOUT_RESULTS)/6_final.odb
 SKEW_DOC            ?= doc/skew_schedule.rst
 SKEW_RUN            ?= runs/skew_schedule.rst
 

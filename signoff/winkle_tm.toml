@@ -6,7 +6,8 @@ include = "signoff/winkle_tm.limits.toml"
 design  = "design.json"
 
 [vars]
-results = "build/flow/results/ihp-sg13g2/winkle_tm/base"
+base    = "build/flow/results/ihp-sg13g2/winkle_tm/base"
+results = "build/flow/results/ihp-sg13g2/winkle_tm/eco"
 layout  = "6_final"
 
 # ----------------------------------------------------------------------------
@@ -14,9 +15,10 @@ layout  = "6_final"
 # ----------------------------------------------------------------------------
 # 1_synth.v is the synthesized netlist once the scan enable is tied to
 # every scan flop. The chains are stitched at the start of clock tree
-# synthesis. Before routing, -D layout=3_place judges the placed database.
+# synthesis. The layout is the routed database after its repairs (flow
+# variant eco).
 [files]
-synth = "$results/1_synth.v"
+synth = "$base/1_synth.v"
 odb   = "$results/$layout.odb"
 gds   = "$results/6_final.gds"
 

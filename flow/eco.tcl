@@ -1,0 +1,168 @@
+# ============================================================================
+# eco.tcl  Repairs on the routed database
+# ============================================================================
+
+# Runs in the flow's environment (make run, FLOW_VARIANT=eco, CORNERS with
+# typ added) on a copy of the routed and filled database. Only the misses of the sign-off limits
+# that the flow's own repair leaves are mended here: clock pins over the
+# slew limit at the typical corner. A general repair_design was tried for
+# one pin 0.5% over its capacitance limit, and its fanout repairs put a
+# small buffer on a long net that cost 1.3 ns of setup, so it is left out.
+# Unchanged cells are locked, so that only new and resized cells move, and
+# only the nets that they touch are routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco.odb 6_0_eco.sdc
+set_propagated_clock [all_clocks]
+
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set spef      $::env(ECO_SPEF)
+set slew_cap  0.145
+set cluster   [expr {round(150.0 * $dbu)}]
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $spef
+}
+
+# ----------------------------------------------------------------------------
+# Cell snapshot
+# ----------------------------------------------------------------------------
+proc cell_state {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $state
+}
+
+set before [cell_state $block]
+remove_fillers
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Clock pins over the slew limit
+# ----------------------------------------------------------------------------
+# A register far from the rest of its leaf net sees a slow edge. Each group
+# of such pins within 150 um gets its own buffer at its centre. The limit
+# is 0.15 ns at the typical corner, and only pins close to it are moved,
+# since a buffer delays its registers against the rest of the domain.
+set slow_pins [dict create]
+set typical   [sta::find_scenes typ]
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set slew   [expr {max([$vertex slew_scenes_string rise $typical max 0 4], \
+                        [$vertex slew_scenes_string fall $typical max 0 4])}]
+  if {$slew > $slew_cap} {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend slow_pins [[$iterm getNet] getName] $iterm
+  }
+}
+
+set added 0
+dict for {net_name iterms} $slow_pins {
+  set groups {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] group_x group_y members
+      if {abs($x - $group_x) + abs($y - $group_y) <= $cluster} {
+        lappend members $iterm
+        lset groups $index [list $group_x $group_y $members]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $iterm]]
+    }
+  }
+  foreach group $groups {
+    lassign $group - - members
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set x [expr {double($sum_x) / [llength $members] / $dbu}]
+    set y [expr {double($sum_y) / [llength $members] / $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_clock_$added -net_name eco_clock_net_$added
+    set new_net [[lindex $members 0] getNet]
+    $new_net setSigType CLOCK
+    utl::info FLW 991 "Clock net $net_name: [llength $members] pins moved to [$new_net getName]."
+    incr added
+  }
+}
+utl::info FLW 992 "Clock buffers added: $added."
+
+# ----------------------------------------------------------------------------
+# Legalise new and resized cells only
+# ----------------------------------------------------------------------------
+set after [cell_state $block]
+set changed {}
+set locked  {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+utl::info FLW 993 "Cells new or changed: [llength $changed]."
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Routing of the touched nets
+# ----------------------------------------------------------------------------
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 994 "Nets routed again: [dict size $touched]."
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
+  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+}
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
+  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+}
+detailed_route {*}$route_args
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+# ----------------------------------------------------------------------------
+# Fill and write
+# ----------------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
