@@ -613,7 +613,9 @@ be placed on the way. An asynchronous reset therefore never
 changes a macro input between clock edges, where it could write a random word.
 Pins that never change are tied instead. The bit masks of the buffer banks,
 the context macros and port A of ``link_ram`` are tied to all ones, since
-those macros are written in whole words. The unused enables, data and bit
+those macros are written in whole words. Bits 31 to 24 of the port-A bit
+mask of ``desc_ram`` are tied to ones as well, because every write to
+``desc_ram`` writes the next field. The unused enables, data and bit
 masks of the two-port macros are tied to 0, ``A_DLY`` and ``B_DLY`` to 1, and
 the BIST inputs inactive. The memory and read enables of port B of
 ``desc_ram`` share one flip-flop, as do those of port B of ``link_ram``. No

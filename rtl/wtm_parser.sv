@@ -241,8 +241,8 @@ module wtm_parser
   logic [3:0]  r_beat;
   logic        r_mod6;
   logic [3:0]  r_end_beat;
-  logic [5:0]  tuple_first_word;
-  logic [5:0]  tuple_end_word;
+  logic [5:1]  tuple_first_word;
+  logic [5:1]  tuple_end_word;
   logic [3:0]  decode_r_quad;
   logic        l3_ip;
   logic        l3_ipv6;
@@ -276,8 +276,8 @@ module wtm_parser
       r_beat           <= {1'b0, decode_r_quad[3:1]};
       r_mod6           <= decode_r_quad[0];
       r_end_beat       <= {1'b0, decode_r_quad[3:1]} + (decode_r_quad[0] ? 4'd2 : 4'd1);
-      tuple_first_word <= ((decode_kind == KIND_IPV6) ? 6'd11 : 6'd13) + {3'd0, decode_tags, 1'b0};
-      tuple_end_word   <= ((decode_kind == KIND_IPV6) ? 6'd29 : 6'd19) + {3'd0, decode_tags, 1'b0};
+      tuple_first_word <= ((decode_kind == KIND_IPV6) ? 5'd5 : 5'd6) + {3'd0, decode_tags};
+      tuple_end_word   <= ((decode_kind == KIND_IPV6) ? 5'd14 : 5'd9) + {3'd0, decode_tags};
     end
   end
 
@@ -375,8 +375,8 @@ module wtm_parser
     end
     if (late_beat && l3_ip) begin
       for (int word = 0; word < 4; word++) begin
-        a_word_mask[word] = ({a_index[3:0], 2'(word)} >= tuple_first_word) &&
-                            ({a_index[3:0], 2'(word)} < tuple_end_word);
+        a_word_mask[word] = ({a_index[3:0], 2'(word)} >= {tuple_first_word, 1'b1}) &&
+                            ({a_index[3:0], 2'(word)} < {tuple_end_word, 1'b1});
       end
     end
   end
@@ -491,7 +491,7 @@ module wtm_parser
   end
 
   // Template region R
-  logic [7:0] r_work  [12];
+  logic [11:0][7:0] r_work;
   logic [7:0] r_lane  [12];
   logic [7:0] r_merge [12];
 

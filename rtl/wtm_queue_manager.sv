@@ -96,7 +96,7 @@ module wtm_queue_manager import wtm_pkg::*; (
   logic                  a_wen;
   logic [SEG_BITS-1:0]   a_addr;
   logic [31:0]           a_din;
-  logic [31:0]           a_bm;
+  logic [23:0]           a_bm;
   logic                  b_men;
   logic [SEG_BITS-1:0]   b_addr;
   logic [31:0]           b_dout;
@@ -285,7 +285,7 @@ module wtm_queue_manager import wtm_pkg::*; (
     end
     if (link_write) begin
       a_din <= {op_segment, 24'd0};
-      a_bm  <= {{SEG_BITS{1'b1}}, 24'd0};
+      a_bm  <= 24'd0;
     end else if (enq_go) begin
       a_din <= {8'd0, enq_length, enq_flow, enq_compressed, enq_epoch, 2'b00};
       a_bm  <= '1;
@@ -303,7 +303,7 @@ module wtm_queue_manager import wtm_pkg::*; (
     .a_ren  (1'b0),
     .a_addr (a_addr),
     .a_din  (a_din),
-    .a_bm   (a_bm),
+    .a_bm   ({8'hff, a_bm}),
     .a_dout (),
     .b_clk  (clk),
     .b_men  (b_men),
@@ -342,7 +342,7 @@ module wtm_queue_manager import wtm_pkg::*; (
   // in place of the macro's, so a read in flight sees the link.
   always_ff @(posedge clk) begin
     if (read_arrived) begin
-      if (a_men && a_wen && a_bm[31] && a_addr == read_arrived_addr) begin
+      if (a_men && a_wen && a_addr == read_arrived_addr) begin
         data_next <= a_din[31:24];
       end else begin
         data_next <= b_dout[31:24];
