@@ -130,7 +130,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
       dict set targets $name [expr {$latest - $balance_window}]
     }
     set target [dict get $targets $name]
-    utl::info FLW 971 [format "Balance round %d, %s: registers from %.3f to %.3f ns, target %.3f ns." \
+    utl::info FLW 981 [format "Balance round %d, %s: registers from %.3f to %.3f ns, target %.3f ns." \
       $round $name [expr {$earliest * 1e9}] [expr {$latest * 1e9}] [expr {$target * 1e9}]]
 
     foreach sink $sinks {
@@ -192,7 +192,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
       }
     }
   }
-  utl::info FLW 972 "Balance round $round: $added delay cells added."
+  utl::info FLW 982 "Balance round $round: $added delay cells added."
   if {!$added} {
     break
   }
@@ -211,7 +211,7 @@ estimate_parasitics -placement
 foreach clock [all_clocks] {
   lassign [::clock_arrival::measure $clock] name pins means
   set times [lmap {pin corners} $pins {dict get $corners slow}]
-  utl::info FLW 973 [format "Balanced %s: registers from %.3f to %.3f ns at the slow corner." $name \
+  utl::info FLW 983 [format "Balanced %s: registers from %.3f to %.3f ns at the slow corner." $name \
     [expr {[tcl::mathfunc::min {*}$times] * 1e9}] [expr {[tcl::mathfunc::max {*}$times] * 1e9}]]
 }
-utl::info FLW 974 "Clock balance: $::balance_pads delay cells."
+utl::info FLW 984 "Clock balance: $::balance_pads delay cells."
