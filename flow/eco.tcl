@@ -5,9 +5,10 @@
 # Runs in the flow's environment (make run, FLOW_VARIANT=eco, CORNERS with
 # typ added) on a copy of the routed and filled database. Only the misses of the sign-off limits
 # that the flow's own repair leaves are mended here: clock pins over the
-# slew limit at the typical corner. A general repair_design was tried for
-# one pin 0.5% over its capacitance limit, and its fanout repairs put a
-# small buffer on a long net that cost 1.3 ns of setup, so it is left out.
+# slew limit at the typical corner, and drivers near their capacitance
+# limit. A general repair_design was tried for the capacitance, and its
+# fanout repairs (antenna diodes counted as loads) put a small buffer on a
+# long net that cost 1.3 ns of setup, so drivers are resized instead.
 # Unchanged cells are locked, so that only new and resized cells move, and
 # only the nets that they touch are routed again.
 
@@ -99,6 +100,64 @@ dict for {net_name iterms} $slow_pins {
   }
 }
 utl::info FLW 992 "Clock buffers added: $added."
+
+# ----------------------------------------------------------------------------
+# Capacitance
+# ----------------------------------------------------------------------------
+# Sign-off takes the maximum RC as the kit's nominal extraction times 1.12,
+# and the flow extracts at nominal. A driver whose load would come within 2%
+# of its Liberty limit at sign-off gets the next drive strength of its cell.
+set cap_limits [dict create]
+set channel    [open [lindex $::env(SLOW_LIB_FILES) 0]]
+set cell       ""
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
+    set cell $name
+  }
+  if {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+    if {![dict exists $cap_limits $cell] || $value < [dict get $cap_limits $cell]} {
+      dict set cap_limits $cell $value
+    }
+  }
+}
+close $channel
+if {![dict size $cap_limits]} {
+  utl::error FLW 995 "No max_capacitance found in [lindex $::env(SLOW_LIB_FILES) 0]."
+}
+
+set slow_scene [sta::find_scenes slow]
+set resized    0
+foreach net [get_nets *] {
+  set load [expr {[$net capacitance $slow_scene max] * 1e12 * 1.12}]
+  if {$load < 0.2} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set inst   [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $cap_limits $master] || $load < 0.98 * [dict get $cap_limits $master]} {
+    continue
+  }
+  set bigger ""
+  if {[regexp {^(.*)_([0-9]+)$} $master -> stem size]} {
+    foreach step {2 4 8 16} {
+      if {$bigger eq "" && $step > $size && [[ord::get_db] findMaster ${stem}_$step] ne "NULL"} {
+        set bigger ${stem}_$step
+      }
+    }
+  }
+  if {$bigger eq "" || [$inst isDoNotTouch]} {
+    utl::warn FLW 996 [format "%s (%s) drives %.1f fF and cannot be resized." [$inst getName] $master [expr {$load * 1e3}]]
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $bigger]
+  utl::info FLW 997 [format "%s: %s to %s for %.1f fF at sign-off." [$inst getName] $master $bigger [expr {$load * 1e3}]]
+  incr resized
+}
+utl::info FLW 998 "Drivers resized for capacitance: $resized."
 
 # ----------------------------------------------------------------------------
 # Legalise new and resized cells only
