@@ -18,11 +18,17 @@ set_propagated_clock [all_clocks]
 
 set block     [ord::get_db_block]
 set dbu       [$block getDbUnitsPerMicron]
-set spef      $::env(ECO_SPEF)
 set slew_cap  0.145
 set cluster   [expr {round(150.0 * $dbu)}]
+
+# ----------------------------------------------------------------------------
+# Parasitics as sign-off takes them
+# ----------------------------------------------------------------------------
+# eco_extract.tcl wrote them in a session of its own, since extraction
+# leaves wire shapes that the detailed router refuses.
+set spef_dir $::env(RESULTS_DIR)
 foreach scene [sta::scenes] {
-  read_spef -corner $scene $spef
+  read_spef -corner $scene $spef_dir/6_0_eco_$scene.spef
 }
 
 # ----------------------------------------------------------------------------
@@ -104,9 +110,8 @@ utl::info FLW 992 "Clock buffers added: $added."
 # ----------------------------------------------------------------------------
 # Capacitance
 # ----------------------------------------------------------------------------
-# Sign-off takes the maximum RC as the kit's nominal extraction times 1.12,
-# and the flow extracts at nominal. A driver whose load would come within 2%
-# of its Liberty limit at sign-off gets the next drive strength of its cell.
+# A driver whose load at the slow corner comes within 2% of its Liberty
+# limit gets the next drive strength of its cell.
 set cap_limits [dict create]
 set channel    [open [lindex $::env(SLOW_LIB_FILES) 0]]
 set cell       ""
@@ -128,7 +133,7 @@ if {![dict size $cap_limits]} {
 set slow_scene [sta::find_scenes slow]
 set resized    0
 foreach net [get_nets *] {
-  set load [expr {[$net capacitance $slow_scene max] * 1e12 * 1.12}]
+  set load [expr {[$net capacitance $slow_scene max] * 1e12}]
   if {$load < 0.2} {
     continue
   }
@@ -158,6 +163,26 @@ foreach net [get_nets *] {
   incr resized
 }
 utl::info FLW 998 "Drivers resized for capacitance: $resized."
+
+# ----------------------------------------------------------------------------
+# Setup and hold
+# ----------------------------------------------------------------------------
+# Repair takes sign-off's hold uncertainty at the macro clock pins, not the
+# flow's wider one, and times the scan inputs for hold as mode shift does
+# (minimum input delay 0 against the clock of the chain's first flop).
+set_clock_uncertainty -hold 0.05 \
+  [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ ?_CLK"]
+foreach port [get_ports {scan_in[*]}] {
+  set ends [get_fanout -from $port -endpoints_only -flat]
+  if {![llength $ends]} {
+    continue
+  }
+  set clock_pin [get_pins -of_objects [get_cells -of_objects [lindex $ends 0]] -filter "name == CLK"]
+  unset_path_exceptions -hold -from $port
+  set_input_delay -clock [lindex [get_property $clock_pin clocks] 0] -min 0.0 $port
+}
+repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
 
 # ----------------------------------------------------------------------------
 # Legalise new and resized cells only
@@ -211,7 +236,10 @@ if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
   lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
 detailed_route {*}$route_args
-if {[check_antennas]} {
+
+# Rerouted long nets can break the antenna rule again after a repair, so
+# repair and route up to three times (run 07 kept two nets over after one).
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }

@@ -41,7 +41,7 @@ CTS_INPUTS        = flow/cts_prepare.tcl flow/share_ties.tcl flow/scan_stitch.tc
 GRT_INPUTS        = flow/global_route.tcl flow/report_global_route.tcl
 ROUTE_INPUTS      =
 FINAL_INPUTS      = flow/report_final.tcl
-ECO_INPUTS        = flow/eco.tcl
+ECO_INPUTS        = flow/eco_extract.tcl flow/eco.tcl
 
 # A stage runs again when the content of its inputs or of the stage before
 # it changes. File dates are not looked at, so a fresh checkout or a touch
@@ -100,8 +100,12 @@ ECO_SETUP = mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/6_1_fill.odb && \
             cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb && \
             cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc && \
             cp $(FLOW_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv && \
+            rm -f $(ECO_RESULTS)/6_0_eco_*.spef && \
+            $(ORFS) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_0_extract \
+              RUN_SCRIPT=$(abspath flow/eco_extract.tcl) run && \
+            test -f $(ECO_RESULTS)/6_0_eco_fast.spef && \
             $(ORFS) FLOW_VARIANT=eco CORNERS="slow fast typ" RUN_LOG_NAME_STEM=6_0_eco \
-              ECO_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) RUN_SCRIPT=$(abspath flow/eco.tcl) run && \
+              RUN_SCRIPT=$(abspath flow/eco.tcl) run && \
             test -f $(ECO_RESULTS)/6_1_fill.odb && \
             cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
             $(ORFS) FLOW_VARIANT=eco

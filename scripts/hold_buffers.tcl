@@ -79,7 +79,10 @@ proc run {} {
   }
 
   # The flow's logs give the number inserted, so that a change of naming
-  # cannot make the area look like zero.
+  # cannot make the area look like zero. They are no upper bound: when
+  # repair_timing undoes and retries moves, RSZ-0032 counts its last pass
+  # only (3 against 517 new buffers at global route in run 07), and the
+  # ECO stage logs in its own variant.
   set inserted 0
   set logs [lsearch -all -inline -not [glob -nocomplain -directory $::env(HOLD_LOGS) *.log] *.tmp.log]
   if {![llength $logs]} {
@@ -96,9 +99,6 @@ proc run {} {
   }
   if {$inserted > 0 && $hold_count == 0} {
     error "the logs report $inserted hold buffers, and no instance is named hold<N>"
-  }
-  if {$hold_count > $inserted} {
-    error "$hold_count instances are named hold<N>, the logs report only $inserted hold buffers"
   }
 
   set hold_pct [expr {100.0 * $hold_area / $cell_area}]
