@@ -16,10 +16,12 @@ r03b   b636a44                     routed, GDS        -0.620      -15.19      -0
 r04    b636a44                     sign-off run       -1.274      n/a         -0.178 (slow)    0         0 deck      1,073,395
 r05    249fe45                     routed, GDS        +0.480      0           +0.026 (fast)    0         0 router    1,077,231
 r06    249fe45                     ECO, sign-off run  +0.125      0           +0.026 (fast)    0         0 deck      1,077,278
+r07    5eab668                     ECO, sign-off run  +0.055      0           +0.014 (fast)    0         0 deck      1,080,423
 =====  ==========================  =================  ==========  ==========  ===============  ========  ==========  ====================
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst, r03_first_full_pass.rst,
-r04_first_signoff.rst, r05_balanced_tree.rst, r06_eco_signoff.rst. Run 05's setup
+r04_first_signoff.rst, r05_balanced_tree.rst, r06_eco_signoff.rst,
+r07_register_names.rst. Run 05's setup
 figure is the flow's final report, and its hold figure is from the sign-off
 run of run 06, whose routing differs from run 05 only in three nets.
 The skew schedule as measured is in skew_schedule.rst.
