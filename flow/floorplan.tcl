@@ -17,7 +17,7 @@ proc snap_down {value step} {
 }
 
 # ----------------------------------------------------------------------------
-# Die size
+# Outline
 # ----------------------------------------------------------------------------
 # The synthesis buffers are gone by now, so the sum below is the cell area
 # after scan mapping that the starting utilization refers to.
@@ -33,28 +33,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.52
-set aspect      1.6
+# The outline was fixed at RTL freeze (run 07): 1.6:1, with a starting
+# utilization of 52% for the frozen RTL's cells and macros. It is no longer
+# sized from each synthesis, and a netlist that no longer fits it stops here.
+set die_w       2467.68
+set die_h       1542.24
 set margin_x    [snap_up $::env(CORE_MARGIN) $site_w]
 set margin_y    [snap_up $::env(CORE_MARGIN) $row_h]
-set core_need   [expr {($cell_area + $macro_area) / $utilization}]
+set core_w      [snap_down [expr {$die_w - 2.0 * $margin_x}] $site_w]
+set core_h      [snap_down [expr {$die_h - 2.0 * $margin_y}] $row_h]
+set utilization [expr {($cell_area + $macro_area) / ($core_w * $core_h)}]
+if {abs($utilization - 0.52) > 0.005} {
+  utl::error FLW 988 [format "Cells and macros fill %.2f%% of the fixed core, not 52%% within 0.5 points." \
+    [expr {$utilization * 100.0}]]
+}
 
-# Die width is 1.6 times its height and the core is the die less its
-# margins, so (1.6 h - 2 mx) (h - 2 my) is the core area, solved for h.
-# Rounding up to whole rows and sites keeps the utilization just under 52%.
-set b          [expr {2.0 * $margin_x + 2.0 * $aspect * $margin_y}]
-set c          [expr {4.0 * $margin_x * $margin_y - $core_need}]
-set die_h      [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_h     [snap_up [expr {$die_h - 2.0 * $margin_y}] $row_h]
-set die_h      [expr {$core_h + 2.0 * $margin_y}]
-set die_w      [snap_up [expr {$aspect * $die_h}] $site_w]
-set core_w     [expr {$die_w - 2.0 * $margin_x}]
-
-# This outline replaces the first one, which was drawn before the
-# synthesis buffers were removed.
 initialize_floorplan -site [$site getName] \
   -die_area  [list 0 0 $die_w $die_h] \
-  -core_area [list $margin_x $margin_y [expr {$die_w - $margin_x}] [expr {$die_h - $margin_y}]]
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_w}] [expr {$margin_y + $core_h}]]
 source $::env(MAKE_TRACKS)
 
 set core_x0 $margin_x

@@ -88,3 +88,9 @@ max = 8.0
 [[goal]]
 figure = "bench_egress_words_per_cycle"
 min = 1.0
+
+# Outline, fixed at RTL freeze: 1.6:1 at a starting utilization of 52%
+# of the frozen RTL's cells and macros (die 3.806e6 um2 at freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 3.81e6
