@@ -62,8 +62,8 @@ export POST_SYNTH_TCL         = $(FLOW_DIR)/scan_connect.tcl
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# A first outline only. floorplan.tcl sizes the die again from the cell
-# area left once the synthesis buffers are gone, and places the macros.
+# A first outline only. floorplan.tcl replaces it with the fixed outline
+# once the synthesis buffers are gone, and places the macros.
 export CORE_UTILIZATION       = 40
 export CORE_ASPECT_RATIO      = 0.625
 export CORE_MARGIN            = 10
@@ -110,9 +110,10 @@ export SETUP_SLACK_MARGIN     = 0.1
 # At 0.05 ns a few shift paths still missed hold by up to 30 ps once routed.
 export HOLD_SLACK_MARGIN      = 0.1
 
-# Nets that detour round the SRAMs extract above their global-route
-# estimate, and 26 pins ended over Liberty's 300 fF at sign-off, so the
-# design repair keeps 30% below the capacitance and slew limits.
+# The layer figures match extraction on average (layer_rc.tcl), but one net
+# in ten still extracts 29% or more away from its estimate
+# (fit_layer_rc.py on run 07), so the design repair keeps 30% below the
+# capacitance and slew limits.
 export CAP_MARGIN             = 30
 export SLEW_MARGIN            = 30
 
@@ -133,4 +134,5 @@ export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/cut_resistance.tcl
 export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/report_final.tcl

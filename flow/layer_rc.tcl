@@ -2,23 +2,24 @@
 # layer_rc.tcl  Wire parasitics for estimates, fitted to extraction
 # ============================================================================
 
-# Resistances are the platform's. Capacitances per micron are fitted to the
-# kit's extraction of the first routed layout (6,700 nets over 100 um, least
-# squares on the routed length per layer). The platform's Metal5 figure was
-# half the extracted one, so nets that cross the macros on Metal5 were
-# estimated at half their load, and the routed block lost 1.6 ns of setup
-# that repair had never seen.
-set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.54E-04
-set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.58E-04
-set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.44E-04
-set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.80E-04
-set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
-set_wire_rc -clock  -resistance 2.48603E-03 -capacitance 1.44812E-04
+# Fitted by scripts/fit_layer_rc.py to sign-off's extraction of run 07
+# (8,548 routed nets of 100 um or more, least squares on the routed length and
+# via count per layer). Metal2 to Metal5 read 0.44 ohm/um and each via
+# 20 ohm, as the kit's rules and LEF give, where the platform's figures had
+# up to 2.5 ohm/um and 2 ohm a via. Vias outweigh the wire on most nets, so
+# the per-micron figures for placement include them. Metal1 carries no
+# routes and takes the kit's resistance with Metal2's capacitance.
+set_layer_rc -layer Metal1 -resistance 6.875E-04 -capacitance 1.445E-04
+set_layer_rc -layer Metal2 -resistance 4.400E-04 -capacitance 1.445E-04
+set_layer_rc -layer Metal3 -resistance 4.400E-04 -capacitance 1.665E-04
+set_layer_rc -layer Metal4 -resistance 4.400E-04 -capacitance 1.516E-04
+set_layer_rc -layer Metal5 -resistance 4.400E-04 -capacitance 1.819E-04
+set_wire_rc -signal -resistance 1.013E-03 -capacitance 1.660E-04
+set_wire_rc -clock  -resistance 1.715E-03 -capacitance 1.556E-04
 
-set_layer_rc -via Via1    -resistance 2.0E-3
-set_layer_rc -via Via2    -resistance 2.0E-3
-set_layer_rc -via Via3    -resistance 2.0E-3
-set_layer_rc -via Via4    -resistance 2.0E-3
-set_layer_rc -via TopVia1 -resistance 0.4E-3
-set_layer_rc -via TopVia2 -resistance 0.22E-3
+set_layer_rc -via Via1    -resistance 20.0E-3
+set_layer_rc -via Via2    -resistance 20.0E-3
+set_layer_rc -via Via3    -resistance 20.0E-3
+set_layer_rc -via Via4    -resistance 20.0E-3
+set_layer_rc -via TopVia1 -resistance 4.0E-3
+set_layer_rc -via TopVia2 -resistance 2.2E-3
