@@ -17,7 +17,12 @@ set block          [ord::get_db_block]
 set ::block        $block
 set balance_window 0.30e-9
 set balance_floor  0.08e-9
-set balance_rounds 5
+set balance_rounds 6
+
+# A chain of delay cells is slower than the sum of their single delays, and
+# a branch padded too far cannot be taken back, so each round pads only
+# part of what a branch lacks.
+set ::balance_share 0.6
 set ::balance_pads 0
 
 # Slow-corner delays with one clock buffer as load, as placed
@@ -103,7 +108,7 @@ set_propagated_clock [all_clocks]
 set targets [dict create]
 
 for {set round 1} {$round <= $balance_rounds} {incr round} {
-  estimate_parasitics -placement
+  clock_estimate
   set added 0
   foreach clock [all_clocks] {
     lassign [::clock_arrival::measure $clock] name pins means
@@ -122,6 +127,9 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     set earliest 1.0
     dict for {pin corners} $pins {
       set arrival [dict get $corners slow]
+      if {$arrival > $latest} {
+        set latest_pin [get_full_name $pin]
+      }
       set latest   [expr {max($latest, $arrival)}]
       set earliest [expr {min($earliest, $arrival)}]
       lappend sinks [list [sta::sta_to_db_pin $pin] $arrival]
@@ -130,13 +138,13 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
       dict set targets $name [expr {$latest - $balance_window}]
     }
     set target [dict get $targets $name]
-    utl::info FLW 981 [format "Balance round %d, %s: registers from %.3f to %.3f ns, target %.3f ns." \
-      $round $name [expr {$earliest * 1e9}] [expr {$latest * 1e9}] [expr {$target * 1e9}]]
+    utl::info FLW 981 [format "Balance round %d, %s: registers from %.3f to %.3f ns (%s), target %.3f ns." \
+      $round $name [expr {$earliest * 1e9}] [expr {$latest * 1e9}] $latest_pin [expr {$target * 1e9}]]
 
     foreach sink $sinks {
       lassign $sink iterm arrival
       set key "pin:[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      dict set want $key [expr {max(0.0, $target - $arrival)}]
+      dict set want $key [expr {max(0.0, $::balance_share * ($target - $arrival))}]
       dict set sink_pin $key $iterm
       set node [net_driver [$iterm getNet]]
       set up   [expr {$node eq "" ? "" : [$node getName]}]
@@ -207,7 +215,7 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
-estimate_parasitics -placement
+clock_estimate
 foreach clock [all_clocks] {
   lassign [::clock_arrival::measure $clock] name pins means
   set times [lmap {pin corners} $pins {dict get $corners slow}]

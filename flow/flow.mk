@@ -35,13 +35,13 @@ PLACE_INPUTS      = flow/place.tcl flow/pins.tcl flow/macro_latency.sdc \
                     flow/report_place.tcl
 CTS_INPUTS        = flow/cts_prepare.tcl flow/share_ties.tcl flow/scan_stitch.tcl \
                     flow/clone_clock_gates.tcl flow/cts_finish.tcl flow/clock_fanout.tcl \
-                    flow/clock_balance.tcl \
+                    flow/clock_estimate.tcl flow/clock_detour.tcl flow/clock_balance.tcl \
                     flow/skew_schedule.tcl flow/skew_schedule.tsv flow/flow.sdc \
                     flow/report_stage.tcl
 GRT_INPUTS        = flow/global_route.tcl flow/report_global_route.tcl
 ROUTE_INPUTS      =
-FINAL_INPUTS      = flow/report_final.tcl
-ECO_INPUTS        = flow/eco_extract.tcl flow/eco.tcl
+FINAL_INPUTS      = flow/report_final.tcl flow/cut_resistance.tcl
+ECO_INPUTS        = flow/eco_extract.tcl flow/eco.tcl flow/cut_resistance.tcl
 
 # A stage runs again when the content of its inputs or of the stage before
 # it changes. File dates are not looked at, so a fresh checkout or a touch
@@ -100,10 +100,10 @@ ECO_SETUP = mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/6_1_fill.odb && \
             cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb && \
             cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc && \
             cp $(FLOW_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv && \
-            rm -f $(ECO_RESULTS)/6_0_eco_*.spef && \
+            rm -f $(ECO_RESULTS)/6_0_eco*.spef && \
             $(ORFS) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_0_extract \
               RUN_SCRIPT=$(abspath flow/eco_extract.tcl) run && \
-            test -f $(ECO_RESULTS)/6_0_eco_fast.spef && \
+            test -f $(ECO_RESULTS)/6_0_eco.spef && \
             $(ORFS) FLOW_VARIANT=eco CORNERS="slow fast typ" RUN_LOG_NAME_STEM=6_0_eco \
               RUN_SCRIPT=$(abspath flow/eco.tcl) run && \
             test -f $(ECO_RESULTS)/6_1_fill.odb && \

@@ -54,12 +54,14 @@ foreach path_delay {max min} {
 # ----------------------------------------------------------------------------
 # Clock insertion delay
 # ----------------------------------------------------------------------------
-append summary "\nMean register clock arrival (ns)\n"
+append summary "\nRegister clock arrival (ns): mean, earliest and latest\n"
 foreach clock {clk_core clk_modem pclk} {
   lassign [::clock_arrival::measure $clock] name pins means
   set row [format "%-10s" $clock]
   dict for {corner mean} $means {
-    append row [format " %s %.3f" $corner [expr {$mean * 1e9}]]
+    set times [lmap {pin corners} $pins {dict get $corners $corner}]
+    append row [format " %s %.3f %.3f %.3f" $corner [expr {$mean * 1e9}] \
+      [expr {[tcl::mathfunc::min {*}$times] * 1e9}] [expr {[tcl::mathfunc::max {*}$times] * 1e9}]]
   }
   append summary "$row\n"
 }

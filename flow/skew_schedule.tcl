@@ -19,12 +19,6 @@ set approach  [expr {round(60.0 * $dbu)}]
 set tolerance 0.05e-9
 set rounds    8
 
-# The register tree reads slower at placement than once extracted, and the
-# branch trunks of large buffers hardly change, so every offset shrank by
-# 0.14 to 0.23 ns from this stage to the routed layout of run 03b. The
-# branches are therefore padded to their target less this lead.
-set extraction_lead 0.15e-9
-
 # ----------------------------------------------------------------------------
 # Schedule table
 # ----------------------------------------------------------------------------
@@ -92,7 +86,7 @@ proc new_net {name} {
 # Branches
 # ----------------------------------------------------------------------------
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+clock_estimate
 
 set branches {}
 set taps     [dict create]
@@ -112,7 +106,7 @@ dict for {macro iterms} $by_macro {
     foreach pattern $patterns {
       if {$group eq "" && $row_clock eq $clock && [string match $pattern $macro]} {
         set group  $name
-        set offset [expr {$target * 1e-9 - $extraction_lead}]
+        set offset [expr {$target * 1e-9}]
       }
     }
   }
@@ -218,7 +212,7 @@ proc set_padding {branch} {
 # Padding rounds
 # ----------------------------------------------------------------------------
 for {set round 1} {$round <= $rounds} {incr round} {
-  estimate_parasitics -placement
+  clock_estimate
   set means [dict create]
   set changed 0
   set updated {}
@@ -265,6 +259,37 @@ foreach branch $branches {
 }
 set branches $updated
 
+# Delay cells move a branch in steps of 0.1 ns or more. A branch still off
+# target tries each size of its last buffer and keeps the closest.
+clock_estimate
+foreach branch $branches {
+  set clock  [dict get $branch clock]
+  set pin    [dict get $branch pin]
+  set mean   [register_mean $clock slow]
+  set offset [dict get $branch offset]
+  set last   [dict get $branch last]
+  set best_error  [expr {[pin_arrival $pin $clock slow] - $mean - $offset}]
+  set best_master [[$last getMaster] getName]
+  if {abs($best_error) <= $tolerance} {
+    continue
+  }
+  foreach size {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+    if {$size eq [[$last getMaster] getName]} {
+      continue
+    }
+    $last swapMaster [[ord::get_db] findMaster $size]
+    clock_estimate
+    set error [expr {[pin_arrival $pin $clock slow] - $mean - $offset}]
+    if {abs($error) < abs($best_error)} {
+      set best_error  $error
+      set best_master $size
+    }
+  }
+  $last swapMaster [[ord::get_db] findMaster $best_master]
+  utl::info FLW 990 [format "%s: last branch buffer %s, offset error %.3f ns." \
+    [dict get $branch macro] $best_master [expr {$best_error * 1e9}]]
+}
+
 # The branch cells are kept out of later timing repair, which would undo
 # the padding. Their nets stay free, because antenna repair adds diodes.
 # Supplies are joined first, since global_connect skips dont_touch cells.
@@ -281,7 +306,7 @@ foreach branch $branches {
 # ----------------------------------------------------------------------------
 # Achieved offsets
 # ----------------------------------------------------------------------------
-estimate_parasitics -placement
+clock_estimate
 set report [open $::env(REPORTS_DIR)/4_skew_schedule.rpt w]
 puts $report [format "%-40s %-10s %10s %10s %10s %6s" macro group aim_ns slow_ns fast_ns pads]
 set missed 0
