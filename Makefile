@@ -2,14 +2,16 @@
 # Makefile  Winkle-TM build, checks and hand-off
 # ============================================================================
 
-SHELL      := /bin/bash
-CONFIG     := signoff/winkle_tm.toml
-CHECK_CORES ?= 8
+SHELL         := /bin/bash
+CONFIG        ?= signoff/winkle_tm.toml
+CHECK_CORES   ?= 8
+SIGNOFF_OUT   ?= build/signoff/winkle_tm
+SIGNOFF_FLAGS ?=
 
 include flow/flow.mk
 include scripts/scripts.mk
 
-.PHONY: all ci ci-function bench mutants coverage model signoff clean
+.PHONY: all ci ci-function bench mutants coverage model signoff signoff-bad clean
 
 all: place
 
@@ -47,11 +49,28 @@ ci: ci-function place check-floorplan signoff-early
 # ----------------------------------------------------------------------------
 # Full sign-off from a clean checkout
 # ----------------------------------------------------------------------------
-# The own checks run whatever the verdict, and their misses are listed in
-# signoff/pending beside the command's.
+# The own checks run whatever the verdict, and the target fails if either
+# the sign-off run or an own check failed.
 signoff: eco
-	-signoff run $(CONFIG) -j $(CHECK_CORES) --out build/signoff/winkle_tm
-	$(MAKE) --no-print-directory own-checks
+	@status=0; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(CHECK_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: sign-off or an own check failed"; fi; \
+	exit $$status
+
+# A copy of the configuration whose design names a missing source, judged
+# by the design check alone. make signoff must fail on it.
+signoff-bad:
+	@mkdir -p build/signoff_bad
+	python3 -c "import json; d = json.load(open('design.json')); d['files'].append('rtl/wtm_missing.sv'); \
+	  json.dump(d, open('build/signoff_bad/design.json', 'w'), indent=1)"
+	sed -e 's|^design *=.*|design  = "build/signoff_bad/design.json"|' $(CONFIG) > build/signoff_bad/winkle_tm.toml
+	@if $(MAKE) --no-print-directory signoff CONFIG=build/signoff_bad/winkle_tm.toml \
+	      SIGNOFF_FLAGS="--only design" SIGNOFF_OUT=build/signoff_bad/out; then \
+	  echo "signoff-bad: make signoff passed on a missing source"; exit 1; \
+	else \
+	  echo "signoff-bad: make signoff failed on a missing source, as it must"; \
+	fi
 
 clean:
 	rm -rf build/flow build/signoff build/model
