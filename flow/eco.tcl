@@ -24,10 +24,10 @@ set cluster   [expr {round(150.0 * $dbu)}]
 # ----------------------------------------------------------------------------
 # Parasitics as sign-off takes them
 # ----------------------------------------------------------------------------
-# eco_extract.tcl wrote them in a session of its own. Every corner is
-# timed on the one extraction.
+# eco_extract.tcl wrote them in a session of its own, since extraction
+# leaves wire shapes that the detailed router refuses.
 foreach scene [sta::scenes] {
-  read_spef -corner $scene $::env(RESULTS_DIR)/6_0_eco.spef
+  read_spef -corner $scene $::env(RESULTS_DIR)/6_0_eco_$scene.spef
 }
 
 # ----------------------------------------------------------------------------

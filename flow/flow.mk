@@ -103,7 +103,7 @@ ECO_SETUP = mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/6_1_fill.odb && \
             rm -f $(ECO_RESULTS)/6_0_eco*.spef && \
             $(ORFS) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_0_extract \
               RUN_SCRIPT=$(abspath flow/eco_extract.tcl) run && \
-            test -f $(ECO_RESULTS)/6_0_eco.spef && \
+            test -f $(ECO_RESULTS)/6_0_eco_fast.spef && \
             $(ORFS) FLOW_VARIANT=eco CORNERS="slow fast typ" RUN_LOG_NAME_STEM=6_0_eco \
               RUN_SCRIPT=$(abspath flow/eco.tcl) run && \
             test -f $(ECO_RESULTS)/6_1_fill.odb && \
