@@ -4,10 +4,13 @@
 
 # Run from the repository root, once for each corner:
 #   SKEW_ODB=<database after the tree> SKEW_CORNER=slow|fast \
-#     openroad -no_init -exit scripts/clock_skew.tcl
-# SKEW_SPEF names a parasitics file. Without it a routed database is
-# extracted and a placed one is estimated from placement. A missed limit
-# exits with 1, a run that cannot measure with 2.
+#     SKEW_SIGNOFF=<sign-off output folder> openroad -no_init -exit scripts/clock_skew.tcl
+# SKEW_SPEF names a parasitics file. Without it the corner's SPEF of the
+# sign-off run is read, a routed database is otherwise extracted as
+# sign-off extracts it, and a placed one is estimated from placement. A
+# missed limit exits with 1, a run that cannot measure with 2.
+
+source [file join [file dirname [file normalize [info script]]] parasitics.tcl]
 
 # ----------------------------------------------------------------------------
 # Limits
@@ -68,18 +71,11 @@ proc run {} {
   set schedule [expr {[info exists ::env(SKEW_SCHEDULE)] ? $::env(SKEW_SCHEDULE) : "flow/skew_schedule.tsv"}]
   set reports  [expr {[info exists ::env(SKEW_REPORTS)] ? $::env(SKEW_REPORTS) : "build/reports"}]
   set spef     [expr {[info exists ::env(SKEW_SPEF)] ? $::env(SKEW_SPEF) : ""}]
+  set signoff  [expr {[info exists ::env(SKEW_SIGNOFF)] ? $::env(SKEW_SIGNOFF) : ""}]
   require_file SKEW_ODB $odb
   require_file SKEW_SCHEDULE $schedule
   if {$spef ne ""} {
     require_file SKEW_SPEF $spef
-  }
-
-  set lib_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-  set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-  switch -- $corner {
-    slow    { set cell_view slow_1p08V_125C ; set sram_view slow_1p08V_125C }
-    fast    { set cell_view fast_1p32V_m40C ; set sram_view fast_1p32V_m55C }
-    default { error "SKEW_CORNER is $corner, not slow or fast" }
   }
 
   # Rows are kept in file order. The first row whose pattern matches an
@@ -110,43 +106,8 @@ proc run {} {
   # --------------------------------------------------------------------------
   # Design and parasitics
   # --------------------------------------------------------------------------
-  read_liberty $lib_dir/sg13g2_stdcell_${cell_view}.lib
-  foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
-    read_liberty $sram_dir/${macro}_${sram_view}.lib
-  }
-  read_db $odb
-  set block [ord::get_db_block]
-
-  # The committed constraints give the clocks, case analysis, drivers and
-  # derates as sign-off reads them.
-  set ::clock_tree_built 1
-  read_sdc constraints/func.sdc
-  set_propagated_clock [all_clocks]
-
-  set routed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      set routed 1
-      break
-    }
-  }
-  if {$spef ne ""} {
-    read_spef $spef
-    set parasitics "read from [file tail $spef]"
-  } elseif {$routed} {
-    # OpenRCX leaves a capacitance table in the working folder.
-    file mkdir $reports
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-    write_spef [file join $reports skew_$corner.spef]
-    file delete [$block getName].totCap
-    read_spef [file join $reports skew_$corner.spef]
-    set parasitics "extracted by OpenRCX"
-  } else {
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-    estimate_parasitics -placement
-    set parasitics "estimated from placement"
-  }
+  set block      [read_corner $corner $odb constraints/func.sdc]
+  set parasitics [read_parasitics $block $odb $corner $reports $signoff $spef]
   puts "clock_skew: [file tail $odb], $corner corner, parasitics $parasitics"
 
   # --------------------------------------------------------------------------

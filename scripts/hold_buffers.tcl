@@ -4,8 +4,14 @@
 
 # Run from the repository root:
 #   HOLD_ODB=<final database> FLOORPLAN_ODB=<floorplan database> \
-#   HOLD_LOGS=<flow log folder> openroad -no_init -exit scripts/hold_buffers.tcl
-# A missed budget exits with 1, a run that cannot measure with 2.
+#   HOLD_LOGS=<flow log folder> HOLD_STAGES="<stage>=<database> ..." \
+#   HOLD_REPORTS=<folder> openroad -no_init -exit scripts/hold_buffers.tcl
+# HOLD_STAGES lists the databases after each repair stage, earliest first.
+# A hold buffer is put down to the first of them that holds it, and to the
+# ECO stage when none does. A missed budget exits with 1, a run that cannot
+# measure with 2.
+
+source [file join [file dirname [file normalize [info script]]] parasitics.tcl]
 
 # ----------------------------------------------------------------------------
 # Limits
@@ -30,18 +36,149 @@ proc require_file {variable} {
 
 # Fill and decap cells are spacers in the kit's LEF. The kit has no tap or
 # end cells, but they would be left out as well.
-proc standard_cell {master} {
+proc cell_class {inst} {
+  set master [$inst getMaster]
   if {[$master isBlock]} {
-    return 0
+    return macro
   }
-  if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
-    return 0
+  if {[$master getType] eq "CORE_SPACER" || [regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
+    return fill
   }
-  return [expr {![regexp {^sg13g2_(fill|decap)_} [$master getName]]}]
+  if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    return tap
+  }
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    return hold
+  }
+  if {[$master getType] eq "CORE_ANTENNACELL"} {
+    return antenna
+  }
+
+  # Clock tree cells drive a clock net, or load one as dummy loads of the
+  # tree builder with their output left open. Registers only load one.
+  set drives_clock 0
+  set loads_clock  0
+  set drives       0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isSpecial]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set drives 1
+      if {[$net getSigType] eq "CLOCK"} {
+        set drives_clock 1
+      }
+    } elseif {[$net getSigType] eq "CLOCK"} {
+      set loads_clock 1
+    }
+  }
+  if {$drives_clock || ($loads_clock && !$drives)} {
+    return clock
+  }
+  return logic
 }
 
 proc area {master dbu} {
   return [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+}
+
+proc instance_names {path} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $path
+  set names [dict create]
+  foreach inst [[[$db getChip] getBlock] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  odb::dbDatabase_destroy $db
+  return $names
+}
+
+# ----------------------------------------------------------------------------
+# Path of a hold buffer
+# ----------------------------------------------------------------------------
+# What a buffer's delay serves follows from the pins it reaches and the
+# registers it is launched from. A macro input or a macro launch makes it a
+# macro boundary buffer (input or read side), any other register or port
+# input a functional one, and scan data pins alone a scan shift one.
+# Antenna diodes are loads without a check.
+proc clock_of {pin} {
+  return [get_name [lindex [get_property $pin clocks] 0]]
+}
+
+proc register_clock {cell port} {
+  foreach candidate [get_pins -of_objects $cell] {
+    if {[get_property $candidate is_register_clock] &&
+        [get_property $candidate name] in [list CLK ${port}_CLK]} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+proc hold_path {name} {
+  set cause   ""
+  set side    -
+  set macro   -
+  set domain  -
+  set checked 0
+  foreach pin [get_fanout -from [get_pins $name/X] -endpoints_only -flat -trace_arcs all] {
+    if {[$pin is_top_level_port]} {
+      incr checked
+      if {$cause ne "macro"} {
+        set cause functional
+      }
+      continue
+    }
+    set cell      [get_cells -of_objects $pin]
+    set reference [get_property $cell ref_name]
+    if {[string match sg13g2_antenna* $reference]} {
+      continue
+    }
+    incr checked
+    set clock_pin [register_clock $cell [string index [get_property $pin name] 0]]
+    if {[string match RM_IHPSG13_* $reference]} {
+      if {$cause ne "macro"} {
+        set side   input
+        set macro  [get_full_name $cell]
+        set domain [expr {$clock_pin eq "" ? "-" : [clock_of $clock_pin]}]
+      }
+      set cause macro
+      continue
+    }
+    if {$domain eq "-" && $clock_pin ne ""} {
+      set domain [clock_of $clock_pin]
+    }
+    if {[get_property $pin name] eq "SCD"} {
+      if {$cause eq ""} {
+        set cause scan
+      }
+    } elseif {$cause ne "macro"} {
+      set cause functional
+    }
+  }
+  if {!$checked || $cause eq ""} {
+    error "hold buffer $name reaches no timing check"
+  }
+
+  # A macro read launches the path, or a port output takes the clock of
+  # its launch.
+  foreach pin [get_fanin -to [get_pins $name/A] -startpoints_only -flat] {
+    if {[$pin is_top_level_port] || ![get_property $pin is_register_clock]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {$cause ne "macro" && [string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+      set cause  macro
+      set side   read
+      set macro  [get_full_name $cell]
+      set domain [clock_of $pin]
+    }
+    if {$domain eq "-"} {
+      set domain [clock_of $pin]
+    }
+  }
+  return [list $cause $side $macro $domain]
 }
 
 proc run {} {
@@ -52,31 +189,47 @@ proc run {} {
   if {![info exists ::env(HOLD_LOGS)] || ![file isdirectory $::env(HOLD_LOGS)]} {
     error "HOLD_LOGS names no folder"
   }
+  set reports [expr {[info exists ::env(HOLD_REPORTS)] ? $::env(HOLD_REPORTS) : "build/reports"}]
+  set stages  {}
+  foreach entry [expr {[info exists ::env(HOLD_STAGES)] ? $::env(HOLD_STAGES) : ""}] {
+    if {![regexp {^([a-z_]+)=(.+)$} $entry -> stage path] || ![file readable $path]} {
+      error "HOLD_STAGES entry '$entry' is not <stage>=<readable database>"
+    }
+    lappend stages $stage $path
+  }
+  if {![llength $stages]} {
+    error "HOLD_STAGES names no stage database"
+  }
 
   # --------------------------------------------------------------------------
   # Hold buffers in the final database
   # --------------------------------------------------------------------------
-  # repair_timing names the buffers it inserts for hold hold<N>.
-  read_db $final
+  # repair_timing names the buffers it inserts for hold hold<N>, in every
+  # stage, and numbers on from the highest name in the database.
+  read_corner fast $final constraints/func.sdc
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
-  set cell_area 0.0
-  set hold_area 0.0
-  set hold_count 0
+  set classes [dict create]
+  foreach class {logic clock hold antenna fill tap macro} {
+    dict set classes $class [list 0 0.0]
+  }
+  set hold_names {}
   foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![standard_cell $master]} {
-      continue
+    set class [cell_class $inst]
+    lassign [dict get $classes $class] count total
+    dict set classes $class [list [incr count] [expr {$total + [area [$inst getMaster] $dbu]}]]
+    if {$class eq "hold"} {
+      lappend hold_names [$inst getName]
     }
-    set cell_area [expr {$cell_area + [area $master $dbu]}]
-    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
-      set hold_area [expr {$hold_area + [area $master $dbu]}]
-      incr hold_count
-    }
+  }
+  set cell_area 0.0
+  foreach class {logic clock hold antenna} {
+    set cell_area [expr {$cell_area + [lindex [dict get $classes $class] 1]}]
   }
   if {$cell_area <= 0.0} {
     error "$final holds no standard cell"
   }
+  lassign [dict get $classes hold] hold_count hold_area
 
   # The flow's logs give the number inserted, so that a change of naming
   # cannot make the area look like zero. They are no upper bound: when
@@ -109,6 +262,41 @@ proc run {} {
   }
 
   # --------------------------------------------------------------------------
+  # Stage and path of each hold buffer
+  # --------------------------------------------------------------------------
+  set stage_names {}
+  foreach {stage path} $stages {
+    lappend stage_names $stage [instance_names $path]
+  }
+  file mkdir $reports
+  set path [file join $reports hold_buffers.tsv]
+  set channel [open $path w]
+  puts $channel "# database\t$final"
+  puts $channel "# stages\t[join [dict keys $stages] { }] eco"
+  foreach class {logic clock hold antenna fill tap macro} {
+    lassign [dict get $classes $class] count total
+    puts $channel [format "# area\t%s\t%d\t%.1f" $class $count $total]
+  }
+  puts $channel [join {name master area_um2 stage cause side macro clock} \t]
+  set causes [dict create]
+  foreach name [lsort -dictionary $hold_names] {
+    set inst  [$block findInst $name]
+    set stage eco
+    foreach {candidate names} $stage_names {
+      if {[dict exists $names $name]} {
+        set stage $candidate
+        break
+      }
+    }
+    lassign [hold_path $name] cause side macro domain
+    dict incr causes $cause
+    puts $channel [join [list $name [[$inst getMaster] getName] [format %.2f [area [$inst getMaster] $dbu]] \
+      $stage $cause $side $macro $domain] \t]
+  }
+  close $channel
+  puts "hold_buffers: [join [lmap {cause count} $causes {expr {"$count $cause"}}] {, }], wrote $path"
+
+  # --------------------------------------------------------------------------
   # Starting utilization in the floorplan database
   # --------------------------------------------------------------------------
   set db [odb::dbDatabase_create]
@@ -120,11 +308,11 @@ proc run {} {
   set start_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      set macro_area [expr {$macro_area + [area $master $dbu]}]
-    } elseif {[standard_cell $master]} {
-      set start_area [expr {$start_area + [area $master $dbu]}]
+    set class [cell_class $inst]
+    if {$class eq "macro"} {
+      set macro_area [expr {$macro_area + [area [$inst getMaster] $dbu]}]
+    } elseif {$class ni {fill tap}} {
+      set start_area [expr {$start_area + [area [$inst getMaster] $dbu]}]
     }
   }
   if {$core_area <= 0.0 || $macro_area <= 0.0} {

@@ -15,21 +15,31 @@ OPENROAD_SCRIPT      = openroad -no_init -no_splash -threads $(SCRIPT_THREADS) -
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-# SKEW_SPEF may name extracted parasitics. Left empty, a routed database is
-# extracted and a placed one estimated.
+# SKEW_SPEF may name extracted parasitics. Left empty, the skew scripts read
+# the sign-off run's SPEF of each corner, or extract a routed database as
+# sign-off does when that is missing or older than the database.
+SIGNOFF_OUT         ?= build/signoff/winkle_tm
 SKEW_ODB            ?= $(LAYOUT_RESULTS)/6_final.odb
 SKEW_SPEF           ?=
 HOLD_ODB            ?= $(LAYOUT_RESULTS)/6_final.odb
+HOLD_STAGES         ?= cts=$(CTS_ODB) global_route=$(GRT_ODB) routed=$(FLOW_RESULTS)/6_final.odb
+HOLD_REPAIRS        ?= cts=$(FLOW_LOGS)/4_1_cts.log global_route=$(FLOW_LOGS)/5_1_grt.log eco=flow/eco.tcl
 FLOORPLAN_ODB       ?= $(FLOW_RESULTS)/2_floorplan.odb
 FOUR_STATE_NETLISTS ?= $(FLOW_RESULTS)/1_synth.v $(LAYOUT_RESULTS)/6_final.v
 SCAN_NETLIST        ?= $(LAYOUT_RESULTS)/6_final.v
 SCAN_CHAIN_TABLE    ?= $(LAYOUT_RESULTS)/scan_chains.tsv
 PINRULE_ODB         ?= $(LAYOUT_RESULTS)/6_final.odb
+KEEPOUT_ODB         ?= $(LAYOUT_RESULTS)/6_final.odb
 SKEW_DOC            ?= doc/skew_schedule.rst
 SKEW_RUN            ?= runs/skew_schedule.rst
+HOLD_DOC            ?= doc/hold_buffers.rst
 
-.PHONY: own-checks skew hold-budget four-state scan-shift pin-rule
-.PHONY: own-checks-bad skew-bad hold-budget-bad four-state-bad scan-shift-bad pin-rule-bad
+# The generated documents name the run and the commit of the layout.
+RUN_NAME            ?=
+RUN_COMMIT          ?= $(shell git rev-parse --short HEAD)
+
+.PHONY: own-checks skew hold-budget four-state scan-shift pin-rule keepout-shapes
+.PHONY: own-checks-bad skew-bad hold-budget-bad four-state-bad scan-shift-bad pin-rule-bad keepout-shapes-bad
 
 # ----------------------------------------------------------------------------
 # Measurements
@@ -38,28 +48,48 @@ SKEW_RUN            ?= runs/skew_schedule.rst
 # listed at the end.
 own-checks:
 	@failed=""; \
-	for check in skew hold-budget four-state scan-shift pin-rule; do \
+	for check in hold-budget skew four-state scan-shift pin-rule keepout-shapes; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: all passed"
 
-# Both corners, then the skew schedule tables. A corner that cannot run
-# leaves no report, so the tables cannot be made from an old one.
+# Both corners, the worst paths at the group edges, then the skew schedule
+# tables. A run that cannot report leaves no file, so the tables cannot be
+# made from an old one. The tables count hold buffers from the hold-budget
+# list, which is made first when it is older than the database.
 skew:
 	@mkdir -p $(SCRIPT_REPORTS)
+	@if [ ! $(SCRIPT_REPORTS)/hold_buffers.tsv -nt $(SKEW_ODB) ]; then \
+	  $(MAKE) --no-print-directory hold-budget || true; \
+	fi
 	@status=0; \
 	for corner in slow fast; do \
 	  rm -f $(SCRIPT_REPORTS)/skew_$$corner.tsv; \
-	  SKEW_ODB=$(SKEW_ODB) SKEW_SPEF=$(SKEW_SPEF) SKEW_CORNER=$$corner SKEW_REPORTS=$(SCRIPT_REPORTS) \
-	    $(OPENROAD_SCRIPT) scripts/clock_skew.tcl || status=1; \
+	  SKEW_ODB=$(SKEW_ODB) SKEW_SPEF=$(SKEW_SPEF) SKEW_SIGNOFF=$(SIGNOFF_OUT) SKEW_CORNER=$$corner \
+	    SKEW_REPORTS=$(SCRIPT_REPORTS) $(OPENROAD_SCRIPT) scripts/clock_skew.tcl || status=1; \
 	done; \
-	python3 scripts/skew_table.py --reports $(SCRIPT_REPORTS) --doc $(SKEW_DOC) --runs $(SKEW_RUN) || status=1; \
+	for view in slow_func fast_func fast_shift; do \
+	  rm -f $(SCRIPT_REPORTS)/skew_paths_$$view.tsv; \
+	  SKEW_ODB=$(SKEW_ODB) SKEW_SPEF=$(SKEW_SPEF) SKEW_SIGNOFF=$(SIGNOFF_OUT) SKEW_CORNER=$${view%_*} \
+	    SKEW_MODE=$${view#*_} SKEW_REPORTS=$(SCRIPT_REPORTS) $(OPENROAD_SCRIPT) scripts/skew_paths.tcl || status=1; \
+	done; \
+	python3 scripts/skew_table.py --reports $(SCRIPT_REPORTS) --hold-buffers $(SCRIPT_REPORTS)/hold_buffers.tsv \
+	  --run "$(RUN_NAME)" --commit "$(RUN_COMMIT)" --doc $(SKEW_DOC) --runs $(SKEW_RUN) || status=1; \
 	exit $$status
 
+# The budget is judged first, and the report is written whatever the
+# verdict, from a list that this run made.
 hold-budget:
-	HOLD_ODB=$(HOLD_ODB) FLOORPLAN_ODB=$(FLOORPLAN_ODB) HOLD_LOGS=$(FLOW_LOGS) \
-	  $(OPENROAD_SCRIPT) scripts/hold_buffers.tcl
+	@mkdir -p $(SCRIPT_REPORTS)
+	@rm -f $(SCRIPT_REPORTS)/hold_buffers.tsv
+	@status=0; \
+	HOLD_ODB=$(HOLD_ODB) FLOORPLAN_ODB=$(FLOORPLAN_ODB) HOLD_LOGS=$(FLOW_LOGS) HOLD_STAGES="$(HOLD_STAGES)" \
+	  HOLD_REPORTS=$(SCRIPT_REPORTS) $(OPENROAD_SCRIPT) scripts/hold_buffers.tcl || status=1; \
+	python3 scripts/hold_table.py --buffers $(SCRIPT_REPORTS)/hold_buffers.tsv \
+	  $(addprefix --stage ,$(HOLD_STAGES)) $(addprefix --repair ,$(HOLD_REPAIRS)) \
+	  --run "$(RUN_NAME)" --commit "$(RUN_COMMIT)" --doc $(HOLD_DOC) || status=1; \
+	exit $$status
 
 four-state:
 	@status=0; \
@@ -74,6 +104,10 @@ scan-shift:
 pin-rule:
 	PINRULE_ODB=$(PINRULE_ODB) $(OPENROAD_SCRIPT) scripts/macro_pin_reset.tcl
 
+# Every shape in the process-monitor keep-out, by layer
+keepout-shapes:
+	KEEPOUT_ODB=$(KEEPOUT_ODB) $(OPENROAD_SCRIPT) scripts/keepout_shapes.tcl
+
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
@@ -87,7 +121,8 @@ own-checks-bad:
 	             "hold-budget-bad|^MISS  hold-buffer area" \
 	             "four-state-bad|^four_state_tb: fr_valid is x" \
 	             "scan-shift-bad|^scan_shift_tb: chain 0 gave" \
-	             "pin-rule-bad|^MISS  u_egress.u_buffer.buf_ram0.sram A_ADDR\[0\] driven by"; do \
+	             "pin-rule-bad|^MISS  u_egress.u_buffer.buf_ram0.sram A_ADDR\[0\] driven by" \
+	             "keepout-shapes-bad|^MISS  signal wire of keepout_intruder_net Metal2"; do \
 	  target=$${entry%%|*}; \
 	  pattern=$${entry#*|}; \
 	  log=$(SCRIPT_WORK)/$$target.log; \
@@ -115,7 +150,8 @@ hold-budget-bad:
 	HOLD_ODB=$(HOLD_ODB) BAD_ODB=$(SCRIPT_WORK)/hold_bad/excess_hold_repair.odb \
 	  $(OPENROAD_SCRIPT) tests/cases/excess_hold_repair.tcl > $(SCRIPT_WORK)/hold_bad/logs/excess_hold_repair.log 2>&1
 	HOLD_ODB=$(SCRIPT_WORK)/hold_bad/excess_hold_repair.odb FLOORPLAN_ODB=$(FLOORPLAN_ODB) \
-	  HOLD_LOGS=$(SCRIPT_WORK)/hold_bad/logs $(OPENROAD_SCRIPT) scripts/hold_buffers.tcl
+	  HOLD_LOGS=$(SCRIPT_WORK)/hold_bad/logs HOLD_STAGES="$(HOLD_STAGES)" HOLD_REPORTS=$(SCRIPT_WORK)/hold_bad \
+	  $(OPENROAD_SCRIPT) scripts/hold_buffers.tcl
 
 four-state-bad:
 	python3 tests/cases/cut_control_reset.py --port fr_valid $(lastword $(FOUR_STATE_NETLISTS)) \
@@ -134,3 +170,10 @@ pin-rule-bad:
 	PINRULE_ODB=$(PINRULE_ODB) BAD_ODB=$(PINRULE_WORK)/reset_pin_register.odb \
 	  $(OPENROAD_SCRIPT) tests/cases/reset_pin_register.tcl
 	PINRULE_ODB=$(PINRULE_WORK)/reset_pin_register.odb $(OPENROAD_SCRIPT) scripts/macro_pin_reset.tcl
+
+keepout-shapes-bad:
+	@mkdir -p $(SCRIPT_WORK)/keepout_bad
+	@rm -f $(SCRIPT_WORK)/keepout_bad/keepout_shape.odb
+	KEEPOUT_ODB=$(KEEPOUT_ODB) BAD_ODB=$(SCRIPT_WORK)/keepout_bad/keepout_shape.odb \
+	  $(OPENROAD_SCRIPT) tests/cases/keepout_shape.tcl
+	KEEPOUT_ODB=$(SCRIPT_WORK)/keepout_bad/keepout_shape.odb $(OPENROAD_SCRIPT) scripts/keepout_shapes.tcl

@@ -1,24 +1,29 @@
 #!/usr/bin/env python3
 # ============================================================================
-# skew_table.py  Skew schedule tables from both corners' skew reports
+# skew_table.py  Skew schedule tables from the skew and path reports
 # ============================================================================
 
 import argparse
+import fnmatch
 import sys
 import textwrap
 from pathlib import Path
 
 CORNERS = ("slow", "fast")
+PATH_VIEWS = (("slow", "func"), ("fast", "func"), ("fast", "shift"))
 SCHEDULE_COLUMNS = ["group", "clock", "instances", "target_ns", "reason"]
 REPORT_COLUMNS = ["clock", "measure", "group", "sinks", "target_ns",
                   "value_ns", "limit_ns", "result", "detail"]
+PATH_COLUMNS = ["clock", "group", "side", "check", "slack_ns", "launch_ns",
+                "capture_ns", "startpoint", "endpoint"]
+HOLD_COLUMNS = ["name", "master", "area_um2", "stage", "cause", "side", "macro", "clock"]
 
 
 class TableError(Exception):
     pass
 
 
-def read_tsv(path, columns):
+def read_tsv(path, columns, comments=False):
     if not path.is_file():
         raise TableError(f"{path} does not exist")
     metadata = {}
@@ -27,10 +32,13 @@ def read_tsv(path, columns):
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if not line.strip():
             continue
+        if line.startswith("#") and comments:
+            continue
         if line.startswith("#"):
             fields = line[1:].strip().split("\t")
-            if len(fields) == 2:
-                metadata[fields[0]] = fields[1]
+            if len(fields) < 2:
+                raise TableError(f"{path}:{number}: cannot read the comment '{line}'")
+            metadata.setdefault(fields[0], []).append(fields[1:])
             continue
         fields = line.split("\t")
         if header is None:
@@ -44,6 +52,12 @@ def read_tsv(path, columns):
     if header is None or not rows:
         raise TableError(f"{path} holds no rows")
     return metadata, rows
+
+
+def single(metadata, key, path):
+    if key not in metadata or len(metadata[key]) != 1 or len(metadata[key][0]) != 1:
+        raise TableError(f"{path} does not name its {key} once")
+    return metadata[key][0][0]
 
 
 def number(text, where):
@@ -68,53 +82,122 @@ def title(text, mark, over=False):
     return f"{rule}\n{text}\n{rule}" if over else f"{text}\n{rule}"
 
 
+def paragraph(text):
+    return textwrap.fill(" ".join(text.split()), width=76)
+
+
+def signed(value):
+    return f"{value:+.3f}"
+
+
 # ----------------------------------------------------------------------------
 # Reading
 # ----------------------------------------------------------------------------
 
-def load(schedule_path, report_dir):
-    _, schedule = read_tsv(schedule_path, SCHEDULE_COLUMNS)
-    reports = {}
-    for corner in CORNERS:
-        path = report_dir / f"skew_{corner}.tsv"
-        metadata, rows = read_tsv(path, REPORT_COLUMNS)
-        if metadata.get("corner") != corner:
-            raise TableError(f"{path} is marked as corner '{metadata.get('corner')}'")
-        for key in ("database", "parasitics"):
-            if key not in metadata:
-                raise TableError(f"{path} does not name its {key}")
-        reports[corner] = (metadata, rows)
+class Measurement:
+    def __init__(self, schedule_path, report_dir, hold_path):
+        _, self.schedule = read_tsv(schedule_path, SCHEDULE_COLUMNS, comments=True)
+        databases = set()
 
-    databases = {reports[corner][0]["database"] for corner in CORNERS}
-    if len(databases) != 1:
-        raise TableError(f"the corners were measured on different databases: {sorted(databases)}")
+        self.skew = {}
+        self.skew_parasitics = {}
+        for corner in CORNERS:
+            path = report_dir / f"skew_{corner}.tsv"
+            metadata, rows = read_tsv(path, REPORT_COLUMNS)
+            if single(metadata, "corner", path) != corner:
+                raise TableError(f"{path} is not marked as corner {corner}")
+            databases.add(single(metadata, "database", path))
+            self.skew_parasitics[corner] = single(metadata, "parasitics", path)
+            self.skew[corner] = rows
 
-    # The last group of each clock is its reference, with no offset.
-    references = {}
-    for row in schedule:
-        references[row["clock"]] = row["group"]
-    offsets = [row for row in schedule if references[row["clock"]] != row["group"]]
-    if not offsets:
-        raise TableError(f"{schedule_path} schedules no offset")
+        self.paths = {}
+        for corner, mode in PATH_VIEWS:
+            path = report_dir / f"skew_paths_{corner}_{mode}.tsv"
+            metadata, rows = read_tsv(path, PATH_COLUMNS)
+            if single(metadata, "corner", path) != corner or single(metadata, "mode", path) != mode:
+                raise TableError(f"{path} is not marked as corner {corner}, mode {mode}")
+            databases.add(single(metadata, "database", path))
+            if single(metadata, "parasitics", path) != self.skew_parasitics[corner]:
+                raise TableError(f"{path} was not timed on the parasitics of skew_{corner}.tsv")
+            self.paths[(corner, mode)] = rows
 
-    achieved = {}
-    for corner in CORNERS:
-        rows = reports[corner][1]
-        for group in offsets:
-            found = [row for row in rows if row["measure"] == "offset" and
-                     row["clock"] == group["clock"] and row["group"] == group["group"]]
-            if len(found) != 1:
-                raise TableError(f"skew_{corner}.tsv has {len(found)} offset rows for {group['group']}")
-            target = number(found[0]["target_ns"], f"skew_{corner}.tsv {group['group']}")
-            if abs(target - number(group["target_ns"], f"{schedule_path} {group['group']}")) > 1e-6:
-                raise TableError(f"skew_{corner}.tsv was measured against a target of {target} ns "
-                                 f"for {group['group']}, the schedule now says {group['target_ns']} ns")
-            achieved[(corner, group["clock"], group["group"])] = number(
-                found[0]["value_ns"], f"skew_{corner}.tsv {group['group']}")
-        for clock in references:
-            if not any(row["clock"] == clock and row["measure"] == "insertion" for row in rows):
-                raise TableError(f"skew_{corner}.tsv has no insertion delay for {clock}")
-    return offsets, achieved, reports
+        metadata, self.hold = read_tsv(hold_path, HOLD_COLUMNS)
+        databases.add(single(metadata, "database", hold_path))
+        if len(databases) != 1:
+            raise TableError(f"the reports were made on different databases: {sorted(databases)}")
+        self.database = databases.pop()
+
+        # The last group of each clock is its reference, with no offset.
+        self.clocks = []
+        self.references = {}
+        for row in self.schedule:
+            if row["clock"] not in self.clocks:
+                self.clocks.append(row["clock"])
+            self.references[row["clock"]] = row["group"]
+        self.offsets = [row for row in self.schedule if self.references[row["clock"]] != row["group"]]
+        if not self.offsets:
+            raise TableError(f"{schedule_path} schedules no offset")
+        for group in self.offsets:
+            for corner in CORNERS:
+                found = self.skew_row(corner, group["clock"], "offset", group["group"])
+                target = number(found["target_ns"], f"skew_{corner}.tsv {group['group']}")
+                if abs(target - number(group["target_ns"], f"{schedule_path} {group['group']}")) > 1e-6:
+                    raise TableError(f"skew_{corner}.tsv was measured against a target of {target} ns "
+                                     f"for {group['group']}, the schedule now says {group['target_ns']} ns")
+
+    def skew_row(self, corner, clock, measure, group=None):
+        found = [row for row in self.skew[corner] if row["clock"] == clock and row["measure"] == measure
+                 and (group is None or row["group"] == group)]
+        if len(found) != 1:
+            raise TableError(f"skew_{corner}.tsv has {len(found)} {measure} rows for {clock} {group or ''}")
+        return found[0]
+
+    def path_row(self, corner, mode, clock, group, side, check):
+        found = [row for row in self.paths[(corner, mode)] if row["clock"] == clock and
+                 row["group"] == group and row["side"] == side and row["check"] == check]
+        if len(found) != 1:
+            raise TableError(f"skew_paths_{corner}_{mode}.tsv has {len(found)} {check} rows "
+                             f"for {clock} {group} {side}")
+        return found[0]
+
+    def offset(self, corner, group):
+        row = self.skew_row(corner, group["clock"], "offset", group["group"])
+        return number(row["value_ns"], f"skew_{corner}.tsv {group['group']}")
+
+    def group_of_macro(self, clock, macro):
+        for row in self.offsets:
+            if row["clock"] == clock and any(fnmatch.fnmatchcase(macro, pattern)
+                                             for pattern in row["instances"].split()):
+                return row["group"]
+        raise TableError(f"hold buffer list names macro {macro}, which is in no group of {clock}")
+
+    def hold_buffers(self, clock, group, side):
+        count = 0
+        for row in self.hold:
+            if row["clock"] != clock:
+                continue
+            if row["cause"] == "macro":
+                if side in ("read", "input") and row["side"] == side and \
+                        self.group_of_macro(clock, row["macro"]) == group:
+                    count += 1
+            elif side == row["cause"] and group == self.references[clock]:
+                count += 1
+            elif row["cause"] not in ("functional", "scan"):
+                raise TableError(f"hold buffer {row['name']} has the unknown cause '{row['cause']}'")
+        return count
+
+    def group_verdict(self, group):
+        verdicts = [self.skew_row("slow", group["clock"], "offset_error", group["group"])["result"]]
+        for corner in CORNERS:
+            verdicts.append(self.skew_row(corner, group["clock"], "offset", group["group"])["result"])
+        return "met" if all(verdict == "pass" for verdict in verdicts) else "missed"
+
+    def nominal_verdict(self, clock):
+        verdicts = []
+        for corner in CORNERS:
+            for measure in ("insertion", "unintended_skew"):
+                verdicts.append(self.skew_row(corner, clock, measure)["result"])
+        return "met" if all(verdict == "pass" for verdict in verdicts) else "missed"
 
 
 # ----------------------------------------------------------------------------
@@ -130,72 +213,167 @@ LABELS = {
 }
 
 
-def paragraph(text):
-    return textwrap.fill(" ".join(text.split()), width=76)
+def source_sentence(measurement, run, commit):
+    layout = f"run {run}, commit {commit}" if run else f"commit {commit}"
+    heads = []
+    files = []
+    for corner in CORNERS:
+        head, found, path = measurement.skew_parasitics[corner].partition("read from ")
+        heads.append(head.strip().rstrip(","))
+        files.append(Path(path).name if found else "")
+    if all(files) and heads[0] == heads[1]:
+        origin = f" {heads[0]}" if heads[0] else ""
+        parasitics = (f"the parasitics{origin} ({files[0]} at the slow corner and "
+                      f"{files[1]} at the fast one)")
+    else:
+        parasitics = " and ".join(f"parasitics {measurement.skew_parasitics[corner]} at the {corner} corner"
+                                  for corner in CORNERS)
+    return (f"The figures were measured on the routed layout of {layout} "
+            f"({Path(measurement.database).name}), with {parasitics}.")
 
 
-def find(rows, clock, measure, group=None):
-    found = [row for row in rows if row["clock"] == clock and row["measure"] == measure and
-             (group is None or row["group"] == group)]
-    if len(found) != 1:
-        raise TableError(f"{len(found)} {measure} rows for {clock} {group or ''}")
-    return found[0]
-
-
-def schedule_section(offsets, achieved, reports):
-    metadata = reports["slow"][0]
-    slow_rows = reports["slow"][1]
+def offsets_section(measurement):
+    tolerance = measurement.skew_row("slow", measurement.offsets[0]["clock"], "offset_error",
+                                     measurement.offsets[0]["group"])["limit_ns"]
+    bound = measurement.skew_row("slow", measurement.offsets[0]["clock"], "offset",
+                                 measurement.offsets[0]["group"])["limit_ns"]
     rows = []
-    for group in offsets:
-        verdicts = [find(slow_rows, group["clock"], "offset_error", group["group"])["result"]]
-        for corner in CORNERS:
-            verdicts.append(find(reports[corner][1], group["clock"], "offset", group["group"])["result"])
-        rows.append([
-            group["group"],
-            group["clock"],
-            f"{number(group['target_ns'], group['group']):+.2f}",
-            f"{achieved[('slow', group['clock'], group['group'])]:+.3f}",
-            f"{achieved[('fast', group['clock'], group['group'])]:+.3f}",
-            "met" if all(verdict == "pass" for verdict in verdicts) else "missed",
-            group["reason"],
-        ])
-    tolerance = find(slow_rows, offsets[0]["clock"], "offset_error", offsets[0]["group"])["limit_ns"]
-    bound = find(slow_rows, offsets[0]["clock"], "offset", offsets[0]["group"])["limit_ns"]
+    for group in measurement.schedule:
+        clock = group["clock"]
+        if group in measurement.offsets:
+            rows.append([group["group"], clock, f"{number(group['target_ns'], group['group']):+.2f}",
+                         signed(measurement.offset("slow", group)), signed(measurement.offset("fast", group)),
+                         measurement.group_verdict(group), group["reason"]])
+        else:
+            rows.append([group["group"], clock, "+0.00", "reference", "reference",
+                         measurement.nominal_verdict(clock), group["reason"]])
     text = f"""
-        The clock tree clocks the macro groups below early or late against the
-        other registers of their domain, which form its nominal group. An offset
-        is the mean clock arrival of a group less the mean arrival of the nominal
-        group. A target is met when the offset lies within {tolerance} ns of it at
-        the slow corner, where the offsets serve setup, and within {bound} ns of
-        nominal at both corners. The offsets were measured on
-        {Path(metadata['database']).name}, with parasitics {metadata['parasitics']}.
+        An offset is the mean clock arrival of a group less the mean arrival of the
+        nominal group of its domain. The specification's rule is that every offset
+        lies within {bound} ns of nominal at both corners. The schedule also holds each
+        offset within {tolerance} ns of its target at the slow corner, where the offsets
+        serve setup, and a target is met when both hold. A nominal group is met when
+        the insertion delay and the unintended skew of its domain are within their
+        limits at both corners (section 4). The table below gives the target and the
+        achieved offset of every group.
     """
     header = ["Group", "Domain", "Target (ns)", "Slow (ns)", "Fast (ns)", "Result", "Reason"]
     return paragraph(text) + "\n\n" + rst_table(header, rows)
 
 
-def figures_section(reports):
-    clocks = []
-    for row in reports["slow"][1]:
-        if row["clock"] not in clocks:
-            clocks.append(row["clock"])
+def setup_section(measurement):
     rows = []
-    for clock in clocks:
-        for measure in ("insertion", "unintended_skew", "port_registers"):
+    for group in measurement.offsets:
+        clock = group["clock"]
+        offset = measurement.offset("slow", group)
+        read = measurement.path_row("slow", "func", clock, group["group"], "read", "setup")
+        into = measurement.path_row("slow", "func", clock, group["group"], "input", "setup")
+        read = number(read["slack_ns"], group["group"])
+        into = number(into["slack_ns"], group["group"])
+        rows.append([group["group"], signed(offset), signed(read), signed(read + offset),
+                     signed(into), signed(into - offset)])
+    nominal = []
+    for clock in measurement.clocks:
+        row = measurement.path_row("slow", "func", clock, measurement.references[clock], "internal", "setup")
+        nominal.append(f"{signed(number(row['slack_ns'], clock))} ns in {clock}")
+    text = """
+        An early macro clock launches the read data sooner and captures the address
+        and write data sooner. The offset is therefore gained on the read side, every
+        path launched by the group's macro clock pins, and spent on the input side,
+        every path into the address, data, enable and mask pins of its macros. The
+        table below gives the worst setup slack of each side at the slow corner in
+        mode func, and the slack that the side would have without the offset. That
+        is the slack plus the offset on the read side and the slack less the offset
+        on the input side, with the offsets signed as in section 1. The estimate
+        leaves out the change of the clock-path derate.
+    """
+    header = ["Group", "Offset (ns)", "Read side (ns)", "Read, no offset (ns)",
+              "Input side (ns)", "Input, no offset (ns)"]
+    tail = (f"The worst paths between the other registers of each domain, recovery checks "
+            f"included, keep "
+            f"{', '.join(nominal[:-1])} and {nominal[-1]}.")
+    return paragraph(text) + "\n\n" + rst_table(header, rows) + "\n\n" + paragraph(tail)
+
+
+def hold_section(measurement):
+    rows = []
+    for group in measurement.schedule:
+        clock = group["clock"]
+        name = group["group"]
+        sides = ["read", "input"] if group in measurement.offsets else ["internal"]
+        for side in sides:
+            func = measurement.path_row("fast", "func", clock, name, side, "hold")
+            shift = measurement.path_row("fast", "shift", clock, name, side, "hold")
+            slow = measurement.path_row("slow", "func", clock, name, side, "hold")
+            lead = number(func["capture_ns"], name) - number(func["launch_ns"], name)
+            if side == "internal":
+                buffers = measurement.hold_buffers(clock, name, "functional")
+                scan = measurement.hold_buffers(clock, name, "scan")
+                label = "registers"
+            else:
+                buffers = measurement.hold_buffers(clock, name, side)
+                scan = 0
+                label = side
+            rows.append([name, clock, label, signed(number(func["slack_ns"], name)),
+                         signed(number(shift["slack_ns"], name)), signed(lead),
+                         signed(number(slow["slack_ns"], name)), str(buffers), str(scan)])
+    text = """
+        Every offset also moves the hold checks at the edges of its group. The early
+        macro clock shortens the read-side hold paths, which the macro access time
+        covers, and lengthens the input-side ones. The table below gives the worst
+        hold slack of each side at the fast corner, in mode func and in mode shift
+        (the shift-mode constraints, in which every flip-flop takes its scan input),
+        with the clock lead of the worst path in mode func. The lead is the clock
+        arrival at the capturing register less that at the launching one, so a
+        positive lead takes hold slack. Sign-off also checks hold at the slow corner,
+        where the macros' own hold time is longest, and its worst slack in mode func
+        is given as well. The hold buffers are those of the hold-buffer report on
+        paths into the group's macros, out of them, or between the other registers
+        of the domain, the last split into functional and scan data paths.
+    """
+    header = ["Group", "Domain", "Side", "Func (ns)", "Shift (ns)", "Lead (ns)", "Slow (ns)",
+              "Buffers", "Scan buffers"]
+    return paragraph(text) + "\n\n" + rst_table(header, rows)
+
+
+def domains_section(measurement, with_ports):
+    measures = ["insertion", "unintended_skew"] + (["port_registers"] if with_ports else [])
+    rows = []
+    for clock in measurement.clocks:
+        for measure in measures:
             cells = [clock, LABELS[measure]]
             for corner in CORNERS:
-                row = find(reports[corner][1], clock, measure)
+                row = measurement.skew_row(corner, clock, measure)
                 cells.append(f"{row['value_ns']} {row['result']}")
             cells.insert(2, row["limit_ns"])
             rows.append(cells)
-    text = "The figures of each domain at both corners are given below with their limits."
-    return text + "\n\n" + rst_table(["Domain", "Figure", "Limit (ns)", "Slow (ns)", "Fast (ns)"], rows)
+    text = """
+        The insertion delay of a domain is the mean clock arrival at its nominal
+        group, and its unintended skew is taken over every sink of the domain as the
+        arrival less the scheduled offset, latest minus earliest. Both are given below
+        at both corners with their limits.
+    """
+    if with_ports:
+        text += " The port registers are given as the largest distance from the domain mean."
+    return paragraph(text) + "\n\n" + rst_table(["Domain", "Figure", "Limit (ns)", "Slow (ns)", "Fast (ns)"], rows)
 
 
-def misses_section(reports):
+def paths_section(measurement):
+    rows = []
+    for corner, mode in PATH_VIEWS:
+        for row in measurement.paths[(corner, mode)]:
+            rows.append([row["group"], row["clock"], row["side"], f"{row['check']} {corner} {mode}",
+                         signed(number(row["slack_ns"], row["group"])),
+                         f"``{row['startpoint']}``", f"``{row['endpoint']}``"])
+    text = "The worst path of each side, corner and mode is given below."
+    header = ["Group", "Domain", "Side", "Check", "Slack (ns)", "Startpoint", "Endpoint"]
+    return text + "\n\n" + rst_table(header, rows)
+
+
+def misses_section(measurement):
     rows = []
     for corner in CORNERS:
-        for row in reports[corner][1]:
+        for row in measurement.skew[corner]:
             if row["result"] == "miss":
                 rows.append([corner, row["clock"], LABELS.get(row["measure"], row["measure"]), row["group"],
                              row["value_ns"], row["limit_ns"], f"``{row['detail']}``"])
@@ -209,31 +387,54 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--schedule", type=Path, default=Path("flow/skew_schedule.tsv"))
     parser.add_argument("--reports", type=Path, default=Path("build/reports"))
+    parser.add_argument("--hold-buffers", type=Path, default=Path("build/reports/hold_buffers.tsv"))
+    parser.add_argument("--run", default="")
+    parser.add_argument("--commit", required=True)
     parser.add_argument("--doc", type=Path, default=Path("doc/skew_schedule.rst"))
     parser.add_argument("--runs", type=Path, default=Path("runs/skew_schedule.rst"))
     arguments = parser.parse_args()
 
     try:
-        offsets, achieved, reports = load(arguments.schedule, arguments.reports)
-        header = (f".. Generated by scripts/skew_table.py from {arguments.schedule} and the skew "
-                  "reports of both corners. Do not edit.")
+        if not arguments.commit.strip():
+            raise TableError("no commit given")
+        measurement = Measurement(arguments.schedule, arguments.reports, arguments.hold_buffers)
+        header = (f".. Generated by scripts/skew_table.py from {arguments.schedule}, the skew and path "
+                  "reports of both corners and the hold-buffer list. Do not edit.")
+        design = """
+            The clock tree of clk_core clocks the four buffer banks and the two context
+            macros early against the other registers of the domain. The early macro
+            clock moves setup time from the address and write-data paths into the
+            macros, which have several nanoseconds to spare, to their read paths, which
+            carry the macro access time. clk_modem and pclk have no macro and no offset.
+        """
+        source = paragraph(source_sentence(measurement, arguments.run, arguments.commit))
 
         doc = "\n\n".join([
             header,
             title("Winkle-TM Skew Schedule", "=", over=True),
+            paragraph(design) + "\n\n" + source,
             title("1 Offsets", "="),
-            schedule_section(offsets, achieved, reports),
+            offsets_section(measurement),
+            title("2 Setup on both sides of the macros", "="),
+            setup_section(measurement),
+            title("3 Hold at the group edges", "="),
+            hold_section(measurement),
+            title("4 Domains", "="),
+            domains_section(measurement, with_ports=False),
         ]) + "\n"
 
         runs = "\n\n".join([
             header,
             title("Winkle-TM Skew Measurement", "=", over=True),
+            source,
             title("1 Offsets", "="),
-            schedule_section(offsets, achieved, reports),
+            offsets_section(measurement),
             title("2 Domains", "="),
-            figures_section(reports),
-            title("3 Misses", "="),
-            misses_section(reports),
+            domains_section(measurement, with_ports=True),
+            title("3 Worst paths", "="),
+            paths_section(measurement),
+            title("4 Misses", "="),
+            misses_section(measurement),
         ]) + "\n"
     except TableError as error:
         print(f"ERROR skew_table: {error}", file=sys.stderr)

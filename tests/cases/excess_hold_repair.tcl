@@ -1,11 +1,13 @@
 # ============================================================================
-# excess_hold_repair.tcl  Database copy repaired for hold with a wrong margin
+# excess_hold_repair.tcl  Database copy with a hold buffer on every shift path
 # ============================================================================
 
-# A second hold repair at the fast corner with a margin of 0.6 ns, as if
-# the flow's margin had been mistyped, inserts far more hold buffers than
-# the budget allows. Its log goes beside the flow's logs, so that the
-# hold-buffer script counts these buffers as inserted.
+# A shift-mode hold repair with a mistyped margin puts a delay cell in
+# front of every scan data pin, far more hold buffers than the budget
+# allows. The cells are inserted directly, because repair_timing with a
+# wrong margin had not finished after eight minutes on this block, even
+# when held to 8% of the instance count in buffers. They take the
+# repair's own names (hold<N>), so the hold-buffer script counts them.
 set lib_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 read_liberty $lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -14,10 +16,16 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist R
 }
 read_db $::env(HOLD_ODB)
 
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+# Fill comes out first, as in any repair on the routed database.
+remove_fillers
 
-repair_timing -hold -hold_margin 0.6 -max_buffer_percent 100
+set added 0
+foreach pin [get_pins -hierarchical */SCD] {
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name hold -net_name hold_net
+  incr added
+}
+if {!$added} {
+  error "no scan data pin found in $::env(HOLD_ODB)"
+}
+puts "excess_hold_repair: $added hold buffers inserted"
 write_db $::env(BAD_ODB)

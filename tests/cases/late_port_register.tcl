@@ -30,6 +30,12 @@ set pin   [$flop findITerm CLK]
 set net   [$pin getNet]
 $pin disconnect
 
+# The leaf clock net is left unrouted, so that extraction gives it no
+# parasitics rather than a tree with a pin that its wires no longer reach.
+if {[$net getWire] ne "NULL"} {
+  odb::dbWire_destroy [$net getWire]
+}
+
 foreach index {0 1} {
   set cell [odb::dbInst_create $block $delay late_clock_$index]
   $cell setLocation {*}[$flop getLocation]

@@ -1,0 +1,213 @@
+# ============================================================================
+# skew_paths.tcl  Worst paths at the edges of each skew group
+# ============================================================================
+
+# Run from the repository root, once for each corner and mode:
+#   SKEW_ODB=<routed database> SKEW_CORNER=slow|fast SKEW_MODE=func|shift \
+#     SKEW_SIGNOFF=<sign-off output folder> openroad -no_init -exit scripts/skew_paths.tcl
+# Setup and hold are reported at the slow corner, hold alone at the fast
+# one. Parasitics are taken as in clock_skew.tcl. A run that cannot report
+# exits with 2.
+
+source [file join [file dirname [file normalize [info script]]] parasitics.tcl]
+
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+
+# The latency of a clock pin is midway between its early and late arrival,
+# as in clock_skew.tcl.
+proc clock_arrival {pin} {
+  set late  [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early]} {
+    error "[get_full_name $pin] has no clock arrival"
+  }
+  return [expr {($late + $early) / 2.0}]
+}
+
+# The clock pin of the register at either end of a path. A macro path
+# starts at a data output and ends at an input, whose clock is the pin of
+# the same port (A_DOUT from A_CLK). Ports have none.
+proc register_clock_pin {pin} {
+  if {[$pin is_top_level_port]} {
+    return ""
+  }
+  if {[get_property $pin is_register_clock]} {
+    return $pin
+  }
+  set cell [get_cells -of_objects $pin]
+  set port [string index [get_property $pin name] 0]
+  foreach candidate [get_pins -of_objects $cell] {
+    if {[get_property $candidate is_register_clock] &&
+        [get_property $candidate name] in [list CLK ${port}_CLK]} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+# Worst path of the given kind, as one report row. Paths into other
+# domains are bounded crossings, which the offsets do not move, and paths
+# to ports keep their own budgets.
+proc worst_path {clock group side check arguments} {
+  set delay [expr {$check eq "setup" ? "max" : "min"}]
+
+  # Reading a path end after another timing query crashed OpenROAD here,
+  # so the figures of every path end are copied out first.
+  set ends {}
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1 {*}$arguments] {
+    lappend ends [list [get_property $path slack] [get_property $path startpoint] [get_property $path endpoint]]
+  }
+  set worst ""
+  foreach end $ends {
+    lassign $end slack start finish
+    set launch  [register_clock_pin $start]
+    set capture [register_clock_pin $finish]
+    if {$launch eq "" || $capture eq ""} {
+      continue
+    }
+    if {[get_name [lindex [get_property $capture clocks] 0]] ne $clock} {
+      continue
+    }
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack $launch $capture [get_full_name $start] [get_full_name $finish]]
+    }
+  }
+  if {$worst eq ""} {
+    error "no $check path of $clock $group on the $side side"
+  }
+  lassign $worst slack launch capture start end
+  return [list $clock $group $side $check [format %.3f $slack] \
+    [format %.3f [clock_arrival $launch]] [format %.3f [clock_arrival $capture]] $start $end]
+}
+
+proc run {} {
+  foreach name {SKEW_ODB SKEW_CORNER SKEW_MODE FLOW_HOME PDK_ROOT} {
+    if {![info exists ::env($name)]} {
+      error "$name is not set"
+    }
+  }
+  set odb      $::env(SKEW_ODB)
+  set corner   $::env(SKEW_CORNER)
+  set mode     $::env(SKEW_MODE)
+  set schedule [setting SKEW_SCHEDULE flow/skew_schedule.tsv]
+  set reports  [setting SKEW_REPORTS build/reports]
+  set signoff  [setting SKEW_SIGNOFF ""]
+  set spef     [setting SKEW_SPEF ""]
+  if {$mode ni {func shift}} {
+    error "SKEW_MODE is '$mode', not func or shift"
+  }
+  set checks [expr {$corner eq "slow" ? {setup hold} : {hold}}]
+  readable SKEW_SCHEDULE $schedule
+
+  # --------------------------------------------------------------------------
+  # Schedule
+  # --------------------------------------------------------------------------
+  set groups {}
+  set header ""
+  set channel [open $schedule]
+  while {[gets $channel line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    set fields [split $line \t]
+    if {$header eq ""} {
+      set header $fields
+      if {$fields ne {group clock instances target_ns reason}} {
+        error "$schedule: header is '$fields'"
+      }
+      continue
+    }
+    if {[llength $fields] != 5} {
+      error "$schedule: cannot read the row '$line'"
+    }
+    lappend groups $fields
+  }
+  close $channel
+
+  # --------------------------------------------------------------------------
+  # Design and parasitics
+  # --------------------------------------------------------------------------
+  set block      [read_corner $corner $odb constraints/$mode.sdc]
+  set parasitics [read_parasitics $block $odb $corner $reports $signoff $spef]
+  puts "skew_paths: [file tail $odb], $corner corner, mode $mode, parasitics $parasitics"
+
+  # --------------------------------------------------------------------------
+  # Groups
+  # --------------------------------------------------------------------------
+  # Macro groups are matched as in clock_skew.tcl, first row first. The
+  # last row of a clock is its nominal group, every other register.
+  set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
+  set rows {}
+  foreach clock [lsort -unique [lmap row $groups {lindex $row 1}]] {
+    set clock_rows [lsearch -all -inline -index 1 $groups $clock]
+    set taken {}
+    foreach row [lrange $clock_rows 0 end-1] {
+      lassign $row group - patterns
+      set members {}
+      foreach macro $macros {
+        set name [get_full_name $macro]
+        if {[lsearch $taken $name] >= 0} {
+          continue
+        }
+        foreach pattern $patterns {
+          if {[string match $pattern $name]} {
+            lappend members $macro
+            lappend taken $name
+            break
+          }
+        }
+      }
+      if {![llength $members]} {
+        error "$schedule: group $group matches no macro"
+      }
+      set clock_pins [get_pins -of_objects $members -filter "name =~ ?_CLK"]
+      set input_pins {}
+      foreach pin [get_pins -of_objects $members -filter "direction == input"] {
+        if {![regexp {^[AB]_(CLK|DLY|BIST_.*)$} [get_property $pin name]]} {
+          lappend input_pins $pin
+        }
+      }
+      foreach check $checks {
+        lappend rows [worst_path $clock $group read $check [list -from $clock_pins]]
+        lappend rows [worst_path $clock $group input $check [list -to $input_pins]]
+      }
+    }
+
+    set registers {}
+    foreach register [all_registers -clock $clock -cells] {
+      if {![string match RM_IHPSG13_* [get_property $register ref_name]]} {
+        lappend registers $register
+      }
+    }
+    set nominal [lindex $clock_rows end 0]
+    foreach check $checks {
+      lappend rows [worst_path $clock $nominal internal $check [list -from $registers -to $registers]]
+    }
+  }
+
+  # --------------------------------------------------------------------------
+  # Report
+  # --------------------------------------------------------------------------
+  file mkdir $reports
+  set path [file join $reports skew_paths_${corner}_$mode.tsv]
+  set channel [open $path w]
+  puts $channel "# database\t$odb"
+  puts $channel "# corner\t$corner"
+  puts $channel "# mode\t$mode"
+  puts $channel "# parasitics\t$parasitics"
+  puts $channel [join {clock group side check slack_ns launch_ns capture_ns startpoint endpoint} \t]
+  foreach row $rows {
+    puts $channel [join $row \t]
+    puts [format "%-10s %-10s %-9s %-6s %8s  %s" {*}[lrange $row 0 4] [lindex $row end]]
+  }
+  close $channel
+  puts "skew_paths: wrote $path"
+}
+
+if {[catch run message]} {
+  puts "ERROR skew_paths: cannot report: $message"
+  exit 2
+}
+exit 0
