@@ -10,6 +10,7 @@ SIGNOFF_FLAGS ?=
 
 include flow/flow.mk
 include scripts/scripts.mk
+include tests/formal/formal.mk
 
 .PHONY: all ci ci-function bench mutants coverage model signoff signoff-bad clean
 
