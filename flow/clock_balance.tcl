@@ -22,8 +22,16 @@ set balance_rounds 6
 # A chain of delay cells is slower than the sum of their single delays, and
 # a branch padded too far cannot be taken back, so each round pads only
 # part of what a branch lacks.
-set ::balance_share 0.6
-set ::balance_pads 0
+set balance_share  0.6
+
+# The ECO stage balances once more on extracted parasitics, with settings
+# of its own (eco.tcl).
+if {[info exists ::balance_settings]} {
+  dict with ::balance_settings {}
+}
+set ::balance_prefix [expr {[info exists balance_prefix] ? $balance_prefix : "clock_balance"}]
+set ::balance_pads   0
+set ::balance_applied [dict create]
 
 # Slow-corner delays with one clock buffer as load, as placed
 set ::balance_cells {sg13g2_dlygate4sd3_1 0.66e-9 sg13g2_dlygate4sd2_1 0.37e-9 sg13g2_dlygate4sd1_1 0.30e-9 sg13g2_buf_1 0.15e-9}
@@ -72,7 +80,7 @@ proc pad_pin {iterm amount} {
   }
   $iterm disconnect
   foreach master $cells {
-    set name "clock_balance_$::balance_pads"
+    set name "${::balance_prefix}_$::balance_pads"
     set pad  [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
     $pad setLocation [$box xMin] [$box yMin]
     $pad setPlacementStatus PLACED
@@ -144,7 +152,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     foreach sink $sinks {
       lassign $sink iterm arrival
       set key "pin:[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      dict set want $key [expr {max(0.0, $::balance_share * ($target - $arrival))}]
+      dict set want $key [expr {max(0.0, $balance_share * ($target - $arrival))}]
       dict set sink_pin $key $iterm
       set node [net_driver [$iterm getNet]]
       set up   [expr {$node eq "" ? "" : [$node getName]}]
@@ -193,6 +201,9 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         set applied [expr {$applied + [pad_pin $iterm $extra]}]
         incr added [expr {$::balance_pads - $before}]
       }
+      if {[dict exists $sink_pin $key]} {
+        dict lappend ::balance_applied $name $applied
+      }
       if {[dict exists $children $key]} {
         foreach child [dict get $children $key] {
           lappend stack [list $child $applied]
@@ -211,7 +222,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
 # cells.
 global_connect
 foreach inst [$block getInsts] {
-  if {[string match clock_balance_* [$inst getName]]} {
+  if {[string match ${::balance_prefix}_* [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
