@@ -10,6 +10,7 @@ SIGNOFF_FLAGS ?=
 
 include flow/flow.mk
 include scripts/scripts.mk
+include scripts/handoff.mk
 include tests/formal/formal.mk
 
 .PHONY: all ci ci-function bench mutants coverage model signoff signoff-bad clean
@@ -39,20 +40,21 @@ ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(CHECK_CORES) --out build/signoff/function
 
 # The bad-floorplan target must fail, so its failure is what passes here.
-ci: ci-function place check-floorplan signoff-early
+ci: ci-function mutant-proofs mutant-proofs-bad place check-floorplan signoff-early
 	@if $(MAKE) --no-print-directory check-floorplan-bad > build/flow/check_bad.log 2>&1; then \
 	  echo "ci: the floorplan check accepted a macro inside the keep-out"; exit 1; \
 	else \
 	  echo "ci: the floorplan check rejects a macro inside the keep-out, as it must"; \
 	fi
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: 7 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Full sign-off from a clean checkout
 # ----------------------------------------------------------------------------
-# The own checks run whatever the verdict, and the target fails if either
-# the sign-off run or an own check failed.
-signoff: eco
+# The hand-off views are built first, since sign-off compares the
+# committed ones with them. The own checks run whatever the verdict, and
+# the target fails if either the sign-off run or an own check failed.
+signoff: eco handoff
 	@status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(CHECK_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -180,3 +180,58 @@ name      = "scan_out*"
 modes     = ["shift"]
 output_ns = [0.0, 16.0]
 load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Faults of the own layout checks
+# ----------------------------------------------------------------------------
+# Each damages the routed layout or its netlist in place, and the own check
+# must then fail with the line given. Each takes a copy of the build and
+# minutes of simulation or database work, so they run at a release.
+[[fault]]
+name    = "cut_control_reset"
+build   = "python3 tests/cases/cut_control_reset.py --port fr_valid build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.v build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.v"
+command = "make four-state"
+says    = "four_state_tb: fr_valid is x"
+needs   = ["build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.v", "build/flow/results/ihp-sg13g2/winkle_tm/base/1_synth.v"]
+release = true
+
+[[fault]]
+name    = "break_scan_chain"
+build   = "python3 tests/cases/break_scan_chain.py --chain 0 build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.v build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.v"
+command = "make scan-shift"
+says    = "scan_shift_tb: chain 0 gave"
+needs   = ["build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.v", "build/flow/results/ihp-sg13g2/winkle_tm/eco/scan_chains.tsv"]
+release = true
+
+[[fault]]
+name    = "reset_pin_register"
+build   = "PINRULE_ODB=build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb BAD_ODB=build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb openroad -no_init -no_splash -threads 2 -exit tests/cases/reset_pin_register.tcl"
+command = "make pin-rule"
+says    = "MISS  u_egress.u_buffer.buf_ram0.sram A_ADDR[0] driven by"
+needs   = ["build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb"]
+release = true
+
+[[fault]]
+name    = "keepout_shape"
+build   = "KEEPOUT_ODB=build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb BAD_ODB=build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb openroad -no_init -no_splash -threads 2 -exit tests/cases/keepout_shape.tcl"
+command = "make keepout-shapes"
+says    = "MISS  signal wire of keepout_intruder_net Metal2"
+needs   = ["build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb"]
+release = true
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Built by make handoff from the final layout and its extraction; the
+# committed copies in handoff/ must equal them.
+[[rebuilt]]
+committed = "handoff/*.lef"
+built     = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built     = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built     = "build/handoff/*.sdc"

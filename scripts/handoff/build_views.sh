@@ -1,0 +1,129 @@
+#!/usr/bin/env bash
+# ============================================================================
+# build_views.sh  Hand-off views from the routed layout
+# ============================================================================
+
+# Run from the repository root by make handoff, which sets LAYOUT_RESULTS,
+# HANDOFF_WORK, HANDOFF_THREADS and VIEW_TOLERANCE.
+
+set -euo pipefail
+
+odb=$LAYOUT_RESULTS/6_final.odb
+gds=$LAYOUT_RESULTS/6_final.gds
+work=$HANDOFF_WORK
+scratch=$work/work
+export HANDOFF_SCRATCH=$scratch
+: "${PYTHON_EXE:?must name a Python with the klayout module}"
+
+# Each session took under a minute on the routed layout.
+openroad_run="timeout 900 openroad -no_init -no_splash -threads $HANDOFF_THREADS -exit"
+sta_run="timeout 900 sta -no_init -no_splash -threads $HANDOFF_THREADS -exit"
+
+# Runs one step with its own log, and prints the step's summary lines or,
+# when it fails, the end of the log.
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$scratch/$name.log" 2>&1; then
+    grep -E '^[a-z_]+: ' "$scratch/$name.log" | sed 's/^/  /' || true
+    echo "$name: $((SECONDS - start)) s"
+  else
+    tail -n 20 "$scratch/$name.log"
+    echo "$name: failed, see $scratch/$name.log"
+    exit 1
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# The layout, its GDS and the three SPEF files are taken as the flow's
+# ECO stage left them. Nothing here runs the flow.
+spefs="$LAYOUT_RESULTS/6_final.spef $LAYOUT_RESULTS/6_final_slow.spef $LAYOUT_RESULTS/6_final_fast.spef"
+for file in "$odb" "$gds" $spefs; do
+  if [ ! -f "$file" ]; then
+    echo "handoff: $file does not exist, so $LAYOUT_RESULTS holds no complete ECO result (make eco)"
+    exit 1
+  fi
+done
+
+# The final report writes the database before it extracts it, so an older
+# SPEF belongs to an earlier layout.
+for file in $spefs; do
+  if [ "$file" -ot "$odb" ]; then
+    echo "handoff: $file is older than $odb, so it is not the extraction of this layout"
+    exit 1
+  fi
+done
+
+mkdir -p "$work"
+rm -rf "$scratch"
+rm -f "$work"/winkle_tm*.{lef,lib,sdc,v,gds,spef}
+mkdir -p "$scratch"
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+for mode in func shift; do
+  step "constraints_$mode" env HANDOFF_MODE=$mode HANDOFF_ODB="$odb" HANDOFF_RESULTS="$LAYOUT_RESULTS" \
+    HANDOFF_SDC="$work/winkle_tm_$mode.sdc" $openroad_run scripts/handoff/write_constraints.tcl
+done
+
+# ----------------------------------------------------------------------------
+# Timing models, one session a corner
+# ----------------------------------------------------------------------------
+for entry in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do
+  corner=${entry%%:*}
+  view=${entry#*:}
+  step "model_$corner" env HANDOFF_CORNER=$corner HANDOFF_ODB="$odb" HANDOFF_RESULTS="$LAYOUT_RESULTS" \
+    HANDOFF_SDC="$work/winkle_tm_func.sdc" HANDOFF_LIB="$work/winkle_tm_$view.lib" \
+    $openroad_run scripts/handoff/write_model.tcl
+done
+
+# ----------------------------------------------------------------------------
+# Abstract and netlists
+# ----------------------------------------------------------------------------
+step abstract env HANDOFF_ODB="$odb" HANDOFF_LEF="$work/winkle_tm.lef" \
+  HANDOFF_NETLIST="$work/winkle_tm.v" HANDOFF_POWER_NETLIST="$work/winkle_tm_power.v" \
+  $openroad_run scripts/handoff/write_abstract.tcl
+
+# ----------------------------------------------------------------------------
+# Read back
+# ----------------------------------------------------------------------------
+# A warning counts as a failure too, because OpenSTA only warns about an
+# object that matches nothing.
+clean_log() {
+  if grep -iE '(^|\[)(warning|error)' "$scratch/$1.log"; then
+    echo "$1: $2 does not read back cleanly"
+    exit 1
+  fi
+}
+
+step read_abstract env HANDOFF_LEF="$work/winkle_tm.lef" $openroad_run scripts/handoff/read_abstract.tcl
+clean_log read_abstract winkle_tm.lef
+
+for mode in func shift; do
+  step "read_back_$mode" env HANDOFF_NETLIST="$work/winkle_tm.v" HANDOFF_SDC="$work/winkle_tm_$mode.sdc" \
+    $sta_run scripts/handoff/read_back.tcl
+  clean_log "read_back_$mode" "winkle_tm_$mode.sdc"
+done
+
+# ----------------------------------------------------------------------------
+# Layout and parasitics
+# ----------------------------------------------------------------------------
+cp "$gds" "$work/winkle_tm.gds"
+step gds timeout 900 "$PYTHON_EXE" scripts/handoff/check_gds.py --gds "$work/winkle_tm.gds" \
+  --netlist "$work/winkle_tm.v" --lef "$work/winkle_tm.lef" \
+  --kit-lef "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef"
+
+cp "$LAYOUT_RESULTS/6_final_slow.spef" "$work/winkle_tm_rcmax.spef"
+cp "$LAYOUT_RESULTS/6_final_fast.spef" "$work/winkle_tm_rcmin.spef"
+
+# ----------------------------------------------------------------------------
+# Release notes
+# ----------------------------------------------------------------------------
+step release_notes python3 scripts/handoff/release_notes.py --views "$work" --layout "$odb" \
+  --spef "$LAYOUT_RESULTS/6_final.spef" \
+  --tolerance "$VIEW_TOLERANCE" --output doc/release_notes.rst
+echo "handoff: views in $work"
