@@ -8,13 +8,13 @@
 # slew limit at the typical corner, and drivers near their capacitance
 # limit. A general repair_design was tried for the capacitance, and its
 # fanout repairs (antenna diodes counted as loads) put a small buffer on a
-# long net that cost 1.3 ns of setup, so drivers are resized instead.
-# Unchanged cells are locked, so that only new and resized cells move, and
-# only the nets that they touch are routed again.
+# long net that cost 1.3 ns of setup, so drivers are resized instead. The
+# database comes from eco_balance.tcl, extracted again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco.odb 6_0_eco.sdc
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/eco_route.tcl
 
 set block     [ord::get_db_block]
 set dbu       [$block getDbUnitsPerMicron]
@@ -33,15 +33,7 @@ foreach scene [sta::scenes] {
 # ----------------------------------------------------------------------------
 # Cell snapshot
 # ----------------------------------------------------------------------------
-proc cell_state {block} {
-  set state [dict create]
-  foreach inst [$block getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $state
-}
-
-set before [cell_state $block]
+set snapshot [cell_state $block]
 remove_fillers
 global_route -start_incremental
 
@@ -100,7 +92,7 @@ dict for {net_name iterms} $slow_pins {
       -buffer_name eco_clock_$added -net_name eco_clock_net_$added
     set new_net [[lindex $members 0] getNet]
     $new_net setSigType CLOCK
-    utl::info FLW 991 "Clock net $net_name: [llength $members] pins moved to [$new_net getName]."
+    utl::info FLW 976 "Clock net $net_name: [llength $members] pins moved to [$new_net getName]."
     incr added
   }
 }
@@ -184,57 +176,9 @@ repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -verb
 repair_timing -hold -hold_margin 0.03 -verbose
 
 # ----------------------------------------------------------------------------
-# Legalise new and resized cells only
+# Legalising and routing of the changes
 # ----------------------------------------------------------------------------
-set after [cell_state $block]
-set changed {}
-set locked  {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-utl::info FLW 993 "Cells new or changed: [llength $changed]."
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Routing of the touched nets
-# ----------------------------------------------------------------------------
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 994 "Nets routed again: [dict size $touched]."
-global_route -end_incremental
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
-  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
-}
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
-  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-}
-detailed_route {*}$route_args
+set route_args [route_changes $block $snapshot $::env(REPORTS_DIR)/6_eco_drc.rpt]
 
 # Rerouted long nets can break the antenna rule again after a repair, so
 # repair and route up to three times (run 07 kept two nets over after one).

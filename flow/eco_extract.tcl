@@ -6,9 +6,13 @@
 # slow corner with the capacitance scaled by 1.12 and the fast corner by
 # 0.88, written here as one SPEF a corner. This runs in a session of its
 # own, since extraction leaves wire shapes that the detailed router
-# refuses, and the database is not written back.
+# refuses, and the database is not written back. It runs once on the
+# routed database and once more after the clock balance.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco.odb 6_0_eco.sdc
+if {![info exists ::env(ECO_DATABASE)]} {
+  utl::error FLW 975 "ECO_DATABASE names no database to extract."
+}
+load_design $::env(ECO_DATABASE).odb $::env(ECO_DATABASE).sdc
 source $::env(FLOW_DIR)/cut_resistance.tcl
 
 define_process_corner -ext_model_index 0 X

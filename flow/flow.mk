@@ -41,7 +41,8 @@ CTS_INPUTS        = flow/cts_prepare.tcl flow/share_ties.tcl flow/scan_stitch.tc
 GRT_INPUTS        = flow/global_route.tcl flow/report_global_route.tcl
 ROUTE_INPUTS      =
 FINAL_INPUTS      = flow/report_final.tcl flow/cut_resistance.tcl
-ECO_INPUTS        = flow/eco_extract.tcl flow/eco.tcl flow/cut_resistance.tcl
+ECO_INPUTS        = flow/eco_extract.tcl flow/eco_balance.tcl flow/eco_route.tcl flow/eco.tcl \
+                    flow/clock_balance.tcl flow/cut_resistance.tcl
 
 # A stage runs again when the content of its inputs or of the stage before
 # it changes. File dates are not looked at, so a fresh checkout or a touch
@@ -93,15 +94,24 @@ route: grt
 final: route
 	$(call run_stage,final,$(FINAL_INPUTS),$(FLOW_STAMPS)/route,do-final do-gds,$(FINAL_GDS))
 
-# Repairs on the routed database, in a flow variant of its own: eco.tcl
-# writes 6_1_fill.odb there, and the flow's final report and GDS follow.
-# The typical corner is loaded for the clock-pin slew limit.
-ECO_SETUP = mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/6_1_fill.odb && \
-            cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb && \
-            cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc && \
+# Repairs on the routed database, in a flow variant of its own: the clock
+# balance on the extraction (eco_balance.tcl), a second extraction, and
+# the repairs of eco.tcl, which writes 6_1_fill.odb. The flow's final
+# report and GDS follow. The typical corner is loaded for the clock-pin
+# slew limit.
+ECO_SETUP = mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/6_0_eco.odb $(ECO_RESULTS)/6_1_fill.odb && \
+            cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_route.odb && \
+            cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_route.sdc && \
             cp $(FLOW_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv && \
-            rm -f $(ECO_RESULTS)/6_0_eco*.spef && \
-            $(ORFS) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_0_extract \
+            rm -f $(ECO_RESULTS)/6_0_eco_*.spef && \
+            $(ORFS) FLOW_VARIANT=eco ECO_DATABASE=6_0_route RUN_LOG_NAME_STEM=6_0_extract_route \
+              RUN_SCRIPT=$(abspath flow/eco_extract.tcl) run && \
+            test -f $(ECO_RESULTS)/6_0_eco_fast.spef && \
+            $(ORFS) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_0_balance \
+              RUN_SCRIPT=$(abspath flow/eco_balance.tcl) run && \
+            test -f $(ECO_RESULTS)/6_0_eco.odb && \
+            rm -f $(ECO_RESULTS)/6_0_eco_*.spef && \
+            $(ORFS) FLOW_VARIANT=eco ECO_DATABASE=6_0_eco RUN_LOG_NAME_STEM=6_0_extract \
               RUN_SCRIPT=$(abspath flow/eco_extract.tcl) run && \
             test -f $(ECO_RESULTS)/6_0_eco_fast.spef && \
             $(ORFS) FLOW_VARIANT=eco CORNERS="slow fast typ" RUN_LOG_NAME_STEM=6_0_eco \

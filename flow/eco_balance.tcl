@@ -1,0 +1,94 @@
+# ============================================================================
+# eco_balance.tcl  Clock balance on extracted parasitics
+# ============================================================================
+
+# The tree stage balances on global-routing estimates, which detailed
+# routing does not follow exactly: on run 07 the clk_core registers spread
+# over 0.82 ns once extracted. Early register branches get delay cells once
+# more, measured on sign-off's parasitics, and each macro branch is delayed
+# by the mean shift of its domain's registers, so that the macro offsets
+# hold. The changed nets are routed here, and eco.tcl repairs on a fresh
+# extraction, antennas included.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_route.odb 6_0_route.sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/eco_route.tcl
+
+set block [ord::get_db_block]
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $::env(RESULTS_DIR)/6_0_eco_$scene.spef
+}
+
+set snapshot [cell_state $block]
+remove_fillers
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+# One pass with the tree stage's window pads each early branch by all it
+# lacks, since delay cells chosen by their single delays fell short by up
+# to 0.15 ns on run 07's layout. The tree's own delay cells are freed for
+# the walk and kept out of repair again afterwards. clock_balance.tcl runs in this scope, so the cell
+# snapshot is named apart from its variables.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
+proc clock_estimate {} {}
+set ::balance_settings {balance_window 0.30e-9 balance_rounds 1 balance_share 1.0 balance_prefix eco_balance}
+source $::env(FLOW_DIR)/clock_balance.tcl
+
+set shifts [dict create]
+dict for {clock applied} $::balance_applied {
+  dict set shifts $clock [expr {[tcl::mathop::+ {*}$applied] / [llength $applied]}]
+  utl::info FLW 978 [format "%s registers move by %.3f ns on average." $clock [expr {[dict get $shifts $clock] * 1e9}]]
+}
+set followed {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || [lsearch $followed $driver] >= 0} {
+      continue
+    }
+    set pin    [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || ![dict exists $shifts [get_name $clocks]]} {
+      continue
+    }
+    set shift [dict get $shifts [get_name $clocks]]
+    lappend followed $driver
+    set delay [pad_pin [$driver findITerm A] $shift]
+    utl::info FLW 977 [format "%s: macro branch delayed %.3f ns for a register shift of %.3f ns." \
+      [$inst getName] [expr {$delay * 1e9}] [expr {$shift * 1e9}]]
+  }
+}
+global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+foreach inst [$block getInsts] {
+  if {[string match eco_balance_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Routing, fill and write
+# ----------------------------------------------------------------------------
+route_changes $block $snapshot $::env(REPORTS_DIR)/6_balance_drc.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/6_0_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_eco.sdc
