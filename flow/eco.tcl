@@ -18,7 +18,7 @@ source $::env(FLOW_DIR)/eco_route.tcl
 
 set block     [ord::get_db_block]
 set dbu       [$block getDbUnitsPerMicron]
-set slew_cap  0.145
+set slew_cap  0.148
 set cluster   [expr {round(150.0 * $dbu)}]
 
 # ----------------------------------------------------------------------------
@@ -42,8 +42,11 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # A register far from the rest of its leaf net sees a slow edge. Each group
 # of such pins within 150 um gets its own buffer at its centre. The limit
-# is 0.15 ns at the typical corner, and only pins close to it are moved,
-# since a buffer delays its registers against the rest of the domain.
+# is 0.15 ns at the typical corner, and only pins within 2 ps of it are
+# moved, since a buffer delays its registers against the rest of the
+# domain. At 5 ps, run 08 buffered one clk_modem register at 145.4 ps, which
+# then arrived 0.26 ns after the rest and spread the domain over 0.66 ns.
+# These parasitics are sign-off's, so its slew is read exactly.
 set slow_pins [dict create]
 set typical   [sta::find_scenes typ]
 foreach pin [all_registers -clock_pins] {

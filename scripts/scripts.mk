@@ -177,3 +177,10 @@ keepout-shapes-bad:
 	KEEPOUT_ODB=$(KEEPOUT_ODB) BAD_ODB=$(SCRIPT_WORK)/keepout_bad/keepout_shape.odb \
 	  $(OPENROAD_SCRIPT) tests/cases/keepout_shape.tcl
 	KEEPOUT_ODB=$(SCRIPT_WORK)/keepout_bad/keepout_shape.odb $(OPENROAD_SCRIPT) scripts/keepout_shapes.tcl
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+.PHONY: layout-picture
+layout-picture:
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(LAYOUT_RESULTS)/6_final.gds runs/layout.png
