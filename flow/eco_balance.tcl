@@ -47,6 +47,21 @@ dict for {clock applied} $::balance_applied {
   dict set shifts $clock [expr {[tcl::mathop::+ {*}$applied] / [llength $applied]}]
   utl::info FLW 978 [format "%s registers move by %.3f ns on average." $clock [expr {[dict get $shifts $clock] * 1e9}]]
 }
+
+# clk_modem has no macro, and three of its framer registers sit 600 to
+# 900 um from their leaf buffer, 0.32 ns after the domain mean on run 08,
+# where the port registers must lie within 0.3 ns. Its other registers are
+# padded in a second pass with a 0.2 ns window, which the first pass left
+# untouched, so its parasitics are still exact. The pass sees clk_modem
+# alone.
+rename all_clocks sta_all_clocks
+proc all_clocks {} {
+  return [get_clocks clk_modem]
+}
+set ::balance_settings {balance_window 0.20e-9 balance_rounds 1 balance_share 1.0 balance_prefix eco_modem}
+source $::env(FLOW_DIR)/clock_balance.tcl
+rename all_clocks {}
+rename sta_all_clocks all_clocks
 set followed {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -68,9 +83,27 @@ foreach inst [$block getInsts] {
     }
     set shift [dict get $shifts [get_name $clocks]]
     lappend followed $driver
-    set delay [pad_pin [$driver findITerm A] $shift]
+    set start [get_property $pin arrival_max_rise]
+    pad_pin [$driver findITerm A] $shift
+
+    # Delay cells come in steps of 0.15 ns, so the rest is made up by the
+    # size of the branch's last buffer, which drives only the macro pins.
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set best_master $master
+      set best_gap    [expr {abs($shift * 1e9 - ([get_property $pin arrival_max_rise] - $start))}]
+      foreach size {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+        $driver swapMaster [[ord::get_db] findMaster $size]
+        set gap [expr {abs($shift * 1e9 - ([get_property $pin arrival_max_rise] - $start))}]
+        if {$gap < $best_gap} {
+          set best_gap    $gap
+          set best_master $size
+        }
+      }
+      $driver swapMaster [[ord::get_db] findMaster $best_master]
+    }
     utl::info FLW 977 [format "%s: macro branch delayed %.3f ns for a register shift of %.3f ns." \
-      [$inst getName] [expr {$delay * 1e9}] [expr {$shift * 1e9}]]
+      [$inst getName] [expr {[get_property $pin arrival_max_rise] - $start}] [expr {$shift * 1e9}]]
   }
 }
 global_connect
@@ -78,7 +111,7 @@ foreach inst $kept {
   $inst setDoNotTouch 1
 }
 foreach inst [$block getInsts] {
-  if {[string match eco_balance_* [$inst getName]]} {
+  if {[string match eco_balance_* [$inst getName]] || [string match eco_modem_* [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
