@@ -114,7 +114,7 @@ that covers each.
      - Every macro input pin is driven by a flip-flop without reset
        (Specification, section 3.1).
      - reset_core, reset_modem, reset_apb, with writes in flight, and the
-       own pin-rule check (``make pin-rule``), which passes on the run 05
+       own pin-rule check (``make pin-rule``), which passes on the run 08
        layout and fails on a flop with a live reset
      - closed
    * - 8
@@ -124,7 +124,7 @@ that covers each.
      - minor
      - Each raw reset has a crossing entry for mode ``shift`` with the bypass
        as its written reason (Specification, section 8).
-     - Sign-off crossing check of run 05, which passes. It takes the
+     - Sign-off crossing check of run 08, which passes. It takes the
        ``shift`` entry as given with its reason and does not search mode
        ``shift``
      - closed
@@ -136,9 +136,10 @@ that covers each.
      - Taken over every sink of a domain as arrival minus scheduled offset,
        at most 0.6 ns at both corners, with the port registers within 0.3 ns
        of the domain mean (Specification, section 10).
-     - Skew script, shown to fail once on a bad report. Skew schedule at
-       both corners, met on the run 05 layout (unintended skew of clk_core
-       0.541 ns slow and 0.515 ns fast)
+     - Skew script (``make skew``, on sign-off's parasitics), shown to fail
+       on a register moved late. Skew schedule at both corners, met on the
+       run 08 layout (unintended skew of clk_core 0.508 ns slow and 0.512 ns fast, port registers within 0.209 ns). Run 07 missed it (0.825 ns slow on sign-off's
+       SPEF), so the row was open from run 07 until run 08
      - closed
    * - 10
      - The read-path budget took 6.8 ns for the read and 0.15 ns each for
@@ -150,7 +151,7 @@ that covers each.
        -0.8 ns, to be set by placed timing (Specification, sections 9.2 and
        10).
      - Placed and routed timing at the slow corner, with scan flip-flops,
-       clock gates, OCV and uncertainty. The sign-off slack check of run 05
+       clock gates, OCV and uncertainty. The sign-off slack check of run 08
        passes at every corner
      - closed
    * - 11
@@ -162,7 +163,7 @@ that covers each.
        pair select is a second registered stage beside the egress FIFO
        (Specification, sections 9.2 and 11.2).
      - Placed and routed timing of the buffer read paths, met in the
-       sign-off slack check of run 05
+       sign-off slack check of run 08
      - closed
    * - 12
      - A class holds one packet P. An enqueue of Q has written ``desc[Q]`` but

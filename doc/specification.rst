@@ -975,23 +975,52 @@ these figures on the clock-tree and routed databases.
 
 The schedule moves time from the macros' input side, where the address and
 data paths have several nanoseconds to spare, to their output side. The
-groups below start at these targets, and the first placed timing sets them.
-The achieved values will be filled in from the clock-tree runs at both
-corners, and none has been measured yet.
+groups are listed in ``flow/skew_schedule.tsv``. An offset is the mean
+arrival of a group less the mean arrival of the nominal group of its domain.
+A target is met when the offset lies within 0.1 ns of it at the slow corner,
+where the offsets serve setup. At the fast corner every cell delay shrinks,
+and the offsets with them, so only the bound of 1.2 ns and the unintended
+skew apply there. The offsets achieved on the routed layout of run 08 are
+given below in ns, as the skew script measures them on sign-off's
+parasitics.
 
-=========  =========  ==============================  =======  ==============  ==============  ========================================
-Group      Domain     Sinks                           Target   Achieved, slow  Achieved, fast  Reason
-=========  =========  ==============================  =======  ==============  ==============  ========================================
-sram_buf   clk_core   A_CLK of buf_ram0 to buf_ram3   -0.8 ns  to be measured  to be measured  Bank read, 2:1 mux and channel register
-                                                                                               leave 0.84 ns without an offset
-sram_ctx   clk_core   A_CLK of ctx_ram_lo and         -0.8 ns  to be measured  to be measured  Context read into the context read
-                      ctx_ram_hi                                                               register
-sram_list  clk_core   A_CLK and B_CLK of link_ram     0        to be measured  to be measured  Reads leave 2.2 to 2.5 ns, set from
-                      and desc_ram                                                             placed timing
-nominal    clk_core   Every other register            0        to be measured  to be measured  Reference of the domain
-modem      clk_modem  Every register                  0        to be measured  to be measured  No macro in the domain
-apb        pclk       Every register                  0        to be measured  to be measured  No macro in the domain
-=========  =========  ==============================  =======  ==============  ==============  ========================================
+=========  =========  ==============================  ======  ======  ======  ========================================
+Group      Domain     Sinks                           Target  Slow    Fast    Reason
+=========  =========  ==============================  ======  ======  ======  ========================================
+sram_buf   clk_core   A_CLK of buf_ram0 to buf_ram3   -0.80   -0.812  -0.417  Bank read, 2:1 mux and channel register
+                                                                              leave 0.84 ns without an offset
+sram_ctx   clk_core   A_CLK of ctx_ram_lo and         -0.80   -0.759  -0.394  Context read into the context read
+                      ctx_ram_hi                                              register
+sram_list  clk_core   A_CLK and B_CLK of link_ram     0.00    -0.034  -0.086  Read paths keep over 1 ns of slack at
+                      and desc_ram                                            the nominal clock
+nominal    clk_core   8,704 registers                 0       0       0       Reference of the domain
+nominal    clk_modem  158 registers                   0       0       0       No macro in the domain
+nominal    pclk       144 registers                   0       0       0       No macro in the domain
+=========  =========  ==============================  ======  ======  ======  ========================================
+
+The figures of each domain on the same layout are given below in ns. The
+port-register figure is the largest distance of a port register's arrival
+from the domain's mean, with its sign.
+
+=========  ======  =========  ===============  ==============
+Domain     Corner  Insertion  Unintended skew  Port registers
+=========  ======  =========  ===============  ==============
+clk_core   slow    1.912      0.508            -0.074
+clk_core   fast    0.844      0.512            0.053
+clk_modem  slow    1.185      0.333            0.209
+clk_modem  fast    0.543      0.243            0.167
+pclk       slow    0.628      0.222            -0.071
+pclk       fast    0.270      0.094            -0.039
+=========  ======  =========  ===============  ==============
+
+Every figure meets its limit at both corners. At the fast corner the macro groups arrive only about 0.4 ns early, so their distance from the scheduled offset makes up most of the unintended skew of ``clk_core`` there. The tree is balanced on global-routing parasitics with the wire
+model fitted to sign-off's extraction, and once more in the ECO stage on
+that extraction itself (section 13.1). Run 07, balanced on placement
+estimates alone, had read 0.825 ns for ``clk_core`` at the slow corner.
+The Winkle-TM Skew Measurement is generated from the skew reports of each
+run and gives the same figures, and the skew schedule table
+(``doc/skew_schedule.rst``) adds the setup and hold that each offset gains
+and spends.
 
 11 Floorplan
 ============
@@ -1011,47 +1040,80 @@ RM_IHPSG13_2P_256x16_c2_bm_bist  1      419.95 x 136.97     0.0575
 Total                            8                          1.0544
 ===============================  =====  ==================  ==========
 
-With A_cells the standard-cell area of the first synthesis after scan
-insertion, the core area is A = (A_cells + 1.054 mm2) / 0.52. At an outline of
-1.6:1 the height is H = sqrt(A / 1.6) and the width 1.6 H. The planning
-estimate of 0.7 mm2 of cells gives A = 3.37 mm2, a width of 2.32 mm and a
-height of 1.45 mm. The final figure is taken from the first synthesis and is
-given in its run record. The sizes in this section use the planning estimate
-and treat the die and the core as one outline, so the core margin comes off
-each spare figure.
+With A_cells the standard-cell area after scan mapping and without the
+synthesis buffers, the core area is A = (A_cells + 1.054 mm2) / 0.52. The
+die is 1.6 times as wide as it is high, and the core is the die less a
+margin of 10 um on each side, rounded up to the site width (0.48 um) and
+the row height (3.78 um). The planning estimate of 0.7 mm2 of cells gave a
+core of about 2.32 by 1.45 mm. The outline of run 07 was sized in this way
+from the cells of the frozen RTL, rounding the core height up to whole rows
+and the die width up to whole sites, which keeps the utilization just under
+52%. It has been kept fixed since the RTL freeze (``flow/floorplan.tcl``
+states it and stops if the cells no longer fill 52% of it within 0.5
+points), and the specification limits the die area to 3.81 mm2. The sizes
+of run 08 are given below.
+
+================================  ==============================================
+Item                              Value
+================================  ==============================================
+Cell area at the floorplan        871,594 um2
+Macro area                        1,054,402 um2
+Core                              2447.52 x 1519.56 um (3.719 mm2)
+Die                               2467.68 x 1542.24 um (3.806 mm2), 1.600:1
+Core margins                      10.08 um west and east, 11.34 um south and
+                                  north
+Starting utilization              51.8%
+Utilization of the routed layout  57.3%, with the clock trees and the repair
+                                  and hold buffers
+================================  ==============================================
 
 11.2 Macro placement
 --------------------
 
 Every macro pin lies on the macro's bottom edge, so macros face their logic.
 Only the orientations R0 and MX are used, and macro halos are at least 40 um.
+``flow/floorplan.tcl`` finds each macro by the wrapper name in its path and
+places it as below. The positions of runs 07 and 08, which are the same, are given below in um.
+
+===========  ======  =====================  ======================
+Instance     Orient  Lower left             Upper right
+===========  ======  =====================  ======================
+buf_ram0     R0      (1512.96, 873.18)      (2297.44, 1064.52)
+buf_ram1     MX      (1512.96, 559.44)      (2297.44, 750.78)
+buf_ram2     R0      (1512.96, 325.08)      (2297.44, 516.42)
+buf_ram3     MX      (1512.96, 11.34)       (2297.44, 202.68)
+ctx_ram_lo   R0      (229.44, 831.60)       (1013.92, 1022.94)
+ctx_ram_hi   MX      (229.44, 517.86)       (1013.92, 709.20)
+desc_ram     R0      (632.16, 1391.04)      (1334.99, 1528.01)
+link_ram     R0      (1415.04, 1391.04)     (1834.99, 1528.01)
+===========  ======  =====================  ======================
 
 The four buffer banks form one column on the east side, as two facing pairs.
-In each pair the upper bank is R0 and the lower bank MX, with a channel of
-about 120 um between them. The channel holds the pair's address and
-write-data registers, the per-bit 2:1 read mux and the channel register. The
-banks obstruct Metal1 to Metal4 and Metal5 runs horizontally, so no signal
-crosses a bank. Every channel's read data leaves eastwards to the
-pair-select register and the egress FIFO, which lie in a strip between the
-column and the east edge.
+In each pair the upper bank is R0 and the lower bank MX, with a channel
+between them. The channel holds the pair's address and write-data registers,
+the per-bit 2:1 read mux and the channel register. The banks obstruct Metal1
+to Metal4 and Metal5 runs horizontally, so no signal crosses a bank. Every
+channel's read data leaves eastwards to the pair-select register and the
+egress FIFO, which lie in a strip of 160.16 um between the column and the
+east edge of the core.
 
-The column is 4 x 191.34 + 2 x 120 + 3 x 40 = 1125 um high with its halos at
-the top, between the pairs and at the bottom. It stands below the process
-monitor keep-out, whose side is H / 5 = 0.29 mm. The top halo may lie under
-the keep-out, since both are free of cells, so 1085 um must fit in the
-0.8 H = 1162 um below it. This leaves 77 um at the planning estimate, and
-the column fits as long as the cells take at least about 0.48 mm2. If the
-core is too low, the upper pair moves west of the keep-out and the
-``sram_buf`` offset pays for the longer read wire.
+The column stands on the south edge of the core. Each channel is 122.40 um,
+the planned 120 um rounded up to whole rows, and the backs of the two pairs
+share one halo of 43.02 um. The column is therefore 4 x 191.34 + 2 x 122.40 +
+43.02 = 1053.18 um high and ends at y = 1064.52 um. With its top halo it
+ends 122.47 um below the process monitor keep-out, so the upper pair stays
+in the column. Had the core been too low for it, the upper pair would have
+moved west of the keep-out and the ``sram_buf`` offset would have paid for
+the longer read wire.
 
-The context macros form a facing pair in the west half, ``ctx_ram_lo`` R0 above
-``ctx_ram_hi`` MX, with the context stage in their channel. The pair is
-2 x 191.34 + 120 + 2 x 40 = 583 um high. ``desc_ram`` and ``link_ram`` lie
-along the north edge with their pins facing south. With their halos they take
-702.83 + 419.95 + 3 x 40 = 1243 um of the 2030 um of north edge west of the
-keep-out.
+The context macros form a facing pair in the middle of the west half,
+``ctx_ram_lo`` R0 above ``ctx_ram_hi`` MX, with the context stage in their
+channel of 122.40 um. The pair is 2 x 191.34 + 122.40 = 505.08 um high.
+``desc_ram`` and ``link_ram`` are centred on the north edge with their pins
+facing south and two halos (80.05 um) between them. They span x = 632.16 to
+1834.99 um, and the keep-out begins at x = 2153.69 um.
 
-The sketch below shows the first placement.
+The sketch below shows the placement.
 
 ::
 
@@ -1072,47 +1134,94 @@ The sketch below shows the first placement.
 11.3 Pins
 ---------
 
-The pins are placed by interface on the edges below.
+The pins are placed by interface on the edges below, Metal3 on the west and
+east edges and Metal2 on the north and south edges. ``flow/pins.tcl`` holds
+each interface to a region of its edge, and the pin placer packs its pins
+there two routing pitches apart, in port order.
 
-=====  ====================================================  ====
-Edge   Interfaces                                            Pins
-=====  ====================================================  ====
-West   switch                                                76
-East   framer, below the keep-out                            40
-South  APB (88), profile (21), clocks and resets (6)         115
-North  scan, west of the keep-out                            50
-=====  ====================================================  ====
+=====  ======================  ====  =========================================
+Edge   Interface               Pins  Region
+=====  ======================  ====  =========================================
+West   switch                  76    Whole edge, 20 um from each corner
+East   framer                  40    From 20 um above the south-east corner to
+                                     20 um below the keep-out
+South  APB                     88    0.08 to 0.40 of the die width
+South  pclk, rst_apb_n         2     0.42 to 0.44 of the die width
+South  clk_core, rst_core_n    2     0.49 to 0.51 of the die width
+South  profile                 21    0.60 to 0.80 of the die width
+South  clk_modem, rst_modem_n  2     0.88 to 0.90 of the die width
+North  scan                    50    From 20 um east of the north-west corner
+                                     to 20 um west of ``desc_ram``
+=====  ======================  ====  =========================================
 
-At the planning estimate the south edge gives each pin about 20 um, and the
-west edge about 19 um.
+The pin positions of runs 07 and 08 (the same) are given in the Winkle-TM Integration Notes,
+section 4.2.
 
 11.4 Process monitor keep-out
 -----------------------------
 
 The process monitor and its sense lines need a square keep-out at the
 north-east corner, with a side of one fifth of the block height. It holds no
-cells (hard placement blockage) and no routing on Metal1 to Metal4, and the
-Metal1 rails stop at its edge. Metal5 and the top metals may cross it.
+cells and no routing on Metal1 to Metal4, and the Metal1 rails stop at its
+edge. Metal5 and the top metals may cross it. It is drawn as below.
+
+- A hard placement blockage covers the square, whose side is one fifth of
+  the core height, from the north-east corner of the core.
+- Routing obstructions on Metal1 to Metal4 cover the same square and carry
+  on through the core margin to the corner of the die, so they also cover a
+  square of one fifth of the die height.
+- The rows are cut at the west edge of the square, so the Metal1 rails stop
+  there.
+
+On runs 07 and 08 the square runs from (2153.688, 1226.988) to (2457.600,
+1530.900) um, with a side of 303.912 um. It holds four VDD and four VSS
+straps on TopMetal1, four VDD and four VSS straps on TopMetal2 and the 32
+TopVia2 vias between them, and nothing else. No Metal5 shape crosses it,
+because the Metal5 straps lie over the macros alone and no signal was
+routed there. ``scripts/keepout_shapes.tcl`` lists every shape in the
+keep-out by layer and fails on a cell or on a shape below the layers it
+allows. Its table of run 08 is in the Winkle-TM Integration Notes,
+section 5.
 
 12 Power grid
 =============
 
-Signals route on Metal1 to Metal5. The grid uses the layers below, with its
-pins on TopMetal2.
+Signals route on Metal2 to Metal5, and Metal1 carries only the cells' own
+shapes and the rails. The grid uses the layers below, with its pins on
+TopMetal2. Widths and pitches are those of ``flow/pdn.tcl``, in um, and the
+pitch is that of one net. The strap counts are those of run 07, whose grid
+script and floorplan run 08 shares.
 
-=========  ===========  ======================================================
-Layer      Direction    Use
-=========  ===========  ======================================================
-Metal1     horizontal   Standard-cell rails, stopped at the keep-out edge
-Metal4     vertical     Macro supply pins VDD!, VDDARRAY! and VSS!, inside the macros
-Metal5     horizontal   Straps, across every macro to reach its Metal4 pins
-TopMetal1  vertical     Straps
-TopMetal2  horizontal   Straps and grid pins
-=========  ===========  ======================================================
+=========  ==========  =====  ======  ==========================  ============================================
+Layer      Direction   Width  Pitch   Shapes, run 07              Use
+=========  ==========  =====  ======  ==========================  ============================================
+Metal1     horizontal  0.44   row     863 rail pieces             Standard-cell rails, cut at every macro
+                                                                  with its halo and at the keep-out
+Metal4     vertical    macro  macro   inside the macros           Macro supply pins VDD!, VDDARRAY! and VSS!
+Metal5     horizontal  2.0    30.0    96 straps (44 VDD, 52 VSS)  Straps over every macro, joined to its
+                                                                  Metal4 pins by Via4
+TopMetal1  vertical    2.2    75.6    65 straps (32 VDD, 33 VSS)  Straps over the whole core
+TopMetal2  horizontal  2.2    75.6    40 straps (20 VDD, 20 VSS)  Straps over the whole core, and the pins
+=========  ==========  =====  ======  ==========================  ============================================
 
-The Metal5 strap pitch leaves most Metal5 tracks to signals. The block is one
-flat level, so the static IR-drop limit of 3% per rail belongs to this level
-alone. The drop is to be measured by the sign-off run.
+The Metal1 rails reach TopMetal1 through via stacks where the two cross,
+3,416 on VDD and 3,828 on VSS in run 07, and the Metal5 straps reach
+TopMetal1 by TopVia1. ``VDDARRAY!`` is tied to VDD. The Metal5 strap pitch
+leaves most Metal5 tracks over the macros to signals.
+
+The block is one flat level, so the whole drop inside it is judged against
+the limit of 3% per rail. The chip's grid adds its own drop up to the
+block's pins, and the share left to it is given in the Winkle-TM
+Integration Notes, section 6.2. The static drop of run 08, from its
+sign-off run with the workload's power of 84.1 mW at the typical corner, is
+given below.
+
+=====  =======  =====  ===================
+Rail   Drop     Limit  Worst point (um)
+=====  =======  =====  ===================
+VDD    0.40%    3%     (2343.6, 400.2)
+VSS    0.16%    3%     (2118.2, 797.8)
+=====  =======  =====  ===================
 
 13 Clock tree and scan
 ======================
@@ -1121,12 +1230,51 @@ alone. The drop is to be measured by the sign-off run.
 ---------------
 
 Each clock enters at its pin on the south edge, ``clk_core`` at the centre,
-``pclk`` near the APB pins and ``clk_modem`` near the east end. The register
-tree is built with a leaf fanout of at most 8, the fanout limit of the kit's
-Liberty. The macro clock pins are taken off the register tree before clock
-tree synthesis and hung afterwards from a point near the root, padded with
-delay cells to their group's target. Late offsets, if timing calls for any,
-are made with buffers on leaf nets after the tree and before timing repair.
+``pclk`` near the APB pins and ``clk_modem`` near the east end. The tree of
+run 08 was built in the steps below. From the register tree on, arrivals
+are taken from global-routing parasitics with the wire model of
+``flow/layer_rc.tcl``, which is fitted to sign-off's extraction, and the ECO
+stage balances once more on the extraction itself.
+
+======================  =====================================================  =========================
+Step                    Action                                                 Run 08
+======================  =====================================================  =========================
+Clock gate copies       Every gate with more than four registers, or with      176 gates, 2,186 copies
+                        registers more than 50 um apart, is copied, so that
+                        one gate clocks at most four registers close together
+Macro clock pins        Taken off the clock nets before the tree               10 pins of 8 macros
+Register tree           Built on the three root nets with leaf clusters of at  3 trees
+                        most 8 sinks and a buffer every 300 um, each gate
+                        copy driving its own registers
+Fanout split            A clock buffer with more than 8 loads gets copies      1 buffer copied
+Detour repeaters        A branch that reaches its loads more than 0.2 ns late  4 repeaters
+                        round an SRAM gets a buffer at the macro corner
+Balance                 Every branch more than 0.3 ns ahead of the latest      573 cells
+                        register is padded with delay cells, as high in the
+                        tree as the padding serves, 60% of the lack a round
+Macro branches          Each macro gets its own branch from a tap at the       8 branches
+                        clock port, a buffer every 500 um along an L-shaped
+                        path, delay cells and a last buffer sized to its
+                        group's target
+Timing repair           The constraints are read again, so that the port       1,206 hold buffers
+                        delays count from the built tree, and setup and hold
+                        are repaired at both corners
+ECO balance             On sign-off's extraction of the routed layout, every   675 cells (clk_core),
+                        register branch more than 0.3 ns ahead of the latest   9 cells (clk_modem)
+                        is padded once more, clk_modem then with a 0.2 ns
+                        window, and each macro branch follows the mean shift
+                        of its domain by delay cells and the size of its last
+                        buffer
+======================  =====================================================  =========================
+
+The leaf fanout of 8 is the fanout limit of the kit's Liberty, which binds
+the clock nets too. The tree stage's balance left the ``clk_core``
+registers of run 08 between 1.775 and 2.262 ns at the slow corner on
+global-routing parasitics, and sign-off's extraction of the routed layout
+gave 1.694 to 2.232 ns before the ECO stage and 1.749 to 2.256 ns after it.
+The ECO stage adds no clock buffer for slew. The worst clock-pin slew of
+run 08 at the typical corner is 145.5 ps against 150 ps, and the clock trees
+take 55.4 mW of the 84.1 mW of the workload.
 
 Clock gates (``sg13g2_slgcp_1`` behind ``wtm_clock_gate``, test enable on
 ``scan_en``) gate the registers below, each of which loads only on an event.
@@ -1150,20 +1298,42 @@ profile              Latest value and staging registers (clk_modem), profile
                      value (clk_core)
 ===================  ===========================================================
 
-The hold-buffer area, against its budget of 8% of the standard-cell area, is
-to be measured by the routed run.
+The 1,263 hold buffers of run 08 take 20,653 um2, 1.92% of the standard-cell
+area, against the budget of 8% (``doc/hold_buffers.rst``).
 
 13.2 Scan
 ---------
 
-Every flip-flop is a scan flip-flop. Chains never mix clock domains and hold
-at most 500 flip-flops each. Within a domain a chain runs from the latest skew
-group to the earliest, so that no shift path launches early into a late
-capture. No chain ends on the first stage of a synchronizer. The number of
-chains is the sum over the domains of the flip-flop count divided by 500,
-rounded up. ``SCAN_CHAINS`` is 24 until the first synthesis gives the counts.
-The chains are stitched after placement, and their ports lie on the north
-edge.
+Every flip-flop is a scan flip-flop, mapped in synthesis. Chains never mix
+clock domains and hold at most 500 flip-flops each. Within a domain a chain
+runs from the latest skew group to the earliest, so that no shift path
+launches early into a late capture. Only the macros carry offsets, so every
+chained register is in the nominal group and the rule holds for every
+order. No chain ends on the first stage of a synchronizer, because the
+stages of each synchronizer bit stay together in their own order.
+
+The number of chains is the sum over the domains of the flip-flop count
+divided by 500, rounded up, and ``SCAN_CHAINS`` is 24. Each spare port pair
+goes to the domain with the longest chains. The chains are stitched after
+placement by ``flow/scan_stitch.tcl``, which orders the registers of each
+domain along a Hilbert curve over the core and cuts the curve into chains of
+equal length, so that every chain covers one compact region. The chains take
+the port pairs from west to east by where they start, and every scan port
+has its own ``sg13g2_buf_2`` inside the core below its pin. The ports lie on
+the north edge. The chains of run 08 are given below.
+
+=========  ======  ===============  ==========================
+Clock      Chains  Flip-flops each  Chain numbers
+=========  ======  ===============  ==========================
+clk_core   22      395 or 396       0 to 3, 5 to 17, 19 to 23
+pclk       1       144              4
+clk_modem  1       158              18
+=========  ======  ===============  ==========================
+
+The scan shift simulation of run 08 shifts a pattern through all 24 chains
+(9,006 flip-flops) without a wrong bit, and the sign-off run meets mode
+``shift`` timing with a setup slack of +3.645 ns and a hold slack of
++0.045 ns.
 
 14 Protocol models
 ==================

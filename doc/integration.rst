@@ -1,0 +1,510 @@
+=============================
+Winkle-TM Integration Notes
+=============================
+
+1 Block
+=======
+
+Winkle-TM is delivered as one hard block, ``winkle_tm``, on IHP SG13G2. It
+contains about 52,600 standard cells and eight kit SRAM macros, runs on three
+mutually asynchronous clocks and has two modes, ``func`` and ``shift``. What
+is seen at its ports and registers is given in the Winkle-TM Interface
+Specification, and the design behind it in the Winkle-TM Specification.
+
+Every figure in these notes names the run it comes from. Run 07 is the
+routed layout of RTL commit 5eab668 through the flow of commit 10f76bb,
+with the repairs of the ECO stage, and its sign-off run. The main figures
+of the block are given below.
+
+=============================  ============================================  ======
+Item                           Value                                         Run
+=============================  ============================================  ======
+Outline                        2467.68 x 1542.24 um (3.806 mm2), 1.6:1       run 08
+Core                           2447.52 x 1519.56 um, margins 10.08 and       run 08
+                               11.34 um
+Supplies                       VDD 1.2 V nominal, VSS
+Corners                        slow 1.08 V 125 C, typ 1.20 V 25 C, fast
+                               1.32 V -40 C
+Standard cells                 52,736 (1,075,977 um2), without fill          run 08
+Macros                         8 (1,054,402 um2)                             run 08
+Power, workload, typ corner    84.1 mW, of which 55.4 mW in the clock trees  run 08
+Signal routing                 Metal2 to Metal5
+Supply routing                 Metal1, Metal5, TopMetal1, TopMetal2
+=============================  ============================================  ======
+
+The block uses every metal layer of the kit, and the chip should route
+nothing across it. The one area left open to the chip is the process-monitor
+keep-out of section 5.
+
+2 Clocks
+========
+
+2.1 Sources
+-----------
+
+Each clock enters at one pin on the south edge. The clocks are listed below
+with their periods in both modes.
+
+=========  ===============================  ==========  ===========  ============  ======
+Clock      Source                           Pin x (um)  func period  shift period  Run
+=========  ===============================  ==========  ===========  ============  ======
+clk_core   Chip clock generator             1256.16     8.695 ns     40 ns         run 08
+clk_modem  Modem symbol-rate synthesizer    2172.00     10.0 ns      40 ns         run 08
+pclk       APB clock                        1037.28     20.0 ns      40 ns         run 08
+=========  ===============================  ==========  ===========  ============  ======
+
+The block generates and divides no clock, and no clock leaves it.
+
+2.2 Insertion delay
+-------------------
+
+The insertion delay of a domain is the mean clock arrival over its
+registers, each arrival taken midway between its early and late value, with
+``sg13g2_buf_4`` driving the clock pin as the constraints model it. Every
+port budget of section 4.1 counts from this mean, so it is the delay that
+the chip's clock tree must balance the block's clock pin against. The chip
+delivers the clock to the pin earlier than to its own registers by this
+amount at each corner. The figures below come from the sign-off run of
+run 08, with sign-off's extracted parasitics, in ns.
+
+=========  ======  =====  ========  =======
+Clock      Corner  Mean   Earliest  Latest
+=========  ======  =====  ========  =======
+clk_core   slow    1.912  1.749     2.256
+clk_core   typ     1.233  1.118     1.468
+clk_core   fast    0.844  0.763     1.018
+clk_modem  slow    1.185  1.061     1.394
+clk_modem  typ     0.779  0.703     0.965
+clk_modem  fast    0.543  0.467     0.710
+pclk       slow    0.628  0.557     0.779
+pclk       typ     0.401  0.351     0.491
+pclk       fast    0.270  0.231     0.325
+=========  ======  =====  ========  =======
+
+The spread between the earliest and the latest register is internal to the
+block, and its setup and hold are met with it at every corner. The
+unintended skew of every domain is within the specification's 0.6 ns at
+both corners (Winkle-TM Specification, section 10).
+
+The SRAM clock pins are clocked early by the skew schedule and take no part
+in the mean. They are reached from the same clock pin, so the chip sees no
+separate clock for them.
+
+3 Resets
+========
+
+3.1 Structure and release
+-------------------------
+
+Each domain has its own active-low reset pin on the south edge, next to its
+clock. A reset is asserted asynchronously and released into its domain
+through a two-stage synchronizer, so the domain leaves reset at the second
+rising edge of its clock after the pin rises. The other domains see it only
+as a synchronized flag. The resets are listed below.
+
+===========  =========  =============  ==========  ======
+Reset        Domain     Synchronizer   Pin x (um)  Run
+===========  =========  =============  ==========  ======
+rst_core_n   clk_core   u_core_reset   1257.12     run 08
+rst_modem_n  clk_modem  u_modem_reset  2172.96     run 08
+rst_apb_n    pclk       u_apb_reset    1038.24     run 08
+===========  =========  =============  ==========  ======
+
+A reset must stay low for at least 80 ns, and every clock must run while any
+reset is low, because the other domains sample its flag on their own clocks.
+Power-up is a reset of all three domains. The release is synchronized
+inside the block, so the chip may drive each reset pin without regard to
+its clock. Inside the block the path from each reset pin is bounded by
+``set_max_delay 8.695 -ignore_clock_latency`` with its hold check cut.
+
+The resets may be released in any order, and each domain can be reset alone
+while the others run. The effects of the order are these:
+
+- An APB access is refused with ``apb_pslverr`` while the pclk side sees the
+  core in reset, up to 8 ``pclk`` cycles after ``rst_core_n`` rises. Software
+  should therefore start its first access at least 8 ``pclk`` cycles after
+  ``rst_core_n`` rises. An access that starts right after ``rst_apb_n``
+  rises waits until the bridge has left reset, and is then served.
+- The core side sends no packet until it has seen the modem domain out of
+  reset for 8 ``clk_core`` cycles, and the modem side fetches nothing until it
+  has seen the core out of reset for 8 ``clk_modem`` cycles. Either order of
+  ``rst_core_n`` and ``rst_modem_n`` is safe.
+- The first frame taken after every core reset, power-up included, is
+  dropped and counted once in ``RX_DROPS``, because the switch may have been
+  in the middle of a frame.
+
+3.2 Reset of one domain alone
+-----------------------------
+
+What each reset alone does at the ports is specified in full in the
+Winkle-TM Interface Specification, section 13. The effects at the chip's
+neighbours are summarized below.
+
+===========  ================================================================
+Reset        Effect at the ports
+===========  ================================================================
+rst_core_n   ``sw_tready`` falls at once and stays low until the domain has
+             left reset. A packet that the framer has partly taken is ended
+             by the abort word. APB accesses end with ``apb_pslverr``.
+             Every queued packet is lost without a count. The profile value
+             is sent to the core again after the reset.
+rst_modem_n  ``fr_valid`` falls at once, without ``fr_last``, and stays low.
+             After the release the first word offered is the abort word. The
+             packet being read out is dropped and counted in
+             ``MODEM_DROPS``, and every other queued packet is kept and sent
+             whole after the abort word. Switch and APB are not affected.
+rst_apb_n    Only the pclk side of the APB bridge is reset. ``apb_pready``,
+             ``apb_pslverr`` and ``apb_prdata`` are 0 during the reset. An
+             access in flight is lost, and a write in flight takes effect
+             whole or not at all.
+===========  ================================================================
+
+The outputs named above are cleared by the reset itself, not at a clock
+edge. ``fr_valid`` can therefore fall at any point of a ``clk_modem`` cycle,
+and ``sw_tready`` at any point of a ``clk_core`` cycle. A neighbour that
+samples such an output at the same moment must tolerate one uncertain
+sample, or the chip must assert the reset synchronously to that clock.
+
+3.3 Abort word after a modem reset
+----------------------------------
+
+The abort word has ``fr_last`` = 1, ``fr_error`` = 1, ``fr_keep`` = 0 and
+``fr_data`` = 0, and carries no byte. After every modem reset, power-up
+included, it is the first word offered. It is loaded into the framer output
+registers at the third rising edge of ``clk_modem`` after ``rst_modem_n``
+rises, two edges for the synchronizer and one for the output register,
+whether ``fr_ready`` is high or not, and it is held until the framer takes
+it. The framer must therefore accept one abort word with no packet open,
+and must treat a packet cut by the fall of ``fr_valid`` as aborted.
+
+The abort word is also sent when the modem side sees a core reset while a
+packet is open on the port. A word already offered is held until it is
+taken, and the abort word follows it unless that word was the packet's
+last.
+
+4 Ports and pins
+================
+
+4.1 Port budgets
+----------------
+
+Port budgets count from the mean clock arrival of section 2.2, in mode
+``func``, with ``sg13g2_buf_4`` driving every input and 10 fF on every
+output. The delays below are those of the committed constraints. They give
+the time taken outside the block, so an input delay is the latest arrival
+of the chip's data after the clock edge, and an output delay is what the
+chip's capture path needs before the next edge.
+
+=========  =========  ====================================  ===========  ============
+Interface  Clock      Ports                                 Input delay  Output delay
+=========  =========  ====================================  ===========  ============
+switch     clk_core   sw_tdata, sw_tkeep, sw_tlast,         3.5 ns
+                      sw_tuser, sw_tvalid
+switch     clk_core   sw_tready                                          3.9 ns
+framer     clk_modem  fr_data, fr_keep, fr_last, fr_error,               4.5 ns
+                      fr_valid
+framer     clk_modem  fr_ready                              4.0 ns
+profile    clk_modem  prof_valid, prof_id, prof_cost        5.0 ns
+APB        pclk       apb_psel, apb_penable, apb_pwrite,    10.0 ns
+                      apb_paddr, apb_pwdata, apb_pstrb,
+                      apb_pprot
+APB        pclk       apb_prdata, apb_pready, apb_pslverr                9.0 ns
+=========  =========  ====================================  ===========  ============
+
+Hold is checked with a minimum delay of 0 ns on every port. Every interface
+output is driven by a register, and every interface input reaches a register
+through at most one level of logic. ``fr_ready``, for example, reaches the
+framer output registers through one multiplexer. The profile and APB inputs
+are registered in their own domain and cross to ``clk_core`` by a
+handshake.
+
+4.2 Pin placement
+-----------------
+
+The signal pins are grouped by interface on the edges below. Pins on the west
+and east edges are Metal3 shapes of 0.72 x 0.20 um, pins on the north and
+south edges Metal2 shapes of 0.20 x 0.72 um. Positions are pin centres in
+um along the edge (y on the west and east edges, x on the north and south
+edges), measured from the south-west corner of the outline, on the run 08
+layout.
+
+=====  ======================  ====  ======  ========  ========
+Edge   Interface               Pins  Layer   From      To
+=====  ======================  ====  ======  ========  ========
+West   switch                  76    Metal3  50.82     113.82
+East   framer                  40    Metal3  457.38    490.14
+South  APB                     88    Metal2  198.24    281.76
+South  pclk, rst_apb_n         2     Metal2  1037.28   1038.24
+South  clk_core, rst_core_n    2     Metal2  1256.16   1257.12
+South  profile                 21    Metal2  1480.80   1500.00
+South  clk_modem, rst_modem_n  2     Metal2  2172.00   2172.96
+North  scan                    50    Metal2  228.96    276.00
+=====  ======================  ====  ======  ========  ========
+
+Within each interface the ports are placed in the order of the Winkle-TM
+Interface Specification, section 2, and the bits of each bus in index order,
+bit 0 nearest the south-west corner. The pins of an interface sit two
+routing pitches apart (0.84 um on Metal3, 0.96 um on Metal2). No pin lies on
+the edges of the keep-out.
+
+5 Process monitor keep-out
+==========================
+
+The process monitor of the chip and its sense lines are placed in a square
+keep-out at the north-east corner of the block. The square is taken from the
+layout database, where it is the hard placement blockage that ends at the
+north-east corner of the core. Its routing obstructions on Metal1 to Metal4
+carry on through the core margin to the corner of the outline. The figures
+below are those of run 08 (the same as run 07).
+
+==================================  ===============================================
+Item                                Value
+==================================  ===============================================
+Square (placement blockage)         (2153.688, 1226.988) to (2457.600, 1530.900) um
+Side                                303.912 um, one fifth of the core height
+Routing obstructions                Metal1 to Metal4, (2153.688, 1226.988) to
+                                    (2467.680, 1542.240) um
+Rows and Metal1 rails               none inside
+==================================  ===============================================
+
+The shapes of the block inside the keep-out and its margin on the run 08
+layout are listed below, as ``scripts/keepout_shapes.tcl`` reports them.
+Areas are those inside the searched region.
+
+==================  =========  ======  ==========
+Kind                Layer      Shapes  Area (um2)
+==================  =========  ======  ==========
+Special wire        TopMetal1  8       4476.6
+Special wire        TopMetal2  8       5348.9
+Special via         TopVia2    32      154.9
+Supply pin          TopMetal2  8       5348.9
+Instance            any        0       0
+Signal wire or via  any        0       0
+==================  =========  ======  ==========
+
+The TopMetal1 shapes are four VDD and four VSS straps of the block's grid,
+and the TopMetal2 shapes are four VDD and four VSS supply straps, which are
+also the block's supply pins. No cell, no signal shape, no Metal5 shape and
+no Metal1 rail lies in the keep-out.
+
+The chip may therefore place the monitor in the keep-out and route its sense
+lines there on Metal1 to Metal4, which the block keeps free by obstruction.
+Metal5 holds no shape of the block in run 08, but the abstract obstructs it
+over the whole block, so the chip must not rely on it. TopMetal1 and
+TopMetal2 carry the block's grid across the keep-out and are not available
+to the chip. The script is run on a routed database as
+below, and fails on any cell, and on any shape on a layer outside the list it
+is given (by default Metal5, TopMetal1 and TopMetal2).
+
+::
+
+    KEEPOUT_ODB=<routed database> KEEPOUT_ALLOWED_LAYERS="TopMetal1 TopMetal2" \
+      openroad -no_init -exit scripts/keepout_shapes.tcl
+
+6 Power
+=======
+
+6.1 Supply pins
+---------------
+
+The supply pins are the TopMetal2 straps of the block's grid. Each runs east
+to west over the whole core width, from x = 10.08 um to x = 2457.60 um, so
+it stops 10.08 um inside the west and east edges of the outline. They are
+listed below for run 08.
+
+=====  =========  ==========  =====  ==========  ==========================
+Net    Layer      Direction   Pins   Width (um)  Centres (um)
+=====  =========  ==========  =====  ==========  ==========================
+VDD    TopMetal2  horizontal  20     2.20        y = 62.74 + 75.60 k
+VSS    TopMetal2  horizontal  20     2.20        y = 24.94 + 75.60 k
+=====  =========  ==========  =====  ==========  ==========================
+
+Here k runs from 0 to 19, so the pitch of each net is 75.6 um and a VDD
+strap lies 37.8 um above each VSS strap. TopMetal2 is the top layer of the
+kit, so the chip's grid connects to these straps on TopMetal2 itself, by
+straps that overlap or abut them. Below them the block's own TopMetal1
+straps run north to south at the same pitch and are not pins. The macros'
+``VDDARRAY!`` pins are tied to VDD inside the block, so the block has one
+supply net and one ground net.
+
+6.2 IR drop budget
+------------------
+
+The specification allows 3% of static IR drop per rail, and the drop inside
+the block adds to the drop of the chip's grid up to the block's pins. The
+share that the block uses and the rest that it leaves to the chip are below.
+The block's figures come from the sign-off run of run 08, a static analysis
+at 1.2 V with the workload's power of 84.1 mW at the typical corner and
+ideal supplies at the 20 pins of each net.
+
+=====  ===========  ===========  ===============  ===================
+Rail   Block drop   Block share  Left to chip     Worst point
+=====  ===========  ===========  ===============  ===================
+VDD    4.76 mV      0.40%        2.60% (31.2 mV)  (2343.6, 400.2) um
+VSS    1.96 mV      0.16%        2.84% (34.0 mV)  (2118.2, 797.8) um
+=====  ===========  ===========  ===============  ===================
+
+The workload's activity comes from a simulation without cell delays, so
+glitch power is left out. Run 07's stock final report of the flow, with the
+timer's default activity at the slow corner (140 mW), gave 1.03% on VDD and
+0.25% on VSS, and was not repeated on run 08. A chip that budgets for that
+higher activity leaves about 2% of VDD drop to its grid.
+
+7 Scan
+======
+
+7.1 Ports and modes
+-------------------
+
+Every flip-flop of the block is a scan flip-flop. The scan ports are listed
+below, and the modes that they select are given after them.
+
+===========  ===  =====  ===================================================
+Port         Dir  Width  Use
+===========  ===  =====  ===================================================
+scan_en      in   1      Shift enable, also the test enable of every clock
+                         gate
+scan_mode    in   1      Bypasses the three reset synchronizers
+scan_in      in   24     Chain inputs, one buffer each inside the block
+scan_out     out  24     Chain outputs, one buffer each inside the block
+===========  ===  =====  ===================================================
+
+The two modes are set as below. Both inputs are static in each mode and are
+held by case analysis in its constraints.
+
+=======  =======  =========  ===============================================
+Mode     scan_en  scan_mode  Use
+=======  =======  =========  ===============================================
+func     0        0          Normal operation
+shift    1        1          Scan shift, every clock at 25 MHz
+=======  =======  =========  ===============================================
+
+In mode ``shift`` each raw reset reaches the flip-flops of its domain
+directly, so the tester must hold all three resets high while it shifts.
+In mode ``func`` the scan outputs follow the last flip-flop of each chain and
+carry no meaning, and the scan inputs reach only the scan data pins, which
+``scan_en`` = 0 shuts off.
+
+7.2 Chains
+----------
+
+Chains never mix clock domains and hold at most 500 flip-flops each. Within
+a domain they are cut from one path over the die, so each chain covers one
+compact region, and every chained register belongs to the nominal skew group.
+The stages of a synchronizer stay together in their own order, and no chain
+ends on a first or middle stage. The chains of run 08 are listed below.
+
+================================  =========  ===============  ==============
+Chains                            Clock      Flip-flops each  Flip-flops
+================================  =========  ===============  ==============
+0 to 3, 5 to 17, 19 to 23         clk_core   395 or 396       8,704 in 22
+4                                 pclk       144              144
+18                                clk_modem  158              158
+================================  =========  ===============  ==============
+
+The longest chain holds 396 flip-flops, so one load or unload takes 396
+shift cycles, 15.84 us at 25 MHz. The flow writes the chain table, with the
+first and last flip-flop of each chain, beside the final database
+(``scan_chains.tsv``).
+
+7.3 Tester timing
+-----------------
+
+In mode ``shift`` all three clocks run at 25 MHz (40 ns), with the
+specification's uncertainties. Each scan port is timed against the clock of
+the chain it belongs to, from that domain's mean clock arrival, as below.
+
+==========  ============  ============  ========================================
+Port        Max delay     Min delay     Meaning
+==========  ============  ============  ========================================
+scan_in     16 ns input   0 ns input    The tester changes the bit between 0
+                                        and 16 ns after the clock edge
+scan_out    16 ns output  0 ns output   The tester samples the bit up to 16 ns
+                                        before the edge, with no hold time
+==========  ============  ============  ========================================
+
+The sign-off run of run 08 meets shift timing with a setup slack of
++3.645 ns at the slow corner and a hold slack of +0.045 ns at the fast
+corner. The capture cycle (``scan_en`` = 0 with ``scan_mode`` = 1) is not a
+timed mode of the block, so the tester's capture clocking is not covered by
+its sign-off.
+
+8 SRAM test pins
+================
+
+The eight macros have BIST ports and read-delay selects, which the block
+ties inside its SRAM wrappers. None of them reaches a block port. The ties
+are given below for run 08, with the counts that the block's macro pin check
+reports.
+
+===============================  =====  ===================  ======  ======
+Macro                            Count  BIST inputs tied 0   A_DLY   B_DLY
+===============================  =====  ===================  ======  ======
+RM_IHPSG13_1P_512x64_c2_bm_bist  6      142 per macro        tied 1  none
+RM_IHPSG13_2P_256x32_c2_bm_bist  1      77 per port          tied 1  tied 1
+RM_IHPSG13_2P_256x16_c2_bm_bist  1      45 per port          tied 1  tied 1
+===============================  =====  ===================  ======  ======
+
+The BIST clock, enable, memory enable, write enable, read enable, address,
+data and bit-mask inputs are all tied to 0, and the delay selects to 1. The
+ties come from shared tie cells in the layout. The macros therefore cannot
+be tested through their BIST ports from the chip, and the scan chains reach
+only the registers around them. The macros can be exercised through the
+functional paths alone, the buffer banks by frames and the context macros by
+the install and read-back commands over APB.
+
+9 Hand-off views
+================
+
+The views below are built from a clean checkout by ``make handoff`` into
+``build/handoff``, from the routed layout after the ECO stage and from the
+flow's extraction of it, which takes the kit's rules and cut resistances
+and scales the capacitance by 1.12 at the slow corner and 0.88 at the fast
+one, as sign-off does. The small views are also committed in
+``handoff/``, so that they can be compared with the built ones. The release
+notes list every file with its SHA-256 checksum.
+
+=====================  ================================  =========  ==========================================
+View                   File                              Committed  Content
+=====================  ================================  =========  ==========================================
+GDS                    winkle_tm.gds                     no         Layout with the kit's SRAM cells merged
+                                                                    in, top cell ``winkle_tm``
+LEF abstract           winkle_tm.lef                     yes        Outline, signal pins, supply pins and
+                                                                    routing obstructions
+Liberty, slow          winkle_tm_slow_1p08V_125C.lib     yes        Timing model at 1.08 V, 125 C, mode func
+Liberty, typ           winkle_tm_typ_1p20V_25C.lib       yes        Timing model at 1.20 V, 25 C, mode func
+Liberty, fast          winkle_tm_fast_1p32V_m40C.lib     yes        Timing model at 1.32 V, -40 C, mode func
+Netlist                winkle_tm.v                       no         Final gate netlist
+Netlist with supplies  winkle_tm_power.v                 no         Final gate netlist with VDD and VSS
+SPEF, maximum RC       winkle_tm_rcmax.spef              no         Extraction at the slow corner (C x1.12)
+SPEF, minimum RC       winkle_tm_rcmin.spef              no         Extraction at the fast corner (C x0.88)
+SDC, func              winkle_tm_func.sdc                yes        Mode func constraints that stand alone
+SDC, shift             winkle_tm_shift.sdc               yes        Mode shift constraints that stand alone
+=====================  ================================  =========  ==========================================
+
+The views are read as follows:
+
+- The GDS holds the fill cells as well. The chip places it as a whole and
+  adds nothing over it outside the keep-out.
+- The LEF abstract is for placement and routing at the chip. Its supply pins
+  are the TopMetal2 straps of section 6.1. Its obstructions cover Metal1 to
+  Metal4 over the block except the keep-out of section 5, and Metal5 and
+  TopMetal1 over the whole block, so the chip's router can use Metal1 to
+  Metal4 inside the keep-out for the monitor's sense lines.
+- Each Liberty model times the ports against the block's clock pins, so the
+  block's insertion delay of section 2.2 is inside its arcs. The SRAM views
+  behind the fast model are the kit's at -55 C, the nearest that the kit
+  has.
+- The netlist with supplies is for the chip's LVS and for simulations that
+  need the supply pins. Its instance names match the layout.
+- The SPEF files pair with the netlist for a flat timing run of the chip with
+  the block's own parasitics, maximum RC at the slow corner and minimum RC
+  at the fast one.
+- The SDC files carry the block's clocks, port delays and exceptions as
+  numbers, and source no tool file. Each port delay counts from the clock
+  pin of the register named by its ``-reference_pin``, which lies at the
+  mean clock arrival of its domain, so the files are read on the block's
+  own netlist with propagated clocks. The crossings between the domains
+  inside the block are bounded by ``set_max_delay -ignore_clock_latency``
+  of 8.695 ns with their hold check cut, and the chip must keep these
+  exceptions when it times the block flat.
