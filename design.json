@@ -85,15 +85,15 @@
    "+test=workload",
    "+test=egress_stall",
    "+test=reset_core",
-   "+test=reset_modem",
-   "+test=reset_apb",
+   "+test=reset_modem+reset_apb",
    "+test=queue_race",
    "+test=context",
    "+test=template_replace",
    "+test=registers",
    "+test=scheduling",
    "+test=drops",
-   "+test=random"
+   "+test=random",
+   "+test=full_buffer"
   ]
  },
  "spec": "doc/interface.rst",

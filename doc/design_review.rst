@@ -58,9 +58,12 @@ that covers each.
      - The update waits in the pending-update register and is written back
        only for an accepted, matching frame. The next context read waits for
        the previous decision (Specification, section 2.4).
-     - context and both models of ``make model``. Sweep of counterexample 1
-       of the Specification, section 14.3 (an install in the cycle in which
-       c3 loads an update of its flow, which is then written back over it).
+     - context, full_buffer and both models of ``make model``. Sweep of
+       counterexample 1 of the Specification, section 14.3 (an install in the
+       cycle in which c3 loads an update of its flow, which is then written
+       back over it). In full_buffer a compressed frame is dropped for no
+       buffer after its context was read, and the flow's next frame carries
+       its number.
      - closed
    * - 3
      - A context read of another flow issued in the write-back cycle meets

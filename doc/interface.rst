@@ -255,6 +255,13 @@ frames were taken from the switch. A dropped frame and a frame sent
 unchanged use no number. Two flows that share a flow index share one context,
 so a frame whose R differs from the installed template is sent unchanged.
 
+The context of a compressible frame is read while the frame is still being
+taken, before its accept or drop decision. When the frame is then dropped, for
+any cause of section 6, the stored sequence number of its flow stays as it
+was, and the next compressed frame of the flow carries the number that the
+dropped frame would have carried. The dropped frame is counted once under its
+cause and in neither ``RX_FRAMES`` nor ``COMPRESSED``.
+
 6 Admission and buffer
 ======================
 
@@ -280,10 +287,13 @@ An accepted frame is counted in ``RX_FRAMES``, and a compressed one also in
 compressed and its length otherwise.
 
 Buffer is claimed by the uncompressed size. At beats 0, 8, 16 and so on of
-each frame one segment is claimed from the segments that are neither in use
-nor claimed, so a frame of n bytes makes ceil(n/64) claims. A claim that finds
-no such segment marks the frame as having no buffer. A frame passes the class
-limit when the class occupancy plus its claims is at most ``CLASS_LIMIT``.
+every frame, up to beat 184, one segment is claimed from the segments that are
+neither in use nor claimed. A frame of n bytes therefore makes ceil(n/64)
+claims, at most 24. Runts, frames with ``sw_tuser`` and frames that are too
+long claim as well, because their drop causes are known only at the last beat.
+A claim that finds no such segment marks the frame as having no buffer, and
+the frame makes no further claim. A frame passes the class limit when the
+class occupancy plus its claims is at most ``CLASS_LIMIT``.
 
 An accepted frame adds its claims to the occupancy of its class. It uses
 ceil(m/64) segments, where m is its stored length, and its unused claims are
@@ -296,9 +306,27 @@ whole packet has been read. The occupancy of a class is read in
 ``CLASS_STATE``. The sum of the occupancies never exceeds 256, and every
 occupancy is 0 once all packets have been sent.
 
-The return of unused claims comes a few cycles after the frame's last beat,
-so a frame that follows closely can still find them claimed. Frames sent
-unchanged use every claim.
+A frame holds its claims until the block has written it, after the frames
+taken before it. It then returns the claims that it does not use, or all of
+them when it is dropped. The return comes at most 48 ``clk_core`` cycles after
+the frame's last beat has been taken. When a frame claims, at most the four
+frames taken last before it can still hold claims. Frames sent unchanged use
+every claim.
+
+A claim is served from the segments that are free at the start of its cycle.
+A segment released by the read-out, or a claim returned, in the same cycle is
+free from the next cycle. A claim that meets the release or the return of the
+last free segment therefore fails, and the release or return still takes
+effect.
+
+The cycles of these returns and releases are not seen at the ports. A frame
+that finds room only once claims held by the four frames before it have been
+returned, or only once segments of a packet in read-out have been released, is
+accepted or dropped for no buffer (free). A frame that passes its class limit
+only once claims of its class have been returned is accepted or dropped for
+the limit (free). Either way the frame is counted once, and a dropped frame
+uses no sequence number. Runts taken just before a longer frame, for example,
+can hold the last free segments when the longer frame claims.
 
 7 Scheduling and shaping
 ========================
@@ -698,8 +726,17 @@ Flag set and clear       A suspend refused in the cycle of a write that clears
                          SUSPEND_REJECT leaves it set.
 Counter and read         A read in the cycle of a count returns the value before or
                          after it (free).
-Claim and release        A claim and the release of a popped packet's segment in the
-                         same cycle both take effect.
+Claim and release        A claim is served from the segments that are free at the
+                         start of its cycle. A release by the read-out or a return of
+                         claims in the same cycle takes effect, and its segment can be
+                         claimed from the next cycle (section 6).
+Claims on last segments  Whether a frame finds room when the last free segments are
+                         held by claims of the four frames before it, or are being
+                         released by the read-out, is free. The frame is accepted,
+                         or dropped and counted in the CLASS_DROPS of its class
+                         (section 6).
+Drop after context read  The stored sequence number of the flow does not change, and
+                         the frame is counted only under its drop cause (section 5.6).
 Limit below occupancy    A CLASS_LIMIT written below the occupancy of its class
                          removes no queued packet. Frames of the class are dropped
                          until the occupancy has fallen far enough.

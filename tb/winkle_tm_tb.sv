@@ -648,7 +648,11 @@ module winkle_tm_tb;
     claims = (frame.size() + SEGMENT_BYTES - 1) / SEGMENT_BYTES;
     start  = $realtime;
     forever begin
-      void'(model.buffer_verdict(model.classify(header), claims, $realtime, unsure));
+      if (model.allow_either) begin
+        unsure = model.crowded(model.classify(header), claims, $realtime);
+      end else begin
+        void'(model.buffer_verdict(model.classify(header), claims, $realtime, unsure));
+      end
       if (!unsure) begin
         return;
       end
@@ -681,6 +685,7 @@ module winkle_tm_tb;
       frame = frame_requests.pop_front();
       user  = frame_users.pop_front();
       wait_for_room(frame, user);
+      model.note_start($realtime);
       source.send(frame, user);
       verdict = model.admit(frame, user, $realtime, packet);
       if (verdict == VERDICT_UNKNOWN) begin
@@ -750,6 +755,8 @@ module winkle_tm_tb;
   task automatic wait_drained(input realtime limit);
     realtime   start;
     wtm_packet oldest;
+    int        quiet;
+    string     reason;
     start = $realtime;
     while (model.pending_packets() != 0) begin
       @(negedge clk_modem);
@@ -757,6 +764,20 @@ module winkle_tm_tb;
         oldest = model.oldest_pending();
         fail($sformatf("%0d packets not delivered in %0.1f us, oldest serial %0d of class %0d",
                        model.pending_packets(), limit / 1000.0, oldest.serial, oldest.class_index));
+      end
+    end
+
+    // Frames of free outcome that are still queued after 3 us of an idle
+    // framer were dropped. No run that allows them shapes a class.
+    if (model.either_packets() != 0) begin
+      quiet = 0;
+      while (quiet < 300) begin
+        @(negedge clk_modem);
+        quiet = (fr_valid || sink.in_packet) ? 0 : quiet + 1;
+      end
+      reason = model.settle_either();
+      if (reason != "") begin
+        fail(reason);
       end
     end
     repeat (16) @(posedge clk_modem);
@@ -2203,6 +2224,102 @@ module winkle_tm_tb;
   endtask
 
   // ==========================================================================
+  // Run: full_buffer
+  // ==========================================================================
+
+  // Short frames against a full buffer, so that runts, longer frames and the
+  // read-out meet on the last free segments. Frames whose acceptance is then
+  // free are resolved from what the framer receives.
+  task automatic full_buffer_traffic(input int traffic_seed, input int rounds, input bit meets);
+    flow_entry_t flows [$];
+    frame_spec_t specs [$];
+    frame_spec_t spec;
+    verdict_t    verdicts [$];
+    int          pick;
+
+    random        = new(64'(traffic_seed));
+    source.random = random;
+    sink.random   = random;
+    next_serial   = 1;
+    power_up();
+    resync();
+    program_maps();
+    enable_compression(1'b1);
+    pick_flows(12, 1, flows);
+    foreach (flows[index]) begin
+      install(flows[index].flow, flows[index].template, random.next());
+    end
+
+    // Runts, plain frames and compressed IPv4 and IPv6 frames of 64 to 80 bytes
+    model.allow_either = 1'b1;
+    for (int round = 0; round < rounds; round++) begin
+      specs.delete();
+      for (int count = 0; count < 10; count++) begin
+        pick = random.range(0, 99);
+        if (pick < 30) begin
+          spec = plain_spec(random.range(0, 3), random.range(1, 60));
+        end else if (pick < 60) begin
+          spec = flow_spec(flows[2 * random.range(0, 5) + 1], random.range(0, 2), random.range(0, 3),
+                           random.range(65, 80));
+        end else if (pick < 80) begin
+          spec = flow_spec(flows[2 * random.range(0, 5)], random.range(0, 2), random.range(0, 3),
+                           random.range(64, 80));
+        end else begin
+          spec = frame_spec(FRAME_IPV6_TCP, random.range(0, 2), random.range(0, 3), random.range(65, 80),
+                            make_tuple(3, 1'b1));
+        end
+        specs.push_back(spec);
+      end
+      send_burst(specs, verdicts);
+    end
+    wait_drained(400000.0);
+    model.allow_either = 1'b0;
+    $display("full_buffer: seed %0d, %0d frames of free acceptance, %0d of them dropped",
+             traffic_seed, model.either_total, model.either_dropped);
+    if (meets && (model.either_dropped == 0 || model.either_dropped == model.either_total)) begin
+      fail("bench: the traffic did not give both outcomes on the last free segments");
+    end
+
+    // Counters and the sequence number of every flow's next frame
+    check_counters("after full-buffer traffic");
+    foreach (flows[index]) begin
+      check_context(flows[index].flow, "sequence after full-buffer traffic");
+    end
+
+    // All 256 segments free again
+    freeze(NUM_CLASSES - 1);
+    fill_buffer(0, 2);
+    send_expect(plain_spec(2, 64), 1'b0, VERDICT_NO_BUFFER, "one segment too many");
+    thaw();
+    wait_drained(400000.0);
+    check_counters("after the buffer fill");
+  endtask
+
+  // At seed 1 frame 1586, and at seed 3 the compressed frame 2959, meets
+  // runts on the last free segments and is dropped, so the traffic ends soon
+  // after them. +seed runs one seed instead, which need not give a drop.
+  task automatic run_full_buffer();
+    int seeds [$];
+    int rounds [$];
+    int given;
+    bit meets;
+    seeds  = '{1, 3};
+    rounds = '{200, 300};
+    meets  = 1'b1;
+    if ($value$plusargs("seed=%d", given)) begin
+      seeds  = '{given};
+      rounds = '{300};
+      meets  = 1'b0;
+    end
+    foreach (seeds[index]) begin
+      if (index > 0) begin
+        new_model();
+      end
+      full_buffer_traffic(seeds[index], rounds[index], meets);
+    end
+  endtask
+
+  // ==========================================================================
   // Model against the worked examples of the interface document
   // ==========================================================================
 
@@ -2248,9 +2365,9 @@ module winkle_tm_tb;
   // Each run has a process of its own, because Verilator inlines every task
   // into its calling process and one process holding all runs took half an
   // hour to compile.
-  string run_names [12] = '{"workload", "egress_stall", "reset_core", "reset_modem", "reset_apb",
+  string run_names [13] = '{"workload", "egress_stall", "reset_core", "reset_modem", "reset_apb",
                             "queue_race", "context", "template_replace", "registers", "scheduling",
-                            "drops", "random"};
+                            "drops", "random", "full_buffer"};
   int    run_code       = -2;
   bit    run_finished   = 1'b0;
 
@@ -2326,19 +2443,57 @@ module winkle_tm_tb;
     run_finished = 1'b1;
   end
 
+  initial begin
+    wait (run_code == 12);
+    run_full_buffer();
+    run_finished = 1'b1;
+  end
+
   // ==========================================================================
   // Run selection and watchdog
   // ==========================================================================
 
+  // A fresh model for a run that starts with a power-up
+  function automatic void new_model();
+    real period;
+    period = 8.695;
+    void'($value$plusargs("period_ns=%f", period));
+    model = new();
+    model.return_window = RETURN_CYCLES * period;
+  endfunction
+
+  // Bench settings back to their defaults between joined runs
+  function automatic void reset_bench();
+    new_model();
+    throttle              = 1'b1;
+    source.gap_percent    = 0;
+    source.noise          = 1'b0;
+    sink.hold             = 1'b0;
+    sink.ready_percent    = 100;
+    sink.stall_per_packet = 1'b0;
+    sink.measuring        = 1'b0;
+    traffic_short         = 20;
+    traffic_minimum       = 64;
+    core_flush            = 1'b0;
+    cut_allowed           = 1'b0;
+    cut_packets           = 0;
+    cut_packet            = null;
+    aborted_packets       = 0;
+  endfunction
+
   initial begin
     realtime limit;
+    string   parts [$];
+    int      codes [$];
+    int      first;
+    int      code;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
     void'($value$plusargs("seed=%d", seed));
     random = new(64'(seed));
-    model  = new();
+    new_model();
     source.random = random;
     sink.random   = random;
     limit = 3000000.0;
@@ -2351,16 +2506,36 @@ module winkle_tm_tb;
       end
     join_none
 
-    run_code = -1;
-    foreach (run_names[index]) begin
-      if (run_names[index] == test_name) begin
-        run_code = index;
+    // Sign-off takes at most twelve entries, so one entry can join runs with
+    // "+". reset_modem+reset_apb shares one, as two short tests of one
+    // domain's reset alone that each begin with a power-up.
+    first = 0;
+    for (int position = 0; position <= test_name.len(); position++) begin
+      if (position == test_name.len() || test_name[position] == "+") begin
+        parts.push_back(test_name.substr(first, position - 1));
+        first = position + 1;
       end
     end
-    if (run_code < 0) begin
-      fail($sformatf("unknown run %s", test_name));
+    foreach (parts[part]) begin
+      code = -1;
+      foreach (run_names[index]) begin
+        if (run_names[index] == parts[part]) begin
+          code = index;
+        end
+      end
+      if (code < 0) begin
+        fail($sformatf("unknown run %s", parts[part]));
+      end
+      codes.push_back(code);
     end
-    wait (run_finished);
+    foreach (codes[part]) begin
+      if (part > 0) begin
+        reset_bench();
+      end
+      run_finished = 1'b0;
+      run_code     = codes[part];
+      wait (run_finished);
+    end
 
     if (!bench_failed) begin
       $display("%s: %0d packets delivered, %0.1f us simulated", test_name, delivered_total, $realtime / 1000.0);

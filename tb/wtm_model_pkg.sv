@@ -57,6 +57,9 @@ package wtm_model_pkg;
 
   localparam int SEGMENT_BYTES = 64;
   localparam int FIFO_WORDS    = 16;
+  localparam int MAX_CLAIMS    = MAX_FRAME / SEGMENT_BYTES;
+  localparam int OPEN_FRAMES   = 4;
+  localparam int RETURN_CYCLES = 48;
 
   // Register kinds
   typedef enum int {
@@ -438,6 +441,7 @@ package wtm_model_pkg;
     VERDICT_USER,
     VERDICT_LIMIT,
     VERDICT_NO_BUFFER,
+    VERDICT_EITHER,
     VERDICT_UNKNOWN
   } verdict_t;
 
@@ -455,6 +459,41 @@ package wtm_model_pkg;
     bit          at_risk;
     byte_queue_t alternative;
     bit          took_alternative;
+
+    // Acceptance left free, and the earlier such frames of the flow that
+    // decide its sequence number
+    bit          either;
+    bit          dropped;
+    wtm_packet   prior [$];
+    bit [31:0]   sure_sequence;
+  endclass
+
+  // Claims that a frame can still hold after its last beat
+  class wtm_held;
+    int          claims;
+    int          class_index;
+    wtm_packet   packet;
+    realtime     returned_by;
+
+    function int total();
+      if (packet == null || packet.dropped) begin
+        return claims;
+      end
+      return claims - packet.segments;
+    endfunction
+
+    function int class_part();
+      if (packet == null || packet.dropped) begin
+        return 0;
+      end
+      return claims - packet.segments;
+    endfunction
+  endclass
+
+  // How many of the members were accepted, as a later sequence number showed
+  class wtm_constraint;
+    wtm_packet   members [$];
+    int          accepted;
   endclass
 
   // What the framer received, one record per packet or lone abort word
@@ -515,11 +554,23 @@ package wtm_model_pkg;
     int        used_segments;
     bit        frozen;
     bit        resync_pending;
-    int        transient_segments;
-    int        transient_class;
-    int        transient_class_segments;
-    realtime   transient_until;
-    realtime   transient_window;
+    wtm_held   held [$];
+    realtime   return_window;
+
+    // Buffer use when the frame being sent started
+    int        start_used;
+    int        start_class [NUM_CLASSES];
+    realtime   start_time;
+
+    // Frames whose acceptance is free, with their segments and sequence ties
+    bit            allow_either;
+    int            either_segments;
+    int            class_either_segments [NUM_CLASSES];
+    wtm_packet     open_either [FLOWS][$];
+    wtm_constraint constraints [$];
+    int            either_open;
+    int unsigned   either_total;
+    int unsigned   either_dropped;
 
     // Packets at risk that a later packet of their class overtook
     wtm_packet skipped [$];
@@ -536,7 +587,7 @@ package wtm_model_pkg;
     string       last_note;
 
     function new();
-      transient_window = 400.0;
+      return_window = RETURN_CYCLES * 8.695;
       reset_core();
     endfunction
 
@@ -568,11 +619,22 @@ package wtm_model_pkg;
         class_segments[class_index] = 0;
         class_tx[class_index]       = 0;
         class_drops[class_index]    = 0;
+        start_class[class_index]    = 0;
+        class_either_segments[class_index] = 0;
         queue[class_index].delete();
       end
       for (int flow = 0; flow < FLOWS; flow++) begin
         context_valid[flow] = 1'b0;
+        open_either[flow].delete();
       end
+      held.delete();
+      constraints.delete();
+      either_segments    = 0;
+      either_open        = 0;
+      either_total       = 0;
+      either_dropped     = 0;
+      start_used         = 0;
+      start_time         = 0.0;
       by_serial.delete();
       skipped.delete();
       epoch              = 1'b0;
@@ -580,10 +642,6 @@ package wtm_model_pkg;
       used_segments      = 0;
       frozen             = 1'b0;
       resync_pending     = 1'b1;
-      transient_segments = 0;
-      transient_class    = 0;
-      transient_class_segments = 0;
-      transient_until    = 0.0;
       rx_frames          = 0;
       rx_drops           = 0;
       compressed         = 0;
@@ -730,8 +788,10 @@ package wtm_model_pkg;
     // Buffer use is known exactly only while egress is frozen, which the bench
     // arranges by holding the framer with a packet that cannot leave. At other
     // times the model's count is an upper bound, because a packet's segments
-    // are released before its last word reaches the framer.
-    function verdict_t buffer_verdict(int class_index, int claims, realtime now, output bit unsure);
+    // are released before its last word reaches the framer. The upper bound
+    // also holds the claims that the last OPEN_FRAMES frames can still hold.
+    function verdict_t judge(int class_index, int claims, int used_total, int used_class, realtime now,
+                             output bit unsure);
       int upper_total;
       int upper_class;
       int lower_total;
@@ -741,16 +801,18 @@ package wtm_model_pkg;
       bit lower_drop_limit;
       bit lower_drop_buffer;
 
-      upper_total = used_segments;
-      upper_class = class_segments[class_index];
-      if (now < transient_until) begin
-        upper_total += transient_segments;
-        if (transient_class == class_index) begin
-          upper_class += transient_class_segments;
+      upper_total = used_total;
+      upper_class = used_class;
+      foreach (held[index]) begin
+        if (now < held[index].returned_by) begin
+          upper_total += held[index].total();
+          if (held[index].class_index == class_index) begin
+            upper_class += held[index].class_part();
+          end
         end
       end
-      lower_total = frozen ? used_segments : 0;
-      lower_class = frozen ? class_segments[class_index] : 0;
+      lower_total = frozen ? used_segments - either_segments : 0;
+      lower_class = frozen ? class_segments[class_index] - class_either_segments[class_index] : 0;
 
       upper_drop_limit  = upper_class + claims > class_limit[class_index];
       upper_drop_buffer = upper_total + claims > SEGMENTS;
@@ -768,6 +830,37 @@ package wtm_model_pkg;
       return VERDICT_ACCEPT;
     endfunction
 
+    function verdict_t buffer_verdict(int class_index, int claims, realtime now, output bit unsure);
+      return judge(class_index, claims, used_segments, class_segments[class_index], now, unsure);
+    endfunction
+
+    // Pacing for full-buffer traffic. A frame waits until it fits beside the
+    // packets in the buffer and the unused claims of the frame before it,
+    // which leaves the claims of older frames to meet it.
+    function bit crowded(int class_index, int claims, realtime now);
+      int total;
+      int in_class;
+      total    = used_segments + claims;
+      in_class = class_segments[class_index] + claims;
+      if (held.size() != 0 && now < held[$].returned_by) begin
+        total += held[$].total();
+        if (held[$].class_index == class_index) begin
+          in_class += held[$].class_part();
+        end
+      end
+      return total > SEGMENTS || in_class > class_limit[class_index];
+    endfunction
+
+    // Called when the frame's first beat is offered. Its claims come later,
+    // when the buffer holds at most what it held now.
+    function void note_start(realtime now);
+      start_used = used_segments;
+      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+        start_class[class_index] = class_segments[class_index];
+      end
+      start_time = now;
+    endfunction
+
     function verdict_t admit(byte_queue_t frame, bit user, realtime now, output wtm_packet packet);
       header_t  header;
       int       length;
@@ -775,6 +868,7 @@ package wtm_model_pkg;
       int       class_index;
       verdict_t verdict;
       bit       unsure;
+      wtm_held  record;
 
       packet      = null;
       length      = frame.size();
@@ -794,8 +888,10 @@ package wtm_model_pkg;
       end else if (user) begin
         verdict = VERDICT_USER;
       end else begin
-        verdict = buffer_verdict(class_index, claims, now, unsure);
-        if (unsure) begin
+        verdict = judge(class_index, claims, start_used, start_class[class_index], start_time, unsure);
+        if (unsure && verdict == VERDICT_ACCEPT && allow_either) begin
+          verdict = VERDICT_EITHER;
+        end else if (unsure && verdict == VERDICT_ACCEPT) begin
           last_note = $sformatf("class %0d holds at most %0d of %0d segments and the buffer %0d, frame needs %0d",
                                 class_index, class_segments[class_index], class_limit[class_index],
                                 used_segments, claims);
@@ -803,7 +899,18 @@ package wtm_model_pkg;
         end
       end
 
-      // Counters and transient claims
+      // Every frame claims, and holds its claims for a while after its last beat
+      record             = new();
+      record.claims      = (claims > MAX_CLAIMS) ? MAX_CLAIMS : claims;
+      record.class_index = class_index;
+      record.packet      = null;
+      record.returned_by = now + return_window;
+      held.push_back(record);
+      if (held.size() > OPEN_FRAMES) begin
+        void'(held.pop_front());
+      end
+
+      // Counters
       case (verdict)
         VERDICT_RESYNC,
         VERDICT_SHORT,
@@ -813,11 +920,7 @@ package wtm_model_pkg;
         VERDICT_NO_BUFFER: class_drops[class_index]++;
         default: ;
       endcase
-      if (verdict != VERDICT_ACCEPT) begin
-        transient_segments       = claims;
-        transient_class          = class_index;
-        transient_class_segments = 0;
-        transient_until          = now + transient_window;
+      if (verdict != VERDICT_ACCEPT && verdict != VERDICT_EITHER) begin
         return verdict;
       end
 
@@ -831,30 +934,205 @@ package wtm_model_pkg;
       packet.at_risk     = 1'b0;
       packet.region      = header.region;
       packet.took_alternative = 1'b0;
+      packet.either      = verdict == VERDICT_EITHER;
+      packet.dropped     = 1'b0;
       packet.compressed  = compress_en && header.compressible && context_valid[header.flow]
                            && context_template[header.flow] == header.template;
       if (packet.compressed) begin
+        foreach (open_either[header.flow][index]) begin
+          packet.prior.push_back(open_either[header.flow][index]);
+        end
         packet.sequence_number = context_sequence[header.flow];
+        packet.sure_sequence   = context_sequence[header.flow] - 32'(packet.prior.size());
         packet.data            = compress(frame, header, packet.sequence_number);
         context_sequence[header.flow] = context_sequence[header.flow] + 1;
-        compressed++;
+        if (packet.either) begin
+          open_either[header.flow].push_back(packet);
+        end else begin
+          compressed++;
+        end
       end else begin
         packet.sequence_number = '0;
         packet.data            = frame;
       end
       packet.segments = (packet.data.size() + SEGMENT_BYTES - 1) / SEGMENT_BYTES;
-      rx_frames++;
+      record.packet   = packet;
 
       queue[class_index].push_back(packet);
       by_serial[packet.serial]      = packet;
       class_segments[class_index]  += packet.segments;
       used_segments                += packet.segments;
-      transient_segments            = claims - packet.segments;
-      transient_class               = class_index;
-      transient_class_segments      = claims - packet.segments;
-      transient_until               = now + transient_window;
+      if (packet.either) begin
+        either_open++;
+        either_total++;
+        either_segments                      += packet.segments;
+        class_either_segments[class_index]   += packet.segments;
+      end else begin
+        rx_frames++;
+      end
       return verdict;
     endfunction
+
+    // ------------------------------------------------------------------------
+    // Frames whose acceptance is free
+    // ------------------------------------------------------------------------
+
+    function void set_sequence(wtm_packet packet, bit [31:0] sequence_number);
+      packet.sequence_number = sequence_number;
+      for (int index = 0; index < 4; index++) begin
+        packet.data[packet.region + 2 + index] = sequence_number[31 - 8 * index -: 8];
+      end
+    endfunction
+
+    // The outcome is known. Every later compressed frame of the flow moves
+    // its sequence number with it.
+    function void resolve(wtm_packet packet, bit accepted);
+      wtm_packet later;
+
+      packet.either = 1'b0;
+      either_open--;
+      either_segments                                -= packet.segments;
+      class_either_segments[packet.class_index]      -= packet.segments;
+      if (accepted) begin
+        rx_frames++;
+        if (packet.compressed) begin
+          compressed++;
+        end
+      end else begin
+        release_packet(packet);
+        packet.dropped = 1'b1;
+        class_drops[packet.class_index]++;
+        either_dropped++;
+        if (packet.compressed) begin
+          context_sequence[packet.flow] = context_sequence[packet.flow] - 1;
+        end
+      end
+      if (!packet.compressed) begin
+        return;
+      end
+      foreach (open_either[packet.flow][index]) begin
+        if (open_either[packet.flow][index] == packet) begin
+          open_either[packet.flow].delete(index);
+          break;
+        end
+      end
+      foreach (by_serial[serial]) begin
+        later = by_serial[serial];
+        foreach (later.prior[index]) begin
+          if (later.prior[index] == packet) begin
+            later.prior.delete(index);
+            if (accepted) begin
+              later.sure_sequence = later.sure_sequence + 1;
+            end
+            set_sequence(later, later.sure_sequence + 32'(later.prior.size()));
+            break;
+          end
+        end
+      end
+    endfunction
+
+    // Applies what the sequence numbers seen so far tell
+    function string settle_constraints();
+      bit changed;
+      int taken;
+      int open;
+
+      changed = 1'b1;
+      while (changed) begin
+        changed = 1'b0;
+        foreach (constraints[position]) begin
+          taken = 0;
+          open  = 0;
+          foreach (constraints[position].members[index]) begin
+            if (constraints[position].members[index].either) begin
+              open++;
+            end else if (!constraints[position].members[index].dropped) begin
+              taken++;
+            end
+          end
+          if (taken > constraints[position].accepted || taken + open < constraints[position].accepted) begin
+            return $sformatf("sequence numbers need %0d of %0d earlier frames of flow %0d accepted, %0d were",
+                             constraints[position].accepted, constraints[position].members.size(),
+                             constraints[position].members[0].flow, taken);
+          end
+          if (open == 0) begin
+            constraints.delete(position);
+            changed = 1'b1;
+            break;
+          end
+          if (taken == constraints[position].accepted || taken + open == constraints[position].accepted) begin
+            foreach (constraints[position].members[index]) begin
+              if (constraints[position].members[index].either) begin
+                resolve(constraints[position].members[index], taken != constraints[position].accepted);
+              end
+            end
+            changed = 1'b1;
+            break;
+          end
+        end
+      end
+      return "";
+    endfunction
+
+    // A frame whose sequence number depends on earlier frames of free
+    // outcome tells how many of them were accepted.
+    function string infer_prior(wtm_packet packet, byte_queue_t seen);
+      byte_queue_t   masked;
+      bit [31:0]     sequence_number;
+      bit [31:0]     accepted;
+      wtm_constraint tie;
+      string         difference;
+
+      if (seen.size() != packet.data.size()) begin
+        return "";
+      end
+      for (int index = 0; index < 4; index++) begin
+        sequence_number[31 - 8 * index -: 8] = seen[packet.region + 2 + index];
+      end
+      masked = packet.data;
+      for (int index = 0; index < 4; index++) begin
+        masked[packet.region + 2 + index] = seen[packet.region + 2 + index];
+      end
+      difference = data_difference(seen, masked, 1'b0);
+      if (difference != "") begin
+        return "";
+      end
+      accepted = sequence_number - packet.sure_sequence;
+      if (accepted > 32'(packet.prior.size())) begin
+        return $sformatf("serial %0d flow %0d carries sequence %0d, expected %0d to %0d", packet.serial, packet.flow,
+                         sequence_number, packet.sure_sequence, packet.sure_sequence + 32'(packet.prior.size()));
+      end
+      tie          = new();
+      tie.members  = packet.prior;
+      tie.accepted = int'(accepted);
+      constraints.push_back(tie);
+      packet.prior.delete();
+      packet.sure_sequence = sequence_number;
+      set_sequence(packet, sequence_number);
+      return settle_constraints();
+    endfunction
+
+    // Once every packet of sure acceptance has left and the framer is idle,
+    // a frame of free outcome still queued was dropped.
+    function string settle_either();
+      wtm_packet left [$];
+      foreach (by_serial[serial]) begin
+        if (by_serial[serial].either) begin
+          left.push_back(by_serial[serial]);
+        end
+      end
+      foreach (left[index]) begin
+        if (left[index].either) begin
+          resolve(left[index], 1'b0);
+        end
+      end
+      return settle_constraints();
+    endfunction
+
+    function int either_packets();
+      return either_open;
+    endfunction
+
 
     // ------------------------------------------------------------------------
     // Framer side
@@ -890,11 +1168,13 @@ package wtm_model_pkg;
     endfunction
 
     // A packet that ended with fr_last and no error must be the oldest packet
-    // of its class, apart from packets that a reset may have taken.
+    // of its class, apart from packets that a reset may have taken and frames
+    // whose acceptance was free.
     function string observe(byte_queue_t seen, output wtm_packet packet);
       int unsigned serial;
       int          class_index;
       string       difference;
+      bit          settled;
 
       packet = null;
       serial = serial_of(seen);
@@ -904,13 +1184,34 @@ package wtm_model_pkg;
       end
       packet      = by_serial[serial];
       class_index = packet.class_index;
+      settled     = 1'b0;
       while (queue[class_index][0] != packet) begin
-        if (!queue[class_index][0].at_risk) begin
+        if (queue[class_index][0].either) begin
+          resolve(queue[class_index][0], 1'b0);
+          settled = 1'b1;
+        end else if (queue[class_index][0].at_risk) begin
+          skipped.push_back(queue[class_index][0]);
+          release_packet(queue[class_index][0]);
+        end else begin
           return $sformatf("class %0d out of order: serial %0d arrived before serial %0d",
                            class_index, serial, queue[class_index][0].serial);
         end
-        skipped.push_back(queue[class_index][0]);
-        release_packet(queue[class_index][0]);
+      end
+      if (packet.either) begin
+        resolve(packet, 1'b1);
+        settled = 1'b1;
+      end
+      if (settled) begin
+        difference = settle_constraints();
+        if (difference != "") begin
+          return difference;
+        end
+      end
+      if (packet.prior.size() != 0) begin
+        difference = infer_prior(packet, seen);
+        if (difference != "") begin
+          return difference;
+        end
       end
       difference = data_difference(seen, packet.data, 1'b0);
       if (difference != "" && packet.alternative.size() != 0
@@ -976,7 +1277,7 @@ package wtm_model_pkg;
     endfunction
 
     function int pending_packets();
-      return by_serial.num();
+      return by_serial.num() - either_packets();
     endfunction
 
     function int class_pending(int class_index);
