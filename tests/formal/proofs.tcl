@@ -8,8 +8,9 @@
 # of the flattened miter. The bad change alters an output on purpose.
 
 set mutants {
-  0  rtl/wtm_register_field.sv:39
-  92 rtl/wtm_readout.sv:234
+  0   rtl/wtm_register_field.sv:39
+  92  rtl/wtm_readout.sv:234
+  107 rtl/wtm_readout.sv:142
 }
 
 # ----------------------------------------------------------------------------
@@ -24,6 +25,28 @@ dict set proofs link_read {
   good    {text {234 {link_read <= 1'b0;} {link_read <= 1'b1;}}}
   bad     {text {233 {end else if (!link_conflict) begin} {end else if (link_conflict) begin}}}
   engine  {pdr -T 240}
+}
+
+# ----------------------------------------------------------------------------
+# Mutant 107, length flag kept over a packet start
+# ----------------------------------------------------------------------------
+# With start stuck at 0 for length_known alone, the start branch gives the
+# flag the value of the other branch, which line 146 now computes. The flag
+# then stays set from the previous packet, whose last word index is 7 or
+# more, until the new descriptor read returns. The proof runs the engine
+# with the queue manager and the scheduler, because only they keep that
+# read ahead of word 7. The bad change sets the flag at every start, so the
+# first packet after reset takes a last word index no descriptor gave.
+dict set proofs readout_start {
+  mutant  107
+  top     readout_start_miter
+  wrapper tests/formal/readout_start_miter.sv
+  sources {rtl/wtm_pkg.sv rtl/wtm_reset_sync.sv rtl/wtm_clock_gate.sv rtl/wtm_sram_2p256x32.sv
+           rtl/wtm_queue_manager.sv rtl/wtm_scheduler.sv rtl/wtm_readout.sv}
+  copy    {rtl/wtm_readout.sv wtm_readout}
+  good    {text {146 {length_known <= 1'b0;} {length_known <= length_known || desc_valid;}}}
+  bad     {text {146 {length_known <= 1'b0;} {length_known <= 1'b1;}}}
+  engine  {dprove -T 240}
 }
 
 # ----------------------------------------------------------------------------
