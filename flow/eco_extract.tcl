@@ -20,6 +20,17 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_0_eco_typ.spef
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $::env(RESULTS_DIR)/6_0_eco_slow.spef
+
+# adjust_rc scales the extracted values, not the last adjusted ones, so the
+# fast copy holds 0.786 of the typical capacitance where sign-off takes
+# 0.88. The released layout was repaired on this copy, and the factor is
+# kept so that make rebuilds that layout. Sign-off meets hold at the fast
+# corner with its own scaling.
 adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
 write_spef $::env(RESULTS_DIR)/6_0_eco_fast.spef
 file delete [[ord::get_db_block] getName].totCap
+
+# Extraction records
+exec python3 $::env(PROJECT_DIR)/scripts/spef_match.py record \
+  --database $::env(RESULTS_DIR)/$::env(ECO_DATABASE).odb $::env(RESULTS_DIR)/6_0_eco_typ.spef \
+  $::env(RESULTS_DIR)/6_0_eco_slow.spef $::env(RESULTS_DIR)/6_0_eco_fast.spef

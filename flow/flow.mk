@@ -16,6 +16,7 @@ GRT_ODB      = $(FLOW_RESULTS)/5_1_grt.odb
 ROUTED_ODB   = $(FLOW_RESULTS)/5_route.odb
 FINAL_GDS    = $(FLOW_RESULTS)/6_final.gds
 ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/winkle_tm/eco
+ECO_REPORTS  = $(FLOW_WORK)/reports/ihp-sg13g2/winkle_tm/eco
 ECO_GDS      = $(ECO_RESULTS)/6_final.gds
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -36,13 +37,17 @@ PLACE_INPUTS      = flow/place.tcl flow/pins.tcl flow/macro_latency.sdc \
 CTS_INPUTS        = flow/cts_prepare.tcl flow/share_ties.tcl flow/scan_stitch.tcl \
                     flow/clone_clock_gates.tcl flow/cts_finish.tcl flow/clock_fanout.tcl \
                     flow/clock_estimate.tcl flow/clock_detour.tcl flow/clock_balance.tcl \
-                    flow/skew_schedule.tcl flow/skew_schedule.tsv flow/flow.sdc \
-                    flow/report_stage.tcl
+                    flow/skew_schedule.tcl flow/skew_schedule.tsv flow/flow.sdc
 GRT_INPUTS        = flow/global_route.tcl flow/report_global_route.tcl
 ROUTE_INPUTS      =
-FINAL_INPUTS      = flow/report_final.tcl flow/cut_resistance.tcl
+FINAL_INPUTS      = flow/cut_resistance.tcl
 ECO_INPUTS        = flow/eco_extract.tcl flow/eco_balance.tcl flow/eco_route.tcl flow/eco.tcl \
                     flow/clock_balance.tcl flow/cut_resistance.tcl
+
+# The summaries change no layout, so no stage that does is stamped with
+# them. A change reruns the final report of the ECO result alone. The
+# earlier stages' summaries are redone only when their stage runs again.
+REPORT_INPUTS     = flow/report_final.tcl flow/report_stage.tcl scripts/spef_match.py
 
 # A stage runs again when the content of its inputs or of the stage before
 # it changes. File dates are not looked at, so a fresh checkout or a touch
@@ -96,32 +101,37 @@ final: route
 
 # Repairs on the routed database, in a flow variant of its own: the clock
 # balance on the extraction (eco_balance.tcl), a second extraction, and
-# the repairs of eco.tcl, which writes 6_1_fill.odb. The flow's final
-# report and GDS follow. The typical corner is loaded for the clock-pin
-# slew limit.
+# the repairs of eco.tcl, which writes 6_1_fill.odb. Each extraction must
+# carry the record of the database that the next step reads. The typical
+# corner is loaded for the clock-pin slew limit.
+ECO_SPEFS = $(addprefix $(ECO_RESULTS)/,6_0_eco_typ.spef 6_0_eco_slow.spef 6_0_eco_fast.spef)
 ECO_SETUP = mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/6_0_eco.odb $(ECO_RESULTS)/6_1_fill.odb && \
             cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_route.odb && \
             cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_route.sdc && \
             cp $(FLOW_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv && \
-            rm -f $(ECO_RESULTS)/6_0_eco_*.spef && \
+            rm -f $(ECO_RESULTS)/6_0_eco_*.spef $(ECO_RESULTS)/6_0_eco_*.spef.database && \
             $(ORFS) FLOW_VARIANT=eco ECO_DATABASE=6_0_route RUN_LOG_NAME_STEM=6_0_extract_route \
               RUN_SCRIPT=$(abspath flow/eco_extract.tcl) run && \
-            test -f $(ECO_RESULTS)/6_0_eco_fast.spef && \
+            python3 scripts/spef_match.py check --database $(ECO_RESULTS)/6_0_route.odb $(ECO_SPEFS) && \
             $(ORFS) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_0_balance \
               RUN_SCRIPT=$(abspath flow/eco_balance.tcl) run && \
             test -f $(ECO_RESULTS)/6_0_eco.odb && \
-            rm -f $(ECO_RESULTS)/6_0_eco_*.spef && \
+            rm -f $(ECO_RESULTS)/6_0_eco_*.spef $(ECO_RESULTS)/6_0_eco_*.spef.database && \
             $(ORFS) FLOW_VARIANT=eco ECO_DATABASE=6_0_eco RUN_LOG_NAME_STEM=6_0_extract \
               RUN_SCRIPT=$(abspath flow/eco_extract.tcl) run && \
-            test -f $(ECO_RESULTS)/6_0_eco_fast.spef && \
+            python3 scripts/spef_match.py check --database $(ECO_RESULTS)/6_0_eco.odb $(ECO_SPEFS) && \
             $(ORFS) FLOW_VARIANT=eco CORNERS="slow fast typ" RUN_LOG_NAME_STEM=6_0_eco \
               RUN_SCRIPT=$(abspath flow/eco.tcl) run && \
             test -f $(ECO_RESULTS)/6_1_fill.odb && \
-            cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
-            $(ORFS) FLOW_VARIANT=eco
+            cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
+# The final report writes 6_final.odb from 6_1_fill.odb (the same bytes
+# again when it was rerun on run 08) and extracts it. The GDS is streamed
+# from the DEF that it writes, and is stamped by the repairs alone.
 eco: final
-	$(call run_stage,eco,$(ECO_INPUTS),$(FLOW_STAMPS)/final,do-6_report do-gds,$(ECO_GDS),$(ECO_SETUP))
+	$(call run_stage,eco,$(ECO_INPUTS),$(FLOW_STAMPS)/final,,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_SETUP))
+	$(call run_stage,eco_report,$(REPORT_INPUTS),$(FLOW_STAMPS)/eco,FLOW_VARIANT=eco do-6_report,$(ECO_REPORTS)/6_final_summary.rpt)
+	$(call run_stage,eco_gds,,$(FLOW_STAMPS)/eco,FLOW_VARIANT=eco do-gds,$(ECO_GDS))
 
 # ----------------------------------------------------------------------------
 # Checks on the placed database

@@ -3,17 +3,29 @@
 # ============================================================================
 
 # The caller sets ::report_stage to the stage name (4_cts, 5_grt, 6_final).
+# It may also set ::report_views, a list of {mode corner scene}, and
+# ::report_constraints. Otherwise the session's own constraints are
+# reported as the mode flow.
 source /opt/signoff/sdc.tcl
+
+set views       {{flow slow slow} {flow fast fast}}
+set constraints "flow/flow.sdc, both modes with scan_en free"
+if {[info exists ::report_views]} {
+  set views       $::report_views
+  set constraints $::report_constraints
+}
+set summary "Constraints: $constraints\n"
 
 # ----------------------------------------------------------------------------
 # Slack per path group
 # ----------------------------------------------------------------------------
 # Path groups are the capturing clocks, plus one for each kind of check
-# that no clock owns (recovery, bounded crossings).
-proc slack_table {path_delay corner} {
+# that no clock owns (recovery, bounded crossings). Each group is named
+# after its mode.
+proc slack_table {path_delay mode corner scene} {
   sta::redirect_string_begin
-  report_checks -path_delay $path_delay -corner $corner -group_path_count 100000 \
-    -endpoint_path_count 1 -format end
+  report_checks -path_delay $path_delay -scenes $scene -group_path_count 100000 \
+    -endpoint_path_count 1 -format end -digits 3
   set endpoints [sta::redirect_string_end]
 
   set group  ""
@@ -37,30 +49,37 @@ proc slack_table {path_delay corner} {
   set table ""
   dict for {group figures} $groups {
     dict with figures {
-      append table [format "%-6s %-5s %-20s %9.3f %11.3f %8d %9d\n" \
-        $check $corner $group $wns $tns $failing $count]
+      append table [format "%-6s %-5s %-24s %9.3f %11.3f %8d %9d\n" \
+        $check $corner $mode/$group $wns $tns $failing $count]
     }
   }
   return $table
 }
 
-set summary [format "%-6s %-5s %-20s %9s %11s %8s %9s\n" Check Corner "Path group" "WNS (ns)" "TNS (ns)" Failing Endpoints]
+append summary [format "%-6s %-5s %-24s %9s %11s %8s %9s\n" \
+  Check Corner "Mode/path group" "WNS (ns)" "TNS (ns)" Failing Endpoints]
 foreach path_delay {max min} {
-  foreach corner {slow fast} {
-    append summary [slack_table $path_delay $corner]
+  foreach view $views {
+    append summary [slack_table $path_delay {*}$view]
   }
 }
 
 # ----------------------------------------------------------------------------
 # Clock insertion delay
 # ----------------------------------------------------------------------------
-append summary "\nRegister clock arrival (ns): mean, earliest and latest\n"
+# Arrivals are measured in the first mode, at the scenes of its corners.
+set arrival_views [lsearch -all -inline -index 0 $views [lindex $views 0 0]]
+append summary "\nRegister clock arrival (ns, mode [lindex $views 0 0]): mean, earliest and latest\n"
 foreach clock {clk_core clk_modem pclk} {
   lassign [::clock_arrival::measure $clock] name pins means
   set row [format "%-10s" $clock]
-  dict for {corner mean} $means {
-    set times [lmap {pin corners} $pins {dict get $corners $corner}]
-    append row [format " %s %.3f %.3f %.3f" $corner [expr {$mean * 1e9}] \
+  foreach view $arrival_views {
+    lassign $view - corner scene
+    if {![dict exists $means $scene]} {
+      error "no $clock arrival at the scene $scene"
+    }
+    set times [lmap {pin scenes} $pins {dict get $scenes $scene}]
+    append row [format " %s %.3f %.3f %.3f" $corner [expr {[dict get $means $scene] * 1e9}] \
       [expr {[tcl::mathfunc::min {*}$times] * 1e9}] [expr {[tcl::mathfunc::max {*}$times] * 1e9}]]
   }
   append summary "$row\n"
@@ -71,7 +90,7 @@ foreach clock {clk_core clk_modem pclk} {
 # ----------------------------------------------------------------------------
 # func.sdc bounds each stitched scan output by one core period.
 sta::redirect_string_begin
-report_checks -path_delay max -corner slow -to [get_ports {scan_out[*]}] \
+report_checks -path_delay max -scenes [lindex $arrival_views 0 2] -to [get_ports {scan_out[*]}] \
   -group_path_count 100 -endpoint_path_count 1 -format end
 set scan_paths [sta::redirect_string_end]
 set bounded [regexp -all -line {^scan_out\[\d+\]\s} $scan_paths]

@@ -5,10 +5,11 @@
 # Run from the repository root, once for each corner:
 #   SKEW_ODB=<database after the tree> SKEW_CORNER=slow|fast \
 #     SKEW_SIGNOFF=<sign-off output folder> openroad -no_init -exit scripts/clock_skew.tcl
-# SKEW_SPEF names a parasitics file. Without it the corner's SPEF of the
-# sign-off run is read, a routed database is otherwise extracted as
-# sign-off extracts it, and a placed one is estimated from placement. A
-# missed limit exits with 1, a run that cannot measure with 2.
+# SKEW_SPEF names a parasitics file, whose record must name SKEW_ODB
+# (spef_match.py). Without it the corner's SPEF of the sign-off run is read
+# when the run's report names SKEW_ODB, a routed database is otherwise
+# extracted as sign-off extracts it, and a placed one is estimated from
+# placement. A missed limit exits with 1, a run that cannot measure with 2.
 
 source [file join [file dirname [file normalize [info script]]] parasitics.tcl]
 

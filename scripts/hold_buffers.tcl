@@ -294,6 +294,7 @@ proc run {} {
       $stage $cause $side $macro $domain] \t]
   }
   close $channel
+  spef_match record --database $final $path
   puts "hold_buffers: [join [lmap {cause count} $causes {expr {"$count $cause"}}] {, }], wrote $path"
 
   # --------------------------------------------------------------------------

@@ -2,7 +2,8 @@
 # parasitics.tcl  Corner views and parasitics as sign-off takes them
 # ============================================================================
 
-set ::macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set ::macro_masters      {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set ::spef_match_script [file join [file dirname [file normalize [info script]]] spef_match.py]
 
 # Sign-off names its SPEF files after the standard-cell view of the corner.
 proc corner_views {corner} {
@@ -55,10 +56,22 @@ proc is_routed {block} {
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# A named SPEF comes first, then the sign-off run's SPEF of the corner. A
-# sign-off SPEF older than the database belongs to an earlier layout, so a
-# routed database is then extracted here, and a placed one estimated.
-# Returns the sentence that the reports print.
+# Runs spef_match.py and returns its MISS lines, empty when every record
+# names the database. A run that cannot compare is an error.
+proc spef_match {args} {
+  if {![catch {exec python3 $::spef_match_script {*}$args} output]} {
+    return ""
+  }
+  if {[lindex $::errorCode 0] eq "CHILDSTATUS" && [lindex $::errorCode 2] == 1} {
+    return [lsearch -all -inline [split $output \n] MISS*]
+  }
+  error "spef_match.py $args: $output"
+}
+
+# A named SPEF comes first and must carry the record of this database. The
+# sign-off run's SPEF of the corner is taken only when its report names
+# this database. Otherwise a routed database is extracted here, and a
+# placed one estimated. Returns the sentence that the reports print.
 proc read_parasitics {block odb corner reports signoff spef} {
   lassign [corner_views $corner] cell_view - cap_scale
   set routed [is_routed $block]
@@ -66,15 +79,27 @@ proc read_parasitics {block odb corner reports signoff spef} {
   set origin ""
   if {$spef ne ""} {
     readable "SPEF" $spef
+    set misses [spef_match check --database $odb $spef]
+    if {[llength $misses]} {
+      error [join $misses "; "]
+    }
+    set origin "recorded for this database, "
   } elseif {$signoff ne ""} {
     set candidate [file join $signoff parasitics $cell_view.spef]
+    set misses    {}
+    if {[file readable $candidate]} {
+      set misses [spef_match check-signoff --signoff $signoff --database $odb]
+    }
     if {![file readable $candidate]} {
       set reason ", since $candidate does not exist"
-    } elseif {[file mtime $candidate] < [file mtime $odb]} {
-      set reason ", since $candidate is older than the database"
+    } elseif {[llength $misses]} {
+      foreach line $misses {
+        puts "parasitics: [regsub {^MISS\s+} $line {}]"
+      }
+      set reason ", since the sign-off report does not name this database"
     } else {
       set spef   $candidate
-      set origin "of the sign-off run, "
+      set origin "of the sign-off run on this database, "
     }
   }
 
@@ -82,7 +107,7 @@ proc read_parasitics {block odb corner reports signoff spef} {
     read_spef $spef
     set text "${origin}read from $spef"
   } elseif {$routed} {
-    extract_as_signoff $block [file join $reports ${corner}_extracted.spef] $cap_scale
+    extract_as_signoff $block $odb [file join $reports ${corner}_extracted.spef] $cap_scale
     set text "extracted here as sign-off extracts them (kit rules, cut resistances of the kit's\
       technology LEF, capacitance times $cap_scale)$reason"
   } else {
@@ -100,7 +125,7 @@ proc read_parasitics {block odb corner reports signoff spef} {
 # scales every capacitance by 1.12 for the slow corner and 0.88 for the
 # fast one. Resistance is not scaled, and cuts take the resistance of the
 # kit's technology LEF.
-proc extract_as_signoff {block path cap_scale} {
+proc extract_as_signoff {block odb path cap_scale} {
   set tech_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
   set rules    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   readable "the kit's technology LEF" $tech_lef
@@ -137,6 +162,7 @@ proc extract_as_signoff {block path cap_scale} {
   adjust_rc -cc_factor $cap_scale -gndc_factor $cap_scale
   write_spef $path
   file delete [$block getName].totCap
+  spef_match record --database $odb $path
   read_spef $path
 }
 

@@ -15,9 +15,10 @@ OPENROAD_SCRIPT      = openroad -no_init -no_splash -threads $(SCRIPT_THREADS) -
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-# SKEW_SPEF may name extracted parasitics. Left empty, the skew scripts read
-# the sign-off run's SPEF of each corner, or extract a routed database as
-# sign-off does when that is missing or older than the database.
+# SKEW_SPEF may name extracted parasitics, whose record must name SKEW_ODB.
+# Left empty, the skew scripts read the sign-off run's SPEF of each corner,
+# or extract a routed database as sign-off does when that is missing or
+# the sign-off report names another database.
 SIGNOFF_OUT         ?= build/signoff/winkle_tm
 SKEW_ODB            ?= $(LAYOUT_RESULTS)/6_final.odb
 SKEW_SPEF           ?=
@@ -30,6 +31,8 @@ SCAN_NETLIST        ?= $(LAYOUT_RESULTS)/6_final.v
 SCAN_CHAIN_TABLE    ?= $(LAYOUT_RESULTS)/scan_chains.tsv
 PINRULE_ODB         ?= $(LAYOUT_RESULTS)/6_final.odb
 KEEPOUT_ODB         ?= $(LAYOUT_RESULTS)/6_final.odb
+SPEF_ODB            ?= $(LAYOUT_RESULTS)/6_final.odb
+SPEF_FILES          ?= $(addprefix $(LAYOUT_RESULTS)/,6_final.spef 6_final_slow.spef 6_final_fast.spef)
 SKEW_DOC            ?= doc/skew_schedule.rst
 SKEW_RUN            ?= runs/skew_schedule.rst
 HOLD_DOC            ?= doc/hold_buffers.rst
@@ -38,8 +41,9 @@ HOLD_DOC            ?= doc/hold_buffers.rst
 RUN_NAME            ?=
 RUN_COMMIT          ?= $(shell git rev-parse --short HEAD)
 
-.PHONY: own-checks skew hold-budget four-state scan-shift pin-rule keepout-shapes
+.PHONY: own-checks skew hold-budget four-state scan-shift pin-rule keepout-shapes spef-match
 .PHONY: own-checks-bad skew-bad hold-budget-bad four-state-bad scan-shift-bad pin-rule-bad keepout-shapes-bad
+.PHONY: spef-match-bad spef-signoff-bad
 
 # ----------------------------------------------------------------------------
 # Measurements
@@ -48,7 +52,7 @@ RUN_COMMIT          ?= $(shell git rev-parse --short HEAD)
 # listed at the end.
 own-checks:
 	@failed=""; \
-	for check in hold-budget skew four-state scan-shift pin-rule keepout-shapes; do \
+	for check in spef-match hold-budget skew four-state scan-shift pin-rule keepout-shapes; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -57,10 +61,10 @@ own-checks:
 # Both corners, the worst paths at the group edges, then the skew schedule
 # tables. A run that cannot report leaves no file, so the tables cannot be
 # made from an old one. The tables count hold buffers from the hold-budget
-# list, which is made first when it is older than the database.
+# list, which is made first unless its record names this database.
 skew:
 	@mkdir -p $(SCRIPT_REPORTS)
-	@if [ ! $(SCRIPT_REPORTS)/hold_buffers.tsv -nt $(SKEW_ODB) ]; then \
+	@if ! python3 scripts/spef_match.py check --database $(SKEW_ODB) $(SCRIPT_REPORTS)/hold_buffers.tsv > /dev/null; then \
 	  $(MAKE) --no-print-directory hold-budget || true; \
 	fi
 	@status=0; \
@@ -82,7 +86,7 @@ skew:
 # verdict, from a list that this run made.
 hold-budget:
 	@mkdir -p $(SCRIPT_REPORTS)
-	@rm -f $(SCRIPT_REPORTS)/hold_buffers.tsv
+	@rm -f $(SCRIPT_REPORTS)/hold_buffers.tsv $(SCRIPT_REPORTS)/hold_buffers.tsv.database
 	@status=0; \
 	HOLD_ODB=$(HOLD_ODB) FLOORPLAN_ODB=$(FLOORPLAN_ODB) HOLD_LOGS=$(FLOW_LOGS) HOLD_STAGES="$(HOLD_STAGES)" \
 	  HOLD_REPORTS=$(SCRIPT_REPORTS) $(OPENROAD_SCRIPT) scripts/hold_buffers.tcl || status=1; \
@@ -108,6 +112,11 @@ pin-rule:
 keepout-shapes:
 	KEEPOUT_ODB=$(KEEPOUT_ODB) $(OPENROAD_SCRIPT) scripts/keepout_shapes.tcl
 
+# The flow's extractions and the sign-off run against the layout's checksum
+spef-match:
+	python3 scripts/spef_match.py check --database $(SPEF_ODB) $(SPEF_FILES)
+	python3 scripts/spef_match.py check-signoff --signoff $(SIGNOFF_OUT) --database $(SPEF_ODB)
+
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
@@ -122,7 +131,9 @@ own-checks-bad:
 	             "four-state-bad|^four_state_tb: fr_valid is x" \
 	             "scan-shift-bad|^scan_shift_tb: chain 0 gave" \
 	             "pin-rule-bad|^MISS  u_egress.u_buffer.buf_ram0.sram A_ADDR\[0\] driven by" \
-	             "keepout-shapes-bad|^MISS  signal wire of keepout_intruder_net Metal2"; do \
+	             "keepout-shapes-bad|^MISS  signal wire of keepout_intruder_net Metal2" \
+	             "spef-match-bad|^MISS  .*6_final_slow.spef was extracted from" \
+	             "spef-signoff-bad|^MISS  .*parasitics was extracted from"; do \
 	  target=$${entry%%|*}; \
 	  pattern=$${entry#*|}; \
 	  log=$(SCRIPT_WORK)/$$target.log; \
@@ -177,6 +188,20 @@ keepout-shapes-bad:
 	KEEPOUT_ODB=$(KEEPOUT_ODB) BAD_ODB=$(SCRIPT_WORK)/keepout_bad/keepout_shape.odb \
 	  $(OPENROAD_SCRIPT) tests/cases/keepout_shape.tcl
 	KEEPOUT_ODB=$(SCRIPT_WORK)/keepout_bad/keepout_shape.odb $(OPENROAD_SCRIPT) scripts/keepout_shapes.tcl
+
+spef-match-bad:
+	@mkdir -p $(SCRIPT_WORK)/spef_bad
+	@rm -f $(SCRIPT_WORK)/spef_bad/moved_cell.odb
+	SPEF_ODB=$(SPEF_ODB) BAD_ODB=$(SCRIPT_WORK)/spef_bad/moved_cell.odb $(OPENROAD_SCRIPT) tests/cases/moved_cell.tcl
+	python3 scripts/spef_match.py check --database $(SCRIPT_WORK)/spef_bad/moved_cell.odb $(SPEF_FILES)
+
+spef-signoff-bad:
+	@mkdir -p $(SCRIPT_WORK)/spef_signoff_bad
+	@rm -f $(SCRIPT_WORK)/spef_signoff_bad/moved_cell.odb
+	SPEF_ODB=$(SPEF_ODB) BAD_ODB=$(SCRIPT_WORK)/spef_signoff_bad/moved_cell.odb \
+	  $(OPENROAD_SCRIPT) tests/cases/moved_cell.tcl
+	python3 scripts/spef_match.py check-signoff --signoff $(SIGNOFF_OUT) \
+	  --database $(SCRIPT_WORK)/spef_signoff_bad/moved_cell.odb
 
 # ----------------------------------------------------------------------------
 # Layout picture
