@@ -52,13 +52,15 @@ ci: ci-function mutant-proofs mutant-proofs-bad place check-floorplan signoff-ea
 # Full sign-off from a clean checkout
 # ----------------------------------------------------------------------------
 # The hand-off views are built first, since sign-off compares the
-# committed ones with them. The own checks run whatever the verdict, and
-# the target fails if either the sign-off run or an own check failed.
+# committed ones with them. The view check follows the sign-off run, whose
+# extraction it reads. The view check and the own checks run whatever the
+# verdict, and the target fails if the sign-off run or any check failed.
 signoff: eco handoff
 	@status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(CHECK_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: sign-off or an own check failed"; fi; \
+	if [ $$status -ne 0 ]; then echo "signoff: sign-off, the view check or an own check failed"; fi; \
 	exit $$status
 
 # A copy of the configuration whose design names a missing source, judged

@@ -11,10 +11,10 @@ mutually asynchronous clocks and has two modes, ``func`` and ``shift``. What
 is seen at its ports and registers is given in the Winkle-TM Interface
 Specification, and the design behind it in the Winkle-TM Specification.
 
-Every figure in these notes names the run it comes from. Run 07 is the
-routed layout of RTL commit 5eab668 through the flow of commit 10f76bb,
-with the repairs of the ECO stage, and its sign-off run. The main figures
-of the block are given below.
+Every figure in these notes names the run it comes from. Run 08 is the
+routed layout of RTL commit 5eab668 through the flow of commit 20ae655,
+with the repairs of the ECO stage, and its sign-off run. It is the layout
+of releases 1.0 and 1.0.1. The main figures of the block are given below.
 
 =============================  ============================================  ======
 Item                           Value                                         Run
@@ -456,11 +456,15 @@ the install and read-back commands over APB.
 9 Hand-off views
 ================
 
+9.1 Files
+---------
+
 The views below are built from a clean checkout by ``make handoff`` into
 ``build/handoff``, from the routed layout after the ECO stage and from the
-flow's extraction of it, which takes the kit's rules and cut resistances
-and scales the capacitance by 1.12 at the slow corner and 0.88 at the fast
-one, as sign-off does. The small views are also committed in
+flow's typical extraction of it, which takes the kit's rules and cut
+resistances. The slow and fast corners read copies of that extraction with
+the capacitance scaled by 1.12 and 0.88 in the ``C_UNIT`` line of the
+header, as sign-off writes its own. The small views are also committed in
 ``handoff/``, so that they can be compared with the built ones. The release
 notes list every file with its SHA-256 checksum.
 
@@ -482,6 +486,71 @@ SDC, func              winkle_tm_func.sdc                yes        Mode func co
 SDC, shift             winkle_tm_shift.sdc               yes        Mode shift constraints that stand alone
 =====================  ================================  =========  ==========================================
 
+9.2 Timing models
+-----------------
+
+Each Liberty model describes the block at one corner in mode ``func``. Its
+arcs count from the block's pins, so the insertion delay of section 2.2 is
+inside them, and the chip times the model from its clock pins with its own
+clock tree in front of them. The SRAM views behind the fast model are the
+kit's at -55 C, the nearest that the kit has.
+
+The arcs are first written by OpenSTA from the routed layout and are then
+fitted to the flat timing of the same layout. The flat timing has
+``sg13g2_buf_4`` driving every input and clock pin, 10 fF on every output
+and the specification's 5% derates, early and late, on every cell and net
+of the block. The early and late clock arrival of each boundary register
+thus enters the input arcs, and the arcs hold for the edge that
+``sg13g2_buf_4`` gives at each clock pin. The derates inside each kind of
+arc and those that the chip must still apply are listed below.
+
+==================  ===============================================  ==========================================
+Arc                 Inside the arc                                   Applied by the chip
+==================  ===============================================  ==========================================
+Input setup         Late data path and early clock path to the       Nothing. No cell-check derate may be set
+                    capturing register, each derated by 5%           on the model
+Input hold          Early data path and late clock path to the       Nothing. No cell-check derate may be set
+                    capturing register, each derated by 5%           on the model
+Clock-to-output     Nominal clock path, register and output path     5% early and late cell-delay derates on
+                                                                     the model's instance, as on any cell
+Clock tree path     Nominal insertion delay from an ideal edge       Nothing. The arcs inform the chip's clock
+                                                                     tree builder and enter no check
+==================  ===============================================  ==========================================
+
+The chip derates its own cells and nets as usual. A chip that derates the
+model's instance by another factor gets that factor on the block's output
+paths instead of the block's 5%.
+
+``make check-views`` times each model in a wrapper, with the port budgets
+and uncertainties of the specification, and compares every budgeted port's
+setup and hold slack with that of the flat layout, timed as sign-off times
+it and with sign-off's extraction. The specification allows a model to be
+optimistic by at most 20 ps. The check also fails a model that is more than
+1 ps pessimistic, because the fit leaves less than 0.11 ps, from the
+rounding of the Liberty values and of the compared slacks. The worst
+differences of the run 08 models against the run 08 layout and its sign-off
+extraction are given below.
+
+======  ==============  ===============  ======
+Corner  Worst optimism  Worst pessimism  Run
+======  ==============  ===============  ======
+slow    0.2 ps          0.1 ps           run 08
+typ     0.1 ps          0.1 ps           run 08
+fast    0.1 ps          0.1 ps           run 08
+======  ==============  ===============  ======
+
+The resets are bounded by ``set_max_delay`` with the clock latency ignored,
+and in mode ``func`` the scan ports by ``set_max_delay`` alone. Their arcs
+are fitted with these exceptions in place. A reset arc therefore leaves out
+the block's insertion delay and is pessimistic by that much where the chip
+times the reset against its clock. These ports have no port budget and are
+not compared, and the chip takes their bounds from the SDC with the
+netlist. The models are of mode ``func`` only, so scan shift at the chip is timed
+from the netlist, the SPEF and ``winkle_tm_shift.sdc``.
+
+9.3 Use of the views
+--------------------
+
 The views are read as follows:
 
 - The GDS holds the fill cells as well. The chip places it as a whole and
@@ -491,15 +560,11 @@ The views are read as follows:
   Metal4 over the block except the keep-out of section 5, and Metal5 and
   TopMetal1 over the whole block, so the chip's router can use Metal1 to
   Metal4 inside the keep-out for the monitor's sense lines.
-- Each Liberty model times the ports against the block's clock pins, so the
-  block's insertion delay of section 2.2 is inside its arcs. The SRAM views
-  behind the fast model are the kit's at -55 C, the nearest that the kit
-  has.
 - The netlist with supplies is for the chip's LVS and for simulations that
   need the supply pins. Its instance names match the layout.
 - The SPEF files pair with the netlist for a flat timing run of the chip with
   the block's own parasitics, maximum RC at the slow corner and minimum RC
-  at the fast one.
+  at the fast one. The reader must apply the scale in the ``C_UNIT`` line.
 - The SDC files carry the block's clocks, port delays and exceptions as
   numbers, and source no tool file. Each port delay counts from the clock
   pin of the register named by its ``-reference_pin``, which lies at the

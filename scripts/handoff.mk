@@ -5,9 +5,10 @@
 LAYOUT_RESULTS     ?= build/flow/results/ihp-sg13g2/winkle_tm/eco
 HANDOFF_WORK       ?= build/handoff
 HANDOFF_THREADS    ?= 4
+HANDOFF_NOTES      ?= doc/release_notes.rst
 
 HANDOFF_ODB         = $(LAYOUT_RESULTS)/6_final.odb
-HANDOFF_SPEFS       = $(addprefix $(LAYOUT_RESULTS)/,6_final.spef 6_final_slow.spef 6_final_fast.spef)
+HANDOFF_SPEF        = $(LAYOUT_RESULTS)/6_final.spef
 HANDOFF_OPENROAD    = timeout 900 openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_STA         = timeout 900 sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_LIBS        = winkle_tm_slow_1p08V_125C.lib winkle_tm_typ_1p20V_25C.lib winkle_tm_fast_1p32V_m40C.lib
@@ -21,8 +22,9 @@ HANDOFF_SMALL       = winkle_tm.lef $(HANDOFF_LIBS) winkle_tm_func.sdc winkle_tm
 # The views are made from the flow's ECO results as they stand, so that
 # they can be built before sign-off runs. Nothing here rebuilds the flow.
 handoff:
-	LAYOUT_RESULTS=$(LAYOUT_RESULTS) HANDOFF_WORK=$(HANDOFF_WORK) \
-	  HANDOFF_THREADS=$(HANDOFF_THREADS) VIEW_TOLERANCE=$(VIEW_TOLERANCE) scripts/handoff/build_views.sh
+	LAYOUT_RESULTS=$(LAYOUT_RESULTS) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	  HANDOFF_NOTES=$(HANDOFF_NOTES) VIEW_OPTIMISM=$(VIEW_OPTIMISM) VIEW_PESSIMISM=$(VIEW_PESSIMISM) \
+	  scripts/handoff/build_views.sh
 
 # Copies the small views over the committed ones, to be committed.
 handoff-commit:
@@ -35,15 +37,26 @@ handoff-commit:
 # ----------------------------------------------------------------------------
 # Check of the views
 # ----------------------------------------------------------------------------
-# The models are nominal and were written with ideal edges at their clock
-# pins. Sign-off derates every cell and net by 5% early and late, which
-# moves a port's slack by up to 0.2 ns on the 4 ns of clock insertion
-# (2.7 ns, and the port registers within 0.3 ns of the mean) and input
-# logic that the specification allows. The slower edge of the clock
-# drivers, which the models do not see, moved clk_core by 0.06 ns at the
-# slow corner, and the wrapper counts each data port's driver in once more
-# (about 0.01 ns). The sum, 0.27 ns, is rounded up.
-VIEW_TOLERANCE     ?= 0.35
+# The specification lets a model read a port's slack worse than the flat
+# layout, and better by at most 20 ps.
+#
+# The bound on pessimism follows from the fit of the arcs. Every setup,
+# hold and clock-to-output value is moved onto the flat timing at the
+# drivers, loads and derates of the hand-off constraints, so a model
+# differs from the flat layout only by what the fit leaves:
+#   Liberty values carry 5 decimals, so each is rounded by up to 0.005 ps.
+#   The slack files carry 4 decimals, which puts up to 0.1 ps on the
+#   difference of two slacks.
+#   The fit reads the flow's typical extraction with the corner's scale in
+#   the header, as sign-off writes the extraction that this check reads,
+#   so the two files differ only in their date line.
+#   One clock-to-output table serves the late and the early arrival and is
+#   fitted to the late one. The early arrival can then only come later
+#   than the flat one, which makes hold optimistic and never pessimistic.
+# The sum stays below 0.11 ps and is rounded up to 1 ps. A model that is
+# more pessimistic than that was not fitted to this layout.
+VIEW_OPTIMISM      ?= 0.020
+VIEW_PESSIMISM     ?= 0.001
 VIEW_LEF           ?= $(HANDOFF_WORK)/winkle_tm.lef
 VIEW_LIBS          ?= $(addprefix $(HANDOFF_WORK)/,$(HANDOFF_LIBS))
 VIEW_NETLIST       ?= $(HANDOFF_WORK)/winkle_tm.v
@@ -51,22 +64,41 @@ VIEW_POWER_NETLIST ?= $(HANDOFF_WORK)/winkle_tm_power.v
 VIEW_FUNC_SDC      ?= $(HANDOFF_WORK)/winkle_tm_func.sdc
 VIEW_FLAT          ?= $(HANDOFF_WORK)/check/flat
 VIEW_CHECK         ?= $(HANDOFF_WORK)/check
+VIEW_SIGNOFF       ?= $(SIGNOFF_OUT)
+SPEF_MATCH         ?= scripts/spef_match.py
 
 check-views:
 	@rm -rf $(VIEW_CHECK)
 	@$(MAKE) --no-print-directory view-reference
 	@$(MAKE) --no-print-directory view-compare
 
-# Port slacks of the flat layout with the flow's extraction
+# Port slacks of the flat layout. Sign-off's extraction is read when its
+# run holds one, and only once spef_match.py has found the layout's
+# checksum among the inputs of that run.
 view-reference:
-	@for file in $(HANDOFF_ODB) $(HANDOFF_SPEFS); do \
-	  test -f $$file || { echo "view-reference: $$file does not exist, so $(LAYOUT_RESULTS) holds no complete ECO result"; exit 1; }; \
-	done
+	@test -f $(HANDOFF_ODB) || \
+	  { echo "view-reference: $(HANDOFF_ODB) does not exist, so $(LAYOUT_RESULTS) holds no complete ECO result"; exit 1; }
 	@mkdir -p $(VIEW_FLAT)
 	@status=0; \
-	for corner in slow typ fast; do \
+	signoff_spef=""; \
+	if ls $(VIEW_SIGNOFF)/parasitics/*.spef > /dev/null 2>&1; then \
+	  python3 $(SPEF_MATCH) check-signoff --signoff $(VIEW_SIGNOFF) --database $(HANDOFF_ODB) || exit 1; \
+	  signoff_spef=$(VIEW_SIGNOFF)/parasitics; \
+	  echo "view-reference: sign-off's extraction in $$signoff_spef"; \
+	else \
+	  test -f $(HANDOFF_SPEF) || \
+	    { echo "view-reference: $(HANDOFF_SPEF) does not exist, and $(VIEW_SIGNOFF) holds no extraction"; exit 1; }; \
+	  echo "view-reference: $(VIEW_SIGNOFF) holds no sign-off extraction, so the flow's is read"; \
+	fi; \
+	for entry in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	  corner=$${entry%%:*}; \
+	  spef=""; \
+	  if [ -n "$$signoff_spef" ]; then \
+	    spef=$$signoff_spef/$${entry#*:}.spef; \
+	    test -f $$spef || { echo "view-reference: $$spef does not exist"; exit 1; }; \
+	  fi; \
 	  rm -f $(VIEW_FLAT)/$$corner.tsv; \
-	  CHECK_CORNER=$$corner HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_RESULTS=$(LAYOUT_RESULTS) \
+	  CHECK_CORNER=$$corner HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_RESULTS=$(LAYOUT_RESULTS) CHECK_SPEF=$$spef \
 	    CHECK_SLACKS=$(VIEW_FLAT)/$$corner.tsv \
 	    $(HANDOFF_OPENROAD) scripts/handoff/port_slack.tcl > $(VIEW_FLAT)/$$corner.log 2>&1 || status=1; \
 	  grep -E '^(port_slack|ERROR)' $(VIEW_FLAT)/$$corner.log || status=1; \
@@ -96,11 +128,11 @@ view-compare:
 	    $(HANDOFF_STA) scripts/handoff/model_slack.tcl > $(VIEW_CHECK)/model_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(model_slack|ERROR)' $(VIEW_CHECK)/model_$$corner.log || status=1; \
 	  python3 scripts/handoff/compare_slack.py --corner $$corner --flat $(VIEW_FLAT)/$$corner.tsv \
-	    --model $(VIEW_CHECK)/model_$$corner.tsv --tolerance $(VIEW_TOLERANCE) || status=1; \
+	    --model $(VIEW_CHECK)/model_$$corner.tsv --optimism $(VIEW_OPTIMISM) --pessimism $(VIEW_PESSIMISM) || status=1; \
 	  shift; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "check-views: failed"; exit 1; fi; \
-	echo "check-views: ports agree and every model is within $(VIEW_TOLERANCE) ns of the flat layout"
+	echo "check-views: ports agree and no model is more than $(VIEW_OPTIMISM) ns optimistic or $(VIEW_PESSIMISM) ns pessimistic"
 
 # ----------------------------------------------------------------------------
 # Bad views
@@ -113,16 +145,18 @@ VIEW_BAD = $(HANDOFF_WORK)/bad
 check-views-bad:
 	@rm -rf $(VIEW_BAD)
 	@$(MAKE) --no-print-directory view-reference VIEW_FLAT=$(VIEW_BAD)/flat
-	@set -- $(VIEW_LIBS); slow=$$1; typ=$$2; \
+	@set -- $(VIEW_LIBS); slow=$$1; typ=$$2; fast=$$3; \
 	python3 tests/cases/view_rename_port.py $(VIEW_LEF) $(VIEW_BAD)/rename_port/winkle_tm.lef && \
 	python3 tests/cases/view_block_keepout.py $(VIEW_LEF) $(VIEW_BAD)/block_keepout/winkle_tm.lef && \
 	python3 tests/cases/view_flip_direction.py $$typ $(VIEW_BAD)/flip_direction/$$(basename $$typ) && \
-	python3 tests/cases/view_slow_arc.py $$slow $(VIEW_BAD)/slow_arc/$$(basename $$slow) || exit 1; \
+	python3 tests/cases/view_slow_arc.py $$slow $(VIEW_BAD)/slow_arc/$$(basename $$slow) && \
+	python3 tests/cases/view_early_hold.py $$fast $(VIEW_BAD)/early_hold/$$(basename $$fast) || exit 1; \
 	status=0; \
 	for entry in "rename_port|VIEW_LEF=$(VIEW_BAD)/rename_port/winkle_tm.lef|^MISS  winkle_tm.lef lacks the port fr_ready" \
 	             "block_keepout|VIEW_LEF=$(VIEW_BAD)/block_keepout/winkle_tm.lef|^MISS  winkle_tm.lef blocks Metal1 over the keep-out" \
-	             "flip_direction|VIEW_LIBS=$$slow $(VIEW_BAD)/flip_direction/$$(basename $$typ) $$3|^MISS  sw_tready is input in" \
-	             "slow_arc|VIEW_LIBS=$(VIEW_BAD)/slow_arc/$$(basename $$slow) $$typ $$3|^MISS  fr_valid setup: slack"; do \
+	             "flip_direction|VIEW_LIBS=$$slow $(VIEW_BAD)/flip_direction/$$(basename $$typ) $$fast|^MISS  sw_tready is input in" \
+	             "slow_arc|VIEW_LIBS=$(VIEW_BAD)/slow_arc/$$(basename $$slow) $$typ $$fast|^MISS  fr_valid setup: slack" \
+	             "early_hold|VIEW_LIBS=$$slow $$typ $(VIEW_BAD)/early_hold/$$(basename $$fast)|^MISS  sw_tvalid hold: slack .* optimistic"; do \
 	  name=$${entry%%|*}; rest=$${entry#*|}; setting=$${rest%%|*}; pattern=$${rest#*|}; \
 	  log=$(VIEW_BAD)/$$name.log; \
 	  if $(MAKE) --no-print-directory view-compare VIEW_FLAT=$(VIEW_BAD)/flat VIEW_CHECK=$(VIEW_BAD)/$$name \

@@ -4,7 +4,8 @@
 # ============================================================================
 
 # Run from the repository root by make handoff, which sets LAYOUT_RESULTS,
-# HANDOFF_WORK, HANDOFF_THREADS and VIEW_TOLERANCE.
+# HANDOFF_WORK, HANDOFF_THREADS, HANDOFF_NOTES, VIEW_OPTIMISM and
+# VIEW_PESSIMISM.
 
 set -euo pipefail
 
@@ -48,14 +49,11 @@ for file in "$odb" "$gds" $spefs; do
   fi
 done
 
-# The final report writes the database before it extracts it, so an older
-# SPEF belongs to an earlier layout.
-for file in $spefs; do
-  if [ "$file" -ot "$odb" ]; then
-    echo "handoff: $file is older than $odb, so it is not the extraction of this layout"
-    exit 1
-  fi
-done
+# Each SPEF carries the checksum of the database it was extracted from.
+if ! python3 scripts/spef_match.py check --database "$odb" $spefs; then
+  echo "handoff: $LAYOUT_RESULTS holds an extraction of another layout (make eco)"
+  exit 1
+fi
 
 mkdir -p "$work"
 rm -rf "$scratch"
@@ -73,12 +71,24 @@ done
 # ----------------------------------------------------------------------------
 # Timing models, one session a corner
 # ----------------------------------------------------------------------------
+# Each nominal model and the flat timing of its arcs come from one session.
+# The model is then timed in a wrapper with the hand-off constraints, and
+# every arc moves by what the wrapper reads apart from the flat layout.
 for entry in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do
   corner=${entry%%:*}
   view=${entry#*:}
+  nominal=$scratch/winkle_tm_$view.nominal.lib
   step "model_$corner" env HANDOFF_CORNER=$corner HANDOFF_ODB="$odb" HANDOFF_RESULTS="$LAYOUT_RESULTS" \
-    HANDOFF_SDC="$work/winkle_tm_func.sdc" HANDOFF_LIB="$work/winkle_tm_$view.lib" \
+    HANDOFF_SDC="$work/winkle_tm_func.sdc" HANDOFF_LIB="$nominal" HANDOFF_ARCS="$scratch/flat_$corner.tsv" \
     $openroad_run scripts/handoff/write_model.tcl
+
+  step "wrapper_$corner" python3 scripts/handoff/fit_model.py wrapper --liberty "$nominal" \
+    --output "$scratch/wrapper_$corner.v"
+  step "wrapped_$corner" env HANDOFF_CORNER=$corner HANDOFF_LIB="$nominal" HANDOFF_WRAPPER="$scratch/wrapper_$corner.v" \
+    HANDOFF_SDC="$work/winkle_tm_func.sdc" HANDOFF_ARCS="$scratch/flat_$corner.tsv" \
+    HANDOFF_WRAPPED="$scratch/wrapped_$corner.tsv" $sta_run scripts/handoff/wrapper_arcs.tcl
+  step "fit_$corner" python3 scripts/handoff/fit_model.py fit --model "$nominal" --flat "$scratch/flat_$corner.tsv" \
+    --wrapped "$scratch/wrapped_$corner.tsv" --sdc "$work/winkle_tm_func.sdc" --output "$work/winkle_tm_$view.lib"
 done
 
 # ----------------------------------------------------------------------------
@@ -117,13 +127,15 @@ step gds timeout 900 "$PYTHON_EXE" scripts/handoff/check_gds.py --gds "$work/win
   --netlist "$work/winkle_tm.v" --lef "$work/winkle_tm.lef" \
   --kit-lef "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef"
 
-cp "$LAYOUT_RESULTS/6_final_slow.spef" "$work/winkle_tm_rcmax.spef"
-cp "$LAYOUT_RESULTS/6_final_fast.spef" "$work/winkle_tm_rcmin.spef"
+# The corner copies of the typical extraction that the models were read
+# with, scaled in their headers as sign-off scales its own
+cp "$scratch/winkle_tm_slow_1p08V_125C.spef" "$work/winkle_tm_rcmax.spef"
+cp "$scratch/winkle_tm_fast_1p32V_m40C.spef" "$work/winkle_tm_rcmin.spef"
 
 # ----------------------------------------------------------------------------
 # Release notes
 # ----------------------------------------------------------------------------
 step release_notes python3 scripts/handoff/release_notes.py --views "$work" --layout "$odb" \
   --spef "$LAYOUT_RESULTS/6_final.spef" \
-  --tolerance "$VIEW_TOLERANCE" --output doc/release_notes.rst
+  --optimism "$VIEW_OPTIMISM" --pessimism "$VIEW_PESSIMISM" --output "$HANDOFF_NOTES"
 echo "handoff: views in $work"

@@ -64,14 +64,15 @@ def compare(arguments):
         misses.append(f"ports only on the flat layout: {sorted(set(flat) - set(model))}, "
                       f"only in the model: {sorted(set(model) - set(flat))}")
 
-    # Ports with a budget, grouped by bus
+    # Ports with a budget, grouped by bus. A model slack above the flat one
+    # is optimistic, below it pessimistic.
     groups = {}
     for port, (direction, setup, hold, clock) in sorted(model.items()):
         if clock == "-" or port not in flat:
             continue
         base = re.sub(r"\[\d+\]$", "", port)
         group = groups.setdefault(base, {"clock": clock, "direction": direction, "bits": 0,
-                                         "flat": [[], []], "model": [[], []], "difference": 0.0})
+                                         "flat": [[], []], "model": [[], []], "optimism": 0.0, "pessimism": 0.0})
         group["bits"] += 1
         for index, (flat_text, model_text) in enumerate(zip(flat[port][1:3], (setup, hold))):
             flat_slack = number(arguments.flat, port, flat_text)
@@ -86,23 +87,28 @@ def compare(arguments):
             if flat_slack is None:
                 continue
             difference = model_slack - flat_slack
-            if abs(difference) > abs(group["difference"]):
-                group["difference"] = difference
-            if abs(difference) > arguments.tolerance:
+            group["optimism"] = max(group["optimism"], difference)
+            group["pessimism"] = max(group["pessimism"], -difference)
+            if difference > arguments.optimism:
                 misses.append(f"{port} {check}: slack {model_slack:.3f} ns in the model, "
-                              f"{flat_slack:.3f} ns on the flat layout, {difference:+.3f} ns apart")
+                              f"{flat_slack:.3f} ns on the flat layout, {difference:.3f} ns optimistic")
+            elif -difference > arguments.pessimism:
+                misses.append(f"{port} {check}: slack {model_slack:.3f} ns in the model, "
+                              f"{flat_slack:.3f} ns on the flat layout, {-difference:.3f} ns pessimistic")
     if not groups:
         raise SlackError(f"{arguments.model} has no port with a budget")
 
     print(f"compare_slack: {arguments.corner} corner, {Path(model_metadata.get('model', '?')).name} "
-          f"against {flat_metadata.get('layout', '?')}, tolerance {arguments.tolerance:.3f} ns")
-    header = ("port", "clock", "dir", "bits", "setup flat", "setup model", "hold flat", "hold model", "largest diff")
+          f"against {flat_metadata.get('layout', '?')} with {flat_metadata.get('extraction', '?')}, "
+          f"at most {arguments.optimism:.3f} ns optimistic and {arguments.pessimism:.3f} ns pessimistic")
+    header = ("port", "clock", "dir", "bits", "setup flat", "setup model", "hold flat", "hold model",
+              "optimism", "pessimism")
     rows = [header]
     for base, group in groups.items():
         rows.append((base, group["clock"], group["direction"][:3], str(group["bits"]),
                      show(worst(group["flat"][0])), show(worst(group["model"][0])),
                      show(worst(group["flat"][1])), show(worst(group["model"][1])),
-                     f"{group['difference']:+.3f}"))
+                     f"{group['optimism']:.4f}", f"{group['pessimism']:.4f}"))
     widths = [max(len(row[column]) for row in rows) for column in range(len(header))]
     for row in rows:
         print("  " + "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
@@ -116,7 +122,8 @@ def main():
     parser.add_argument("--corner", required=True)
     parser.add_argument("--flat", required=True)
     parser.add_argument("--model", required=True)
-    parser.add_argument("--tolerance", type=float, required=True)
+    parser.add_argument("--optimism", type=float, required=True, help="ns a model slack may lie above the flat one")
+    parser.add_argument("--pessimism", type=float, required=True, help="ns a model slack may lie below the flat one")
     arguments = parser.parse_args()
     try:
         misses = compare(arguments)
@@ -126,9 +133,9 @@ def main():
     for miss in misses:
         print(f"MISS  {miss}")
     if misses:
-        print(f"compare_slack: {len(misses)} slacks of the {arguments.corner} model outside the tolerance")
+        print(f"compare_slack: {len(misses)} slacks of the {arguments.corner} model outside the bounds")
         return 1
-    print(f"compare_slack: every budgeted port of the {arguments.corner} model within the tolerance")
+    print(f"compare_slack: every budgeted port of the {arguments.corner} model within the bounds")
     return 0
 
 

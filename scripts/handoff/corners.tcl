@@ -35,18 +35,41 @@ proc corner_view {corner} {
   return [dict get $::cell_views $corner]
 }
 
-# The flow's final report extracts the layout with the kit's rules and cut
-# resistances, and writes the slow and fast copies with the capacitance
-# scaled by 1.12 and 0.88, which is how sign-off's corners differ.
-set corner_spefs {
-  slow  6_final_slow.spef
-  typ   6_final.spef
-  fast  6_final_fast.spef
+# Sign-off reads the flow's typical extraction at every corner, with the
+# capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one
+# in the C_UNIT line of the header. The flow's own fast copy carries
+# 0.88/1.12 of the typical capacitance instead, so each corner here is
+# written from the typical file as sign-off writes it.
+set spef_scales {
+  slow  1.12
+  typ   1
+  fast  0.88
 }
 
-proc corner_spef {results corner} {
-  corner_view $corner
-  return [require_file $results/[dict get $::corner_spefs $corner]]
+proc corner_spef {results corner folder} {
+  set view    [corner_view $corner]
+  set typical [require_file $results/6_final.spef]
+  set scale   [dict get $::spef_scales $corner]
+  if {$scale == 1} {
+    return $typical
+  }
+
+  set channel [open $typical]
+  fconfigure $channel -translation binary
+  set text [read $channel]
+  close $channel
+  set header [string range $text 0 999]
+  if {[regsub {\n\*C_UNIT 1 PF\n} $header "\n*C_UNIT $scale PF\n" header] != 1} {
+    error "$typical has no C_UNIT of 1 PF in its header"
+  }
+
+  set path [file join $folder winkle_tm_$view.spef]
+  set channel [open $path w]
+  fconfigure $channel -translation binary
+  puts -nonewline $channel $header
+  puts -nonewline $channel [string range $text 1000 end]
+  close $channel
+  return $path
 }
 
 # Macros that the routed database instantiates

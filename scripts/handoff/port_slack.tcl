@@ -4,10 +4,12 @@
 
 # Run from the repository root, once for each corner:
 #   CHECK_CORNER=slow|typ|fast HANDOFF_ODB=<routed database> HANDOFF_RESULTS=<flow's ECO results> \
-#   CHECK_SLACKS=<output> openroad -no_init -exit scripts/handoff/port_slack.tcl
+#   [CHECK_SPEF=<extraction of this corner>] CHECK_SLACKS=<output> \
+#     openroad -no_init -exit scripts/handoff/port_slack.tcl
 # The layout is timed as sign-off times it: one corner, its extraction and
-# the committed constraints of mode func. The extraction is the flow's,
-# made and scaled as sign-off makes its own.
+# the committed constraints of mode func. CHECK_SPEF names sign-off's own
+# extraction, and without it the flow's typical one is read with the
+# corner's scale.
 
 source [file join [file dirname [info script]] corners.tcl]
 
@@ -28,9 +30,15 @@ proc run {} {
   set results [require_env HANDOFF_RESULTS]
   set output  [require_env CHECK_SLACKS]
 
+  if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    set spef [require_file $::env(CHECK_SPEF)]
+  } else {
+    set spef [corner_spef $results $corner [file dirname $output]]
+  }
+
   read_db $odb
   read_corner_liberty $corner [block_macros]
-  read_spef [corner_spef $results $corner]
+  read_spef $spef
   set ::clock_tree_built 1
   read_sdc constraints/func.sdc
   set_propagated_clock [all_clocks]
@@ -41,7 +49,8 @@ proc run {} {
   # Port delays count from the clock pin that at_mean_arrival picks for
   # each domain. Its late arrival starts the setup paths and its early
   # arrival the hold paths.
-  set rows [list [list # generator scripts/handoff/port_slack.tcl] [list # corner $corner] [list # layout [file tail $odb]]]
+  set rows [list [list # generator scripts/handoff/port_slack.tcl] [list # corner $corner] [list # layout [file tail $odb]] \
+    [list # extraction [file tail $spef]]]
   foreach clock [all_clocks] {
     set words [at_mean_arrival $clock]
     if {[lindex $words 2] ne "-reference_pin"} {

@@ -36,12 +36,13 @@ Winkle-TM Release Notes
 =======
 
 The hand-off views of ``winkle_tm`` are made by ``make handoff`` from the
-routed layout that the flow's ECO stage writes and from the flow's
+routed layout that the flow's ECO stage writes and from the flow's typical
 extraction of it. The extraction uses the kit's rules and via resistances,
-as sign-off's does, and the slow and fast copies have the capacitance
-scaled by 1.12 and 0.88, as sign-off scales its own. The views can
-therefore be built before sign-off runs. The layout database and the
-typical extraction they were made from have the SHA-256 sums below.
+as sign-off's does. The slow and fast corners read copies of it with the
+capacitance scaled by 1.12 and 0.88 in the ``C_UNIT`` line of the header,
+which is how sign-off writes its own. The views can therefore be built
+before sign-off runs. The layout database and the typical extraction they
+were made from have the SHA-256 sums below.
 
 =================  ====================================================================
 Input              SHA-256
@@ -66,23 +67,34 @@ have no driving cell while the model is written, so no arc holds the delay
 of a driver in front of the block. The arcs include the block's clock
 insertion delay, so the chip times the model from its clock pins.
 
-The arcs are nominal. The chip's derates act on the clock-to-output arcs,
-but the setup and hold arcs of the inputs carry no on-chip variation of the
-block's own data and clock paths. ``make check-views`` times each model in a
-wrapper against the specification's port budgets and compares every port's
-slack with the slack of the flat layout at the same corner, as sign-off
-times it. The two must agree within {tolerance} ns, which covers the 5%
-derates on the block's clock insertion and input logic and the slower edge
-that the clock ports get from their driver. A model can therefore read a
-port's slack up to that much better than the flat layout, at the hold
-checks of the inputs most of all, so the chip keeps that margin at the
-block's inputs or times them from the netlist and the SPEF.
+The arcs are then fitted to the flat layout. In the same session the port
+of every arc is timed on the layout with the hand-off constraints, which
+drive each input and clock pin by ``sg13g2_buf_4``, load each output with
+10 fF and derate cells and nets by 5% early and late. The nominal model is
+timed in the same way in a wrapper. Each setup and hold value then moves by
+the slack that the wrapper reads apart from the flat layout, and each
+clock-to-output table by the difference in late arrival, divided by the
+late derate.
+
+The setup and hold arcs of the inputs therefore hold the block's on-chip
+variation, with late data against the early clock of each capturing
+register for setup and early data against its late clock for hold. The
+clock-to-output arcs are nominal, and the chip's own 5% derates on cell
+delays give them the block's variation. The chip must derate the model's
+delay arcs as it derates any cell, and must not derate its setup and hold
+checks.
+
+``make check-views`` times each model in a wrapper against the
+specification's port budgets and compares every port's slack with the
+slack of the flat layout at the same corner, timed as sign-off times it and
+with sign-off's extraction. A model's slack may lie at most {optimism} ns
+above the flat layout's and at most {pessimism} ns below it.
 
 The resets are bounded by ``set_max_delay`` with the clock latency ignored,
-and in mode ``func`` the scan ports by ``set_max_delay`` alone. The models
-hold arcs for these ports, but no Liberty arc can carry such a bound, and
-they have no port budget to compare with. The chip takes their bounds from
-the SDC with the netlist.
+and in mode ``func`` the scan ports by ``set_max_delay`` alone. Their arcs
+are fitted under these bounds, so they give the bounds only where the chip
+keeps the same exceptions. They have no port budget to compare with, and
+the chip takes their bounds from the SDC with the netlist.
 
 3 Constraints
 =============
@@ -171,7 +183,8 @@ def main():
     parser.add_argument("--views", required=True, type=Path, help="folder that make handoff wrote")
     parser.add_argument("--layout", required=True, type=Path)
     parser.add_argument("--spef", required=True, type=Path, help="typical extraction of the layout")
-    parser.add_argument("--tolerance", required=True, help="slack tolerance of make check-views, in ns")
+    parser.add_argument("--optimism", required=True, help="ns a model slack may lie above the flat one")
+    parser.add_argument("--pessimism", required=True, help="ns a model slack may lie below the flat one")
     parser.add_argument("--output", required=True, type=Path)
     arguments = parser.parse_args()
 
@@ -197,7 +210,7 @@ def main():
         return 2
 
     text = TEXT.format(layout=sha256(arguments.layout), spef=sha256(arguments.spef), table=table(rows),
-                       tolerance=arguments.tolerance, **corner)
+                       optimism=arguments.optimism, pessimism=arguments.pessimism, **corner)
     arguments.output.write_text(text)
     print(f"release_notes: {arguments.output}, {len(rows)} views")
     return 0

@@ -26,7 +26,7 @@ set macros [block_macros]
 define_corners slow typ fast
 foreach corner {slow typ fast} {
   read_corner_liberty $corner $macros $corner
-  read_spef -corner $corner [corner_spef $results $corner]
+  read_spef -corner $corner [corner_spef $results $corner $scratch_dir]
 }
 
 # ----------------------------------------------------------------------------
