@@ -91,7 +91,7 @@
    "+test=template_replace",
    "+test=registers",
    "+test=scheduling",
-   "+test=drops",
+   "+test=drops+exhausted_buffer",
    "+test=random",
    "+test=full_buffer"
   ]

@@ -2320,6 +2320,86 @@ module winkle_tm_tb;
   endtask
 
   // ==========================================================================
+  // Run: exhausted_buffer
+  // ==========================================================================
+
+  // Pipeline waits end within a few cycles, so a longer wait for sw_tready
+  // with a beat offered is taken as a wait for buffer, which the switch
+  // interface never has.
+  localparam int READY_WAIT_LIMIT = 32;
+
+  bit ready_watch  = 1'b0;
+  int ready_wait   = 0;
+  int longest_wait = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && sw_tvalid && !sw_tready) begin
+      ready_wait++;
+    end else begin
+      ready_wait = 0;
+    end
+    if (ready_watch && ready_wait > longest_wait) begin
+      longest_wait = ready_wait;
+    end
+    if (ready_watch && ready_wait == READY_WAIT_LIMIT + 1) begin
+      fail($sformatf("sw_tready low for more than %0d core cycles with a beat offered and the framer running",
+                     READY_WAIT_LIMIT));
+    end
+  end
+
+  // Twelve 1536-byte frames fill the buffer against a running framer, then
+  // twenty rounds of a 66-byte compressed IPv6 frame, a 190-byte single-tagged
+  // frame and eight 69-byte compressed frames meet the last free segments back
+  // to back, and sw_tready, every outcome and sequence number, the counters
+  // and a full buffer afterwards are checked.
+  task automatic run_exhausted_buffer();
+    flow_entry_t flow;
+    frame_spec_t specs [$];
+    verdict_t    verdicts [$];
+
+    power_up();
+    resync();
+    program_maps();
+    enable_compression(1'b1);
+    flow = make_flow(make_tuple(1, 1'b1), 1'b1);
+    install(flow.flow, flow.template, 32'h0000_7000);
+
+    for (int count = 0; count < 12; count++) begin
+      specs.push_back(frame_spec(FRAME_OTHER, 0, 0, 1536, make_tuple(900, 1'b0)));
+    end
+    for (int round = 0; round < 20; round++) begin
+      specs.push_back(flow_spec(flow, 0, 0, 66));
+      specs.push_back(frame_spec(FRAME_OTHER, 1, 0, 190, make_tuple(900, 1'b0)));
+      for (int count = 0; count < 8; count++) begin
+        specs.push_back(flow_spec(flow, 1, 0, 69));
+      end
+    end
+
+    // Back to back, without pacing
+    throttle           = 1'b0;
+    model.allow_either = 1'b1;
+    longest_wait       = 0;
+    ready_watch        = 1'b1;
+    send_burst(specs, verdicts);
+    ready_watch        = 1'b0;
+    throttle           = 1'b1;
+    wait_drained(400000.0);
+    model.allow_either = 1'b0;
+    $display("exhausted_buffer: %0d frames, %0d of free acceptance, %0d of them dropped, sw_tready low for at most %0d cycles",
+             specs.size(), model.either_total, model.either_dropped, longest_wait);
+    check_counters("after the exhausted buffer");
+    check_context(flow.flow, "sequence after the exhausted buffer");
+
+    // All 256 segments free again
+    freeze(NUM_CLASSES - 1);
+    fill_buffer(0, 2);
+    send_expect(plain_spec(2, 64), 1'b0, VERDICT_NO_BUFFER, "one segment too many");
+    thaw();
+    wait_drained(400000.0);
+    check_counters("after the buffer fill");
+  endtask
+
+  // ==========================================================================
   // Model against the worked examples of the interface document
   // ==========================================================================
 
@@ -2365,9 +2445,9 @@ module winkle_tm_tb;
   // Each run has a process of its own, because Verilator inlines every task
   // into its calling process and one process holding all runs took half an
   // hour to compile.
-  string run_names [13] = '{"workload", "egress_stall", "reset_core", "reset_modem", "reset_apb",
+  string run_names [14] = '{"workload", "egress_stall", "reset_core", "reset_modem", "reset_apb",
                             "queue_race", "context", "template_replace", "registers", "scheduling",
-                            "drops", "random", "full_buffer"};
+                            "drops", "random", "full_buffer", "exhausted_buffer"};
   int    run_code       = -2;
   bit    run_finished   = 1'b0;
 
@@ -2449,6 +2529,12 @@ module winkle_tm_tb;
     run_finished = 1'b1;
   end
 
+  initial begin
+    wait (run_code == 13);
+    run_exhausted_buffer();
+    run_finished = 1'b1;
+  end
+
   // ==========================================================================
   // Run selection and watchdog
   // ==========================================================================
@@ -2507,8 +2593,9 @@ module winkle_tm_tb;
     join_none
 
     // Sign-off takes at most twelve entries, so one entry can join runs with
-    // "+". reset_modem+reset_apb shares one, as two short tests of one
-    // domain's reset alone that each begin with a power-up.
+    // "+". Each joined run begins with a power-up. reset_modem+reset_apb
+    // shares one as two short tests of one domain's reset alone, and
+    // drops+exhausted_buffer as two tests of dropped frames.
     first = 0;
     for (int position = 0; position <= test_name.len(); position++) begin
       if (position == test_name.len() || test_name[position] == "+") begin

@@ -1074,27 +1074,30 @@ package wtm_model_pkg;
       return "";
     endfunction
 
-    // A frame whose sequence number depends on earlier frames of free
-    // outcome tells how many of them were accepted.
-    function string infer_prior(wtm_packet packet, byte_queue_t seen);
-      byte_queue_t   masked;
-      bit [31:0]     sequence_number;
-      bit [31:0]     accepted;
-      wtm_constraint tie;
-      string         difference;
-
-      if (seen.size() != packet.data.size()) begin
-        return "";
-      end
-      for (int index = 0; index < 4; index++) begin
-        sequence_number[31 - 8 * index -: 8] = seen[packet.region + 2 + index];
+    // True when a compressed packet differs from the one seen in its sequence
+    // number alone, which is then returned
+    function bit sequence_only(wtm_packet packet, byte_queue_t seen, output bit [31:0] sequence_number);
+      byte_queue_t masked;
+      sequence_number = '0;
+      if (!packet.compressed || seen.size() != packet.data.size()) begin
+        return 1'b0;
       end
       masked = packet.data;
       for (int index = 0; index < 4; index++) begin
-        masked[packet.region + 2 + index] = seen[packet.region + 2 + index];
+        sequence_number[31 - 8 * index -: 8] = seen[packet.region + 2 + index];
+        masked[packet.region + 2 + index]    = seen[packet.region + 2 + index];
       end
-      difference = data_difference(seen, masked, 1'b0);
-      if (difference != "") begin
+      return data_difference(seen, masked, 1'b0) == "";
+    endfunction
+
+    // A frame whose sequence number depends on earlier frames of free
+    // outcome tells how many of them were accepted.
+    function string infer_prior(wtm_packet packet, byte_queue_t seen);
+      bit [31:0]     sequence_number;
+      bit [31:0]     accepted;
+      wtm_constraint tie;
+
+      if (!sequence_only(packet, seen, sequence_number)) begin
         return "";
       end
       accepted = sequence_number - packet.sure_sequence;
@@ -1175,6 +1178,7 @@ package wtm_model_pkg;
       int          class_index;
       string       difference;
       bit          settled;
+      bit [31:0]   sequence_number;
 
       packet = null;
       serial = serial_of(seen);
@@ -1218,6 +1222,10 @@ package wtm_model_pkg;
           && data_difference(seen, packet.alternative, 1'b0) == "") begin
         packet.took_alternative = 1'b1;
         difference = "";
+      end
+      if (difference != "" && sequence_only(packet, seen, sequence_number)) begin
+        return $sformatf("serial %0d of flow %0d carries sequence number %08h, %08h expected from the frames of the flow accepted before it",
+                         serial, packet.flow, sequence_number, packet.sequence_number);
       end
       if (difference != "") begin
         return $sformatf("serial %0d class %0d %0s: %0s", serial, class_index,
