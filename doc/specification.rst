@@ -302,11 +302,29 @@ queue gives the output stage a registered room flag.
 
 The segmenter writes each frame, compressed or not, into the buffer one word
 per cycle. At words 0, 8, 16 and so on below word 192 it takes a segment from
-four segments that the free list keeps ready, as long as any claim is
-outstanding. A frame whose drop is already decided at its first word is not
-written at all, and a frame that finds no claim outstanding stops writing,
-because it will be dropped. An accepted frame never does, since its claims
-cover its segments. At the last word the segmenter waits for the frame's
+the four segments that the free list keeps ready, but only while the frame
+itself holds an unused claim. The admission unit registers this as
+``claims_open`` for the frame that the segmenter writes in the next cycle. It
+is taken from the frame's decision when that is in the decision FIFO, from its
+no-buffer flag while the decision is being formed, and otherwise from the
+no-buffer flag of the frame in the parser. A claim reaches the admission unit
+at least two cycles before the segmenter reaches its segment. A frame whose
+drop is decided at its first word is not written at all. A frame whose claim
+failed, or whose drop is decided while it is written, stops at its next
+segment. An accepted frame never stops, because its claims cover its
+segments. A frame therefore never takes a segment claimed by another frame,
+and the count of unused claims never falls below zero.
+
+This is the design after the functional ECO of ``eco/rtl.patch``. The RTL of
+commit 5eab668, which releases 1.0 and the run 08 layout implement, took a
+segment as long as any claim of any frame was outstanding. With the buffer
+exhausted, a frame whose claim had failed then took a segment that another
+frame had claimed, or that was being returned in the same cycle, and the
+count of unused claims wrapped to 511. Accepted frames were then lost, and
+the sequence numbers of their flows skipped. The bench run
+``drops+exhausted_buffer`` fails on that RTL and passes on the patched copy.
+
+At the last word the segmenter waits for the frame's
 decision, and for an accepted frame also for room in its enqueue queue.
 
 The buffer write port is always granted. Link words go through port A of
@@ -731,6 +749,10 @@ class.
 
 The segment counts obey one invariant, which an assertion holds. The sum of
 ``available``, the claims not yet used and the segments in use is always 256.
+No frame uses more segments than it has claimed, so every frame end returns
+zero or more unused claims. The RTL of commit 5eab668 breaks this invariant
+with the buffer exhausted (section 2.6), and the assertion
+``a_segments_conserved`` then fires.
 Further assertions hold a one-packet queue's head equal to its tail, and each
 head length equal to the stored length that its descriptor read returns.
 

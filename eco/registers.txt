@@ -1,0 +1,1 @@
+u_ingress.admission.claims_open
