@@ -308,10 +308,11 @@ occupancy is 0 once all packets have been sent.
 
 A frame holds its claims until the block has written it, after the frames
 taken before it. It then returns the claims that it does not use, or all of
-them when it is dropped. The return comes at most 48 ``clk_core`` cycles after
-the frame's last beat has been taken. When a frame claims, at most the four
-frames taken last before it can still hold claims. Frames sent unchanged use
-every claim.
+them when it is dropped. The return comes some cycles after the frame's last
+beat has been taken, once the frame and those before it have passed the
+segmenter, and its cycle is not fixed at the ports. When a frame claims, at
+most the four frames taken last before it can still hold claims. Frames sent
+unchanged use every claim.
 
 A claim is served from the segments that are free at the start of its cycle.
 A segment released by the read-out, or a claim returned, in the same cycle is

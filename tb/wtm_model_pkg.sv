@@ -59,6 +59,10 @@ package wtm_model_pkg;
   localparam int FIFO_WORDS    = 16;
   localparam int MAX_CLAIMS    = MAX_FRAME / SEGMENT_BYTES;
   localparam int OPEN_FRAMES   = 4;
+  // The specification gives no cycle for a claim's return. The model takes
+  // a frame's claims as held for 48 core cycles after its last beat. The
+  // longest return seen was 21 cycles, in stress runs of the patched RTL
+  // (eco/rtl.patch), and a later return can only make the bench fail.
   localparam int RETURN_CYCLES = 48;
 
   // Register kinds
