@@ -40,7 +40,7 @@ ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(CHECK_CORES) --out build/signoff/function
 
 # The bad-floorplan target must fail, so its failure is what passes here.
-ci: ci-function mutant-proofs mutant-proofs-bad place check-floorplan signoff-early
+ci: ci-function mutant-proofs mutant-proofs-bad claim-holders claim-holders-bad place check-floorplan signoff-early
 	@if $(MAKE) --no-print-directory check-floorplan-bad > build/flow/check_bad.log 2>&1; then \
 	  echo "ci: the floorplan check accepted a macro inside the keep-out"; exit 1; \
 	else \

@@ -4,7 +4,7 @@
 
 FORMAL_WORK ?= build/formal
 
-.PHONY: mutant-proofs mutant-proofs-bad
+.PHONY: mutant-proofs mutant-proofs-bad claim-holders claim-holders-bad
 
 # One line per mutant, PROVED, FAILED or UNDECIDED
 mutant-proofs:
@@ -15,3 +15,36 @@ mutant-proofs:
 mutant-proofs-bad:
 	@mkdir -p $(FORMAL_WORK)
 	PROOF_CASE=bad PROOF_WORK=$(FORMAL_WORK) yosys -q -c tests/formal/prove.tcl
+
+# ----------------------------------------------------------------------------
+# Frames holding claims
+# ----------------------------------------------------------------------------
+# At most four frames hold claims when a frame claims (interface
+# specification, section 6), proved by k-induction on the parser with free
+# inputs. The bad case lets the parser keep five frames open and must end in
+# a counterexample.
+HOLDERS_WORK = $(FORMAL_WORK)/claim_holders
+
+claim-holders:
+	@rm -rf $(HOLDERS_WORK) && mkdir -p $(HOLDERS_WORK)
+	cp tests/formal/claim_holders.sv tests/formal/claim_holders.sby rtl/wtm_pkg.sv rtl/wtm_parser.sv \
+	  rtl/wtm_clock_gate.sv $(HOLDERS_WORK)/
+	printf 'module sg13g2_slgcp_1 (output wire GCLK, input wire CLK, input wire GATE, input wire SCE);\n  assign GCLK = CLK;\nendmodule\n' \
+	  > $(HOLDERS_WORK)/gate_cell.sv
+	cd $(HOLDERS_WORK) && timeout 600 sby -f claim_holders.sby prove > prove.log 2>&1 || { tail -n 5 prove.log; exit 1; }
+	@grep -q "successful proof by k-induction" $(HOLDERS_WORK)/claim_holders_prove/logfile.txt
+	@echo "claim-holders: PROVED, at most four frames hold claims at a claim"
+
+claim-holders-bad:
+	@rm -rf $(HOLDERS_WORK)_bad && mkdir -p $(HOLDERS_WORK)_bad
+	cp tests/formal/claim_holders.sv tests/formal/claim_holders.sby rtl/wtm_pkg.sv rtl/wtm_clock_gate.sv $(HOLDERS_WORK)_bad/
+	sed 's/localparam int          OPEN_FRAMES = 4;/localparam int          OPEN_FRAMES = 5;/' rtl/wtm_parser.sv \
+	  > $(HOLDERS_WORK)_bad/wtm_parser.sv
+	@grep -q "OPEN_FRAMES = 5;" $(HOLDERS_WORK)_bad/wtm_parser.sv
+	printf 'module sg13g2_slgcp_1 (output wire GCLK, input wire CLK, input wire GATE, input wire SCE);\n  assign GCLK = CLK;\nendmodule\n' \
+	  > $(HOLDERS_WORK)_bad/gate_cell.sv
+	@cd $(HOLDERS_WORK)_bad && if timeout 600 sby -f claim_holders.sby bad > bad.log 2>&1; then \
+	  echo "claim-holders-bad: five open frames passed"; exit 1; fi
+	@grep -q "counterexample trace" $(HOLDERS_WORK)_bad/claim_holders_bad/logfile.txt || \
+	  { echo "claim-holders-bad: failed without a counterexample"; exit 1; }
+	@echo "claim-holders-bad: five open frames rejected, as they must be ($$(grep -m1 'failed assertion' $(HOLDERS_WORK)_bad/claim_holders_bad/logfile.txt | sed 's/.*summary: *//'))"
