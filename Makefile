@@ -4,6 +4,8 @@
 
 SHELL         := /bin/bash
 CONFIG        ?= signoff/winkle_tm.toml
+FIX_CONFIG    ?= signoff/winkle_tm_fix.toml
+FIX_SIGNOFF_OUT ?= build/signoff/winkle_tm_fix
 CHECK_CORES   ?= 8
 SIGNOFF_OUT   ?= build/signoff/winkle_tm
 SIGNOFF_FLAGS ?=
@@ -12,8 +14,9 @@ include flow/flow.mk
 include scripts/scripts.mk
 include scripts/handoff.mk
 include tests/formal/formal.mk
+include flow/fix.mk
 
-.PHONY: all ci ci-function bench mutants coverage model signoff signoff-bad clean
+.PHONY: all ci ci-function ci-fix-function signoff-fix bench mutants coverage model signoff signoff-bad clean
 
 all: place
 
@@ -39,14 +42,19 @@ model:
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(CHECK_CORES) --out build/signoff/function
 
+# The bench, coverage and mutants of the functional ECO run on the patched
+# copy of the RTL.
+ci-fix-function: fix-rtl
+	signoff run $(FIX_CONFIG) --only lock,design,bench,mutants -j $(CHECK_CORES) --out build/signoff/fix_function
+
 # The bad-floorplan target must fail, so its failure is what passes here.
-ci: ci-function mutant-proofs mutant-proofs-bad claim-holders claim-holders-bad place check-floorplan signoff-early
+ci: ci-function ci-fix-function mutant-proofs mutant-proofs-bad claim-holders claim-holders-bad place check-floorplan signoff-early
 	@if $(MAKE) --no-print-directory check-floorplan-bad > build/flow/check_bad.log 2>&1; then \
 	  echo "ci: the floorplan check accepted a macro inside the keep-out"; exit 1; \
 	else \
 	  echo "ci: the floorplan check rejects a macro inside the keep-out, as it must"; \
 	fi
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Full sign-off from a clean checkout
@@ -55,13 +63,18 @@ ci: ci-function mutant-proofs mutant-proofs-bad claim-holders claim-holders-bad 
 # committed ones with them. The view check follows the sign-off run, whose
 # extraction it reads. The view check and the own checks run whatever the
 # verdict, and the target fails if the sign-off run or any check failed.
+# The functional ECO and its own sign-off follow, on the released layout.
 signoff: eco handoff
 	@status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(CHECK_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-fix || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: sign-off, the view check or an own check failed"; fi; \
 	exit $$status
+
+signoff-fix: fix
+	signoff run $(FIX_CONFIG) $(SIGNOFF_FLAGS) -j $(CHECK_CORES) --out $(FIX_SIGNOFF_OUT)
 
 # A copy of the configuration whose design names a missing source, judged
 # by the design check alone. make signoff must fail on it.

@@ -1,0 +1,193 @@
+# ============================================================================
+# winkle_tm_fix.toml  Sign-off configuration for the functional ECO
+# ============================================================================
+
+include = "signoff/winkle_tm.limits.toml"
+design  = "$fix/design.json"
+
+[vars]
+fix     = "build/fix"
+release = "build/flow/results/ihp-sg13g2/winkle_tm/eco"
+results = "build/flow/results/ihp-sg13g2/winkle_tm/fix"
+
+# ----------------------------------------------------------------------------
+# Files from the flow
+# ----------------------------------------------------------------------------
+# The design description and 1_synth.v come from the patched copy of the
+# RTL (make fix). The layout is the released one with the changed
+# registers' cones copied in and repaired.
+[files]
+synth = "$results/1_synth.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Against the released layout
+# ----------------------------------------------------------------------------
+# The seven gates listed here were the released cone of claims_open, the
+# one register whose next state the patch changes, and fix.tcl removes
+# them (6_fix_cells.rpt). The check leaves fill out, so the fill placed
+# again around the new cells needs no entry.
+[frozen]
+start  = "$release/6_final.odb"
+keep   = ["ports", "pins", "outline", "placement"]
+except = ["_49299_", "_49300_", "_49301_", "_49302_", "_49303_", "_49304_", "_49305_"]
+reason = "the patch changes the next state of u_ingress.admission.claims_open, whose released cone is replaced by a copy of the patched one"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Kit macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are mapped in synthesis and the chains are stitched after placement, and both are compared with scan off"
+
+# ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "the bridge ignores the protection type, registers are word aligned, and a transfer opens on apb_psel alone"
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_egress.u_fifo.write_gray", "u_egress.u_framer.read_gray"]
+stages = 4
+reason = "egress FIFO write and read pointers in Gray code, four stages so that the peer-reset flag always arrives first"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_profile.request", "u_profile.acknowledge"]
+stages = 4
+reason = "request and acknowledge toggles of the APB bridge and the profile handshake, four stages for the same reason"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.held", "u_modem_reset.held", "u_apb_reset.held"]
+stages = 2
+reason = "each domain's local reset, seen by the other domains only as a synchronous clear (peer in reset)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_egress.u_fifo.g_entry*"]
+reason = "egress FIFO words, read on the modem side only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.stage_write", "u_apb_bridge.stage_address", "u_apb_bridge.stage_wdata", "u_apb_bridge.stage_strobe"]
+reason = "APB request held on the pclk side until its toggle has been acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.read_stage"]
+reason = "APB read data held on the core side until the pclk side has seen the acknowledge toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_profile.stage_id", "u_profile.stage_cost"]
+reason = "profile identifier and cost held on the modem side until the core side acknowledges the request toggle"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_modem_n", "rst_apb_n"]
+modes  = ["func"]
+reason = "raw resets, asserted asynchronously and released through a two-stage wtm_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_modem_n", "rst_apb_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so each raw reset reaches its flops directly. The tester holds every reset inactive while shifting"
+
+# ----------------------------------------------------------------------------
+# Ports outside the specification's budgets
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name    = "clk_*"
+driver  = "sg13g2_buf_4"
+
+[[timing.port]]
+name    = "pclk"
+driver  = "sg13g2_buf_4"
+
+[[timing.port]]
+name    = "rst_*"
+driver  = "sg13g2_buf_4"
+
+[[timing.port]]
+name    = "scan_*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# Shift mode keeps the functional budgets, and the tester takes 16 ns of
+# the 40 ns period on each side of the scan ports.
+[[timing.port]]
+name      = "sw_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.9]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "fr_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 9.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "prof_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+driver    = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 16.0]
+load_ff   = 10
