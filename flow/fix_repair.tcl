@@ -79,65 +79,6 @@ foreach net $held_nets {
 }
 
 # ----------------------------------------------------------------------------
-# Fanout of released nets
-# ----------------------------------------------------------------------------
-# A released net that now also feeds new cells can pass the kit's fanout
-# limit of 8. Its new loads move behind a buffer of their own, so that the
-# released loads stay on the routed net. This comes after the repairs,
-# which stop on the database edits below (EST-0104) and whose estimates
-# then miss the new cone's wires.
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
-set split 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [string match fix_* [[$driver getInst] getName]]} {
-    continue
-  }
-  set released 0
-  set new_loads {}
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal]} {
-      continue
-    }
-    if {[string match fix_* [[$load getInst] getName]]} {
-      lappend new_loads $load
-    } else {
-      incr released
-    }
-  }
-  if {[llength $new_loads] == 0 || $released + [llength $new_loads] <= 8} {
-    continue
-  }
-  if {$released >= 8} {
-    utl::error FLW 972 "Net [$net getName] has $released released loads and new ones, so no buffer can take the new loads."
-  }
-
-  # insert_buffer stops in the detailed placer here (SIGFPE in
-  # pointOffMacro), so the buffer is made in the database and placed at
-  # the middle of its loads. Legalising follows with the other repairs.
-  set buffer [odb::dbInst_create $block $buffer_master fix_fanout_$split]
-  set output [odb::dbNet_create $block fix_fanout_net_$split]
-  set x 0
-  set y 0
-  foreach load $new_loads {
-    lassign [[$load getInst] getLocation] load_x load_y
-    incr x $load_x
-    incr y $load_y
-    $load disconnect
-    $load connect $output
-  }
-  $buffer setLocation [expr {$x / [llength $new_loads]}] [expr {$y / [llength $new_loads]}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  incr split
-}
-utl::info FLW 973 "New loads moved behind a buffer on $split released nets."
-
-# ----------------------------------------------------------------------------
 # Legalising and routing of the repairs
 # ----------------------------------------------------------------------------
 set route_args [route_changes $block $snapshot $::env(REPORTS_DIR)/6_repair_drc.rpt]
