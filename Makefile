@@ -73,8 +73,15 @@ signoff: eco handoff
 	if [ $$status -ne 0 ]; then echo "signoff: sign-off, the view check or an own check failed"; fi; \
 	exit $$status
 
-signoff-fix: fix
-	signoff run $(FIX_CONFIG) $(SIGNOFF_FLAGS) -j $(CHECK_CORES) --out $(FIX_SIGNOFF_OUT)
+# The release is the functional ECO: its views, its sign-off run, the view
+# check and the own checks on its layout.
+signoff-fix: fix handoff-fix
+	@status=0; \
+	signoff run $(FIX_CONFIG) $(SIGNOFF_FLAGS) -j $(CHECK_CORES) --out $(FIX_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory check-views-fix || status=1; \
+	$(MAKE) --no-print-directory own-checks-fix || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff-fix: sign-off, the view check or an own check failed"; fi; \
+	exit $$status
 
 # A copy of the configuration whose design names a missing source, judged
 # by the design check alone. make signoff must fail on it.

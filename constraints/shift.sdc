@@ -102,12 +102,24 @@ proc chain_clock {register} {
   return [get_name [lindex [get_property $clock_pin clocks] 0]]
 }
 
+# An antenna diode on a scan input is an endpoint too, so the chain's flop
+# is the first endpoint that has a clock pin.
+proc chain_flop {port} {
+  foreach end [get_fanout -from $port -endpoints_only -flat] {
+    set cell [get_cells -of_objects $end]
+    if {[llength [get_pins -of_objects $cell -filter "name == CLK"]]} {
+      return $cell
+    }
+  }
+  return ""
+}
+
 foreach port [get_ports {scan_in[*]}] {
-  set ends [get_fanout -from $port -endpoints_only -flat]
-  if {![llength $ends]} {
+  set register [chain_flop $port]
+  if {$register eq ""} {
     continue
   }
-  set edge [dict get $chain_edges [chain_clock [get_cells -of_objects [lindex $ends 0]]]]
+  set edge [dict get $chain_edges [chain_clock $register]]
   set_input_delay {*}$edge -max 16.0 $port
   set_input_delay {*}$edge -min  0.0 $port
 }

@@ -167,11 +167,16 @@ utl::info FLW 998 "Drivers resized for capacitance: $resized."
 set_clock_uncertainty -hold 0.05 \
   [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ ?_CLK"]
 foreach port [get_ports {scan_in[*]}] {
-  set ends [get_fanout -from $port -endpoints_only -flat]
-  if {![llength $ends]} {
+  set clock_pin ""
+  foreach end [get_fanout -from $port -endpoints_only -flat] {
+    set clock_pin [get_pins -of_objects [get_cells -of_objects $end] -filter "name == CLK"]
+    if {[llength $clock_pin]} {
+      break
+    }
+  }
+  if {![llength $clock_pin]} {
     continue
   }
-  set clock_pin [get_pins -of_objects [get_cells -of_objects [lindex $ends 0]] -filter "name == CLK"]
   unset_path_exceptions -hold -from $port
   set_input_delay -clock [lindex [get_property $clock_pin clocks] 0] -min 0.0 $port
 }

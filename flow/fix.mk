@@ -96,3 +96,36 @@ fix-registers-bad:
 	else \
 	  echo "fix-registers-bad: failed without the expected miss, see $(FIX_RESULTS)/expect_bad.log"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Views and own checks of the ECO layout
+# ----------------------------------------------------------------------------
+# The release is the ECO layout, so its views, the view check and the own
+# checks run on it and on its sign-off run. They write the generated
+# documents after those of the released layout.
+FIX_HANDOFF = build/handoff_fix
+FIX_SOURCE  = the layout of the functional ECO that make fix writes
+FIX_CHECKS  = LAYOUT_RESULTS=$(FIX_RESULTS) SIGNOFF_OUT=$(FIX_SIGNOFF_OUT) \
+              SCRIPT_REPORTS=build/reports_fix SCRIPT_WORK=build/scripts_fix \
+              HOLD_STAGES="cts=$(CTS_ODB) global_route=$(GRT_ODB) routed=$(FLOW_RESULTS)/6_final.odb eco=$(ECO_RESULTS)/6_final.odb" \
+              HOLD_REPAIRS="$(HOLD_REPAIRS) fix=flow/fix_repair.tcl" HOLD_LAST_STAGE=fix \
+              FOUR_STATE_NETLISTS="$(FIX_RESULTS)/1_synth.v $(FIX_RESULTS)/6_final.v"
+
+.PHONY: handoff-fix check-views-fix own-checks-fix
+
+handoff-fix: fix
+	$(MAKE) --no-print-directory handoff LAYOUT_RESULTS=$(FIX_RESULTS) HANDOFF_WORK=$(FIX_HANDOFF) \
+	  HANDOFF_TARGET=handoff-fix HANDOFF_SOURCE="$(FIX_SOURCE)"
+
+check-views-fix:
+	$(MAKE) --no-print-directory check-views LAYOUT_RESULTS=$(FIX_RESULTS) HANDOFF_WORK=$(FIX_HANDOFF) \
+	  VIEW_SIGNOFF=$(FIX_SIGNOFF_OUT)
+
+own-checks-fix:
+	$(MAKE) --no-print-directory own-checks $(FIX_CHECKS)
+
+# Single own checks of the ECO layout, for the faults of its sign-off
+.PHONY: four-state-fix scan-shift-fix pin-rule-fix keepout-shapes-fix
+
+four-state-fix scan-shift-fix pin-rule-fix keepout-shapes-fix:
+	$(MAKE) --no-print-directory $(@:-fix=) $(FIX_CHECKS)

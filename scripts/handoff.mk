@@ -6,6 +6,8 @@ LAYOUT_RESULTS     ?= build/flow/results/ihp-sg13g2/winkle_tm/eco
 HANDOFF_WORK       ?= build/handoff
 HANDOFF_THREADS    ?= 4
 HANDOFF_NOTES      ?= doc/release_notes.rst
+HANDOFF_TARGET     ?= handoff
+HANDOFF_SOURCE     ?= the routed layout that the flow's ECO stage writes
 
 HANDOFF_ODB         = $(LAYOUT_RESULTS)/6_final.odb
 HANDOFF_SPEF        = $(LAYOUT_RESULTS)/6_final.spef
@@ -23,7 +25,7 @@ HANDOFF_SMALL       = winkle_tm.lef $(HANDOFF_LIBS) winkle_tm_func.sdc winkle_tm
 # they can be built before sign-off runs. Nothing here rebuilds the flow.
 handoff:
 	LAYOUT_RESULTS=$(LAYOUT_RESULTS) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_THREADS=$(HANDOFF_THREADS) \
-	  HANDOFF_NOTES=$(HANDOFF_NOTES) VIEW_OPTIMISM=$(VIEW_OPTIMISM) VIEW_PESSIMISM=$(VIEW_PESSIMISM) \
+	  HANDOFF_NOTES=$(HANDOFF_NOTES) HANDOFF_TARGET=$(HANDOFF_TARGET) HANDOFF_SOURCE="$(HANDOFF_SOURCE)" VIEW_OPTIMISM=$(VIEW_OPTIMISM) VIEW_PESSIMISM=$(VIEW_PESSIMISM) \
 	  scripts/handoff/build_views.sh
 
 # Copies the small views over the committed ones, to be committed.

@@ -8,7 +8,7 @@
 #   HOLD_REPORTS=<folder> openroad -no_init -exit scripts/hold_buffers.tcl
 # HOLD_STAGES lists the databases after each repair stage, earliest first.
 # A hold buffer is put down to the first of them that holds it, and to the
-# ECO stage when none does. A missed budget exits with 1, a run that cannot
+# last stage (HOLD_LAST_STAGE, eco unless set) when none does. A missed budget exits with 1, a run that cannot
 # measure with 2.
 
 source [file join [file dirname [file normalize [info script]]] parasitics.tcl]
@@ -200,6 +200,7 @@ proc run {} {
   if {![llength $stages]} {
     error "HOLD_STAGES names no stage database"
   }
+  set last_stage [expr {[info exists ::env(HOLD_LAST_STAGE)] ? $::env(HOLD_LAST_STAGE) : "eco"}]
 
   # --------------------------------------------------------------------------
   # Hold buffers in the final database
@@ -272,7 +273,7 @@ proc run {} {
   set path [file join $reports hold_buffers.tsv]
   set channel [open $path w]
   puts $channel "# database\t$final"
-  puts $channel "# stages\t[join [dict keys $stages] { }] eco"
+  puts $channel "# stages\t[join [dict keys $stages] { }] $last_stage"
   foreach class {logic clock hold antenna fill tap macro} {
     lassign [dict get $classes $class] count total
     puts $channel [format "# area\t%s\t%d\t%.1f" $class $count $total]
@@ -281,7 +282,7 @@ proc run {} {
   set causes [dict create]
   foreach name [lsort -dictionary $hold_names] {
     set inst  [$block findInst $name]
-    set stage eco
+    set stage $last_stage
     foreach {candidate names} $stage_names {
       if {[dict exists $names $name]} {
         set stage $candidate

@@ -17,6 +17,7 @@ STAGE_LABELS = {
     "global_route": "Global route",
     "routed": "Detailed route and fill",
     "eco": "ECO",
+    "fix": "Functional ECO",
 }
 
 CLASS_LABELS = [
@@ -142,8 +143,8 @@ def stage_section(stages, rows, repairs, databases):
         repair_timing names every buffer that it inserts for hold hold<N>, in every
         stage, and numbers on from the highest such name in the database. A hold
         buffer is therefore an instance named hold<N>. It is put down to the first of
-        the stage databases below that holds it, and to the ECO stage when none does,
-        since the ECO stage repairs the routed database with its own repair_timing.
+        the stage databases below that holds it, and to the last stage when none does,
+        since that stage repairs the routed database with its own repair_timing.
         Every hold buffer of this layout is a {', '.join(sorted({row['master'] for row in rows}))}.
         The table below gives the buffers that each stage put in and the repair that
         inserted them.

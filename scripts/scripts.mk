@@ -25,6 +25,7 @@ SKEW_SPEF           ?=
 HOLD_ODB            ?= $(LAYOUT_RESULTS)/6_final.odb
 HOLD_STAGES         ?= cts=$(CTS_ODB) global_route=$(GRT_ODB) routed=$(FLOW_RESULTS)/6_final.odb
 HOLD_REPAIRS        ?= cts=$(FLOW_LOGS)/4_1_cts.log global_route=$(FLOW_LOGS)/5_1_grt.log eco=flow/eco.tcl
+HOLD_LAST_STAGE     ?= eco
 FLOORPLAN_ODB       ?= $(FLOW_RESULTS)/2_floorplan.odb
 FOUR_STATE_NETLISTS ?= $(FLOW_RESULTS)/1_synth.v $(LAYOUT_RESULTS)/6_final.v
 SCAN_NETLIST        ?= $(LAYOUT_RESULTS)/6_final.v
@@ -89,6 +90,7 @@ hold-budget:
 	@rm -f $(SCRIPT_REPORTS)/hold_buffers.tsv $(SCRIPT_REPORTS)/hold_buffers.tsv.database
 	@status=0; \
 	HOLD_ODB=$(HOLD_ODB) FLOORPLAN_ODB=$(FLOORPLAN_ODB) HOLD_LOGS=$(FLOW_LOGS) HOLD_STAGES="$(HOLD_STAGES)" \
+	  HOLD_LAST_STAGE=$(HOLD_LAST_STAGE) \
 	  HOLD_REPORTS=$(SCRIPT_REPORTS) $(OPENROAD_SCRIPT) scripts/hold_buffers.tcl || status=1; \
 	python3 scripts/hold_table.py --buffers $(SCRIPT_REPORTS)/hold_buffers.tsv \
 	  $(addprefix --stage ,$(HOLD_STAGES)) $(addprefix --repair ,$(HOLD_REPAIRS)) \

@@ -191,3 +191,57 @@ name      = "scan_out*"
 modes     = ["shift"]
 output_ns = [0.0, 16.0]
 load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Faults of the own layout checks
+# ----------------------------------------------------------------------------
+# As for the released layout, each damages the ECO layout or its netlist in
+# place, and the own check must then fail with the line given.
+[[fault]]
+name    = "cut_control_reset"
+build   = "python3 tests/cases/cut_control_reset.py --port fr_valid build/flow/results/ihp-sg13g2/winkle_tm/fix/6_final.v build/flow/results/ihp-sg13g2/winkle_tm/fix/6_final.v"
+command = "make four-state-fix"
+says    = "four_state_tb: fr_valid is x"
+needs   = ["build/flow/results/ihp-sg13g2/winkle_tm/fix/6_final.v", "build/flow/results/ihp-sg13g2/winkle_tm/fix/1_synth.v"]
+release = true
+
+[[fault]]
+name    = "break_scan_chain"
+build   = "python3 tests/cases/break_scan_chain.py --chain 0 build/flow/results/ihp-sg13g2/winkle_tm/fix/6_final.v build/flow/results/ihp-sg13g2/winkle_tm/fix/6_final.v"
+command = "make scan-shift-fix"
+says    = "scan_shift_tb: chain 0 gave"
+needs   = ["build/flow/results/ihp-sg13g2/winkle_tm/fix/6_final.v", "build/flow/results/ihp-sg13g2/winkle_tm/fix/scan_chains.tsv"]
+release = true
+
+[[fault]]
+name    = "reset_pin_register"
+build   = "PINRULE_ODB=build/flow/results/ihp-sg13g2/winkle_tm/fix/6_final.odb BAD_ODB=build/flow/results/ihp-sg13g2/winkle_tm/fix/6_final.odb openroad -no_init -no_splash -threads 2 -exit tests/cases/reset_pin_register.tcl"
+command = "make pin-rule-fix"
+says    = "MISS  u_egress.u_buffer.buf_ram0.sram A_ADDR[0] driven by"
+needs   = ["build/flow/results/ihp-sg13g2/winkle_tm/fix/6_final.odb"]
+release = true
+
+[[fault]]
+name    = "keepout_shape"
+build   = "KEEPOUT_ODB=build/flow/results/ihp-sg13g2/winkle_tm/fix/6_final.odb BAD_ODB=build/flow/results/ihp-sg13g2/winkle_tm/fix/6_final.odb openroad -no_init -no_splash -threads 2 -exit tests/cases/keepout_shape.tcl"
+command = "make keepout-shapes-fix"
+says    = "MISS  signal wire of keepout_intruder_net Metal2"
+needs   = ["build/flow/results/ihp-sg13g2/winkle_tm/fix/6_final.odb"]
+release = true
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Built by make handoff-fix from the ECO layout and its extraction. The
+# committed copies in handoff/ must equal them.
+[[rebuilt]]
+committed = "handoff/*.lef"
+built     = "build/handoff_fix/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built     = "build/handoff_fix/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built     = "build/handoff_fix/*.sdc"

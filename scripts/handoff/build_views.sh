@@ -5,7 +5,8 @@
 
 # Run from the repository root by make handoff, which sets LAYOUT_RESULTS,
 # HANDOFF_WORK, HANDOFF_THREADS, HANDOFF_NOTES, VIEW_OPTIMISM and
-# VIEW_PESSIMISM.
+# VIEW_PESSIMISM, and by make handoff-fix, which also sets HANDOFF_TARGET
+# and HANDOFF_SOURCE for the release notes.
 
 set -euo pipefail
 
@@ -135,7 +136,10 @@ cp "$scratch/winkle_tm_fast_1p32V_m40C.spef" "$work/winkle_tm_rcmin.spef"
 # ----------------------------------------------------------------------------
 # Release notes
 # ----------------------------------------------------------------------------
+target=${HANDOFF_TARGET:-handoff}
+source_text=${HANDOFF_SOURCE:-"the routed layout that the flow's ECO stage writes"}
 step release_notes python3 scripts/handoff/release_notes.py --views "$work" --layout "$odb" \
   --spef "$LAYOUT_RESULTS/6_final.spef" \
-  --optimism "$VIEW_OPTIMISM" --pessimism "$VIEW_PESSIMISM" --output "$HANDOFF_NOTES"
+  --optimism "$VIEW_OPTIMISM" --pessimism "$VIEW_PESSIMISM" --output "$HANDOFF_NOTES" \
+  --target "$target" --source "$source_text"
 echo "handoff: views in $work"
