@@ -222,16 +222,7 @@ release = true
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Built by make handoff from the final layout and its extraction; the
-# committed copies in handoff/ must equal them.
-[[rebuilt]]
-committed = "handoff/*.lef"
-built     = "build/handoff/*.lef"
-
-[[rebuilt]]
-committed = "handoff/*.lib"
-built     = "build/handoff/*.lib"
-
-[[rebuilt]]
-committed = "handoff/*.sdc"
-built     = "build/handoff/*.sdc"
+# The committed views in handoff/ are those of the functional ECO, which
+# signoff/winkle_tm_fix.toml compares with the ones make handoff-fix
+# builds. make handoff still builds this layout's views into build/handoff,
+# where check-views tests them.
