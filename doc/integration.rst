@@ -6,15 +6,20 @@ Winkle-TM Integration Notes
 =======
 
 Winkle-TM is delivered as one hard block, ``winkle_tm``, on IHP SG13G2. It
-contains about 52,600 standard cells and eight kit SRAM macros, runs on three
+contains about 52,800 standard cells and eight kit SRAM macros, runs on three
 mutually asynchronous clocks and has two modes, ``func`` and ``shift``. What
 is seen at its ports and registers is given in the Winkle-TM Interface
 Specification, and the design behind it in the Winkle-TM Specification.
 
 Every figure in these notes names the run it comes from. Run 08 is the
 routed layout of RTL commit 5eab668 through the flow of commit 20ae655,
-with the repairs of the ECO stage, and its sign-off run. It is the layout
-of releases 1.0 and 1.0.1. The main figures of the block are given below.
+with the repairs of the ECO stage, and its sign-off run. Run 12 is release
+1.1: the run 08 layout with the functional ECO of ``eco/rtl.patch``, which
+adds 63 cells and removes 7 inside the core domain and keeps the ports,
+pins, outline, clock trees and the placement of every other cell. A figure
+of run 08 therefore holds for release 1.1 unless a run 12 figure is given
+beside it. The hand-off views in ``handoff/`` are those of run 12. The
+main figures of the block are given below.
 
 =============================  ============================================  ======
 Item                           Value                                         Run
@@ -25,9 +30,9 @@ Core                           2447.52 x 1519.56 um, margins 10.08 and       run
 Supplies                       VDD 1.2 V nominal, VSS
 Corners                        slow 1.08 V 125 C, typ 1.20 V 25 C, fast
                                1.32 V -40 C
-Standard cells                 52,736 (1,075,977 um2), without fill          run 08
+Standard cells                 52,797 (1,076,458 um2), without fill          run 12
 Macros                         8 (1,054,402 um2)                             run 08
-Power, workload, typ corner    84.1 mW, of which 55.4 mW in the clock trees  run 08
+Power, workload, typ corner    84.1 mW, of which 55.4 mW in the clock trees  run 12
 Signal routing                 Metal2 to Metal5
 Supply routing                 Metal1, Metal5, TopMetal1, TopMetal2
 =============================  ============================================  ======
@@ -528,15 +533,15 @@ it and with sign-off's extraction. The specification allows a model to be
 optimistic by at most 20 ps. The check also fails a model that is more than
 1 ps pessimistic, because the fit leaves less than 0.11 ps, from the
 rounding of the Liberty values and of the compared slacks. The worst
-differences of the run 08 models against the run 08 layout and its sign-off
-extraction are given below.
+differences of the release 1.1 models against the ECO layout and its
+sign-off extraction (``make check-views-fix``) are given below.
 
 ======  ==============  ===============  ======
 Corner  Worst optimism  Worst pessimism  Run
 ======  ==============  ===============  ======
-slow    0.2 ps          0.1 ps           run 08
-typ     0.1 ps          0.1 ps           run 08
-fast    0.1 ps          0.1 ps           run 08
+slow    0.2 ps          0.1 ps           run 12
+typ     0.1 ps          0.1 ps           run 12
+fast    0.1 ps          0.1 ps           run 12
 ======  ==============  ===============  ======
 
 The resets are bounded by ``set_max_delay`` with the clock latency ignored,
