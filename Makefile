@@ -48,13 +48,14 @@ ci-fix-function: fix-rtl
 	signoff run $(FIX_CONFIG) --only lock,design,bench,mutants -j $(CHECK_CORES) --out build/signoff/fix_function
 
 # The bad-floorplan target must fail, so its failure is what passes here.
-ci: ci-function ci-fix-function mutant-proofs mutant-proofs-bad claim-holders claim-holders-bad place check-floorplan signoff-early
+ci: ci-function ci-fix-function mutant-proofs mutant-proofs-bad claim-holders claim-holders-bad parser-stalls \
+    parser-stalls-bad place check-floorplan signoff-early
 	@if $(MAKE) --no-print-directory check-floorplan-bad > build/flow/check_bad.log 2>&1; then \
 	  echo "ci: the floorplan check accepted a macro inside the keep-out"; exit 1; \
 	else \
 	  echo "ci: the floorplan check rejects a macro inside the keep-out, as it must"; \
 	fi
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: 12 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Full sign-off from a clean checkout

@@ -2400,6 +2400,114 @@ module winkle_tm_tb;
   endtask
 
   // ==========================================================================
+  // Runs: runt_burst and backlog_release
+  // ==========================================================================
+
+  // Two runs that press on the stalls of the parser's stage B, which hold
+  // a beat in stage A (make parser-stalls measures them). They are not among
+  // sign-off's bench entries.
+  //
+  // runt_burst: a compressed IPv6 frame with two tags, of 71, 200 or 600
+  // bytes, then one to eight runts of 6, 8 or 14 bytes, then a compressed
+  // IPv6 frame whose last beat is partial (67 bytes untagged, 77 bytes with
+  // two tags) and a 100-byte frame, back to back in every combination.
+  task automatic run_runt_burst();
+    flow_entry_t flow;
+    frame_spec_t specs [$];
+    verdict_t    verdicts [$];
+    int          lead_lengths [3];
+    int          runt_lengths [3];
+
+    lead_lengths = '{200, 71, 600};
+    runt_lengths = '{6, 8, 14};
+    power_up();
+    resync();
+    program_maps();
+    enable_compression(1'b1);
+    flow = make_flow(make_tuple(1, 1'b1), 1'b1);
+    install(flow.flow, flow.template, 32'h0000_7000);
+
+    throttle           = 1'b0;
+    model.allow_either = 1'b1;
+    foreach (lead_lengths[lead]) begin
+      for (int runts = 1; runts <= 8; runts++) begin
+        foreach (runt_lengths[runt]) begin
+          for (int two_tags = 0; two_tags < 2; two_tags++) begin
+            specs.delete();
+            specs.push_back(flow_spec(flow, 2, 0, lead_lengths[lead]));
+            for (int count = 0; count < runts; count++) begin
+              specs.push_back(plain_spec(1, runt_lengths[runt]));
+            end
+            specs.push_back(flow_spec(flow, 2 * two_tags, 0, two_tags ? 77 : 67));
+            specs.push_back(plain_spec(1, 100));
+            send_burst(specs, verdicts);
+            idle_core(60);
+          end
+        end
+      end
+    end
+    throttle = 1'b1;
+    wait_drained(400000.0);
+    model.allow_either = 1'b0;
+    check_counters("after the runt bursts");
+    check_context(flow.flow, "sequence after the runt bursts");
+  endtask
+
+  // backlog_release: the framer is held while 64-byte frames of all four
+  // classes fill the buffer to 8 free segments, then released while 300
+  // compressed IPv6 frames arrive back to back, so that the read-out pops
+  // at its highest rate against the enqueues. Three rounds: frames of 73 to
+  // 79 bytes with two tags; those alternating with untagged frames of 65 to
+  // 71 bytes; and every third frame 200 bytes long.
+  task automatic run_backlog_release();
+    flow_entry_t flow;
+    frame_spec_t specs [$];
+    verdict_t    verdicts [$];
+    int          length;
+    int          tags;
+
+    power_up();
+    resync();
+    program_maps();
+    enable_compression(1'b1);
+    flow = make_flow(make_tuple(1, 1'b1), 1'b1);
+    install(flow.flow, flow.template, 32'h0000_7000);
+
+    for (int round = 0; round < 3; round++) begin
+      wait_drained(200000.0);
+      sink.hold    = 1'b1;
+      model.frozen = 1'b1;
+      while (SEGMENTS - model.used_segments > 8) begin
+        send_expect(plain_spec(model.used_segments % NUM_CLASSES, 64), 1'b0, VERDICT_ACCEPT, "backlog");
+      end
+      idle_core(100);
+      specs.delete();
+      for (int count = 0; count < 300; count++) begin
+        tags   = 2;
+        length = 73 + count % 7;
+        if (round == 1 && count % 2 == 0) begin
+          tags   = 0;
+          length = 65 + count % 7;
+        end
+        if (round == 2 && count % 3 == 0) begin
+          length = 200;
+        end
+        specs.push_back(flow_spec(flow, tags, count % NUM_CLASSES, length));
+      end
+      throttle           = 1'b0;
+      model.allow_either = 1'b1;
+      model.frozen       = 1'b0;
+      sink.hold          = 1'b0;
+      send_burst(specs, verdicts);
+      throttle = 1'b1;
+      wait_drained(400000.0);
+      model.allow_either = 1'b0;
+    end
+    check_counters("after the backlog releases");
+    check_context(flow.flow, "sequence after the backlog releases");
+  endtask
+
+  // ==========================================================================
   // Model against the worked examples of the interface document
   // ==========================================================================
 
@@ -2445,9 +2553,10 @@ module winkle_tm_tb;
   // Each run has a process of its own, because Verilator inlines every task
   // into its calling process and one process holding all runs took half an
   // hour to compile.
-  string run_names [14] = '{"workload", "egress_stall", "reset_core", "reset_modem", "reset_apb",
+  string run_names [16] = '{"workload", "egress_stall", "reset_core", "reset_modem", "reset_apb",
                             "queue_race", "context", "template_replace", "registers", "scheduling",
-                            "drops", "random", "full_buffer", "exhausted_buffer"};
+                            "drops", "random", "full_buffer", "exhausted_buffer", "runt_burst",
+                            "backlog_release"};
   int    run_code       = -2;
   bit    run_finished   = 1'b0;
 
@@ -2532,6 +2641,18 @@ module winkle_tm_tb;
   initial begin
     wait (run_code == 13);
     run_exhausted_buffer();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 14);
+    run_runt_burst();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 15);
+    run_backlog_release();
     run_finished = 1'b1;
   end
 

@@ -48,3 +48,26 @@ claim-holders-bad:
 	@grep -q "counterexample trace" $(HOLDERS_WORK)_bad/claim_holders_bad/logfile.txt || \
 	  { echo "claim-holders-bad: failed without a counterexample"; exit 1; }
 	@echo "claim-holders-bad: five open frames rejected, as they must be ($$(grep -m1 'failed assertion' $(HOLDERS_WORK)_bad/claim_holders_bad/logfile.txt | sed 's/.*summary: *//'))"
+
+# ----------------------------------------------------------------------------
+# Stage-A holds of the parser in the bench (mutant 104)
+# ----------------------------------------------------------------------------
+# A measurement, not a proof: the runs of the bench on the patched RTL
+# with probes bound in (tests/probes/parser_stalls.sh). parser-stalls-bad
+# holds stage B at the last beats of long frames and must report exposed
+# holds.
+PROBE_WORK = build/probes/parser_stalls
+
+.PHONY: parser-stalls parser-stalls-bad
+
+parser-stalls: fix-rtl
+	tests/probes/parser_stalls.sh $(FIX_WORK)/design.json $(PROBE_WORK)
+
+parser-stalls-bad: fix-rtl
+	@if tests/probes/parser_stalls.sh $(FIX_WORK)/design.json $(PROBE_WORK)_bad --force-stall \
+	    > $(PROBE_WORK)_bad.log 2>&1; then \
+	  echo "parser-stalls-bad: forced stalls gave no exposed hold"; exit 1; \
+	fi
+	@grep -q "^EXPOSED" $(PROBE_WORK)_bad.log || \
+	  { echo "parser-stalls-bad: failed without exposed holds, see $(PROBE_WORK)_bad.log"; tail -n 5 $(PROBE_WORK)_bad.log; exit 1; }
+	@echo "parser-stalls-bad: forced stalls rejected, as they must be ($$(grep -m 1 '^EXPOSED' $(PROBE_WORK)_bad.log))"
