@@ -111,7 +111,7 @@ FIX_CHECKS  = LAYOUT_RESULTS=$(FIX_RESULTS) SIGNOFF_OUT=$(FIX_SIGNOFF_OUT) \
               HOLD_REPAIRS="$(HOLD_REPAIRS) fix=flow/fix_repair.tcl" HOLD_LAST_STAGE=fix \
               FOUR_STATE_NETLISTS="$(FIX_RESULTS)/1_synth.v $(FIX_RESULTS)/6_final.v"
 
-.PHONY: handoff-fix check-views-fix own-checks-fix
+.PHONY: handoff-fix check-views-fix own-checks-fix own-checks-bad-fix
 
 handoff-fix: fix
 	$(MAKE) --no-print-directory handoff LAYOUT_RESULTS=$(FIX_RESULTS) HANDOFF_WORK=$(FIX_HANDOFF) \
@@ -123,6 +123,10 @@ check-views-fix:
 
 own-checks-fix:
 	$(MAKE) --no-print-directory own-checks $(FIX_CHECKS)
+
+# The bad inputs of every own check, made from the ECO layout
+own-checks-bad-fix:
+	$(MAKE) --no-print-directory own-checks-bad $(FIX_CHECKS)
 
 # Single own checks of the ECO layout, for the faults of its sign-off
 .PHONY: four-state-fix scan-shift-fix pin-rule-fix keepout-shapes-fix

@@ -53,7 +53,7 @@ RUN_COMMIT          ?= $(shell git rev-parse --short HEAD)
 # listed at the end.
 own-checks:
 	@failed=""; \
-	for check in spef-match hold-budget skew four-state scan-shift pin-rule keepout-shapes; do \
+	for check in spef-match hold-budget skew four-state scan-shift pin-rule keepout-shapes chain-flop; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -135,7 +135,8 @@ own-checks-bad:
 	             "pin-rule-bad|^MISS  u_egress.u_buffer.buf_ram0.sram A_ADDR\[0\] driven by" \
 	             "keepout-shapes-bad|^MISS  signal wire of keepout_intruder_net Metal2" \
 	             "spef-match-bad|^MISS  .*6_final_slow.spef was extracted from" \
-	             "spef-signoff-bad|^MISS  .*parasitics was extracted from"; do \
+	             "spef-signoff-bad|^MISS  .*parasitics was extracted from" \
+	             "chain-flop-bad|STA-2200.*get_property object is null"; do \
 	  target=$${entry%%|*}; \
 	  pattern=$${entry#*|}; \
 	  log=$(SCRIPT_WORK)/$$target.log; \
@@ -204,6 +205,51 @@ spef-signoff-bad:
 	  $(OPENROAD_SCRIPT) tests/cases/moved_cell.tcl
 	python3 scripts/spef_match.py check-signoff --signoff $(SIGNOFF_OUT) \
 	  --database $(SCRIPT_WORK)/spef_signoff_bad/moved_cell.odb
+
+# ----------------------------------------------------------------------------
+# Chain flop of a scan input behind an antenna diode
+# ----------------------------------------------------------------------------
+# The chains are stitched when the clock tree is built, so the case needs a
+# database from that stage on; it runs on the layout. The shift constraints time each scan input against the clock of its chain
+# flop, the first endpoint of its fan-out with a clock pin. The case puts an
+# antenna diode ahead of the flop among the endpoints of CHAIN_PORT in a
+# copy of CHAIN_ODB, and the constraints written on the copy must equal
+# those written on the database itself. chain-flop-bad runs it with a copy
+# of the constraints that takes the first endpoint, the rule before this
+# one, which must fail.
+CHAIN_ODB  ?= $(LAYOUT_RESULTS)/6_final.odb
+CHAIN_PORT ?= scan_in[0]
+CHAIN_SDC  ?= constraints/shift.sdc
+CHAIN_WORK ?= $(SCRIPT_WORK)/chain_flop
+
+.PHONY: chain-flop chain-flop-bad
+
+chain-flop:
+	@rm -rf $(CHAIN_WORK) && mkdir -p $(CHAIN_WORK)
+	CHAIN_ODB=$(CHAIN_ODB) BAD_ODB=$(CHAIN_WORK)/diode_before_flop.odb CHAIN_PORT='$(CHAIN_PORT)' \
+	  $(OPENROAD_SCRIPT) tests/cases/diode_before_flop.tcl
+	LOAD_ODB=$(CHAIN_ODB) LOAD_SDC=$(CHAIN_SDC) LOAD_OUT=$(CHAIN_WORK)/plain.sdc \
+	  $(OPENROAD_SCRIPT) tests/load_sdc.tcl
+	LOAD_ODB=$(CHAIN_WORK)/diode_before_flop.odb LOAD_SDC=$(CHAIN_SDC) LOAD_OUT=$(CHAIN_WORK)/diode.sdc \
+	  $(OPENROAD_SCRIPT) tests/load_sdc.tcl
+	@if ! grep -F 'get_ports {$(CHAIN_PORT)}' $(CHAIN_WORK)/plain.sdc | grep -q '^set_input_delay '; then \
+	  echo "MISS  $(CHAIN_PORT) has no input delay in the constraints of $(CHAIN_ODB)"; exit 1; \
+	fi
+	@if ! cmp -s $(CHAIN_WORK)/plain.sdc $(CHAIN_WORK)/diode.sdc; then \
+	  echo "MISS  a diode ahead of the chain flop of $(CHAIN_PORT) changes the written constraints:"; \
+	  diff $(CHAIN_WORK)/plain.sdc $(CHAIN_WORK)/diode.sdc | head -n 8; exit 1; \
+	fi
+	@echo "chain-flop: with a diode ahead of its chain flop, $(CHAIN_PORT) keeps its constraints ($(notdir $(CHAIN_ODB)))"
+
+chain-flop-bad:
+	@mkdir -p $(SCRIPT_WORK)/chain_flop_bad
+	sed 's/if {\[llength \[get_pins -of_objects $$cell -filter "name == CLK"\]\]} {/if {1} {/' \
+	  constraints/shift.sdc > $(SCRIPT_WORK)/chain_flop_bad/first_endpoint.sdc
+	@if cmp -s constraints/shift.sdc $(SCRIPT_WORK)/chain_flop_bad/first_endpoint.sdc; then \
+	  echo "chain-flop-bad: the copy of the constraints was not changed"; exit 2; \
+	fi
+	$(MAKE) --no-print-directory chain-flop CHAIN_SDC=$(SCRIPT_WORK)/chain_flop_bad/first_endpoint.sdc \
+	  CHAIN_WORK=$(SCRIPT_WORK)/chain_flop_bad/work
 
 # ----------------------------------------------------------------------------
 # Layout picture
