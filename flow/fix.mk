@@ -129,7 +129,8 @@ own-checks-bad-fix:
 	$(MAKE) --no-print-directory own-checks-bad $(FIX_CHECKS)
 
 # Single own checks of the ECO layout, for the faults of its sign-off
-.PHONY: four-state-fix scan-shift-fix pin-rule-fix keepout-shapes-fix
+.PHONY: four-state-fix scan-shift-fix pin-rule-fix keepout-shapes-fix skew-fix hold-budget-fix
+.PHONY: spef-match-fix chain-flop-fix
 
-four-state-fix scan-shift-fix pin-rule-fix keepout-shapes-fix:
+four-state-fix scan-shift-fix pin-rule-fix keepout-shapes-fix skew-fix hold-budget-fix spef-match-fix chain-flop-fix:
 	$(MAKE) --no-print-directory $(@:-fix=) $(FIX_CHECKS)

@@ -243,11 +243,8 @@ chain-flop:
 
 chain-flop-bad:
 	@mkdir -p $(SCRIPT_WORK)/chain_flop_bad
-	sed 's/if {\[llength \[get_pins -of_objects $$cell -filter "name == CLK"\]\]} {/if {1} {/' \
-	  constraints/shift.sdc > $(SCRIPT_WORK)/chain_flop_bad/first_endpoint.sdc
-	@if cmp -s constraints/shift.sdc $(SCRIPT_WORK)/chain_flop_bad/first_endpoint.sdc; then \
-	  echo "chain-flop-bad: the copy of the constraints was not changed"; exit 2; \
-	fi
+	python3 tests/cases/first_endpoint_rule.py constraints/shift.sdc \
+	  $(SCRIPT_WORK)/chain_flop_bad/first_endpoint.sdc
 	$(MAKE) --no-print-directory chain-flop CHAIN_SDC=$(SCRIPT_WORK)/chain_flop_bad/first_endpoint.sdc \
 	  CHAIN_WORK=$(SCRIPT_WORK)/chain_flop_bad/work
 

@@ -10,7 +10,8 @@
 # run and the totals, and fails when a run fails or gives no line, or when
 # a hold is exposed (see parser_stalls.sv). --force-stall runs random
 # alone with stage B held at the last beats of long frames, the bad case,
-# which must end in exposed holds.
+# which must end in exposed holds. PROBE_SEEDS=N adds the runs random and
+# full_buffer at seeds 1 to N, outside CI.
 
 set -u
 design=$1
@@ -38,6 +39,11 @@ for arg in json.load(open(sys.argv[1]))['bench']['plusargs']:
     print(arg.split('=', 1)[1])" "$design") || fail "cannot read the bench entries of $design"
 [ "${#entries[@]}" -eq 12 ] || fail "$design has ${#entries[@]} bench entries, 12 expected"
 entries+=(runt_burst backlog_release)
+seeds=${PROBE_SEEDS:-0}
+[[ "$seeds" =~ ^[0-9]+$ ]] || fail "PROBE_SEEDS is not a count: $seeds"
+for ((seed = 1; seed <= seeds; seed++)); do
+  entries+=("random@$seed" "full_buffer@$seed")
+done
 
 # Functional model of the kit's clock gate cell that the RTL instantiates
 cat > "$work/gate_cell.sv" <<'MODEL'
@@ -68,9 +74,12 @@ fi
 
 status=0
 rm -f "$work"/run_*.log
+# An entry name@N runs name at seed N.
 printf '%s\n' "${entries[@]}" | xargs -P 4 -I{} sh -c \
-  "timeout 300 '$work/obj/bench' '+test={}' ${extra[*]:-} > '$work/run_{}.log' 2>&1"
+  'entry=$1; test=${entry%@*}; seed=; [ "$test" != "$entry" ] && seed="+seed=${entry#*@}"; \
+   timeout 300 "$2/obj/bench" "+test=$test" $seed $3 > "$2/run_$entry.log" 2>&1' sh {} "$work" "${extra[*]:-}"
 total_exposed=0
+hold_max=0; header_max=0; enqueue_max=0; waits=0
 for entry in "${entries[@]}"; do
   log=$work/run_$entry.log
   line=$(grep -m 1 "^PARSER_STALLS run " "$log" 2>/dev/null)
@@ -80,11 +89,19 @@ for entry in "${entries[@]}"; do
   if [ -z "$line" ]; then
     echo "MISS  $entry: no probe line in $log"; status=1; continue
   fi
-  echo "${line#PARSER_STALLS }"
+  echo "run $entry ${line#PARSER_STALLS run * }"
   exposed=$(sed -n 's/.* exposed \([0-9]*\) .*/\1/p' <<< "$line")
   [ -n "$exposed" ] || { echo "MISS  $entry: unparsed probe line"; status=1; continue; }
   total_exposed=$((total_exposed + exposed))
+  read -r hold header segment ends enqueue < <(sed -n \
+    's/.* hold_total_max \([0-9]*\) header_held_max \([0-9]*\) segment_waits \([0-9]*\) end_waits \([0-9]*\) enqueue_wait_max \([0-9]*\)$/\1 \2 \3 \4 \5/p' <<< "$line")
+  [ -n "$enqueue" ] || { echo "MISS  $entry: unparsed probe line"; status=1; continue; }
+  ((hold > hold_max)) && hold_max=$hold
+  ((header > header_max)) && header_max=$header
+  ((enqueue > enqueue_max)) && enqueue_max=$enqueue
+  waits=$((waits + segment + ends))
 done
+echo "largest: hold total $hold_max (stage B stops at 18), header wait $header_max cycles, enqueue wait $enqueue_max cycles; segmenter waits $waits"
 if [ "$total_exposed" -ne 0 ]; then
   echo "EXPOSED  $total_exposed holds of a last beat whose count the skid entry would change"
   status=1
