@@ -2415,10 +2415,10 @@ module winkle_tm_tb;
     flow_entry_t flow;
     frame_spec_t specs [$];
     verdict_t    verdicts [$];
-    int          lead_lengths [3];
+    int          first_lengths [3];
     int          runt_lengths [3];
 
-    lead_lengths = '{200, 71, 600};
+    first_lengths = '{200, 71, 600};
     runt_lengths = '{6, 8, 14};
     power_up();
     resync();
@@ -2429,12 +2429,12 @@ module winkle_tm_tb;
 
     throttle           = 1'b0;
     model.allow_either = 1'b1;
-    foreach (lead_lengths[lead]) begin
+    foreach (first_lengths[first]) begin
       for (int runts = 1; runts <= 8; runts++) begin
         foreach (runt_lengths[runt]) begin
           for (int two_tags = 0; two_tags < 2; two_tags++) begin
             specs.delete();
-            specs.push_back(flow_spec(flow, 2, 0, lead_lengths[lead]));
+            specs.push_back(flow_spec(flow, 2, 0, first_lengths[first]));
             for (int count = 0; count < runts; count++) begin
               specs.push_back(plain_spec(1, runt_lengths[runt]));
             end
