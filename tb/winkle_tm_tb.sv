@@ -2400,10 +2400,10 @@ module winkle_tm_tb;
   endtask
 
   // ==========================================================================
-  // Runs: runt_burst and backlog_release
+  // Runs: runt_burst, backlog_release and full_stream
   // ==========================================================================
 
-  // Two runs that press on the stalls of the parser's stage B, which hold
+  // Three runs that press on the stalls of the parser's stage B, which hold
   // a beat in stage A (make parser-stalls measures them). They are not among
   // sign-off's bench entries.
   //
@@ -2507,6 +2507,68 @@ module winkle_tm_tb;
     check_context(flow.flow, "sequence after the backlog releases");
   endtask
 
+
+  // full_stream: the framer is held while 64-byte frames fill the buffer to
+  // 8 free segments, then released while 1,500 frames arrive back to back,
+  // so that every admission waits on a release and the segmenter may need a
+  // segment that the free list has only just found. Round one sends plain
+  // frames of 64 to 72 bytes, whose decision comes soonest and leaves the
+  // segmenter the least slack. Round two mixes runts, plain frames and
+  // compressed IPv4 and IPv6 frames.
+  task automatic run_full_stream();
+    flow_entry_t flows [$];
+    frame_spec_t specs [$];
+    verdict_t    verdicts [$];
+    int          pick;
+
+    power_up();
+    resync();
+    program_maps();
+    enable_compression(1'b1);
+    pick_flows(12, 1, flows);
+    foreach (flows[index]) begin
+      install(flows[index].flow, flows[index].template, random.next());
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      wait_drained(400000.0);
+      sink.hold    = 1'b1;
+      model.frozen = 1'b1;
+      while (SEGMENTS - model.used_segments > 8) begin
+        send_expect(plain_spec(model.used_segments % NUM_CLASSES, 64), 1'b0, VERDICT_ACCEPT, "fill");
+      end
+      idle_core(100);
+
+      specs.delete();
+      for (int count = 0; count < 1500; count++) begin
+        pick = random.range(0, 99);
+        if (round == 0 || (pick >= 20 && pick < 50)) begin
+          specs.push_back(plain_spec(random.range(0, 3), random.range(64, 72)));
+        end else if (pick < 20) begin
+          specs.push_back(plain_spec(random.range(0, 3), random.range(1, 60)));
+        end else if (pick < 75) begin
+          specs.push_back(flow_spec(flows[2 * random.range(0, 5)], random.range(0, 2), random.range(0, 3),
+                                    random.range(64, 80)));
+        end else begin
+          specs.push_back(flow_spec(flows[2 * random.range(0, 5) + 1], random.range(0, 2), random.range(0, 3),
+                                    random.range(65, 80)));
+        end
+      end
+      throttle           = 1'b0;
+      model.allow_either = 1'b1;
+      model.frozen       = 1'b0;
+      sink.hold          = 1'b0;
+      send_burst(specs, verdicts);
+      throttle = 1'b1;
+      wait_drained(400000.0);
+      model.allow_either = 1'b0;
+    end
+    check_counters("after the full streams");
+    foreach (flows[index]) begin
+      check_context(flows[index].flow, "sequence after the full streams");
+    end
+  endtask
+
   // ==========================================================================
   // Model against the worked examples of the interface document
   // ==========================================================================
@@ -2553,10 +2615,10 @@ module winkle_tm_tb;
   // Each run has a process of its own, because Verilator inlines every task
   // into its calling process and one process holding all runs took half an
   // hour to compile.
-  string run_names [16] = '{"workload", "egress_stall", "reset_core", "reset_modem", "reset_apb",
+  string run_names [17] = '{"workload", "egress_stall", "reset_core", "reset_modem", "reset_apb",
                             "queue_race", "context", "template_replace", "registers", "scheduling",
                             "drops", "random", "full_buffer", "exhausted_buffer", "runt_burst",
-                            "backlog_release"};
+                            "backlog_release", "full_stream"};
   int    run_code       = -2;
   bit    run_finished   = 1'b0;
 
@@ -2653,6 +2715,12 @@ module winkle_tm_tb;
   initial begin
     wait (run_code == 15);
     run_backlog_release();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 16);
+    run_full_stream();
     run_finished = 1'b1;
   end
 

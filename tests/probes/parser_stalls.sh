@@ -6,12 +6,12 @@
 # Usage: tests/probes/parser_stalls.sh DESIGN_JSON WORK [--force-stall]
 # Builds the bench on the RTL that DESIGN_JSON names, with the probes of
 # tests/probes/parser_stalls.sv bound in, and runs sign-off's twelve bench
-# entries and the runs runt_burst and backlog_release. It prints one line a
-# run and the totals, and fails when a run fails or gives no line, or when
-# a hold is exposed (see parser_stalls.sv). --force-stall runs random
-# alone with stage B held at the last beats of long frames, the bad case,
-# which must end in exposed holds. PROBE_SEEDS=N adds the runs random and
-# full_buffer at seeds 1 to N, outside CI.
+# entries and the runs runt_burst, backlog_release and full_stream. It
+# prints one line a run and the totals, and fails when a run fails or gives
+# no line, or when a hold is exposed (see parser_stalls.sv). --force-stall
+# runs random alone with stage B held at the last beats of long frames, the
+# bad case, which must end in exposed holds. PROBE_SEEDS=N adds the runs
+# random, full_buffer and full_stream at seeds 1 to N, outside CI.
 
 set -u
 design=$1
@@ -38,11 +38,11 @@ import json, sys
 for arg in json.load(open(sys.argv[1]))['bench']['plusargs']:
     print(arg.split('=', 1)[1])" "$design") || fail "cannot read the bench entries of $design"
 [ "${#entries[@]}" -eq 12 ] || fail "$design has ${#entries[@]} bench entries, 12 expected"
-entries+=(runt_burst backlog_release)
+entries+=(runt_burst backlog_release full_stream)
 seeds=${PROBE_SEEDS:-0}
 [[ "$seeds" =~ ^[0-9]+$ ]] || fail "PROBE_SEEDS is not a count: $seeds"
 for ((seed = 1; seed <= seeds; seed++)); do
-  entries+=("random@$seed" "full_buffer@$seed")
+  entries+=("random@$seed" "full_buffer@$seed" "full_stream@$seed")
 done
 
 # Functional model of the kit's clock gate cell that the RTL instantiates
@@ -79,6 +79,7 @@ printf '%s\n' "${entries[@]}" | xargs -P 4 -I{} sh -c \
   'entry=$1; test=${entry%@*}; seed=; [ "$test" != "$entry" ] && seed="+seed=${entry#*@}"; \
    timeout 300 "$2/obj/bench" "+test=$test" $seed $3 > "$2/run_$entry.log" 2>&1' sh {} "$work" "${extra[*]:-}"
 total_exposed=0
+total_long=0
 hold_max=0; header_max=0; enqueue_max=0; waits=0
 for entry in "${entries[@]}"; do
   log=$work/run_$entry.log
@@ -93,6 +94,9 @@ for entry in "${entries[@]}"; do
   exposed=$(sed -n 's/.* exposed \([0-9]*\) .*/\1/p' <<< "$line")
   [ -n "$exposed" ] || { echo "MISS  $entry: unparsed probe line"; status=1; continue; }
   total_exposed=$((total_exposed + exposed))
+  long=$(sed -n 's/.* long_last \([0-9]*\) .*/\1/p' <<< "$line")
+  [ -n "$long" ] || { echo "MISS  $entry: unparsed probe line"; status=1; continue; }
+  total_long=$((total_long + long))
   read -r hold header segment ends enqueue < <(sed -n \
     's/.* hold_total_max \([0-9]*\) header_held_max \([0-9]*\) segment_waits \([0-9]*\) end_waits \([0-9]*\) enqueue_wait_max \([0-9]*\)$/\1 \2 \3 \4 \5/p' <<< "$line")
   [ -n "$enqueue" ] || { echo "MISS  $entry: unparsed probe line"; status=1; continue; }
@@ -102,6 +106,7 @@ for entry in "${entries[@]}"; do
   waits=$((waits + segment + ends))
 done
 echo "largest: hold total $hold_max (stage B stops at 18), header wait $header_max cycles, enqueue wait $enqueue_max cycles; segmenter waits $waits"
+echo "held last beats of frames of two beats or more: $total_long, exposed: $total_exposed"
 if [ "$total_exposed" -ne 0 ]; then
   echo "EXPOSED  $total_exposed holds of a last beat whose count the skid entry would change"
   status=1

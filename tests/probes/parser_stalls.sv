@@ -30,6 +30,7 @@ module parser_stall_probe (
   int header_holds  = 0;
   int open_holds    = 0;
   int last_holds    = 0;
+  int long_holds    = 0;
   int exposed       = 0;
   int header_run    = 0;
   int header_max    = 0;
@@ -47,6 +48,9 @@ module parser_stall_probe (
         end
         if (a_last) begin
           last_holds++;
+          if (a_index != 8'd0) begin
+            long_holds++;
+          end
           if (a_index != 8'd0 && skid_count_read != a_count) begin
             exposed++;
             $display("PARSER_STALLS exposed hold at %0t: beat %0d of its frame, count %0d, skid entry %0d",
@@ -146,13 +150,14 @@ module parser_stall_report;
   end
 
   final begin
-    $display("PARSER_STALLS run %s holds %0d room %0d header %0d other %0d last %0d exposed %0d hold_total_max %0d header_held_max %0d segment_waits %0d end_waits %0d enqueue_wait_max %0d",
+    $display("PARSER_STALLS run %s holds %0d room %0d header %0d other %0d last %0d long_last %0d exposed %0d hold_total_max %0d header_held_max %0d segment_waits %0d end_waits %0d enqueue_wait_max %0d",
              test_name,
              winkle_tm_tb.dut.u_ingress.parser.u_parser_stall_probe.holds,
              winkle_tm_tb.dut.u_ingress.parser.u_parser_stall_probe.room_holds,
              winkle_tm_tb.dut.u_ingress.parser.u_parser_stall_probe.header_holds,
              winkle_tm_tb.dut.u_ingress.parser.u_parser_stall_probe.open_holds,
              winkle_tm_tb.dut.u_ingress.parser.u_parser_stall_probe.last_holds,
+             winkle_tm_tb.dut.u_ingress.parser.u_parser_stall_probe.long_holds,
              winkle_tm_tb.dut.u_ingress.parser.u_parser_stall_probe.exposed,
              winkle_tm_tb.dut.u_ingress.compressor.u_parser_stall_hold_probe.hold_max,
              winkle_tm_tb.dut.u_ingress.parser.u_parser_stall_probe.header_max,
