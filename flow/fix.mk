@@ -130,7 +130,8 @@ own-checks-bad-fix:
 
 # Single own checks of the ECO layout, for the faults of its sign-off
 .PHONY: four-state-fix scan-shift-fix pin-rule-fix keepout-shapes-fix skew-fix hold-budget-fix
-.PHONY: spef-match-fix chain-flop-fix
+.PHONY: spef-match-fix chain-flop-fix eco-chain-flop-fix
 
-four-state-fix scan-shift-fix pin-rule-fix keepout-shapes-fix skew-fix hold-budget-fix spef-match-fix chain-flop-fix:
+four-state-fix scan-shift-fix pin-rule-fix keepout-shapes-fix skew-fix hold-budget-fix spef-match-fix chain-flop-fix \
+eco-chain-flop-fix:
 	$(MAKE) --no-print-directory $(@:-fix=) $(FIX_CHECKS)

@@ -53,7 +53,7 @@ RUN_COMMIT          ?= $(shell git rev-parse --short HEAD)
 # listed at the end.
 own-checks:
 	@failed=""; \
-	for check in spef-match hold-budget skew four-state scan-shift pin-rule keepout-shapes chain-flop; do \
+	for check in spef-match hold-budget skew four-state scan-shift pin-rule keepout-shapes chain-flop eco-chain-flop; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -136,7 +136,8 @@ own-checks-bad:
 	             "keepout-shapes-bad|^MISS  signal wire of keepout_intruder_net Metal2" \
 	             "spef-match-bad|^MISS  .*6_final_slow.spef was extracted from" \
 	             "spef-signoff-bad|^MISS  .*parasitics was extracted from" \
-	             "chain-flop-bad|STA-2200.*get_property object is null"; do \
+	             "chain-flop-bad|STA-2200.*get_property object is null" \
+	             "eco-chain-flop-bad|^MISS  a diode ahead of the chain flop of .* changes what the ECO rule writes"; do \
 	  target=$${entry%%|*}; \
 	  pattern=$${entry#*|}; \
 	  log=$(SCRIPT_WORK)/$$target.log; \
@@ -247,6 +248,40 @@ chain-flop-bad:
 	  $(SCRIPT_WORK)/chain_flop_bad/first_endpoint.sdc
 	$(MAKE) --no-print-directory chain-flop CHAIN_SDC=$(SCRIPT_WORK)/chain_flop_bad/first_endpoint.sdc \
 	  CHAIN_WORK=$(SCRIPT_WORK)/chain_flop_bad/work
+
+# The ECO stage repairs hold with the same rule, written in its own lines
+# of flow/eco.tcl. eco-chain-flop runs those lines on the database and on
+# the copy with the diode, over the flow's constraints, and the two must
+# write the same constraints. eco-chain-flop-bad runs a copy of the stage
+# script with the first-endpoint rule, which must fail.
+ECO_SCRIPT     ?= flow/eco.tcl
+ECO_CHAIN_WORK ?= $(SCRIPT_WORK)/eco_chain_flop
+
+.PHONY: eco-chain-flop eco-chain-flop-bad
+
+eco-chain-flop:
+	@rm -rf $(ECO_CHAIN_WORK) && mkdir -p $(ECO_CHAIN_WORK)
+	CHAIN_ODB=$(CHAIN_ODB) BAD_ODB=$(ECO_CHAIN_WORK)/diode_before_flop.odb CHAIN_PORT='$(CHAIN_PORT)' \
+	  $(OPENROAD_SCRIPT) tests/cases/diode_before_flop.tcl
+	for copy in plain diode; do \
+	  odb=$(CHAIN_ODB); [ $$copy = diode ] && odb=$(ECO_CHAIN_WORK)/diode_before_flop.odb; \
+	  PROJECT_DIR=$(CURDIR) LOAD_ODB=$$odb LOAD_SDC=flow/flow.sdc ECO_SCRIPT=$(ECO_SCRIPT) \
+	    LOAD_OUT=$(ECO_CHAIN_WORK)/$$copy.sdc $(OPENROAD_SCRIPT) tests/eco_scan_rule.tcl || exit 1; \
+	done
+	@if ! grep -F 'get_ports {$(CHAIN_PORT)}' $(ECO_CHAIN_WORK)/plain.sdc | grep -q '^set_input_delay 0.0000 .* -min '; then \
+	  echo "MISS  the ECO rule gives $(CHAIN_PORT) no minimum input delay on $(CHAIN_ODB)"; exit 1; \
+	fi
+	@if ! cmp -s $(ECO_CHAIN_WORK)/plain.sdc $(ECO_CHAIN_WORK)/diode.sdc; then \
+	  echo "MISS  a diode ahead of the chain flop of $(CHAIN_PORT) changes what the ECO rule writes:"; \
+	  diff $(ECO_CHAIN_WORK)/plain.sdc $(ECO_CHAIN_WORK)/diode.sdc | head -n 8; exit 1; \
+	fi
+	@echo "eco-chain-flop: with a diode ahead of its chain flop, the ECO rule keeps the constraints of $(CHAIN_PORT) ($(notdir $(CHAIN_ODB)))"
+
+eco-chain-flop-bad:
+	@mkdir -p $(SCRIPT_WORK)/eco_chain_flop_bad
+	python3 tests/cases/first_endpoint_eco.py flow/eco.tcl $(SCRIPT_WORK)/eco_chain_flop_bad/eco.tcl
+	$(MAKE) --no-print-directory eco-chain-flop ECO_SCRIPT=$(SCRIPT_WORK)/eco_chain_flop_bad/eco.tcl \
+	  ECO_CHAIN_WORK=$(SCRIPT_WORK)/eco_chain_flop_bad/work
 
 # ----------------------------------------------------------------------------
 # Layout picture

@@ -229,11 +229,11 @@ says    = "MISS  signal wire of keepout_intruder_net Metal2"
 needs   = ["build/flow/results/ihp-sg13g2/winkle_tm/fix/6_final.odb"]
 release = true
 
-# The skew, hold-budget, extraction-checksum and chain-flop checks. The skew
-# and hold-budget checks read the stage databases that the hold-buffer count
-# compares. The checksum fault runs the flow's half of make spef-match: the
-# other half reads the sign-off run's own output, which a copy made during
-# a run does not hold.
+# The skew, hold-budget and extraction-checksum checks, and both chain-flop
+# checks. The skew and hold-budget checks read the stage databases that the
+# hold-buffer count compares. The checksum fault runs the flow's half of
+# make spef-match: the other half reads the sign-off run's own output, which
+# a copy made during a run does not hold.
 [[fault]]
 name    = "late_port_register"
 build   = "SKEW_ODB=build/flow/results/ihp-sg13g2/winkle_tm/fix/6_final.odb BAD_ODB=build/flow/results/ihp-sg13g2/winkle_tm/fix/6_final.odb openroad -no_init -no_splash -threads 2 -exit tests/cases/late_port_register.tcl"
@@ -268,6 +268,14 @@ name    = "first_endpoint_rule"
 build   = "python3 tests/cases/first_endpoint_rule.py constraints/shift.sdc constraints/shift.sdc"
 command = "make chain-flop-fix"
 says    = "STA-2200"
+needs   = ["build/flow/results/ihp-sg13g2/winkle_tm/fix/6_final.odb"]
+release = true
+
+[[fault]]
+name    = "eco_first_endpoint_rule"
+build   = "python3 tests/cases/first_endpoint_eco.py flow/eco.tcl flow/eco.tcl"
+command = "make eco-chain-flop-fix"
+says    = "changes what the ECO rule writes"
 needs   = ["build/flow/results/ihp-sg13g2/winkle_tm/fix/6_final.odb"]
 release = true
 
