@@ -2400,10 +2400,10 @@ module winkle_tm_tb;
   endtask
 
   // ==========================================================================
-  // Runs: runt_burst, backlog_release and full_stream
+  // Runs: runt_burst, backlog_release, full_stream and context_sweep
   // ==========================================================================
 
-  // Three runs that press on the stalls of the parser's stage B, which hold
+  // Four runs that press on the stalls of the parser's stage B, which hold
   // a beat in stage A (make parser-stalls measures them). They are not among
   // sign-off's bench entries.
   //
@@ -2569,6 +2569,71 @@ module winkle_tm_tb;
     end
   endtask
 
+
+  // context_sweep: a context command written from the APB side at every
+  // offset from 15 core cycles before to 15 after the start of a pair of
+  // runts, an IPv4/UDP frame of an installed flow with no, one or two tags
+  // whose header point is its last beat (38 to 40 or 46 to 48 bytes), then
+  // a non-IP frame of 33 to 40 bytes (header point at beat 3). A command taken while the
+  // first header waits delays its context read by a cycle, so the second
+  // frame's last beat waits in stage A. Every other pair is followed by
+  // compressed frames of 64 to 80 bytes, IPv4 and IPv6. The command is a
+  // read back of a flow that carries no traffic, checked afterwards.
+  bit sweep_command_done = 1'b0;
+
+  task automatic run_context_sweep();
+    flow_entry_t flows [$];
+    frame_spec_t specs [$];
+    verdict_t    verdicts [$];
+    int          first_lengths [3];
+    int          pair;
+
+    first_lengths = '{38, 46, 46};
+    power_up();
+    resync();
+    program_maps();
+    enable_compression(1'b1);
+    pick_flows(3, 400, flows);
+    foreach (flows[index]) begin
+      install(flows[index].flow, flows[index].template, 32'(1000 * index));
+    end
+
+    pair = 0;
+    for (int variant = 0; variant < 3; variant++) begin
+      for (int offset = -15; offset <= 15; offset++) begin
+        specs.delete();
+        specs.push_back(flow_spec(flows[0], variant, pair % NUM_CLASSES, first_lengths[variant] + pair % 3));
+        specs.push_back(frame_spec(FRAME_OTHER, 0, 1, 33 + pair % 8, make_tuple(901, 1'b0)));
+        if (pair % 2 == 1) begin
+          specs.push_back(flow_spec(flows[0], pair % 3, 2, 64 + pair % 17));
+          specs.push_back(flow_spec(flows[1], pair % 3, 3, 65 + pair % 16));
+        end
+        pair++;
+
+        // The command process ends on a flag of the module: Verilator gave a
+        // forked process its own copy of the task's variables.
+        sweep_command_done = 1'b0;
+        fork
+          begin
+            idle_core((offset < 0) ? -offset : 0);
+            reg_write(REG_CTX_COMMAND, {14'b0, OP_READ_BACK, 7'b0, 9'(flows[2].flow)});
+            sweep_command_done = 1'b1;
+          end
+        join_none
+        idle_core((offset > 0) ? offset : 0);
+        send_burst(specs, verdicts);
+        wait (sweep_command_done);
+        check_context(flows[2].flow, "read back during the sweep");
+      end
+    end
+    wait_drained(400000.0);
+    $display("context_sweep: %0d pairs, each with a command", pair);
+    check_counters("after the context sweep");
+    for (int index = 0; index < 2; index++) begin
+      check_context(flows[index].flow, "sequence after the context sweep");
+    end
+  endtask
+
   // ==========================================================================
   // Model against the worked examples of the interface document
   // ==========================================================================
@@ -2615,10 +2680,10 @@ module winkle_tm_tb;
   // Each run has a process of its own, because Verilator inlines every task
   // into its calling process and one process holding all runs took half an
   // hour to compile.
-  string run_names [17] = '{"workload", "egress_stall", "reset_core", "reset_modem", "reset_apb",
+  string run_names [18] = '{"workload", "egress_stall", "reset_core", "reset_modem", "reset_apb",
                             "queue_race", "context", "template_replace", "registers", "scheduling",
                             "drops", "random", "full_buffer", "exhausted_buffer", "runt_burst",
-                            "backlog_release", "full_stream"};
+                            "backlog_release", "full_stream", "context_sweep"};
   int    run_code       = -2;
   bit    run_finished   = 1'b0;
 
@@ -2721,6 +2786,12 @@ module winkle_tm_tb;
   initial begin
     wait (run_code == 16);
     run_full_stream();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 17);
+    run_context_sweep();
     run_finished = 1'b1;
   end
 

@@ -38,7 +38,7 @@ import json, sys
 for arg in json.load(open(sys.argv[1]))['bench']['plusargs']:
     print(arg.split('=', 1)[1])" "$design") || fail "cannot read the bench entries of $design"
 [ "${#entries[@]}" -eq 12 ] || fail "$design has ${#entries[@]} bench entries, 12 expected"
-entries+=(runt_burst backlog_release full_stream)
+entries+=(runt_burst backlog_release full_stream context_sweep)
 seeds=${PROBE_SEEDS:-0}
 [[ "$seeds" =~ ^[0-9]+$ ]] || fail "PROBE_SEEDS is not a count: $seeds"
 for ((seed = 1; seed <= seeds; seed++)); do
@@ -80,6 +80,7 @@ printf '%s\n' "${entries[@]}" | xargs -P 4 -I{} sh -c \
    timeout 300 "$2/obj/bench" "+test=$test" $seed $3 > "$2/run_$entry.log" 2>&1' sh {} "$work" "${extra[*]:-}"
 total_exposed=0
 total_long=0
+total_runt=0
 hold_max=0; header_max=0; enqueue_max=0; waits=0
 for entry in "${entries[@]}"; do
   log=$work/run_$entry.log
@@ -97,6 +98,9 @@ for entry in "${entries[@]}"; do
   long=$(sed -n 's/.* long_last \([0-9]*\) .*/\1/p' <<< "$line")
   [ -n "$long" ] || { echo "MISS  $entry: unparsed probe line"; status=1; continue; }
   total_long=$((total_long + long))
+  runt=$(sed -n 's/.* runt_exposed \([0-9]*\) .*/\1/p' <<< "$line")
+  [ -n "$runt" ] || { echo "MISS  $entry: unparsed probe line"; status=1; continue; }
+  total_runt=$((total_runt + runt))
   read -r hold header segment ends enqueue < <(sed -n \
     's/.* hold_total_max \([0-9]*\) header_held_max \([0-9]*\) segment_waits \([0-9]*\) end_waits \([0-9]*\) enqueue_wait_max \([0-9]*\)$/\1 \2 \3 \4 \5/p' <<< "$line")
   [ -n "$enqueue" ] || { echo "MISS  $entry: unparsed probe line"; status=1; continue; }
@@ -106,7 +110,7 @@ for entry in "${entries[@]}"; do
   waits=$((waits + segment + ends))
 done
 echo "largest: hold total $hold_max (stage B stops at 18), header wait $header_max cycles, enqueue wait $enqueue_max cycles; segmenter waits $waits"
-echo "held last beats of frames of two beats or more: $total_long, exposed: $total_exposed"
+echo "held last beats of frames of two beats or more: $total_long; with another count under the read pointer: $total_runt of runts up to 56 bytes, $total_exposed exposed"
 if [ "$total_exposed" -ne 0 ]; then
   echo "EXPOSED  $total_exposed holds of a last beat whose count the skid entry would change"
   status=1

@@ -6,9 +6,11 @@
 // Stage A holds its beat while stage B stalls. The load of a_count is
 // enabled by skid_read, so a hold of a frame's last beat is the one place
 // where that enable decides the count that stage B takes. A hold is
-// counted as exposed when the held beat is the last of a frame of two
+// counted as exposed when the held beat is the last of a frame of eight
 // beats or more and the skid entry under the read pointer has another
-// count: a count loaded without the enable would then differ.
+// count: a count loaded without the enable would then differ. A held last
+// beat of index 1 to 6 ends a runt of at most 56 bytes, which is dropped
+// whatever its count, so those holds are counted apart.
 
 module parser_stall_probe (
   input logic       clk,
@@ -32,6 +34,7 @@ module parser_stall_probe (
   int last_holds    = 0;
   int long_holds    = 0;
   int exposed       = 0;
+  int runt_exposed  = 0;
   int header_run    = 0;
   int header_max    = 0;
 
@@ -51,10 +54,12 @@ module parser_stall_probe (
           if (a_index != 8'd0) begin
             long_holds++;
           end
-          if (a_index != 8'd0 && skid_count_read != a_count) begin
+          if (a_index >= 8'd7 && skid_count_read != a_count) begin
             exposed++;
             $display("PARSER_STALLS exposed hold at %0t: beat %0d of its frame, count %0d, skid entry %0d",
                      $time, a_index, a_count, skid_count_read);
+          end else if (a_index != 8'd0 && skid_count_read != a_count) begin
+            runt_exposed++;
           end
         end
       end
@@ -150,7 +155,7 @@ module parser_stall_report;
   end
 
   final begin
-    $display("PARSER_STALLS run %s holds %0d room %0d header %0d other %0d last %0d long_last %0d exposed %0d hold_total_max %0d header_held_max %0d segment_waits %0d end_waits %0d enqueue_wait_max %0d",
+    $display("PARSER_STALLS run %s holds %0d room %0d header %0d other %0d last %0d long_last %0d runt_exposed %0d exposed %0d hold_total_max %0d header_held_max %0d segment_waits %0d end_waits %0d enqueue_wait_max %0d",
              test_name,
              winkle_tm_tb.dut.u_ingress.parser.u_parser_stall_probe.holds,
              winkle_tm_tb.dut.u_ingress.parser.u_parser_stall_probe.room_holds,
@@ -158,6 +163,7 @@ module parser_stall_report;
              winkle_tm_tb.dut.u_ingress.parser.u_parser_stall_probe.open_holds,
              winkle_tm_tb.dut.u_ingress.parser.u_parser_stall_probe.last_holds,
              winkle_tm_tb.dut.u_ingress.parser.u_parser_stall_probe.long_holds,
+             winkle_tm_tb.dut.u_ingress.parser.u_parser_stall_probe.runt_exposed,
              winkle_tm_tb.dut.u_ingress.parser.u_parser_stall_probe.exposed,
              winkle_tm_tb.dut.u_ingress.compressor.u_parser_stall_hold_probe.hold_max,
              winkle_tm_tb.dut.u_ingress.parser.u_parser_stall_probe.header_max,
