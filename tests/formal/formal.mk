@@ -71,3 +71,28 @@ parser-stalls-bad: fix-rtl
 	@grep -q "^EXPOSED" $(PROBE_WORK)_bad.log || \
 	  { echo "parser-stalls-bad: failed without exposed holds, see $(PROBE_WORK)_bad.log"; tail -n 5 $(PROBE_WORK)_bad.log; exit 1; }
 	@echo "parser-stalls-bad: forced stalls rejected, as they must be ($$(grep -m 1 '^EXPOSED' $(PROBE_WORK)_bad.log))"
+
+# ----------------------------------------------------------------------------
+# Exposed stage-A holds of the ingress unit (mutant 104)
+# ----------------------------------------------------------------------------
+# wtm_ingress of the patched RTL under legal inputs, with enq_ready low for
+# at most four cycles in a row while enq_valid is high. ingress-holds is a
+# bounded run, ingress-holds-bad allows 40 cycles and must end in a
+# counterexample, and ingress-holds-prove runs PDR until the time limit.
+# None of them is part of ci.
+HOLDS_WORK        = $(FORMAL_WORK)/ingress_holds
+HOLDS_DEPTH      ?= 28
+HOLDS_BMC_LIMIT  ?= 1200
+HOLDS_PROVE_LIMIT ?= 1800
+
+.PHONY: ingress-holds ingress-holds-bad ingress-holds-prove
+
+ingress-holds: fix-rtl
+	HOLDS_DEPTH=$(HOLDS_DEPTH) HOLDS_LIMIT=$(HOLDS_BMC_LIMIT) \
+	  tests/formal/ingress_holds/ingress_holds.sh bmc $(FIX_RTL) $(HOLDS_WORK)/bmc
+
+ingress-holds-bad: fix-rtl
+	tests/formal/ingress_holds/ingress_holds.sh bad $(FIX_RTL) $(HOLDS_WORK)/bad
+
+ingress-holds-prove: fix-rtl
+	HOLDS_LIMIT=$(HOLDS_PROVE_LIMIT) tests/formal/ingress_holds/ingress_holds.sh prove $(FIX_RTL) $(HOLDS_WORK)/prove
