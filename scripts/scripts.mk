@@ -279,7 +279,7 @@ eco-chain-flop:
 
 eco-chain-flop-bad:
 	@mkdir -p $(SCRIPT_WORK)/eco_chain_flop_bad
-	python3 tests/cases/first_endpoint_eco.py flow/eco.tcl $(SCRIPT_WORK)/eco_chain_flop_bad/eco.tcl
+	python3 tests/cases/first_endpoint_rule.py flow/eco.tcl $(SCRIPT_WORK)/eco_chain_flop_bad/eco.tcl
 	$(MAKE) --no-print-directory eco-chain-flop ECO_SCRIPT=$(SCRIPT_WORK)/eco_chain_flop_bad/eco.tcl \
 	  ECO_CHAIN_WORK=$(SCRIPT_WORK)/eco_chain_flop_bad/work
 

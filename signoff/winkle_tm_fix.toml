@@ -273,7 +273,7 @@ release = true
 
 [[fault]]
 name    = "eco_first_endpoint_rule"
-build   = "python3 tests/cases/first_endpoint_eco.py flow/eco.tcl flow/eco.tcl"
+build   = "python3 tests/cases/first_endpoint_rule.py flow/eco.tcl flow/eco.tcl"
 command = "make eco-chain-flop-fix"
 says    = "changes what the ECO rule writes"
 needs   = ["build/flow/results/ihp-sg13g2/winkle_tm/fix/6_final.odb"]

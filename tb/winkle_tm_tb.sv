@@ -2453,6 +2453,31 @@ module winkle_tm_tb;
     check_context(flow.flow, "sequence after the runt bursts");
   endtask
 
+  // The framer is held and 64-byte frames fill the buffer to 8 free
+  // segments, then the framer is let go while specs arrive back to back.
+  // Any frame may find room or not in the meantime.
+  task automatic hold_backlog();
+    wait_drained(400000.0);
+    sink.hold    = 1'b1;
+    model.frozen = 1'b1;
+    while (SEGMENTS - model.used_segments > 8) begin
+      send_expect(plain_spec(model.used_segments % NUM_CLASSES, 64), 1'b0, VERDICT_ACCEPT, "backlog");
+    end
+    idle_core(100);
+  endtask
+
+  task automatic release_backlog(input frame_spec_t specs [$]);
+    verdict_t verdicts [$];
+    throttle           = 1'b0;
+    model.allow_either = 1'b1;
+    model.frozen       = 1'b0;
+    sink.hold          = 1'b0;
+    send_burst(specs, verdicts);
+    throttle = 1'b1;
+    wait_drained(400000.0);
+    model.allow_either = 1'b0;
+  endtask
+
   // backlog_release: the framer is held while 64-byte frames of all four
   // classes fill the buffer to 8 free segments, then released while 300
   // compressed IPv6 frames arrive back to back, so that the read-out pops
@@ -2462,7 +2487,6 @@ module winkle_tm_tb;
   task automatic run_backlog_release();
     flow_entry_t flow;
     frame_spec_t specs [$];
-    verdict_t    verdicts [$];
     int          length;
     int          tags;
 
@@ -2474,13 +2498,7 @@ module winkle_tm_tb;
     install(flow.flow, flow.template, 32'h0000_7000);
 
     for (int round = 0; round < 3; round++) begin
-      wait_drained(200000.0);
-      sink.hold    = 1'b1;
-      model.frozen = 1'b1;
-      while (SEGMENTS - model.used_segments > 8) begin
-        send_expect(plain_spec(model.used_segments % NUM_CLASSES, 64), 1'b0, VERDICT_ACCEPT, "backlog");
-      end
-      idle_core(100);
+      hold_backlog();
       specs.delete();
       for (int count = 0; count < 300; count++) begin
         tags   = 2;
@@ -2494,19 +2512,11 @@ module winkle_tm_tb;
         end
         specs.push_back(flow_spec(flow, tags, count % NUM_CLASSES, length));
       end
-      throttle           = 1'b0;
-      model.allow_either = 1'b1;
-      model.frozen       = 1'b0;
-      sink.hold          = 1'b0;
-      send_burst(specs, verdicts);
-      throttle = 1'b1;
-      wait_drained(400000.0);
-      model.allow_either = 1'b0;
+      release_backlog(specs);
     end
     check_counters("after the backlog releases");
     check_context(flow.flow, "sequence after the backlog releases");
   endtask
-
 
   // full_stream: the framer is held while 64-byte frames fill the buffer to
   // 8 free segments, then released while 1,500 frames arrive back to back,
@@ -2518,7 +2528,6 @@ module winkle_tm_tb;
   task automatic run_full_stream();
     flow_entry_t flows [$];
     frame_spec_t specs [$];
-    verdict_t    verdicts [$];
     int          pick;
 
     power_up();
@@ -2531,14 +2540,7 @@ module winkle_tm_tb;
     end
 
     for (int round = 0; round < 2; round++) begin
-      wait_drained(400000.0);
-      sink.hold    = 1'b1;
-      model.frozen = 1'b1;
-      while (SEGMENTS - model.used_segments > 8) begin
-        send_expect(plain_spec(model.used_segments % NUM_CLASSES, 64), 1'b0, VERDICT_ACCEPT, "fill");
-      end
-      idle_core(100);
-
+      hold_backlog();
       specs.delete();
       for (int count = 0; count < 1500; count++) begin
         pick = random.range(0, 99);
@@ -2554,14 +2556,7 @@ module winkle_tm_tb;
                                     random.range(65, 80)));
         end
       end
-      throttle           = 1'b0;
-      model.allow_either = 1'b1;
-      model.frozen       = 1'b0;
-      sink.hold          = 1'b0;
-      send_burst(specs, verdicts);
-      throttle = 1'b1;
-      wait_drained(400000.0);
-      model.allow_either = 1'b0;
+      release_backlog(specs);
     end
     check_counters("after the full streams");
     foreach (flows[index]) begin
