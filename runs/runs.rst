@@ -24,13 +24,14 @@ r10    5eab668 + eco/rtl.patch     functional ECO     +0.484      0           +0
 r11    5eab668 (+ patch), d0a92e0  fresh rebuild      +0.484      0           +0.045 (fast)    0         0 deck      1,076,458
 r12    5eab668 + patch, c06ead5    release 1.1 run    +0.484      0           +0.045 (fast)    0         0 deck      1,076,458
 r13    5eab668 + patch, 3c455ba    checks on r12      n/a         n/a         n/a              n/a       n/a         n/a (layout of r12)
+r14    5eab668 + patch, a25e7e5    checks on r12      n/a         n/a         n/a              n/a       n/a         n/a (layout of r12)
 =====  ==========================  =================  ==========  ==========  ===============  ========  ==========  ====================
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst, r03_first_full_pass.rst,
 r04_first_signoff.rst, r05_balanced_tree.rst, r06_eco_signoff.rst,
 r07_register_names.rst, r08_correlated_tree.rst, r09_fresh_rebuild.rst,
 r10_functional_eco.rst, r11_new_machine.rst, r12_release_1_1.rst,
-r13_checks_and_probes.rst. Run 08
+r13_checks_and_probes.rst, r14_probes_and_formal.rst. Run 08
 was built from a fresh clone with an empty build folder and was release
 1.0. Run 12 is release 1.1, the functional ECO of run 08, and rows r11 and
 r12 give the figures of the ECO layout. Run 11 also rebuilt run 08. Run 05's setup
