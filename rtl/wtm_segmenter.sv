@@ -193,8 +193,7 @@ module wtm_segmenter
   // Frame end
   // --------------------------------------------------------------------------
 
-  // Unused claims, negative when a dropped frame wrote past its claims. Both
-  // candidates are formed before the take is known.
+  // Unused claims. Both candidates are formed before the take is known.
   logic [5:0] unused_without_take;
   logic [5:0] unused_with_take;
   logic [5:0] unused;

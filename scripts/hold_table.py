@@ -17,7 +17,6 @@ STAGE_LABELS = {
     "global_route": "Global route",
     "routed": "Detailed route and fill",
     "eco": "ECO",
-    "fix": "Functional ECO",
 }
 
 CLASS_LABELS = [

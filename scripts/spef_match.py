@@ -79,25 +79,13 @@ def check_signoff(arguments):
     parasitics = arguments.signoff / "parasitics"
     try:
         inputs = json.loads(report.read_text())["inputs"]
-        found = {name: value for name, value in inputs.items() if name.endswith(".odb")}
+        found = [value for name, value in inputs.items() if name.endswith(".odb")]
     except (OSError, ValueError, KeyError, AttributeError) as error:
         print(f"MISS  {report} gives no inputs ({error})")
         return 1
-
-    # A run with a [frozen] section also names the database it compares
-    # with. The layout is then the input that sign-off copied into its
-    # layout folder and extracted.
-    if len(found) > 1:
-        copy = arguments.signoff / "layout" / "final.odb"
-        if not copy.is_file():
-            print(f"MISS  {report} names {len(found)} databases, and {copy} does not exist")
-            return 1
-        copied = database_sum(copy)
-        found = {value: value for value in found.values() if value == copied}
     if len(found) != 1:
         print(f"MISS  {report} names {len(found)} databases, not one")
         return 1
-    found = list(found.values())
     if found[0] != total:
         print(f"MISS  {parasitics} was extracted from {found[0]}, not from {arguments.database} ({total})")
         return 1

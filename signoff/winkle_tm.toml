@@ -182,6 +182,19 @@ output_ns = [0.0, 16.0]
 load_ff   = 10
 
 # ----------------------------------------------------------------------------
+# Workload power, typical corner
+# ----------------------------------------------------------------------------
+# Power budget of the block from release 1.2 on
+[[goal]]
+figure = "power_mw"
+max    = 64
+
+# 63% of the clock power of release 1.1
+[[goal]]
+figure = "clock_power_mw"
+max    = 35
+
+# ----------------------------------------------------------------------------
 # Faults of the own layout checks
 # ----------------------------------------------------------------------------
 # Each damages the routed layout or its netlist in place, and the own check
@@ -219,10 +232,69 @@ says    = "MISS  signal wire of keepout_intruder_net Metal2"
 needs   = ["build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb"]
 release = true
 
+# The skew, hold-budget and extraction-checksum checks, and both chain-flop
+# checks. The skew and hold-budget checks read the stage databases that the
+# hold-buffer count compares. The checksum fault runs the flow's half of
+# make spef-match: the other half reads the sign-off run's own output, which
+# a copy made during a run does not hold.
+[[fault]]
+name    = "late_port_register"
+build   = "SKEW_ODB=build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb BAD_ODB=build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb openroad -no_init -no_splash -threads 2 -exit tests/cases/late_port_register.tcl"
+command = "make skew"
+says    = "MISS  pclk port register u_apb_bridge.apb_pready"
+needs   = ["build/flow/results/ihp-sg13g2/winkle_tm/base/2_floorplan.odb", "build/flow/results/ihp-sg13g2/winkle_tm/base/4_cts.odb", "build/flow/results/ihp-sg13g2/winkle_tm/base/5_1_grt.odb",
+           "build/flow/results/ihp-sg13g2/winkle_tm/base/6_final.odb", "build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb",
+           "build/flow/logs/ihp-sg13g2/winkle_tm/base/4_1_cts.log", "build/flow/logs/ihp-sg13g2/winkle_tm/base/5_1_grt.log"]
+release = true
+
+[[fault]]
+name    = "excess_hold_repair"
+build   = "HOLD_ODB=build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb BAD_ODB=build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb openroad -no_init -no_splash -threads 2 -exit tests/cases/excess_hold_repair.tcl"
+command = "make hold-budget"
+says    = "MISS  hold-buffer area"
+needs   = ["build/flow/results/ihp-sg13g2/winkle_tm/base/2_floorplan.odb", "build/flow/results/ihp-sg13g2/winkle_tm/base/4_cts.odb", "build/flow/results/ihp-sg13g2/winkle_tm/base/5_1_grt.odb",
+           "build/flow/results/ihp-sg13g2/winkle_tm/base/6_final.odb", "build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb",
+           "build/flow/logs/ihp-sg13g2/winkle_tm/base/4_1_cts.log", "build/flow/logs/ihp-sg13g2/winkle_tm/base/5_1_grt.log"]
+release = true
+
+[[fault]]
+name    = "moved_cell"
+build   = "SPEF_ODB=build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb BAD_ODB=build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb openroad -no_init -no_splash -threads 2 -exit tests/cases/moved_cell.tcl"
+command = "python3 scripts/spef_match.py check --database build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.spef build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final_slow.spef build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final_fast.spef"
+says    = "was extracted from"
+needs   = ["build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb", "build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.spef", "build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final_slow.spef",
+           "build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final_fast.spef"]
+release = true
+
+[[fault]]
+name    = "first_endpoint_rule"
+build   = "python3 tests/cases/first_endpoint_rule.py constraints/shift.sdc constraints/shift.sdc"
+command = "make chain-flop"
+says    = "STA-2200"
+needs   = ["build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb"]
+release = true
+
+[[fault]]
+name    = "eco_first_endpoint_rule"
+build   = "python3 tests/cases/first_endpoint_rule.py flow/eco.tcl flow/eco.tcl"
+command = "make eco-chain-flop"
+says    = "changes what the ECO rule writes"
+needs   = ["build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb"]
+release = true
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# The committed views in handoff/ are those of the functional ECO, which
-# signoff/winkle_tm_fix.toml compares with the ones make handoff-fix
-# builds. make handoff still builds this layout's views into build/handoff,
-# where check-views tests them.
+# Built by make handoff from the ECO layout and its extraction. The
+# committed copies in handoff/ must equal them.
+[[rebuilt]]
+committed = "handoff/*.lef"
+built     = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built     = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built     = "build/handoff/*.sdc"

@@ -52,19 +52,19 @@ claim-holders-bad:
 # ----------------------------------------------------------------------------
 # Stage-A holds of the parser in the bench (mutant 104)
 # ----------------------------------------------------------------------------
-# A measurement, not a proof: the runs of the bench on the patched RTL
-# with probes bound in (tests/probes/parser_stalls.sh). parser-stalls-bad
+# A measurement, not a proof: the runs of the bench on the RTL with
+# probes bound in (tests/probes/parser_stalls.sh). parser-stalls-bad
 # holds stage B at the last beats of long frames and must report exposed
 # holds.
 PROBE_WORK = build/probes/parser_stalls
 
 .PHONY: parser-stalls parser-stalls-bad
 
-parser-stalls: fix-rtl
-	tests/probes/parser_stalls.sh $(FIX_WORK)/design.json $(PROBE_WORK)
+parser-stalls:
+	tests/probes/parser_stalls.sh design.json $(PROBE_WORK)
 
-parser-stalls-bad: fix-rtl
-	@if tests/probes/parser_stalls.sh $(FIX_WORK)/design.json $(PROBE_WORK)_bad --force-stall \
+parser-stalls-bad:
+	@if tests/probes/parser_stalls.sh design.json $(PROBE_WORK)_bad --force-stall \
 	    > $(PROBE_WORK)_bad.log 2>&1; then \
 	  echo "parser-stalls-bad: forced stalls gave no exposed hold"; exit 1; \
 	fi
@@ -75,10 +75,10 @@ parser-stalls-bad: fix-rtl
 # ----------------------------------------------------------------------------
 # Exposed stage-A holds of the ingress unit (mutant 104)
 # ----------------------------------------------------------------------------
-# wtm_ingress of the patched RTL under legal inputs, with enq_ready low for
-# at most four cycles in a row while enq_valid is high. ingress-holds is a
-# bounded run, ingress-holds-bad allows 40 cycles and must end in a
-# counterexample, and ingress-holds-prove runs PDR until the time limit.
+# wtm_ingress under legal inputs, with enq_ready low for at most four
+# cycles in a row while enq_valid is high. ingress-holds is a bounded run,
+# ingress-holds-bad allows 40 cycles and must end in a counterexample, and
+# ingress-holds-prove runs PDR until the time limit.
 # None of them is part of ci.
 HOLDS_WORK        = $(FORMAL_WORK)/ingress_holds
 HOLDS_DEPTH      ?= 28
@@ -87,12 +87,12 @@ HOLDS_PROVE_LIMIT ?= 1800
 
 .PHONY: ingress-holds ingress-holds-bad ingress-holds-prove
 
-ingress-holds: fix-rtl
+ingress-holds:
 	HOLDS_DEPTH=$(HOLDS_DEPTH) HOLDS_LIMIT=$(HOLDS_BMC_LIMIT) \
-	  tests/formal/ingress_holds/ingress_holds.sh bmc $(FIX_RTL) $(HOLDS_WORK)/bmc
+	  tests/formal/ingress_holds/ingress_holds.sh bmc rtl $(HOLDS_WORK)/bmc
 
-ingress-holds-bad: fix-rtl
-	tests/formal/ingress_holds/ingress_holds.sh bad $(FIX_RTL) $(HOLDS_WORK)/bad
+ingress-holds-bad:
+	tests/formal/ingress_holds/ingress_holds.sh bad rtl $(HOLDS_WORK)/bad
 
-ingress-holds-prove: fix-rtl
-	HOLDS_LIMIT=$(HOLDS_PROVE_LIMIT) tests/formal/ingress_holds/ingress_holds.sh prove $(FIX_RTL) $(HOLDS_WORK)/prove
+ingress-holds-prove:
+	HOLDS_LIMIT=$(HOLDS_PROVE_LIMIT) tests/formal/ingress_holds/ingress_holds.sh prove rtl $(HOLDS_WORK)/prove

@@ -26,7 +26,7 @@ depth=${HOLDS_DEPTH:-28}
 for tool in sby yosys yosys-abc yices-smt2 perl timeout; do
   command -v $tool >/dev/null || fail "$tool is not installed"
 done
-[ -f "$rtl/wtm_ingress.sv" ] || fail "no patched RTL in $rtl"
+[ -f "$rtl/wtm_ingress.sv" ] || fail "no wtm_ingress.sv in $rtl"
 
 # ----------------------------------------------------------------------------
 # Formal copy of the RTL

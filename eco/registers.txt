@@ -1,1 +1,0 @@
-u_ingress.admission.claims_open
