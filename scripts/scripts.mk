@@ -289,3 +289,79 @@ eco-chain-flop-bad:
 .PHONY: layout-picture
 layout-picture:
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(LAYOUT_RESULTS)/6_final.gds runs/layout.png
+
+# ----------------------------------------------------------------------------
+# Clock power
+# ----------------------------------------------------------------------------
+# POWER_SIGNOFF is a sign-off output folder with the power check, and
+# POWER_ODB the database that run judged. The tree-stage estimate reads the
+# gate duties of flow/gate_duty.tsv, measured on release 1.1.
+POWER_SIGNOFF       ?= $(SIGNOFF_OUT)
+POWER_ODB           ?= $(LAYOUT_RESULTS)/6_final.odb
+POWER_RUN           ?= the layout of commit $(RUN_COMMIT) and its sign-off power run
+POWER_DOC           ?= $(SCRIPT_REPORTS)/clock_power.rst
+GATE_DUTY           ?= $(SCRIPT_REPORTS)/gate_duty.tsv
+STAGE_ODB           ?= $(FLOW_RESULTS)/4_cts.odb
+STAGE_SDC           ?= $(FLOW_RESULTS)/4_cts.sdc
+STAGE_REPORT        ?= $(SCRIPT_REPORTS)/clock_power_stage.txt
+
+.PHONY: clock-power clock-power-bad clock-power-total-bad clock-power-stage clock-power-stage-bad
+
+clock-power:
+	python3 scripts/clock_power.py --signoff $(POWER_SIGNOFF) --database $(POWER_ODB) --run "$(POWER_RUN)" \
+	  --rst $(POWER_DOC) --tsv $(SCRIPT_REPORTS)/clock_power.tsv --gate-duty $(GATE_DUTY) \
+	  --work $(SCRIPT_WORK)/clock_power --threads $(SCRIPT_THREADS)
+
+# A clock AND gate planted in one clock net of a copy of the layout
+clock-power-bad:
+	@mkdir -p $(SCRIPT_WORK)/clock_power_bad
+	@rm -f $(SCRIPT_WORK)/clock_power_bad/clock_power_unknown.odb
+	POWER_ODB=$(POWER_ODB) BAD_ODB=$(SCRIPT_WORK)/clock_power_bad/clock_power_unknown.odb \
+	  $(OPENROAD_SCRIPT) tests/cases/clock_power_unknown.tcl
+	@if python3 scripts/clock_power.py --signoff $(POWER_SIGNOFF) \
+	      --database $(SCRIPT_WORK)/clock_power_bad/clock_power_unknown.odb --run "a planted clock AND gate" \
+	      --rst $(SCRIPT_WORK)/clock_power_bad/clock_power.rst --tsv $(SCRIPT_WORK)/clock_power_bad/clock_power.tsv \
+	      --gate-duty $(SCRIPT_WORK)/clock_power_bad/gate_duty.tsv --work $(SCRIPT_WORK)/clock_power_bad/work \
+	      --threads $(SCRIPT_THREADS) > $(SCRIPT_WORK)/clock_power_bad/log 2>&1; then \
+	  echo "clock-power-bad: the breakdown classified a planted AND gate"; exit 1; \
+	elif grep -q "cannot classify the clock network" $(SCRIPT_WORK)/clock_power_bad/log; then \
+	  echo "clock-power-bad: rejected, as it must be"; \
+	else \
+	  echo "clock-power-bad: failed without the expected message, see $(SCRIPT_WORK)/clock_power_bad/log"; exit 1; \
+	fi
+
+# A copy of the sign-off run with power_mw raised by 2%
+clock-power-total-bad:
+	@mkdir -p $(SCRIPT_WORK)/clock_power_total_bad
+	python3 tests/cases/clock_power_total.py $(POWER_SIGNOFF) $(SCRIPT_WORK)/clock_power_total_bad/signoff
+	@if python3 scripts/clock_power.py --signoff $(SCRIPT_WORK)/clock_power_total_bad/signoff --database $(POWER_ODB) \
+	      --run "a raised power_mw" --rst $(SCRIPT_WORK)/clock_power_total_bad/clock_power.rst \
+	      --tsv $(SCRIPT_WORK)/clock_power_total_bad/clock_power.tsv \
+	      --gate-duty $(SCRIPT_WORK)/clock_power_total_bad/gate_duty.tsv \
+	      --work $(SCRIPT_WORK)/clock_power_total_bad/work --threads $(SCRIPT_THREADS) \
+	      > $(SCRIPT_WORK)/clock_power_total_bad/log 2>&1; then \
+	  echo "clock-power-total-bad: the breakdown accepted a sum 2% off"; exit 1; \
+	elif grep -q "at most 1%" $(SCRIPT_WORK)/clock_power_total_bad/log; then \
+	  echo "clock-power-total-bad: rejected, as it must be"; \
+	else \
+	  echo "clock-power-total-bad: failed without the expected message, see $(SCRIPT_WORK)/clock_power_total_bad/log"; exit 1; \
+	fi
+
+clock-power-stage:
+	@mkdir -p $(dir $(STAGE_REPORT))
+	STAGE_ODB=$(STAGE_ODB) STAGE_SDC=$(STAGE_SDC) CLOCK_POWER_REPORT=$(STAGE_REPORT) \
+	  $(OPENROAD_SCRIPT) tests/cases/clock_power_stage_session.tcl
+
+# A gate table with one gate left out
+clock-power-stage-bad:
+	@mkdir -p $(SCRIPT_WORK)/clock_power_stage_bad
+	python3 tests/cases/clock_power_missing_gate.py flow/gate_duty.tsv $(SCRIPT_WORK)/clock_power_stage_bad/gate_duty.tsv
+	@if STAGE_ODB=$(STAGE_ODB) STAGE_SDC=$(STAGE_SDC) CLOCK_POWER_DUTY=$(SCRIPT_WORK)/clock_power_stage_bad/gate_duty.tsv \
+	      CLOCK_POWER_REPORT=$(SCRIPT_WORK)/clock_power_stage_bad/report.txt \
+	      $(OPENROAD_SCRIPT) tests/cases/clock_power_stage_session.tcl > $(SCRIPT_WORK)/clock_power_stage_bad/log 2>&1; then \
+	  echo "clock-power-stage-bad: the estimate ran without a gate's duty"; exit 1; \
+	elif grep -q "clock gates are not in" $(SCRIPT_WORK)/clock_power_stage_bad/log; then \
+	  echo "clock-power-stage-bad: rejected, as it must be"; \
+	else \
+	  echo "clock-power-stage-bad: failed without the expected message, see $(SCRIPT_WORK)/clock_power_stage_bad/log"; exit 1; \
+	fi
