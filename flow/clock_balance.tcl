@@ -110,9 +110,65 @@ proc need {key} {
 }
 
 # ----------------------------------------------------------------------------
+# Late branches
+# ----------------------------------------------------------------------------
+# The target is set by the latest register, and every register earlier
+# than the window below it is padded. On the trial trees a few late
+# branches, about 1% of the registers, sat 0.2 ns beyond the rest behind
+# overloaded tree buffers, so nearly every other register would have been
+# padded. The two buffers above each register later than the 99th
+# percentile are upsized instead, a step per round.
+set_propagated_clock [all_clocks]
+set upsize {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+if {![info exists tail_rounds]} {
+  set tail_rounds 3
+}
+for {set round 1} {$round <= $tail_rounds} {incr round} {
+  clock_estimate
+  set sized {}
+  foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set times [lsort -real [lmap {pin corners} $pins {dict get $corners slow}]]
+    if {[llength $times] < 100} {
+      continue
+    }
+    set bound [lindex $times [expr {int(0.99 * [llength $times])}]]
+    dict for {pin corners} $pins {
+      if {[dict get $corners slow] <= $bound} {
+        continue
+      }
+      set net   [[sta::sta_to_db_pin $pin] getNet]
+      set found 0
+      while {$found < 2} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+          break
+        }
+        set input [clock_input $driver]
+        if {$input eq "" || [$input getNet] eq "NULL" || [llength [[$input getNet] getBTerms]]} {
+          break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_buf_* $master] && ![$driver isDoNotTouch]} {
+          incr found
+          if {[dict exists $upsize $master] && [lsearch $sized $driver] < 0} {
+            $driver swapMaster [[ord::get_db] findMaster [dict get $upsize $master]]
+            lappend sized $driver
+          }
+        }
+        set net [$input getNet]
+      }
+    }
+  }
+  utl::info FLW 985 "Late branch round $round: [llength $sized] clock buffers upsized."
+  if {![llength $sized]} {
+    break
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
-set_propagated_clock [all_clocks]
 set targets [dict create]
 
 for {set round 1} {$round <= $balance_rounds} {incr round} {

@@ -6,18 +6,23 @@
 # a gate that clocks a hundred registers spread over the die ends up to a
 # nanosecond later than a gate with eight. Every gate with more than four
 # registers, or with registers more than 50 um apart, is therefore copied,
-# each copy with the same enable and test enable, so that one gate clocks
-# at most four registers that lie close together. The tree then reaches
-# every gated register through one gate and one short net, which the gate
-# drives itself (-clk_nets). With six loads, 78 clock pins came out at up to
-# 170 ps of slew at the typical corner, over the 150 ps limit.
-
+# each copy with the same enable and test enable and placed at the centre
+# of its registers, so that one gate clocks at most four registers that lie
+# close together. The tree then reaches every gated register through one
+# gate and one short net, which the gate drives itself (-clk_nets). With
+# six loads, 78 clock pins came out at up to 170 ps of slew at the typical
+# corner, over the 150 ps limit.
+#
+# Copies for 64 registers within 150 um, each with a leaf buffer for every
+# eight registers, were tried at the tree stage (runs/r15_clock_power.rst).
+# They left 935 gates where this gives 2,413, but needed 1,642 leaf
+# buffers, padding on 1,172 branches and 0.3 ns more insertion delay, since
+# every gated register then sat two cells behind the tree.
 set block     [ord::get_db_block]
 set gate_load 4
 
 # Halves a set of sinks across its longer side until each part holds at
-# most gate_load sinks within a 50 um square, which keeps every part
-# compact.
+# most gate_load sinks within a 50 um square.
 set ::gate_load $gate_load
 set ::gate_span [expr {round(50.0 * [$block getDbUnitsPerMicron])}]
 
@@ -31,11 +36,7 @@ proc split_sinks {sinks} {
     return [list $sinks]
   }
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
-  if {[llength $sinks] > $::gate_load} {
-    set cut [expr {$::gate_load * (([llength $sinks] + $::gate_load - 1) / $::gate_load / 2)}]
-  } else {
-    set cut [expr {[llength $sinks] / 2}]
-  }
+  set cut    [expr {[llength $sinks] / 2}]
   return [concat [split_sinks [lrange $sorted 0 $cut-1]] [split_sinks [lrange $sorted $cut end]]]
 }
 
@@ -49,6 +50,7 @@ foreach inst [$block getInsts] {
 set copies 0
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
+  $gated_net setSigType CLOCK
   set sinks {}
   foreach iterm [$gated_net getITerms] {
     if {[$iterm getInst] ne $gate} {
@@ -56,20 +58,17 @@ foreach gate $gates {
       lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
     }
   }
-  set groups [split_sinks $sinks]
-  if {[llength $groups] == 1} {
-    continue
-  }
 
   set master [$gate getMaster]
   set part   0
-  foreach group $groups {
+  foreach group [split_sinks $sinks] {
     if {$part == 0} {
       set copy $gate
       set net  $gated_net
     } else {
       set copy [odb::dbInst_create $block $master "[$gate getName]_copy$part"]
       set net  [odb::dbNet_create $block "[$gated_net getName]_copy$part"]
+      $net setSigType CLOCK
       foreach pin {CLK GATE SCE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }

@@ -91,13 +91,22 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/report_place.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 # Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters
-# hold at most eight sinks. Trunk buffers every 300 um gave 1.9 ns of
-# insertion on clk_core and 0.5 ns of spread on clk_modem at placement,
+# hold at most eight sinks. The tree builder picks its largest buffer
+# unless told otherwise, and release 1.1 ended with 1,814 copies of
+# sg13g2_buf_16 as leaf and branch buffers, the largest part of its clock
+# power (runs/power_breakdown_1_1.rst). Leaf clusters now get
+# sg13g2_buf_2, branches sg13g2_buf_8 and the root sg13g2_buf_16. Clock
+# gates count as macro sinks to the builder and are clustered like
+# registers. Trunk buffers every 300 um gave 1.9 ns of insertion on
+# clk_core and 0.5 ns of spread on clk_modem at placement in release 1.1,
 # against 2.1 ns and 0.7 ns at 200 um and 2.8 ns at 100 um. Only the root
 # nets get a tree: each copied clock gate drives its few registers itself
 # (clone_clock_gates.tcl).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -sink_clustering_size 8 -distance_between_buffers 300 \
+                                -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+                                -macro_clustering_size 8 -macro_clustering_max_diameter 50 \
+                                -distance_between_buffers 300 -root_buf sg13g2_buf_16 \
+                                -buf_list {sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_2 \
                                 -clk_nets {clk_core clk_modem pclk}
 
 # Timing is repaired in the hook, once the macro branches are hung and the

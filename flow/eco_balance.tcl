@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
   }
 }
 proc clock_estimate {} {}
-set ::balance_settings {balance_window 0.30e-9 balance_rounds 1 balance_share 1.0 balance_prefix eco_balance}
+set ::balance_settings {balance_window 0.30e-9 balance_rounds 1 balance_share 1.0 balance_prefix eco_balance tail_rounds 0}
 source $::env(FLOW_DIR)/clock_balance.tcl
 
 set shifts [dict create]
@@ -58,7 +58,7 @@ rename all_clocks sta_all_clocks
 proc all_clocks {} {
   return [get_clocks clk_modem]
 }
-set ::balance_settings {balance_window 0.20e-9 balance_rounds 1 balance_share 1.0 balance_prefix eco_modem}
+set ::balance_settings {balance_window 0.20e-9 balance_rounds 1 balance_share 1.0 balance_prefix eco_modem tail_rounds 0}
 source $::env(FLOW_DIR)/clock_balance.tcl
 rename all_clocks {}
 rename sta_all_clocks all_clocks

@@ -21,12 +21,9 @@ write_spef $::env(RESULTS_DIR)/6_0_eco_typ.spef
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $::env(RESULTS_DIR)/6_0_eco_slow.spef
 
-# adjust_rc scales the extracted values, not the last adjusted ones, so the
-# fast copy holds 0.786 of the typical capacitance where sign-off takes
-# 0.88. The released layout was repaired on this copy, and the factor is
-# kept so that make rebuilds that layout. Sign-off meets hold at the fast
-# corner with its own scaling.
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+# adjust_rc scales the extracted values, not the last adjusted ones, so
+# the fast copy takes 0.88 itself, as sign-off does.
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
 write_spef $::env(RESULTS_DIR)/6_0_eco_fast.spef
 file delete [[ord::get_db_block] getName].totCap
 
