@@ -494,55 +494,98 @@ SDC, shift             winkle_tm_shift.sdc               yes        Mode shift c
 9.2 Timing models
 -----------------
 
-Each Liberty model describes the block at one corner in mode ``func``. Its
-arcs count from the block's pins, so the insertion delay of section 2.2 is
-inside them, and the chip times the model from its clock pins with its own
-clock tree in front of them. The SRAM views behind the fast model are the
-kit's at -55 C, the nearest that the kit has.
+Each corner has two Liberty models of the block in mode ``func``. The
+maximum model holds the late arrivals of the outputs and the minimum model
+their early arrivals, and the chip reads the two as the maximum and minimum
+library of the corner. Both carry the same setup and hold values, the same
+pins and the same clock insertion delays. The pairs are listed below.
 
-The arcs are first written by OpenSTA from the routed layout and are then
-fitted to the flat timing of the same layout. The flat timing has
-``sg13g2_buf_4`` driving every input and clock pin, 10 fF on every output
-and the specification's 5% derates, early and late, on every cell and net
-of the block. The early and late clock arrival of each boundary register
-thus enters the input arcs, and the arcs hold for the edge that
-``sg13g2_buf_4`` gives at each clock pin. The derates inside each kind of
-arc and those that the chip must still apply are listed below.
+======  ==================================  ==================================
+Corner  Maximum model (late arrivals)       Minimum model (early arrivals)
+======  ==================================  ==================================
+slow    winkle_tm_slow_1p08V_125C_max.lib   winkle_tm_slow_1p08V_125C_min.lib
+typ     winkle_tm_typ_1p20V_25C_max.lib     winkle_tm_typ_1p20V_25C_min.lib
+fast    winkle_tm_fast_1p32V_m40C_max.lib   winkle_tm_fast_1p32V_m40C_min.lib
+======  ==================================  ==================================
 
-==================  ===============================================  ==========================================
-Arc                 Inside the arc                                   Applied by the chip
-==================  ===============================================  ==========================================
-Input setup         Late data path and early clock path to the       Nothing. No cell-check derate may be set
-                    capturing register, each derated by 5%           on the model
-Input hold          Early data path and late clock path to the       Nothing. No cell-check derate may be set
-                    capturing register, each derated by 5%           on the model
-Clock-to-output     Nominal clock path, register and output path     5% early and late cell-delay derates on
-                                                                     the model's instance, as on any cell
-Clock tree path     Nominal insertion delay from an ideal edge       Nothing. The arcs inform the chip's clock
-                                                                     tree builder and enter no check
-==================  ===============================================  ==========================================
+The arcs count from the block's pins, so the insertion delay of section 2.2
+is inside them, and the chip times the model from its clock pins with its
+own clock tree in front of them. The SRAM views behind the fast models are
+the kit's at -55 C, the nearest that the kit has.
 
-The chip derates its own cells and nets as usual. A chip that derates the
-model's instance by another factor gets that factor on the block's output
-paths instead of the block's 5%.
+The arcs are first written by OpenSTA from the routed layout without
+derates and are then fitted to the flat timing of the same layout. The flat
+timing has ``sg13g2_buf_4`` driving every input and clock pin, 10 fF on
+every output and the specification's 5% derates, early and late, on every
+cell and net of the block. Every arc of both models carries these derates,
+and the chip applies none to the model's instance. The content of each arc
+is listed below.
 
-``make check-views`` times each model in a wrapper, with the port budgets
-and uncertainties of the specification, and compares every budgeted port's
-setup and hold slack with that of the flat layout, timed as sign-off times
-it and with sign-off's extraction. The specification allows a model to be
-optimistic by at most 20 ps. The check also fails a model that is more than
-1 ps pessimistic, because the fit leaves less than 0.11 ps, from the
-rounding of the Liberty values and of the compared slacks. The worst
-differences of the release 1.1 models against the ECO layout and its
-sign-off extraction (``make check-views-fix``) are given below.
+==================  ======================================================  ===============
+Arc                 Inside the arc                                          Model
+==================  ======================================================  ===============
+Input setup         Late data path and early clock path to the capturing    both, the same
+                    register
+Input hold          Early data path and late clock path to the capturing    both, the same
+                    register
+Clock-to-output     Late clock path, register and output path               maximum
+Clock-to-output     Early clock path, register and output path              minimum
+Clock tree path     Earliest insertion delay derated early, latest derated  both, the same
+                    late, from an ideal edge at the pin
+==================  ======================================================  ===============
 
-======  ==============  ===============  ======
-Corner  Worst optimism  Worst pessimism  Run
-======  ==============  ===============  ======
-slow    0.2 ps          0.1 ps           run 12
-typ     0.1 ps          0.1 ps           run 12
-fast    0.1 ps          0.1 ps           run 12
-======  ==============  ===============  ======
+One clock-to-output table cannot serve both arrivals. At 10 fF the late
+and early arrival of an output lie 48 ps (fast corner) to 267 ps (slow
+corner) apart, against the 20 ps that the specification allows a model to
+be optimistic, so each arrival has a model of its own. Nominal arcs with
+the chip's derates on the instance were not chosen, because a setup or
+hold value is the difference of a data path and a clock path that are
+derated in opposite directions, which a derate of the value as a whole
+does not give. The clock tree path arcs inform the chip's clock tree
+builder and enter no timing check in OpenSTA.
+
+The chip applies the models as below, here in OpenSTA for the slow corner
+and an instance named ``u_winkle_tm``. It derates its own cells and nets
+as usual.
+
+::
+
+    read_liberty -max winkle_tm_slow_1p08V_125C_max.lib
+    read_liberty -min winkle_tm_slow_1p08V_125C_min.lib
+    set_timing_derate -early -cell_delay -cell_check 1.0 [get_cells u_winkle_tm]
+    set_timing_derate -late  -cell_delay -cell_check 1.0 [get_cells u_winkle_tm]
+
+A tool that reads one model of a corner for both arrivals gets the late
+arrival for hold as well, which makes the hold slack of every output
+optimistic by up to 267 ps. A chip that leaves its own derates on the
+instance counts the block's variation twice, which is pessimistic in both
+checks.
+
+``make check-views`` times each corner's pair in a wrapper in the same way,
+with the port budgets and uncertainties of the specification, and compares
+every budgeted port's setup and hold slack with that of the flat layout,
+timed as sign-off times it. An input's slacks bound its setup and hold
+arcs, and an output's setup and hold slacks bound the late and the early
+arrival of its clock-to-output arc. In every one of these four arc classes
+a model may be at most 20 ps optimistic, the specification's bound, and at
+most 1 ps pessimistic, because the fit leaves less than 0.11 ps from the
+rounding of the Liberty values and of the compared slacks. A class with no
+compared slack fails the check, and so does a pair whose models differ
+anywhere but in their clock-to-output delays or whose early delays do not
+lie below the late ones.
+
+The worst differences of each class are given below, in ps, as optimism
+over pessimism. They were measured by ``make check-views`` on the ECO
+layout of release 1.1 with the flow's extraction, and not yet with
+sign-off's.
+
+======  ===========  ==========  ===========  ============
+Corner  Input setup  Input hold  Output late  Output early
+======  ===========  ==========  ===========  ============
+slow    0.1 / 0.1    0.1 / 0.1   0.1 / 0.1    0.1 / 0.0
+typ     0.1 / 0.0    0.1 / 0.1   0.0 / 0.1    0.1 / 0.1
+fast    0.1 / 0.1    0.1 / 0.0   0.1 / 0.1    0.1 / 0.1
+======  ===========  ==========  ===========  ============
 
 The resets are bounded by ``set_max_delay`` with the clock latency ignored,
 and in mode ``func`` the scan ports by ``set_max_delay`` alone. Their arcs

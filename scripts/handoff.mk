@@ -13,7 +13,8 @@ HANDOFF_ODB         = $(LAYOUT_RESULTS)/6_final.odb
 HANDOFF_SPEF        = $(LAYOUT_RESULTS)/6_final.spef
 HANDOFF_OPENROAD    = timeout 900 openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_STA         = timeout 900 sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
-HANDOFF_LIBS        = winkle_tm_slow_1p08V_125C.lib winkle_tm_typ_1p20V_25C.lib winkle_tm_fast_1p32V_m40C.lib
+HANDOFF_CORNERS     = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_LIBS        = $(foreach view,$(HANDOFF_CORNERS),winkle_tm_$(view)_max.lib winkle_tm_$(view)_min.lib)
 HANDOFF_SMALL       = winkle_tm.lef $(HANDOFF_LIBS) winkle_tm_func.sdc winkle_tm_shift.sdc
 
 .PHONY: handoff handoff-commit check-views check-views-bad view-reference view-compare
@@ -28,33 +29,37 @@ handoff:
 	  HANDOFF_NOTES=$(HANDOFF_NOTES) HANDOFF_TARGET=$(HANDOFF_TARGET) HANDOFF_SOURCE="$(HANDOFF_SOURCE)" VIEW_OPTIMISM=$(VIEW_OPTIMISM) VIEW_PESSIMISM=$(VIEW_PESSIMISM) \
 	  scripts/handoff/build_views.sh
 
-# Copies the small views over the committed ones, to be committed.
+# Copies the small views over the committed ones, to be committed. A
+# committed model that the build no longer writes is removed, since
+# sign-off compares every committed model with a built one.
 handoff-commit:
 	@for file in $(HANDOFF_SMALL); do \
 	  test -f $(HANDOFF_WORK)/$$file || { echo "handoff-commit: $(HANDOFF_WORK)/$$file does not exist"; exit 1; }; \
 	done
 	@mkdir -p handoff
+	rm -f $(filter-out $(addprefix handoff/,$(HANDOFF_LIBS)),$(wildcard handoff/*.lib))
 	cp $(addprefix $(HANDOFF_WORK)/,$(HANDOFF_SMALL)) handoff/
 
 # ----------------------------------------------------------------------------
 # Check of the views
 # ----------------------------------------------------------------------------
 # The specification lets a model read a port's slack worse than the flat
-# layout, and better by at most 20 ps.
+# layout, and better by at most 20 ps. Both bounds hold for every arc
+# class: input setup, input hold, and the late and the early arrival of
+# the clock-to-output arcs.
 #
-# The bound on pessimism follows from the fit of the arcs. Every setup,
-# hold and clock-to-output value is moved onto the flat timing at the
-# drivers, loads and derates of the hand-off constraints, so a model
-# differs from the flat layout only by what the fit leaves:
+# The bound on pessimism follows from the fit of the arcs. Every setup and
+# hold value and both clock-to-output tables of each arc, the late one in
+# the maximum model and the early one in the minimum model, are moved onto
+# the flat timing at the drivers, loads and derates of the hand-off
+# constraints, so a model differs from the flat layout only by what the
+# fit leaves:
 #   Liberty values carry 5 decimals, so each is rounded by up to 0.005 ps.
 #   The slack files carry 4 decimals, which puts up to 0.1 ps on the
 #   difference of two slacks.
 #   The fit reads the flow's typical extraction with the corner's scale in
 #   the header, as sign-off writes the extraction that this check reads,
 #   so the two files differ only in their date line.
-#   One clock-to-output table serves the late and the early arrival and is
-#   fitted to the late one. The early arrival can then only come later
-#   than the flat one, which makes hold optimistic and never pessimistic.
 # The sum stays below 0.11 ps and is rounded up to 1 ps. A model that is
 # more pessimistic than that was not fitted to this layout.
 VIEW_OPTIMISM      ?= 0.020
@@ -107,9 +112,10 @@ view-reference:
 	done; \
 	exit $$status
 
-# Every view's ports and the abstract's blockages, then each corner's model
-# in its wrapper against the flat layout. The slacks are compared only once
-# the ports agree.
+# Every view's ports, the pairing of each corner's maximum and minimum
+# model and the abstract's blockages, then each corner's pair in its
+# wrapper against the flat layout. The slacks are compared only once the
+# ports agree.
 view-compare:
 	@mkdir -p $(VIEW_CHECK)
 	python3 scripts/handoff/check_ports.py --netlist $(VIEW_NETLIST) --power-netlist $(VIEW_POWER_NETLIST) \
@@ -124,41 +130,56 @@ view-compare:
 	set -- $(VIEW_LIBS); \
 	for corner in slow typ fast; do \
 	  rm -f $(VIEW_CHECK)/model_$$corner.tsv; \
-	  CHECK_CORNER=$$corner CHECK_MODEL=$$1 CHECK_WRAPPER=$(VIEW_CHECK)/winkle_tm_wrapper.v \
+	  CHECK_CORNER=$$corner CHECK_MODEL_MAX=$$1 CHECK_MODEL_MIN=$$2 CHECK_WRAPPER=$(VIEW_CHECK)/winkle_tm_wrapper.v \
 	    HANDOFF_SDC=$(VIEW_FUNC_SDC) CHECK_REFERENCE=$(VIEW_FLAT)/$$corner.tsv \
 	    CHECK_SLACKS=$(VIEW_CHECK)/model_$$corner.tsv \
 	    $(HANDOFF_STA) scripts/handoff/model_slack.tcl > $(VIEW_CHECK)/model_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(model_slack|ERROR)' $(VIEW_CHECK)/model_$$corner.log || status=1; \
 	  python3 scripts/handoff/compare_slack.py --corner $$corner --flat $(VIEW_FLAT)/$$corner.tsv \
 	    --model $(VIEW_CHECK)/model_$$corner.tsv --optimism $(VIEW_OPTIMISM) --pessimism $(VIEW_PESSIMISM) || status=1; \
-	  shift; \
+	  shift 2; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "check-views: failed"; exit 1; fi; \
-	echo "check-views: ports agree and no model is more than $(VIEW_OPTIMISM) ns optimistic or $(VIEW_PESSIMISM) ns pessimistic"
+	echo "check-views: ports agree and no arc class of any model is more than $(VIEW_OPTIMISM) ns optimistic or $(VIEW_PESSIMISM) ns pessimistic"
 
 # ----------------------------------------------------------------------------
 # Bad views
 # ----------------------------------------------------------------------------
-# Each case damages a copy of one view, and view-compare must fail on it
-# with the miss that the damage causes. check-views-bad passes only when
-# every case is rejected so. The flat slacks are timed once for all cases.
+# Each case damages a copy of one view, or of both models of one corner
+# where a wrong fit would give both the same error, and view-compare must
+# fail on it with the miss that the damage causes. check-views-bad passes
+# only when every case is rejected so. The flat slacks are timed once for
+# all cases.
 VIEW_BAD = $(HANDOFF_WORK)/bad
 
 check-views-bad:
 	@rm -rf $(VIEW_BAD)
 	@$(MAKE) --no-print-directory view-reference VIEW_FLAT=$(VIEW_BAD)/flat
-	@set -- $(VIEW_LIBS); slow=$$1; typ=$$2; fast=$$3; \
+	@set -- $(VIEW_LIBS); slow_max=$$1; slow_min=$$2; typ_max=$$3; typ_min=$$4; fast_max=$$5; fast_min=$$6; \
+	bad() { echo $(VIEW_BAD)/$$1/$$(basename $$2); }; \
 	python3 tests/cases/view_rename_port.py $(VIEW_LEF) $(VIEW_BAD)/rename_port/winkle_tm.lef && \
 	python3 tests/cases/view_block_keepout.py $(VIEW_LEF) $(VIEW_BAD)/block_keepout/winkle_tm.lef && \
-	python3 tests/cases/view_flip_direction.py $$typ $(VIEW_BAD)/flip_direction/$$(basename $$typ) && \
-	python3 tests/cases/view_slow_arc.py $$slow $(VIEW_BAD)/slow_arc/$$(basename $$slow) && \
-	python3 tests/cases/view_early_hold.py $$fast $(VIEW_BAD)/early_hold/$$(basename $$fast) || exit 1; \
+	python3 tests/cases/view_flip_direction.py $$typ_max $$(bad flip_direction $$typ_max) && \
+	python3 tests/cases/view_early_hold.py $$slow_max $$(bad lone_hold $$slow_max) && \
+	python3 tests/cases/view_early_hold.py --check setup $$slow_max $$(bad early_setup $$slow_max) && \
+	python3 tests/cases/view_early_hold.py --check setup $$slow_min $$(bad early_setup $$slow_min) && \
+	python3 tests/cases/view_early_hold.py $$fast_max $$(bad early_hold $$fast_max) && \
+	python3 tests/cases/view_early_hold.py $$fast_min $$(bad early_hold $$fast_min) && \
+	python3 tests/cases/view_slow_arc.py $$slow_max $$(bad slow_arc $$slow_max) && \
+	python3 tests/cases/view_fast_output.py $$slow_max $$(bad fast_output $$slow_max) && \
+	python3 tests/cases/view_slow_arc.py --delay 0.050 $$fast_min $$(bad late_early_output $$fast_min) && \
+	python3 tests/cases/view_slow_arc.py --delay 0.500 $$slow_min $$(bad crossed_output $$slow_min) || exit 1; \
 	status=0; \
 	for entry in "rename_port|VIEW_LEF=$(VIEW_BAD)/rename_port/winkle_tm.lef|^MISS  winkle_tm.lef lacks the port fr_ready" \
 	             "block_keepout|VIEW_LEF=$(VIEW_BAD)/block_keepout/winkle_tm.lef|^MISS  winkle_tm.lef blocks Metal1 over the keep-out" \
-	             "flip_direction|VIEW_LIBS=$$slow $(VIEW_BAD)/flip_direction/$$(basename $$typ) $$fast|^MISS  sw_tready is input in" \
-	             "slow_arc|VIEW_LIBS=$(VIEW_BAD)/slow_arc/$$(basename $$slow) $$typ $$fast|^MISS  fr_valid setup: slack" \
-	             "early_hold|VIEW_LIBS=$$slow $$typ $(VIEW_BAD)/early_hold/$$(basename $$fast)|^MISS  sw_tvalid hold: slack .* optimistic"; do \
+	             "flip_direction|VIEW_LIBS=$$slow_max $$slow_min $$(bad flip_direction $$typ_max) $$typ_min $$fast_max $$fast_min|^MISS  sw_tready is input in" \
+	             "lone_hold|VIEW_LIBS=$$(bad lone_hold $$slow_max) $$slow_min $$typ_max $$typ_min $$fast_max $$fast_min|^MISS  .* differ in line .* (pin sw_tvalid)" \
+	             "early_setup|VIEW_LIBS=$$(bad early_setup $$slow_max) $$(bad early_setup $$slow_min) $$typ_max $$typ_min $$fast_max $$fast_min|^MISS  sw_tvalid setup: slack .* optimistic" \
+	             "early_hold|VIEW_LIBS=$$slow_max $$slow_min $$typ_max $$typ_min $$(bad early_hold $$fast_max) $$(bad early_hold $$fast_min)|^MISS  sw_tvalid hold: slack .* optimistic" \
+	             "slow_arc|VIEW_LIBS=$$(bad slow_arc $$slow_max) $$slow_min $$typ_max $$typ_min $$fast_max $$fast_min|^MISS  fr_valid setup, clock-to-output late: slack .* pessimistic" \
+	             "fast_output|VIEW_LIBS=$$(bad fast_output $$slow_max) $$slow_min $$typ_max $$typ_min $$fast_max $$fast_min|^MISS  fr_valid setup, clock-to-output late: slack .* optimistic" \
+	             "late_early_output|VIEW_LIBS=$$slow_max $$slow_min $$typ_max $$typ_min $$fast_max $$(bad late_early_output $$fast_min)|^MISS  fr_valid hold, clock-to-output early: slack .* optimistic" \
+	             "crossed_output|VIEW_LIBS=$$slow_max $$(bad crossed_output $$slow_min) $$typ_max $$typ_min $$fast_max $$fast_min|^MISS  fr_valid: the cell_rise delays of .* do not lie below"; do \
 	  name=$${entry%%|*}; rest=$${entry#*|}; setting=$${rest%%|*}; pattern=$${rest#*|}; \
 	  log=$(VIEW_BAD)/$$name.log; \
 	  if $(MAKE) --no-print-directory view-compare VIEW_FLAT=$(VIEW_BAD)/flat VIEW_CHECK=$(VIEW_BAD)/$$name \

@@ -74,7 +74,7 @@ done
 # ----------------------------------------------------------------------------
 # Each nominal model and the flat timing of its arcs come from one session.
 # The model is then timed in a wrapper with the hand-off constraints, and
-# every arc moves by what the wrapper reads apart from the flat layout.
+# the fit writes the corner's maximum and minimum models from the two.
 for entry in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do
   corner=${entry%%:*}
   view=${entry#*:}
@@ -89,7 +89,8 @@ for entry in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do
     HANDOFF_SDC="$work/winkle_tm_func.sdc" HANDOFF_ARCS="$scratch/flat_$corner.tsv" \
     HANDOFF_WRAPPED="$scratch/wrapped_$corner.tsv" $sta_run scripts/handoff/wrapper_arcs.tcl
   step "fit_$corner" python3 scripts/handoff/fit_model.py fit --model "$nominal" --flat "$scratch/flat_$corner.tsv" \
-    --wrapped "$scratch/wrapped_$corner.tsv" --sdc "$work/winkle_tm_func.sdc" --output "$work/winkle_tm_$view.lib"
+    --wrapped "$scratch/wrapped_$corner.tsv" --sdc "$work/winkle_tm_func.sdc" \
+    --output-max "$work/winkle_tm_${view}_max.lib" --output-min "$work/winkle_tm_${view}_min.lib"
 done
 
 # ----------------------------------------------------------------------------

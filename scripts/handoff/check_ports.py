@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_ports.py  Ports of the abstract, Liberty models and netlists
+# check_ports.py  Ports of the views, and each min/max model pair
 # ============================================================================
 
 import argparse
@@ -252,6 +252,74 @@ def write_wrapper(path, cell, ports):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
+# ----------------------------------------------------------------------------
+# Model pairs
+# ----------------------------------------------------------------------------
+# The maximum and minimum model of a corner differ only in the delays of
+# their clock-to-output arcs, the late arrival never below the early one,
+# and in the lines that name them. A tool that reads one of them alone
+# then still finds the same setup and hold values.
+def pair_lines(path):
+    contexts = []
+    pin = kind = table = None
+    for line in read(path).split("\n"):
+        match = re.fullmatch(r'    pin\("([^"]+)"\) \{', line)
+        if match:
+            pin = match.group(1)
+        elif line == "      timing() {":
+            kind = table = None
+        elif re.fullmatch(r"        timing_type : (\w+);", line):
+            kind = line.split(":")[1].strip(" ;")
+        elif re.fullmatch(r"        (\w+)\(\w+\) \{", line):
+            table = line.strip().split("(")[0]
+        delay = kind == "rising_edge" and table in ("cell_rise", "cell_fall") and "values(" in line
+        contexts.append((line, pin, table if delay else None))
+    return contexts
+
+
+def named(line):
+    return (line.startswith("   winkle_tm_") or line.startswith("library (") or
+            re.match(r"  comment +: ", line) is not None)
+
+
+def pair_misses(paths):
+    misses = []
+    sides = {}
+    for path in paths:
+        match = re.fullmatch(r"(.+)_(max|min)\.lib", Path(path).name)
+        if not match:
+            misses.append(f"{Path(path).name} is named as neither a maximum nor a minimum model")
+            continue
+        sides.setdefault(match.group(1), {})[match.group(2)] = path
+    for stem, pair in sorted(sides.items()):
+        if set(pair) != {"max", "min"}:
+            misses.append(f"{stem} has no {'min' if 'max' in pair else 'max'} model")
+            continue
+        late, early = pair_lines(pair["max"]), pair_lines(pair["min"])
+        names = f"{Path(pair['max']).name} and {Path(pair['min']).name}"
+        found = len(misses)
+        if len(late) != len(early):
+            misses.append(f"{names} differ in length")
+            continue
+        for number, ((late_line, pin, table), (early_line, _, _)) in enumerate(zip(late, early), 1):
+            if late_line == early_line or named(late_line) and named(early_line):
+                continue
+            late_values = re.search(r'values\("([^"]*)"\)', late_line)
+            early_values = re.search(r'values\("([^"]*)"\)', early_line)
+            if table is None or not late_values or not early_values:
+                where = f" (pin {pin})" if pin else ""
+                misses.append(f"{names} differ in line {number}{where}")
+                break
+            highs = [float(value) for value in late_values.group(1).split(",")]
+            lows = [float(value) for value in early_values.group(1).split(",")]
+            if len(highs) != len(lows) or any(low > high for low, high in zip(lows, highs)):
+                misses.append(f"{pin}: the {table} delays of {Path(pair['min']).name} do not lie "
+                              f"below those of {Path(pair['max']).name}")
+        if len(misses) == found:
+            print(f"check_ports: {names} form a pair")
+    return misses
+
+
 def check(arguments):
     cell = arguments.cell
     netlist = verilog_ports(arguments.netlist, cell)
@@ -279,6 +347,7 @@ def check(arguments):
         if found is None or found[0] != use or "TopMetal2" not in found[1]:
             misses.append(f"{Path(arguments.lef).name} has no {use} pin {name} on TopMetal2")
     misses += compare(Path(arguments.netlist).name, netlist, views)
+    misses += pair_misses(arguments.liberty)
 
     inputs = sum(1 for port in netlist.values() if port[0] == "input")
     outputs = sum(1 for port in netlist.values() if port[0] == "output")

@@ -52,6 +52,23 @@ def show(value):
     return "-" if value is None else f"{value:.3f}"
 
 
+# Arc class behind each slack of a budgeted port: an input's setup and hold
+# slacks come from its setup and hold arcs, an output's from the late and
+# the early arrival of its clock-to-output arc.
+CLASSES = {
+    ("input", 0): "input setup",
+    ("input", 1): "input hold",
+    ("output", 0): "output late",
+    ("output", 1): "output early",
+}
+CHECKS = {
+    "input setup": "setup",
+    "input hold": "hold",
+    "output late": "setup, clock-to-output late",
+    "output early": "hold, clock-to-output early",
+}
+
+
 def compare(arguments):
     flat, flat_metadata = read_slacks(arguments.flat, 5)
     model, model_metadata = read_slacks(arguments.model, 6)
@@ -64,11 +81,18 @@ def compare(arguments):
         misses.append(f"ports only on the flat layout: {sorted(set(flat) - set(model))}, "
                       f"only in the model: {sorted(set(model) - set(flat))}")
 
-    # Ports with a budget, grouped by bus. A model slack above the flat one
-    # is optimistic, below it pessimistic.
+    # Ports with a budget, grouped by bus and by arc class. A model slack
+    # above the flat one is optimistic, below it pessimistic. A slack on
+    # one side only is a miss. A port that no path reaches on either side
+    # (an unused input bit) is listed, and bounds no arc class.
     groups = {}
+    pathless = []
+    classes = {name: {"slacks": 0, "optimism": None, "pessimism": None} for name in CHECKS}
     for port, (direction, setup, hold, clock) in sorted(model.items()):
         if clock == "-" or port not in flat:
+            continue
+        if direction not in ("input", "output"):
+            misses.append(f"{port} has a budget and the direction {direction}")
             continue
         base = re.sub(r"\[\d+\]$", "", port)
         group = groups.setdefault(base, {"clock": clock, "direction": direction, "bits": 0,
@@ -77,18 +101,26 @@ def compare(arguments):
         for index, (flat_text, model_text) in enumerate(zip(flat[port][1:3], (setup, hold))):
             flat_slack = number(arguments.flat, port, flat_text)
             model_slack = number(arguments.model, port, model_text)
-            check = ("setup", "hold")[index]
-            if (flat_slack is None) != (model_slack is None):
+            name = CLASSES[(direction, index)]
+            check = CHECKS[name]
+            if flat_slack is None and model_slack is None:
+                pathless.append(f"{port} {check}")
+                continue
+            if flat_slack is None or model_slack is None:
                 misses.append(f"{port} {check}: slack {show(flat_slack)} ns on the flat layout, "
                               f"{show(model_slack)} ns in the model")
                 continue
             group["flat"][index].append(flat_slack)
             group["model"][index].append(model_slack)
-            if flat_slack is None:
-                continue
             difference = model_slack - flat_slack
             group["optimism"] = max(group["optimism"], difference)
             group["pessimism"] = max(group["pessimism"], -difference)
+            summary = classes[name]
+            summary["slacks"] += 1
+            if summary["optimism"] is None or difference > summary["optimism"][0]:
+                summary["optimism"] = (difference, port)
+            if summary["pessimism"] is None or -difference > summary["pessimism"][0]:
+                summary["pessimism"] = (-difference, port)
             if difference > arguments.optimism:
                 misses.append(f"{port} {check}: slack {model_slack:.3f} ns in the model, "
                               f"{flat_slack:.3f} ns on the flat layout, {difference:.3f} ns optimistic")
@@ -97,8 +129,12 @@ def compare(arguments):
                               f"{flat_slack:.3f} ns on the flat layout, {-difference:.3f} ns pessimistic")
     if not groups:
         raise SlackError(f"{arguments.model} has no port with a budget")
+    for name, summary in classes.items():
+        if not summary["slacks"]:
+            misses.append(f"no {name} slack was compared, so that arc class is unbounded")
 
-    print(f"compare_slack: {arguments.corner} corner, {Path(model_metadata.get('model', '?')).name} "
+    models = ", ".join(Path(model_metadata[key]).name for key in ("model", "minimum") if key in model_metadata)
+    print(f"compare_slack: {arguments.corner} corner, {models or '?'} "
           f"against {flat_metadata.get('layout', '?')} with {flat_metadata.get('extraction', '?')}, "
           f"at most {arguments.optimism:.3f} ns optimistic and {arguments.pessimism:.3f} ns pessimistic")
     header = ("port", "clock", "dir", "bits", "setup flat", "setup model", "hold flat", "hold model",
@@ -109,12 +145,30 @@ def compare(arguments):
                      show(worst(group["flat"][0])), show(worst(group["model"][0])),
                      show(worst(group["flat"][1])), show(worst(group["model"][1])),
                      f"{group['optimism']:.4f}", f"{group['pessimism']:.4f}"))
-    widths = [max(len(row[column]) for row in rows) for column in range(len(header))]
-    for row in rows:
-        print("  " + "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    print_table(rows)
+
+    # Largest difference in each direction of every arc class, in ns. A
+    # negative figure means that every slack of the class lies on the other
+    # side of the flat one.
+    rows = [("arc class", "slacks", "optimism", "port", "pessimism", "port")]
+    for name, summary in classes.items():
+        optimism, pessimism = summary["optimism"], summary["pessimism"]
+        rows.append((name, str(summary["slacks"]),
+                     "-" if optimism is None else f"{optimism[0]:+.4f}", "-" if optimism is None else optimism[1],
+                     "-" if pessimism is None else f"{pessimism[0]:+.4f}", "-" if pessimism is None else pessimism[1]))
+    print_table(rows)
     unbudgeted = sorted({re.sub(r"\[\d+\]$", "", port) for port, fields in model.items() if fields[3] == "-"})
     print(f"compare_slack: not compared, since no port delay is set on them: {', '.join(unbudgeted)}")
+    if pathless:
+        print(f"compare_slack: not compared, since no path reaches them, neither in the model nor on the flat layout: "
+              f"{', '.join(pathless)}")
     return misses
+
+
+def print_table(rows):
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    for row in rows:
+        print("  " + "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
 
 
 def main():

@@ -3,11 +3,11 @@
 # ============================================================================
 
 # Run from the repository root, once for each corner:
-#   CHECK_CORNER=slow|typ|fast CHECK_MODEL=<Liberty model> CHECK_WRAPPER=<wrapper netlist> \
-#   HANDOFF_SDC=<hand-off func SDC> CHECK_REFERENCE=<port_slack.tcl output> \
+#   CHECK_CORNER=slow|typ|fast CHECK_MODEL_MAX=<maximum model> CHECK_MODEL_MIN=<minimum model> \
+#   CHECK_WRAPPER=<wrapper netlist> HANDOFF_SDC=<hand-off func SDC> CHECK_REFERENCE=<port_slack.tcl output> \
 #   CHECK_SLACKS=<output> sta -no_init -exit scripts/handoff/model_slack.tcl
 # The wrapper holds one instance of the model and times it with the port
-# constraints of the hand-off SDC.
+# constraints of the hand-off SDC, as the chip reads it.
 
 source [file join [file dirname [info script]] corners.tcl]
 
@@ -24,14 +24,16 @@ proc worst_slack {args} {
 
 proc run {} {
   set corner    [require_env CHECK_CORNER]
-  set model     [require_file [require_env CHECK_MODEL]]
+  set model     [require_file [require_env CHECK_MODEL_MAX]]
+  set minimum   [require_file [require_env CHECK_MODEL_MIN]]
   set wrapper   [require_file [require_env CHECK_WRAPPER]]
   set sdc       [require_file [require_env HANDOFF_SDC]]
   set reference [require_file [require_env CHECK_REFERENCE]]
   set output    [require_env CHECK_SLACKS]
 
   read_corner_liberty $corner {}
-  read_liberty $model
+  read_liberty -max $model
+  read_liberty -min $minimum
   read_verilog $wrapper
   link_design winkle_tm_wrapper
 
@@ -89,10 +91,16 @@ proc run {} {
     error "$sdc gives no port delay"
   }
 
+  # The model carries the block's derates, so its instance gets none.
+  foreach side {-early -late} {
+    set_timing_derate $side -cell_delay -cell_check 1.0 [get_cells u_block]
+  }
+
   # --------------------------------------------------------------------------
   # Ports
   # --------------------------------------------------------------------------
-  set rows [list [list # generator scripts/handoff/model_slack.tcl] [list # corner $corner] [list # model [file tail $model]]]
+  set rows [list [list # generator scripts/handoff/model_slack.tcl] [list # corner $corner] [list # model [file tail $model]] \
+    [list # minimum [file tail $minimum]]]
   foreach port [get_ports *] {
     set name      [get_full_name $port]
     set direction [get_property $port direction]

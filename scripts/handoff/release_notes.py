@@ -13,9 +13,12 @@ from pathlib import Path
 VIEWS = [
     ("winkle_tm.gds", "built", "Layout with the SRAM macros merged"),
     ("winkle_tm.lef", "handoff", "Abstract: outline, pins, blockages, supply straps"),
-    ("winkle_tm_slow_1p08V_125C.lib", "handoff", "Timing model, slow corner, mode func"),
-    ("winkle_tm_typ_1p20V_25C.lib", "handoff", "Timing model, typical corner, mode func"),
-    ("winkle_tm_fast_1p32V_m40C.lib", "handoff", "Timing model, fast corner, mode func"),
+    ("winkle_tm_slow_1p08V_125C_max.lib", "handoff", "Timing model, slow corner, late arrivals"),
+    ("winkle_tm_slow_1p08V_125C_min.lib", "handoff", "Timing model, slow corner, early arrivals"),
+    ("winkle_tm_typ_1p20V_25C_max.lib", "handoff", "Timing model, typical corner, late arrivals"),
+    ("winkle_tm_typ_1p20V_25C_min.lib", "handoff", "Timing model, typical corner, early arrivals"),
+    ("winkle_tm_fast_1p32V_m40C_max.lib", "handoff", "Timing model, fast corner, late arrivals"),
+    ("winkle_tm_fast_1p32V_m40C_min.lib", "handoff", "Timing model, fast corner, early arrivals"),
     ("winkle_tm.v", "built", "Gate netlist"),
     ("winkle_tm_power.v", "built", "Gate netlist with VDD and VSS, for chip LVS"),
     ("winkle_tm_rcmax.spef", "built", "Parasitics at maximum RC (slow corner)"),
@@ -60,35 +63,45 @@ in ``{folder}/``.
 2 Timing models
 ===============
 
-Each Liberty model is written in an OpenROAD session of its own, with only
-its corner's cell and SRAM views and extraction loaded, and with the
-constraints of mode ``func`` from ``winkle_tm_func.sdc``. The clock ports
-have no driving cell while the model is written, so no arc holds the delay
-of a driver in front of the block. The arcs include the block's clock
-insertion delay, so the chip times the model from its clock pins.
+Each corner has a maximum and a minimum Liberty model of mode ``func``,
+which the chip reads as a pair (``read_liberty -max`` and ``-min`` in
+OpenSTA). The two carry the same setup and hold values and differ only in
+the clock-to-output delays, which are the late arrivals in the maximum
+model and the early arrivals in the minimum one.
+
+The nominal model of a corner is written in an OpenROAD session of its
+own, with only its corner's cell and SRAM views and extraction loaded, and
+with the constraints of mode ``func`` from ``winkle_tm_func.sdc`` without
+their derates. The clock ports have no driving cell while the model is
+written, so no arc holds the delay of a driver in front of the block. The
+arcs include the block's clock insertion delay, so the chip times the
+model from its clock pins.
 
 The arcs are then fitted to the flat layout. In the same session the port
 of every arc is timed on the layout with the hand-off constraints, which
 drive each input and clock pin by ``sg13g2_buf_4``, load each output with
 10 fF and derate cells and nets by 5% early and late. The nominal model is
 timed in the same way in a wrapper. Each setup and hold value then moves by
-the slack that the wrapper reads apart from the flat layout, and each
-clock-to-output table by the difference in late arrival, divided by the
-late derate.
+the slack that the wrapper reads apart from the flat layout. Each
+clock-to-output table is scaled by the late derate for the maximum model
+and by the early derate for the minimum model, and then moves by the
+difference in late or early arrival. The insertion delay of each clock
+pin to its earliest clock sink is scaled by the early derate and to its
+latest sink by the late derate. These enter no timing check.
 
-The setup and hold arcs of the inputs therefore hold the block's on-chip
-variation, with late data against the early clock of each capturing
-register for setup and early data against its late clock for hold. The
-clock-to-output arcs are nominal, and the chip's own 5% derates on cell
-delays give them the block's variation. The chip must derate the model's
-delay arcs as it derates any cell, and must not derate its setup and hold
-checks.
+Every arc therefore holds the block's on-chip variation: late data against
+the early clock of each capturing register for setup, early data against
+its late clock for hold, and the late or early clock and data paths of
+each output. The chip must set derates of 1.0 on the model's instance, for
+cell delays and cell checks, and derates its own cells and nets as usual.
 
-``make check-views`` times each model in a wrapper against the
+``make check-views`` times each pair in a wrapper against the
 specification's port budgets and compares every port's slack with the
 slack of the flat layout at the same corner, timed as sign-off times it and
-with sign-off's extraction. A model's slack may lie at most {optimism} ns
-above the flat layout's and at most {pessimism} ns below it.
+with sign-off's extraction. For every arc class (input setup, input hold,
+and the late and early clock-to-output arrival) a model's slack may lie
+at most {optimism} ns above the flat layout's and at most {pessimism} ns
+below it.
 
 The resets are bounded by ``set_max_delay`` with the clock latency ignored,
 and in mode ``func`` the scan ports by ``set_max_delay`` alone. Their arcs
