@@ -81,7 +81,7 @@ for entry in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do
   nominal=$scratch/winkle_tm_$view.nominal.lib
   step "model_$corner" env HANDOFF_CORNER=$corner HANDOFF_ODB="$odb" HANDOFF_RESULTS="$LAYOUT_RESULTS" \
     HANDOFF_SDC="$work/winkle_tm_func.sdc" HANDOFF_LIB="$nominal" HANDOFF_ARCS="$scratch/flat_$corner.tsv" \
-    $openroad_run scripts/handoff/write_model.tcl
+    HANDOFF_INSERTION="$work/insertion_$corner.tsv" $openroad_run scripts/handoff/write_model.tcl
 
   step "wrapper_$corner" python3 scripts/handoff/fit_model.py wrapper --liberty "$nominal" \
     --output "$scratch/wrapper_$corner.v"

@@ -22,6 +22,7 @@ set sdc         [require_file [require_env HANDOFF_SDC]]
 set output      [require_env HANDOFF_LIB]
 set arcs_output [require_env HANDOFF_ARCS]
 set scratch_dir [require_env HANDOFF_SCRATCH]
+set insertion   [require_env HANDOFF_INSERTION]
 set view        [corner_view $corner]
 set library     winkle_tm_$view
 
@@ -149,3 +150,22 @@ read_spef $spef
 write_rows $arcs_output [list generator scripts/handoff/write_model.tcl corner $corner layout [file tail $odb] \
   extraction [file tail $spef]] [arc_rows $arcs]
 puts "write_model: $arcs_output, [llength $arcs] arcs timed on the flat layout"
+
+# ----------------------------------------------------------------------------
+# Insertion delay
+# ----------------------------------------------------------------------------
+# Mean register arrival of each domain, midway between early and late, with
+# the clock drivers and derates of the hand-off constraints, as the
+# integration notes define it.
+source /opt/signoff/sdc.tcl
+set channel [open $insertion w]
+puts $channel "# generator scripts/handoff/write_model.tcl, corner $corner, layout [file tail $odb], extraction [file tail $spef]"
+foreach clock $clock_ports {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {[dict size $means] != 1} {
+    error "$clock has no propagated register arrival at the $corner corner"
+  }
+  puts $channel [format "%s\t%.3f" $clock [sta::time_sta_ui [lindex $means 1]]]
+}
+close $channel
+puts "write_model: $insertion, [llength $clock_ports] clocks"
