@@ -12,7 +12,9 @@ it could show with a failing case. The plan was then fixed. A second review of
 the fixed plan, made by reading it with nothing run, found six more cases,
 which are rows 12 to 17 below. Their fixes are now part of the Winkle-TM
 Specification and the Winkle-TM Interface Specification, which the table
-calls Specification and Interface Specification.
+calls Specification and Interface Specification. Rows 18 to 23 come from a
+reading of the clock plan of release 1.2, a new clock network for the
+corrected RTL, against the specification.
 
 A finding is serious when the design would lose or corrupt data, hang, or
 miss a target, and minor otherwise. A row stays open until the test or run
@@ -231,6 +233,73 @@ that covers each.
      - Every compressed header carries the full 32-bit sequence number
        (Interface Specification, section 5.5).
      - context, random, message model of ``make model``
+     - closed
+
+   * - 18
+     - The clock plan of release 1.2 is judged on the project's own power
+       split. The split leaves out what sign-off books elsewhere, and a
+       layout can meet the split's figure while sign-off's ``power_mw`` or
+       ``clock_power_mw`` stays over the target.
+     - serious
+     - Both targets are goals of ``signoff/winkle_tm.toml`` on sign-off's
+       own figures. The breakdown (``scripts/clock_power.py``) must add up
+       to sign-off's ``power_mw`` within 1%, and sets its clock network
+       beside ``clock_power_mw`` with the difference named.
+     - goals check of the release run; ``clock_power.py`` on both layouts
+     - closed
+   * - 19
+     - Gating is judged at the tree stage with the timer's default
+       activity, which runs every pin below a clock gate at the full clock
+       rate. A gate then shows only its own cost, and a plan with more
+       gates or fewer registers per gate is judged wrongly.
+     - serious
+     - The tree-stage estimate (``scripts/clock_power_stage.tcl``) sets each
+       gate's measured enable duty from ``flow/gate_duty.tsv`` on its output
+       and on every pin below it, and fails on a gate that the table lacks.
+     - ``make clock-power-stage`` on each trial tree
+       (``runs/r15_clock_power.rst``), ``clock-power-stage-bad``
+     - closed
+   * - 20
+     - A tree is measured at the tree stage, and the ECO stage pads it again
+       on the extraction (684 of the 1,257 delay cells of release 1.1), so
+       the saving is overstated. A tree balanced on new clock layers or
+       widths with the wire model of other layers is balanced wrongly.
+     - serious
+     - A step is taken on its figure after the ECO stage, with the delay
+       cells of both stages counted. The clock nets stay on the layers and
+       widths to which ``flow/layer_rc.tcl`` was fitted.
+     - run 15, delay cells and power after the ECO stage
+     - closed
+   * - 21
+     - Once ``rtl/`` holds the change of the functional ECO, ``make signoff``
+       and CI still apply ``eco/rtl.patch`` with ``patch -N``, which fails,
+       so neither can pass.
+     - serious
+     - The functional-ECO path (patch, ``flow/fix.mk``, its configuration
+       and ``[frozen]`` table) stays at commit c06ead5, which still builds
+       release 1.1. ``make signoff`` builds and judges
+       ``signoff/winkle_tm.toml`` from ``rtl/``, and CI's function runs use
+       ``rtl/``.
+     - CI; the fresh-clone ``make signoff`` of the release run
+     - closed
+   * - 22
+     - An RTL change that puts more registers behind clock gates adds gate
+       cells and enable logic. At the fixed outline the starting
+       utilization can leave the floorplan check's window of 52% +/- 0.5
+       points.
+     - minor
+     - No RTL change for gating is part of release 1.2. Any later one must
+       pass the floorplan check at the fixed outline first.
+     - ``make check-floorplan`` in CI
+     - closed
+   * - 23
+     - A tree of another depth moves the block's clock arrivals, against
+       which the chip's tree and its port timing were balanced.
+     - serious
+     - The mean insertion delay of each domain at each corner stands in the
+       integration notes and the release notes beside that of release 1.1,
+       and the Liberty models carry it in their clock tree path arcs.
+     - ``make check-views``; ``doc/integration.rst``, section 2.2
      - closed
 
 3 Checks without a fault

@@ -11,15 +11,15 @@ mutually asynchronous clocks and has two modes, ``func`` and ``shift``. What
 is seen at its ports and registers is given in the Winkle-TM Interface
 Specification, and the design behind it in the Winkle-TM Specification.
 
-Every figure in these notes names the run it comes from. Run 08 is the
-routed layout of RTL commit 5eab668 through the flow of commit 20ae655,
-with the repairs of the ECO stage, and its sign-off run. Run 12 is release
-1.1: the run 08 layout with the functional ECO of ``eco/rtl.patch``, which
-adds 63 cells and removes 7 inside the core domain and keeps the ports,
-pins, outline, clock trees and the placement of every other cell. A figure
-of run 08 therefore holds for release 1.1 unless a run 12 figure is given
-beside it. The hand-off views in ``handoff/`` are those of run 12. The
-main figures of the block are given below.
+Every figure in these notes names the run it comes from. Run 15 is
+release 1.2: the layout of the corrected RTL (``rtl/`` from commit
+695b1ae) through the flow of commit 5585230, with the repairs of the ECO
+stage, and its sign-off run. It keeps the outline, pins and macro placement
+of release 1.1 and has a new clock network. Run 08 is the layout of release
+1.0, on which release 1.1 (run 12) was a functional ECO. A figure of run 08
+or run 12 is given where release 1.2 keeps it unchanged or where it is set
+beside release 1.2's. The hand-off views in ``handoff/`` are those of run
+15. The main figures of the block are given below.
 
 =============================  ============================================  ======
 Item                           Value                                         Run
@@ -30,9 +30,10 @@ Core                           2447.52 x 1519.56 um, margins 10.08 and       run
 Supplies                       VDD 1.2 V nominal, VSS
 Corners                        slow 1.08 V 125 C, typ 1.20 V 25 C, fast
                                1.32 V -40 C
-Standard cells                 52,797 (1,076,458 um2), without fill          run 12
+Standard cells                 52,421 (1,019,673 um2), without fill          run 15
 Macros                         8 (1,054,402 um2)                             run 08
-Power, workload, typ corner    84.1 mW, of which 55.4 mW in the clock trees  run 12
+Power, workload, typ corner    57.4 mW, of which 29.2 mW in the clock        run 15
+                               network (release 1.1: 84.1 and 55.4 mW)
 Signal routing                 Metal2 to Metal5
 Supply routing                 Metal1, Metal5, TopMetal1, TopMetal2
 =============================  ============================================  ======
@@ -70,21 +71,23 @@ port budget of section 4.1 counts from this mean, so it is the delay that
 the chip's clock tree must balance the block's clock pin against. The chip
 delivers the clock to the pin earlier than to its own registers by this
 amount at each corner. The figures below come from the sign-off run of
-run 08, with sign-off's extracted parasitics, in ns.
+run 15, with sign-off's extracted parasitics, in ns, beside those of
+release 1.1 (run 08). The tree of release 1.2 is longer on clk_core and
+pclk, so the chip's clock tree must take up the change in the last column.
 
-=========  ======  =====  ========  =======
-Clock      Corner  Mean   Earliest  Latest
-=========  ======  =====  ========  =======
-clk_core   slow    1.912  1.749     2.256
-clk_core   typ     1.233  1.118     1.468
-clk_core   fast    0.844  0.763     1.018
-clk_modem  slow    1.185  1.061     1.394
-clk_modem  typ     0.779  0.703     0.965
-clk_modem  fast    0.543  0.467     0.710
-pclk       slow    0.628  0.557     0.779
-pclk       typ     0.401  0.351     0.491
-pclk       fast    0.270  0.231     0.325
-=========  ======  =====  ========  =======
+=========  ======  ===========  =====  ======
+Clock      Corner  Release 1.1  Mean   Change
+=========  ======  ===========  =====  ======
+clk_core   slow    1.912        2.123  +0.211
+clk_core   typ     1.233        1.330  +0.097
+clk_core   fast    0.844        0.880  +0.036
+clk_modem  slow    1.185        1.229  +0.044
+clk_modem  typ     0.779        0.788  +0.009
+clk_modem  fast    0.543        0.531  -0.012
+pclk       slow    0.628        0.761  +0.133
+pclk       typ     0.401        0.480  +0.079
+pclk       fast    0.270        0.321  +0.051
+=========  ======  ===========  =====  ======
 
 The spread between the earliest and the latest register is internal to the
 block, and its setup and hold are met with it at every corner. The
@@ -338,15 +341,15 @@ supply net and one ground net.
 The specification allows 3% of static IR drop per rail, and the drop inside
 the block adds to the drop of the chip's grid up to the block's pins. The
 share that the block uses and the rest that it leaves to the chip are below.
-The block's figures come from the sign-off run of run 08, a static analysis
-at 1.2 V with the workload's power of 84.1 mW at the typical corner and
+The block's figures come from the sign-off run of run 15, a static analysis
+at 1.2 V with the workload's power of 57.4 mW at the typical corner and
 ideal supplies at the 20 pins of each net.
 
 =====  ===========  ===========  ===============  ===================
 Rail   Block drop   Block share  Left to chip     Worst point
 =====  ===========  ===========  ===============  ===================
-VDD    4.76 mV      0.40%        2.60% (31.2 mV)  (2343.6, 400.2) um
-VSS    1.96 mV      0.16%        2.84% (34.0 mV)  (2118.2, 797.8) um
+VDD    2.49 mV      0.21%        2.79% (33.5 mV)  (2344.6, 370.9) um
+VSS    1.50 mV      0.12%        2.88% (34.5 mV)  (1056.2, 714.6) um
 =====  ===========  ===========  ===============  ===================
 
 The workload's activity comes from a simulation without cell delays, so
@@ -397,12 +400,12 @@ Chains never mix clock domains and hold at most 500 flip-flops each. Within
 a domain they are cut from one path over the die, so each chain covers one
 compact region, and every chained register belongs to the nominal skew group.
 The stages of a synchronizer stay together in their own order, and no chain
-ends on a first or middle stage. The chains of run 08 are listed below.
+ends on a first or middle stage. The chains of run 15 are listed below.
 
 ================================  =========  ===============  ==============
 Chains                            Clock      Flip-flops each  Flip-flops
 ================================  =========  ===============  ==============
-0 to 3, 5 to 17, 19 to 23         clk_core   395 or 396       8,704 in 22
+0 to 3, 5 to 17, 19 to 23         clk_core   395 or 396       8,694 in 22
 4                                 pclk       144              144
 18                                clk_modem  158              158
 ================================  =========  ===============  ==============
@@ -428,8 +431,8 @@ scan_out    16 ns output  0 ns output   The tester samples the bit up to 16 ns
                                         before the edge, with no hold time
 ==========  ============  ============  ========================================
 
-The sign-off run of run 08 meets shift timing with a setup slack of
-+3.645 ns at the slow corner and a hold slack of +0.045 ns at the fast
+The sign-off run of run 15 meets shift timing with a setup slack of
++3.627 ns at the slow corner and a hold slack of +0.046 ns at the fast
 corner. The capture cycle (``scan_en`` = 0 with ``scan_mode`` = 1) is not a
 timed mode of the block, so the tester's capture clocking is not covered by
 its sign-off.
@@ -480,9 +483,10 @@ GDS                    winkle_tm.gds                     no         Layout with 
                                                                     in, top cell ``winkle_tm``
 LEF abstract           winkle_tm.lef                     yes        Outline, signal pins, supply pins and
                                                                     routing obstructions
-Liberty, slow          winkle_tm_slow_1p08V_125C.lib     yes        Timing model at 1.08 V, 125 C, mode func
-Liberty, typ           winkle_tm_typ_1p20V_25C.lib       yes        Timing model at 1.20 V, 25 C, mode func
-Liberty, fast          winkle_tm_fast_1p32V_m40C.lib     yes        Timing model at 1.32 V, -40 C, mode func
+Liberty, slow          winkle_tm_slow_1p08V_125C_*.lib   yes        Maximum and minimum timing models at
+                                                                    1.08 V, 125 C, mode func (section 9.2)
+Liberty, typ           winkle_tm_typ_1p20V_25C_*.lib     yes        The same at 1.20 V, 25 C
+Liberty, fast          winkle_tm_fast_1p32V_m40C_*.lib   yes        The same at 1.32 V, -40 C
 Netlist                winkle_tm.v                       no         Final gate netlist
 Netlist with supplies  winkle_tm_power.v                 no         Final gate netlist with VDD and VSS
 SPEF, maximum RC       winkle_tm_rcmax.spef              no         Extraction at the slow corner (C x1.12)
@@ -575,16 +579,15 @@ anywhere but in their clock-to-output delays or whose early delays do not
 lie below the late ones.
 
 The worst differences of each class are given below, in ps, as optimism
-over pessimism. They were measured by ``make check-views`` on the ECO
-layout of release 1.1 with the flow's extraction, and not yet with
-sign-off's.
+over pessimism. They were measured by ``make check-views`` on the run 15
+layout of release 1.2 with the extraction of its sign-off run.
 
 ======  ===========  ==========  ===========  ============
 Corner  Input setup  Input hold  Output late  Output early
 ======  ===========  ==========  ===========  ============
-slow    0.1 / 0.1    0.1 / 0.1   0.1 / 0.1    0.1 / 0.0
-typ     0.1 / 0.0    0.1 / 0.1   0.0 / 0.1    0.1 / 0.1
-fast    0.1 / 0.1    0.1 / 0.0   0.1 / 0.1    0.1 / 0.1
+slow    0.1 / 0.1    0.1 / 0.1   0.1 / 0.1    0.1 / 0.1
+typ     0.1 / 0.1    0.1 / 0.1   0.1 / 0.1    0.1 / 0.1
+fast    0.1 / 0.1    0.1 / 0.1   0.1 / 0.1    0.1 / 0.1
 ======  ===========  ==========  ===========  ============
 
 The resets are bounded by ``set_max_delay`` with the clock latency ignored,

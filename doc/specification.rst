@@ -315,14 +315,16 @@ segment. An accepted frame never stops, because its claims cover its
 segments. A frame therefore never takes a segment claimed by another frame,
 and the count of unused claims never falls below zero.
 
-This is the design after the functional ECO of ``eco/rtl.patch``. The RTL of
-commit 5eab668, which releases 1.0 and the run 08 layout implement, took a
+This is the design of ``rtl/`` from commit 695b1ae on, which release 1.2
+implements. Release 1.1 carried the same change as the functional ECO of
+``eco/rtl.patch`` (commit c06ead5). The RTL of commit 5eab668, which
+release 1.0 and the run 08 layout implement, took a
 segment as long as any claim of any frame was outstanding. With the buffer
 exhausted, a frame whose claim had failed then took a segment that another
 frame had claimed, or that was being returned in the same cycle, and the
 count of unused claims wrapped to 511. Accepted frames were then lost, and
 the sequence numbers of their flows skipped. The bench run
-``drops+exhausted_buffer`` fails on that RTL and passes on the patched copy.
+``drops+exhausted_buffer`` fails on that RTL and passes on ``rtl/``.
 
 At the last word the segmenter waits for the frame's
 decision, and for an accepted frame also for room in its enqueue queue.
@@ -1002,18 +1004,18 @@ arrival of a group less the mean arrival of the nominal group of its domain.
 A target is met when the offset lies within 0.1 ns of it at the slow corner,
 where the offsets serve setup. At the fast corner every cell delay shrinks,
 and the offsets with them, so only the bound of 1.2 ns and the unintended
-skew apply there. The offsets achieved on the routed layout of run 08 are
-given below in ns, as the skew script measures them on sign-off's
+skew apply there. The offsets achieved on the routed layout of run 15
+(release 1.2) are given below in ns, as the skew script measures them on sign-off's
 parasitics.
 
 =========  =========  ==============================  ======  ======  ======  ========================================
 Group      Domain     Sinks                           Target  Slow    Fast    Reason
 =========  =========  ==============================  ======  ======  ======  ========================================
-sram_buf   clk_core   A_CLK of buf_ram0 to buf_ram3   -0.80   -0.812  -0.417  Bank read, 2:1 mux and channel register
+sram_buf   clk_core   A_CLK of buf_ram0 to buf_ram3   -0.80   -0.730  -0.339  Bank read, 2:1 mux and channel register
                                                                               leave 0.84 ns without an offset
-sram_ctx   clk_core   A_CLK of ctx_ram_lo and         -0.80   -0.759  -0.394  Context read into the context read
+sram_ctx   clk_core   A_CLK of ctx_ram_lo and         -0.80   -0.717  -0.338  Context read into the context read
                       ctx_ram_hi                                              register
-sram_list  clk_core   A_CLK and B_CLK of link_ram     0.00    -0.034  -0.086  Read paths keep over 1 ns of slack at
+sram_list  clk_core   A_CLK and B_CLK of link_ram     0.00    +0.038  -0.010  Read paths keep over 1 ns of slack at
                       and desc_ram                                            the nominal clock
 nominal    clk_core   8,704 registers                 0       0       0       Reference of the domain
 nominal    clk_modem  158 registers                   0       0       0       No macro in the domain
@@ -1027,12 +1029,12 @@ from the domain's mean, with its sign.
 =========  ======  =========  ===============  ==============
 Domain     Corner  Insertion  Unintended skew  Port registers
 =========  ======  =========  ===============  ==============
-clk_core   slow    1.912      0.508            -0.074
-clk_core   fast    0.844      0.512            0.053
-clk_modem  slow    1.185      0.333            0.209
-clk_modem  fast    0.543      0.243            0.167
-pclk       slow    0.628      0.222            -0.071
-pclk       fast    0.270      0.094            -0.039
+clk_core   slow    2.123      0.508            -0.097
+clk_core   fast    0.880      0.559            -0.048
+clk_modem  slow    1.229      0.299            0.204
+clk_modem  fast    0.531      0.215            0.151
+pclk       slow    0.761      0.176            -0.063
+pclk       fast    0.321      0.072            -0.035
 =========  ======  =========  ===============  ==============
 
 Every figure meets its limit at both corners. At the fast corner the macro groups arrive only about 0.4 ns early, so their distance from the scheduled offset makes up most of the unintended skew of ``clk_core`` there. The tree is balanced on global-routing parasitics with the wire
@@ -1234,15 +1236,15 @@ leaves most Metal5 tracks over the macros to signals.
 The block is one flat level, so the whole drop inside it is judged against
 the limit of 3% per rail. The chip's grid adds its own drop up to the
 block's pins, and the share left to it is given in the Winkle-TM
-Integration Notes, section 6.2. The static drop of run 08, from its
-sign-off run with the workload's power of 84.1 mW at the typical corner, is
-given below.
+Integration Notes, section 6.2. The static drop of run 15 (release 1.2),
+from its sign-off run with the workload's power of 57.4 mW at the typical
+corner, is given below.
 
 =====  =======  =====  ===================
 Rail   Drop     Limit  Worst point (um)
 =====  =======  =====  ===================
-VDD    0.40%    3%     (2343.6, 400.2)
-VSS    0.16%    3%     (2118.2, 797.8)
+VDD    0.21%    3%     (2344.6, 370.9)
+VSS    0.12%    3%     (1056.2, 714.6)
 =====  =======  =====  ===================
 
 13 Clock tree and scan
@@ -1253,50 +1255,63 @@ VSS    0.16%    3%     (2118.2, 797.8)
 
 Each clock enters at its pin on the south edge, ``clk_core`` at the centre,
 ``pclk`` near the APB pins and ``clk_modem`` near the east end. The tree of
-run 08 was built in the steps below. From the register tree on, arrivals
+run 15 (release 1.2) was built in the steps below, with the figures of
+run 08 (releases 1.0 and 1.1) beside it. From the register tree on, arrivals
 are taken from global-routing parasitics with the wire model of
 ``flow/layer_rc.tcl``, which is fitted to sign-off's extraction, and the ECO
 stage balances once more on the extraction itself.
 
-======================  =====================================================  =========================
-Step                    Action                                                 Run 08
-======================  =====================================================  =========================
-Clock gate copies       Every gate with more than four registers, or with      176 gates, 2,186 copies
-                        registers more than 50 um apart, is copied, so that
-                        one gate clocks at most four registers close together
-Macro clock pins        Taken off the clock nets before the tree               10 pins of 8 macros
-Register tree           Built on the three root nets with leaf clusters of at  3 trees
-                        most 8 sinks and a buffer every 300 um, each gate
-                        copy driving its own registers
-Fanout split            A clock buffer with more than 8 loads gets copies      1 buffer copied
-Detour repeaters        A branch that reaches its loads more than 0.2 ns late  4 repeaters
+======================  =====================================================  ==================  ==================
+Step                    Action                                                 Run 15              Run 08
+======================  =====================================================  ==================  ==================
+Clock gate copies       Every gate with more than four registers, or with      176 gates, 2,237    176 gates, 2,186
+                        registers more than 50 um apart, is copied, so that    copies              copies
+                        one gate clocks at most four registers close
+                        together, placed at their centre
+Macro clock pins        Taken off the clock nets before the tree               10 pins of 8        10 pins of 8
+                                                                               macros              macros
+Register tree           Built on the three root nets with leaf clusters of at  3 trees, leaves     3 trees, every
+                        most 8 sinks within 50 um and a buffer every 300 um,   ``sg13g2_buf_2``,   buffer
+                        each gate copy driving its own registers               branches            ``sg13g2_buf_16``
+                                                                               ``sg13g2_buf_8``
+Fanout split            A clock buffer with more than 8 loads gets copies      1 buffer copied     1 buffer copied
+Detour repeaters        A branch that reaches its loads more than 0.2 ns late  none                4 repeaters
                         round an SRAM gets a buffer at the macro corner
-Balance                 Every branch more than 0.3 ns ahead of the latest      573 cells
+Late branches           The two buffers above each register later than the     53 upsizing steps   not done
+                        99th percentile of its domain are upsized, up to
+                        three rounds
+Balance                 Every branch more than 0.3 ns ahead of the latest      272 cells           573 cells
                         register is padded with delay cells, as high in the
                         tree as the padding serves, 60% of the lack a round
-Macro branches          Each macro gets its own branch from a tap at the       8 branches
+Macro branches          Each macro gets its own branch from a tap at the       8 branches          8 branches
                         clock port, a buffer every 500 um along an L-shaped
                         path, delay cells and a last buffer sized to its
                         group's target
-Timing repair           The constraints are read again, so that the port       1,206 hold buffers
+Timing repair           The constraints are read again, so that the port       822 hold buffers    1,206 hold buffers
                         delays count from the built tree, and setup and hold
                         are repaired at both corners
-ECO balance             On sign-off's extraction of the routed layout, every   675 cells (clk_core),
-                        register branch more than 0.3 ns ahead of the latest   9 cells (clk_modem)
-                        is padded once more, clk_modem then with a 0.2 ns
+ECO balance             On sign-off's extraction of the routed layout, every   593 cells           675 cells
+                        register branch more than 0.3 ns ahead of the latest   (clk_core), 2       (clk_core), 9
+                        is padded once more, clk_modem then with a 0.2 ns      (clk_modem)         (clk_modem)
                         window, and each macro branch follows the mean shift
                         of its domain by delay cells and the size of its last
                         buffer
-======================  =====================================================  =========================
+======================  =====================================================  ==================  ==================
 
 The leaf fanout of 8 is the fanout limit of the kit's Liberty, which binds
 the clock nets too. The tree stage's balance left the ``clk_core``
 registers of run 08 between 1.775 and 2.262 ns at the slow corner on
 global-routing parasitics, and sign-off's extraction of the routed layout
 gave 1.694 to 2.232 ns before the ECO stage and 1.749 to 2.256 ns after it.
-The ECO stage adds no clock buffer for slew. The worst clock-pin slew of
-run 08 at the typical corner is 145.5 ps against 150 ps, and the clock trees
-take 55.4 mW of the 84.1 mW of the workload.
+The ECO stage adds no clock buffer for slew. The worst clock-pin slew at
+the typical corner is 145.5 ps against 150 ps in both runs. The clock
+network takes 29.2 mW of the 57.4 mW of the workload in run 15, against
+55.4 of 84.1 mW in run 08, because the tree builder had chosen
+``sg13g2_buf_16`` for every leaf and branch of run 08
+(``runs/r15_clock_power.rst``). The clk_core registers of run 15 lie
+between 2.016 and 2.502 ns at the slow corner after the tree stage's
+balance on global-routing parasitics, and between 1.900 and 2.455 ns on
+sign-off's extraction before the ECO stage.
 
 Clock gates (``sg13g2_slgcp_1`` behind ``wtm_clock_gate``, test enable on
 ``scan_en``) gate the registers below, each of which loads only on an event.

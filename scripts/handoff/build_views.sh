@@ -4,9 +4,9 @@
 # ============================================================================
 
 # Run from the repository root by make handoff, which sets LAYOUT_RESULTS,
-# HANDOFF_WORK, HANDOFF_THREADS, HANDOFF_NOTES, VIEW_OPTIMISM and
-# VIEW_PESSIMISM, and by make handoff-fix, which also sets HANDOFF_TARGET
-# and HANDOFF_SOURCE for the release notes.
+# HANDOFF_WORK, HANDOFF_THREADS, HANDOFF_NOTES, VIEW_OPTIMISM,
+# VIEW_PESSIMISM, and HANDOFF_TARGET and HANDOFF_SOURCE for the release
+# notes.
 
 set -euo pipefail
 
