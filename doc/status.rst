@@ -1,0 +1,144 @@
+================
+Winkle-TM Status
+================
+
+1 Releases
+==========
+
+Each release of ``winkle_tm`` is listed below with its commit and the run
+that signed it off.
+
+=======  ========  ================================================  ===========
+Release  Commit    Layout                                            Release run
+=======  ========  ================================================  ===========
+1.0      6d19040   Run 08, RTL 5eab668 (withdrawn)                   Run 08
+1.1      c06ead5   Run 08 with the functional ECO of                 Run 12
+                   ``eco/rtl.patch``
+1.2      f13c882   Run 15, corrected RTL, new clock network          Run 16
+=======  ========  ================================================  ===========
+
+Release 1.0 is withdrawn. Its RTL let a frame whose buffer claim had failed
+take a segment claimed by another frame once the buffer was exhausted, and
+accepted frames were lost (Winkle-TM Specification, section 2.6). Release
+1.1 carried the fix as a functional ECO of the run 08 layout. Its commit
+still builds and signs it off with ``make signoff``, which there applies
+the patch to a copy of the RTL (``flow/fix.mk`` of that commit). From
+commit 695b1ae the fix is part of ``rtl/``, and release 1.2 is a new layout
+of that RTL.
+
+2 Closed
+========
+
+The items below are closed, each with the run or check that shows it.
+
+* The full RTL with all eight macros, the reference model and the bench of
+  12 runs. On ``rtl/`` all 12 runs pass, with ingress at 8.000 cycles per
+  frame and egress at 1.000 words per cycle, and the mutant check passes
+  both bars (29 of 30, 17 of 20; run 15).
+* The full-buffer run (``full_buffer``) commits the probe of about 12,000
+  short frames at its two failing seeds. Both failures were the reference
+  model's, which held the claims of the last frame only. The Winkle-TM
+  Interface Specification, sections 5.6 and 6, states what a frame dropped
+  after its context was read leaves behind, and the same-cycle rule of
+  claims, releases and returns. Where it leaves the outcome free, the
+  checker accepts both outcomes and checks the counters, the flow's next
+  sequence number and the free count.
+* That at most four frames hold claims when a frame claims is proved on the
+  parser (``make claim-holders``, and ``claim-holders-bad``).
+* Mutants 0, 92 and 107 are proved to change no output
+  (``make mutant-proofs``, and ``mutant-proofs-bad``). Mutant 107 is proved
+  under three assumptions of its environment, stated in
+  ``tests/formal/proofs.tcl``.
+* The protocol models: no error in either model (``make model``, commit
+  d4fb4c0, 173,198 and 488,592 states).
+* The flow's wire model is fitted to sign-off's extraction, and the clock
+  tree is built, balanced and reported on global-routing parasitics with it
+  (run 08). The clock nets of release 1.2 stay on the same layers and
+  widths, so the fit holds for them.
+* The clock power of release 1.1 is broken down by domain and part from
+  sign-off's power run (``runs/power_breakdown_1_1.rst``), and the clock
+  network of release 1.2 was designed from it (``runs/r15_clock_power.rst``).
+  The breakdown fails on a clock net with a cell of unknown kind
+  (``make clock-power-bad``), and the tree-stage estimate on a gate without
+  a measured duty (``clock-power-stage-bad``).
+* Workload power at the typical corner 57.4 mW, of which 29.2 mW in the
+  clock network (release 1.1: 84.1 and 55.4 mW), against the goals of
+  64 mW and 35 mW in ``signoff/winkle_tm.toml`` (run 15).
+* The ECO stage extracts its fast copy with sign-off's capacitance scale of
+  0.88 (commit 5585230). Release 1.1 had kept 0.786 to rebuild run 08.
+* Every arc of the Liberty models carries the specification's 5% derates,
+  with a maximum and a minimum model for each corner, and the chip sets no
+  derate on the model's instance (integration notes, section 9.2).
+  ``make check-views`` bounds input setup, input hold and the late and
+  early clock-to-output arrival at 20 ps of optimism and 1 ps of
+  pessimism, and ``check-views-bad`` shows ten bad views rejected, among
+  them a clock-to-output arc made 50 ps optimistic.
+* The flow's final report times each mode with its own constraints on the
+  same extraction. The combined SDC stays for repair, where it gives the
+  scan paths their hold repair (``flow/flow.sdc``).
+* Every extraction carries the checksum of the database it was made from.
+  The hand-off, the ECO stages and the skew check compare it, and
+  ``spef-match-bad`` and ``spef-signoff-bad`` show them refusing the SPEF of
+  another database.
+* Unintended skew of every domain within 0.6 ns at both corners, every
+  offset within its window and the port registers within 0.3 ns of their
+  domain's mean, on sign-off's parasitics (``doc/skew_schedule.rst``).
+* The outline, pins and macros are those of release 1.1
+  (``flow/floorplan.tcl``), and the die-area goal passes in sign-off.
+* ``make signoff`` fails when sign-off or an own check fails
+  (``make signoff-bad``).
+* A scan input's chain flop is the first endpoint with a clock pin, both in
+  ``constraints/shift.sdc`` and in ``flow/eco.tcl``, so an antenna diode on
+  a ``scan_in`` net no longer stops the shift constraints from loading
+  (``make chain-flop``, ``eco-chain-flop`` and their bad cases, runs 13
+  and 14).
+* Every own check rejects its bad input (``make own-checks-bad``), and
+  sign-off plants a fault for each of the nine own checks at a release run.
+* The keep-out holds no cell and no shape below TopMetal1
+  (``make keepout-shapes``).
+* Every row of the review table in ``doc/design_review.rst``.
+
+3 Open
+======
+
+The items below are open.
+
+* Mutant 104 (``wtm_parser.sv`` line 201, ``skid_read`` held at 1 for the
+  load of ``a_count``) has neither a killing test nor a proof. It reloads
+  the beat count of stage A in every cycle, which can change an output only
+  when stage A holds the partial last beat of a frame of eight beats or
+  more (57 bytes or more) while stage B stalls. ``make parser-stalls`` (in
+  CI) measures those holds in the 12 bench entries and in four runs aimed
+  at them (``runt_burst``, ``backlog_release``, ``full_stream`` and
+  ``context_sweep``). In run 14 no hold was exposed in those 16 runs, nor
+  in 88 runs with ``PROBE_SEEDS=24``. The compressor's hold total reached
+  13 of the 18 that stop stage B, an enqueue waited at most 4 cycles and a
+  header at most 4 cycles. With stage B held at the last beats of long
+  frames by force the probe reports exposed holds
+  (``parser-stalls-bad``). A formal attempt on the ingress unit
+  (``tests/formal/ingress_holds``) found no exposed hold up to step 27
+  with ``make ingress-holds`` (bounded, not a proof), and
+  ``make ingress-holds-prove`` (PDR) was undecided after 30 minutes, so it
+  fails. With the queue manager's wait raised to 40 cycles,
+  ``make ingress-holds-bad`` ends in a counterexample at step 73. A proof
+  would need the queue manager and read-out to bound that wait at 7 cycles,
+  invariants on the compressor's hold total and the free list's prefetch,
+  and proofs of the unit's other assumptions. No RTL change of release 1.2
+  touches the parser.
+* The bench's model holds a frame's claims for 48 core cycles after its
+  last beat. The specification gives no bound, and the longest return seen
+  was 21 cycles. A later return could make the bench fail, never pass
+  wrongly.
+* The Liberty models are of mode ``func`` only. Their clock-to-output
+  tables are fitted exactly at the specification's 10 fF load only. The
+  hand-off SDC counts port delays from internal registers with
+  ``-reference_pin``, which holds with the netlist only.
+* The sign-off half of the extraction-checksum check
+  (``spef_match.py check-signoff``) has its bad case in
+  ``make own-checks-bad`` only, because sign-off plants a fault in a copy
+  made during its run, which does not hold that run's own output.
+* Directions for the clock power that release 1.2 did not take: the tree
+  builder's dummy loads, registers put behind new clock gates (their clock
+  pins draw 19.2 mW ungated) and gates with a buffered subtree, which read
+  less at the tree stage but were not carried through routing and the ECO
+  stage (``runs/r15_clock_power.rst``, section 5).
