@@ -5,11 +5,26 @@
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# clk_core's period comes from the speed grade: 8.695 ns at 115 MHz and
+# 7.692 ns at 130 MHz. Each sign-off configuration sets CORE_PERIOD_NS in
+# its modes, and the flow and the project's own checks take it from the
+# Makefile. Every bound below that is one core period long follows it.
+if {![info exists ::env(CORE_PERIOD_NS)]} {
+  error "CORE_PERIOD_NS is not set, so clk_core has no period: 8.695 (115 MHz) or 7.692 (130 MHz)"
+}
+set core_period $::env(CORE_PERIOD_NS)
+if {$core_period ni {8.695 7.692}} {
+  error "CORE_PERIOD_NS is $core_period, which is neither speed grade: 8.695 (115 MHz) or 7.692 (130 MHz)"
+}
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-# Periods and uncertainties are the specification's. The three clocks are
-# mutually asynchronous.
-create_clock -name clk_core  -period  8.695 [get_ports clk_core]
+# Periods and uncertainties are the specification's, clk_core's that of
+# the speed grade. The three clocks are mutually asynchronous.
+create_clock -name clk_core  -period $core_period [get_ports clk_core]
 create_clock -name clk_modem -period 10.000 [get_ports clk_modem]
 create_clock -name pclk      -period 20.000 [get_ports pclk]
 
@@ -84,7 +99,7 @@ set_output_delay {*}$apb_edge -min  0.0 $apb_out
 # of its wtm_reset_sync here, so it is bounded instead of timed against a
 # clock, and its hold check is cut.
 set raw_resets [get_ports {rst_core_n rst_modem_n rst_apb_n}]
-set_max_delay 8.695 -ignore_clock_latency -from $raw_resets
+set_max_delay $core_period -ignore_clock_latency -from $raw_resets
 set_false_path -hold -from $raw_resets
 
 # ----------------------------------------------------------------------------
@@ -103,14 +118,14 @@ foreach start [get_fanin -to $scan_out -startpoints_only -flat] {
   }
 }
 if {$stitched} {
-  set_max_delay 8.695 -to $scan_out
+  set_max_delay $core_period -to $scan_out
 }
 
 # Each stitched scan input reaches only the scan data pin of its chain's
 # first flop, which scan_en = 0 shuts off here. It is bounded by one core
 # period like the resets, and its hold check is cut.
 if {$stitched} {
-  set_max_delay 8.695 -from $scan_in
+  set_max_delay $core_period -from $scan_in
   set_false_path -hold -from $scan_in
 }
 
@@ -142,7 +157,7 @@ if {![llength $sync_inputs]} {
 # Synchronizer inputs may change at any time against the capturing clock.
 # Only the delay from the launching flop to the first stage matters,
 # bounded by one core period.
-set_max_delay 8.695 -ignore_clock_latency -from $sync_sources -to $sync_inputs
+set_max_delay $core_period -ignore_clock_latency -from $sync_sources -to $sync_inputs
 set_false_path -hold -from $sync_sources -to $sync_inputs
 
 # Every other path between two domains carries held data: egress FIFO
@@ -155,6 +170,6 @@ foreach {launch capture} {
   pclk       clk_core
   clk_core   pclk
 } {
-  set_max_delay 8.695 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }

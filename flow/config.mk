@@ -50,7 +50,8 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 # ----------------------------------------------------------------------------
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
-export ABC_CLOCK_PERIOD_IN_PS = 8695
+# Synthesis aims at clk_core's period of the layout's grade (flow.mk).
+export ABC_CLOCK_PERIOD_IN_PS = $(shell awk 'BEGIN { printf "%d", $(CORE_PERIOD_NS) * 1000 }')
 
 # The area script maps faster logic on this kit than the speed script.
 export ABC_AREA               = 1

@@ -6,6 +6,12 @@ FLOW_HOME   ?= /opt/orfs/flow
 FLOW_WORK   ?= build/flow
 FLOW_CORES  ?= 8
 
+# clk_core's period at which the one layout is built and closed: the
+# 130 MHz grade. The constraints read it (constraints/func.sdc), and it is
+# part of every stage's input hash below. Each sign-off configuration sets
+# its own grade in its modes.
+export CORE_PERIOD_NS ?= 7.692
+
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/winkle_tm/base
 FLOW_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/winkle_tm/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/winkle_tm/base
@@ -32,7 +38,7 @@ SYNTH_INPUTS      = $(RTL_FILES) flow/config.mk flow/synth_keep.tcl flow/scan_fl
                     flow/scan_connect.tcl constraints/func.sdc
 FLOORPLAN_INPUTS  = flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
                     flow/tapcell.tcl flow/pdn.tcl flow/layer_rc.tcl
-PLACE_INPUTS      = flow/place.tcl flow/pins.tcl flow/macro_latency.sdc \
+PLACE_INPUTS      = flow/place.tcl flow/pins.tcl flow/macro_latency.sdc flow/skew_schedule.tsv \
                     flow/report_place.tcl
 CTS_INPUTS        = flow/cts_prepare.tcl flow/share_ties.tcl flow/scan_stitch.tcl \
                     flow/clone_clock_gates.tcl flow/cts_finish.tcl flow/clock_fanout.tcl \
@@ -56,7 +62,7 @@ REPORT_INPUTS     = flow/report_final.tcl flow/report_stage.tcl scripts/spef_mat
 #   $(6) command in place of the plain flow call, if any
 define run_stage
 	@mkdir -p $(FLOW_STAMPS)
-	@hash=$$( { echo $(2); cat $(2) $(3); } | sha256sum | cut -d' ' -f1 ); \
+	@hash=$$( { echo $(2) $(CORE_PERIOD_NS); cat $(2) $(3); } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(5) ] && [ -f $(FLOW_STAMPS)/$(1) ] && \
 	   [ "$$(cat $(FLOW_STAMPS)/$(1))" = "$$hash" ]; then \
 	  echo "$(1): inputs unchanged, keeping $(5)"; \
