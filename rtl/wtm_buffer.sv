@@ -177,8 +177,8 @@ module wtm_buffer #(
   // Request tags and pair select
   // --------------------------------------------------------------------------
 
-  // Stage 0 holds the macro pins, 1 the macro output, 2 the channel
-  // register and 3 the pair-select register.
+  // Stage 0 holds the macro pins, 1 the macro output, 2 the bank read
+  // registers and 3 the pair-select register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid  <= '0;

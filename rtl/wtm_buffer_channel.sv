@@ -32,17 +32,21 @@ module wtm_buffer_channel (
   output logic [63:0] lower_din,
   input  logic [63:0] lower_dout,
 
-  // Registered read data of the pair
+  // Read data of the pair, from its bank read registers
   output logic [63:0] read_data
 );
 
-  logic upper_data_clk;
-  logic lower_data_clk;
-  logic read_issued;
-  logic read_lower;
-  logic read_arrived;
-  logic arrived_lower;
-  logic read_clk;
+  logic        upper_data_clk;
+  logic        lower_data_clk;
+  logic        read_issued;
+  logic        read_lower;
+  logic        read_arrived;
+  logic        arrived_lower;
+  logic        selected_lower;
+  logic        upper_read_clk;
+  logic        lower_read_clk;
+  logic [63:0] upper_read_data;
+  logic [63:0] lower_read_data;
 
   // --------------------------------------------------------------------------
   // Macro pin registers
@@ -85,33 +89,52 @@ module wtm_buffer_channel (
   end
 
   // --------------------------------------------------------------------------
-  // Read select and read register
+  // Bank read registers and bank select
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_issued   <= 1'b0;
-      read_lower    <= 1'b0;
-      read_arrived  <= 1'b0;
-      arrived_lower <= 1'b0;
+      read_issued    <= 1'b0;
+      read_lower     <= 1'b0;
+      read_arrived   <= 1'b0;
+      arrived_lower  <= 1'b0;
+      selected_lower <= 1'b0;
     end else begin
       read_issued   <= upper_read || lower_read;
       read_lower    <= lower_read;
       read_arrived  <= read_issued;
       arrived_lower <= read_lower;
+      if (read_arrived) begin
+        selected_lower <= arrived_lower;
+      end
     end
   end
 
-  wtm_clock_gate read_gate (
+  wtm_clock_gate upper_read_gate (
     .clk         (clk),
-    .enable      (read_arrived),
+    .enable      (read_arrived && !arrived_lower),
     .test_enable (scan_en),
-    .gated_clk   (read_clk)
+    .gated_clk   (upper_read_clk)
   );
 
-  // The macro output reaches this register through the 2:1 mux alone
-  always_ff @(posedge read_clk) begin
-    read_data <= arrived_lower ? lower_dout : upper_dout;
+  wtm_clock_gate lower_read_gate (
+    .clk         (clk),
+    .enable      (read_arrived && arrived_lower),
+    .test_enable (scan_en),
+    .gated_clk   (lower_read_clk)
+  );
+
+  // Each bank's output goes straight into its own register beside the
+  // macro. At 130 MHz the macro's cycle has no room for the bank select,
+  // which moves into the pair-select stage.
+  always_ff @(posedge upper_read_clk) begin
+    upper_read_data <= upper_dout;
   end
+
+  always_ff @(posedge lower_read_clk) begin
+    lower_read_data <= lower_dout;
+  end
+
+  assign read_data = selected_lower ? lower_read_data : upper_read_data;
 
 endmodule
