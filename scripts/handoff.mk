@@ -15,7 +15,9 @@ HANDOFF_OPENROAD    = timeout 900 openroad -no_init -no_splash -threads $(HANDOF
 HANDOFF_STA         = timeout 900 sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_CORNERS     = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_LIBS        = $(foreach view,$(HANDOFF_CORNERS),winkle_tm_$(view)_max.lib winkle_tm_$(view)_min.lib)
-HANDOFF_SMALL       = winkle_tm.lef $(HANDOFF_LIBS) winkle_tm_func.sdc winkle_tm_shift.sdc
+HANDOFF_GRADES      = 115mhz 130mhz
+HANDOFF_SDCS        = $(foreach grade,$(HANDOFF_GRADES),winkle_tm_func_$(grade).sdc winkle_tm_shift_$(grade).sdc)
+HANDOFF_SMALL       = winkle_tm.lef $(HANDOFF_LIBS) $(HANDOFF_SDCS)
 
 .PHONY: handoff handoff-commit check-views check-views-bad view-reference view-compare
 
@@ -30,14 +32,15 @@ handoff:
 	  scripts/handoff/build_views.sh
 
 # Copies the small views over the committed ones, to be committed. A
-# committed model that the build no longer writes is removed, since
-# sign-off compares every committed model with a built one.
+# committed model or SDC that the build no longer writes is removed, since
+# sign-off compares every committed one with a built one.
 handoff-commit:
 	@for file in $(HANDOFF_SMALL); do \
 	  test -f $(HANDOFF_WORK)/$$file || { echo "handoff-commit: $(HANDOFF_WORK)/$$file does not exist"; exit 1; }; \
 	done
 	@mkdir -p handoff
 	rm -f $(filter-out $(addprefix handoff/,$(HANDOFF_LIBS)),$(wildcard handoff/*.lib))
+	rm -f $(filter-out $(addprefix handoff/,$(HANDOFF_SDCS)),$(wildcard handoff/*.sdc))
 	cp $(addprefix $(HANDOFF_WORK)/,$(HANDOFF_SMALL)) handoff/
 
 # ----------------------------------------------------------------------------
@@ -68,7 +71,12 @@ VIEW_LEF           ?= $(HANDOFF_WORK)/winkle_tm.lef
 VIEW_LIBS          ?= $(addprefix $(HANDOFF_WORK)/,$(HANDOFF_LIBS))
 VIEW_NETLIST       ?= $(HANDOFF_WORK)/winkle_tm.v
 VIEW_POWER_NETLIST ?= $(HANDOFF_WORK)/winkle_tm_power.v
-VIEW_FUNC_SDC      ?= $(HANDOFF_WORK)/winkle_tm_func.sdc
+
+# The models are checked at 130 MHz, the grade at which the layout is
+# closed and the models are fitted. The flat reference reads
+# constraints/func.sdc at the CORE_PERIOD_NS that flow/flow.mk exports,
+# which must then be 7.692 as well.
+VIEW_FUNC_SDC      ?= $(HANDOFF_WORK)/winkle_tm_func_130mhz.sdc
 VIEW_FLAT          ?= $(HANDOFF_WORK)/check/flat
 VIEW_CHECK         ?= $(HANDOFF_WORK)/check
 VIEW_SIGNOFF       ?= $(SIGNOFF_OUT)

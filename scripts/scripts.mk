@@ -284,6 +284,40 @@ eco-chain-flop-bad:
 	  ECO_CHAIN_WORK=$(SCRIPT_WORK)/eco_chain_flop_bad/work
 
 # ----------------------------------------------------------------------------
+# Core period of each speed grade
+# ----------------------------------------------------------------------------
+# Each mode's constraints are read on the layout at 115 and 130 MHz, each
+# in a session of its own, and written back. clk_core of mode func and
+# every set_max_delay of both modes must carry the grade's period, and the
+# constraints must refuse to load without CORE_PERIOD_NS. sdc-grade-bad
+# runs the check on a copy of the functional constraints that bounds the
+# raw resets by 8.695 ns, which must be missed at 130 MHz.
+SDC_FUNC   ?= constraints/func.sdc
+SDC_SHIFT  ?= constraints/shift.sdc
+GRADE_ODB  ?= $(LAYOUT_RESULTS)/6_final.odb
+GRADE_WORK ?= build/sdc_grade
+
+.PHONY: sdc-grade sdc-grade-bad
+
+sdc-grade:
+	python3 scripts/sdc_grade.py --odb $(GRADE_ODB) --func $(SDC_FUNC) --shift $(SDC_SHIFT) \
+	  --work $(GRADE_WORK) --threads 2
+
+sdc-grade-bad:
+	@rm -rf $(GRADE_WORK)/bad && mkdir -p $(GRADE_WORK)/bad
+	python3 tests/cases/sdc_grade_literal_bound.py constraints/func.sdc $(GRADE_WORK)/bad/func.sdc
+	@log=$(GRADE_WORK)/bad/sdc_grade.log; \
+	pattern='^MISS  130 MHz func: set_max_delay .* is 8\.695'; \
+	if $(MAKE) --no-print-directory sdc-grade SDC_FUNC=$(GRADE_WORK)/bad/func.sdc \
+	     GRADE_WORK=$(GRADE_WORK)/bad/work > $$log 2>&1; then \
+	  echo "sdc-grade-bad: the check accepted a bound left at 8.695 ns"; exit 1; \
+	elif grep -q "$$pattern" $$log; then \
+	  echo "sdc-grade-bad: rejected, as it must be ($$(grep -m 1 "$$pattern" $$log))"; \
+	else \
+	  echo "sdc-grade-bad: failed without the expected miss, see $$log"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
 .PHONY: layout-picture

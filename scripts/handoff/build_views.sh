@@ -62,12 +62,22 @@ rm -f "$work"/winkle_tm*.{lef,lib,sdc,v,gds,spef}
 mkdir -p "$scratch"
 
 # ----------------------------------------------------------------------------
-# Constraints
+# Constraints, each speed grade and mode
 # ----------------------------------------------------------------------------
-for mode in func shift; do
-  step "constraints_$mode" env HANDOFF_MODE=$mode HANDOFF_ODB="$odb" HANDOFF_RESULTS="$LAYOUT_RESULTS" \
-    HANDOFF_SDC="$work/winkle_tm_$mode.sdc" $openroad_run scripts/handoff/write_constraints.tcl
+grades="115mhz:8.695 130mhz:7.692"
+for entry in $grades; do
+  grade=${entry%%:*}
+  for mode in func shift; do
+    step "constraints_${mode}_$grade" env CORE_PERIOD_NS=${entry#*:} HANDOFF_MODE=$mode HANDOFF_ODB="$odb" \
+      HANDOFF_RESULTS="$LAYOUT_RESULTS" HANDOFF_SDC="$work/winkle_tm_${mode}_$grade.sdc" \
+      $openroad_run scripts/handoff/write_constraints.tcl
+  done
 done
+
+# The models are fitted with the functional constraints of 130 MHz, the
+# grade at which the layout is closed, so their reset and scan arcs lie
+# under the 7.692 ns bounds. make check-views reads the same file.
+func_sdc=$work/winkle_tm_func_130mhz.sdc
 
 # ----------------------------------------------------------------------------
 # Timing models, one session a corner
@@ -80,16 +90,16 @@ for entry in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do
   view=${entry#*:}
   nominal=$scratch/winkle_tm_$view.nominal.lib
   step "model_$corner" env HANDOFF_CORNER=$corner HANDOFF_ODB="$odb" HANDOFF_RESULTS="$LAYOUT_RESULTS" \
-    HANDOFF_SDC="$work/winkle_tm_func.sdc" HANDOFF_LIB="$nominal" HANDOFF_ARCS="$scratch/flat_$corner.tsv" \
+    HANDOFF_SDC="$func_sdc" HANDOFF_LIB="$nominal" HANDOFF_ARCS="$scratch/flat_$corner.tsv" \
     HANDOFF_INSERTION="$work/insertion_$corner.tsv" $openroad_run scripts/handoff/write_model.tcl
 
   step "wrapper_$corner" python3 scripts/handoff/fit_model.py wrapper --liberty "$nominal" \
     --output "$scratch/wrapper_$corner.v"
   step "wrapped_$corner" env HANDOFF_CORNER=$corner HANDOFF_LIB="$nominal" HANDOFF_WRAPPER="$scratch/wrapper_$corner.v" \
-    HANDOFF_SDC="$work/winkle_tm_func.sdc" HANDOFF_ARCS="$scratch/flat_$corner.tsv" \
+    HANDOFF_SDC="$func_sdc" HANDOFF_ARCS="$scratch/flat_$corner.tsv" \
     HANDOFF_WRAPPED="$scratch/wrapped_$corner.tsv" $sta_run scripts/handoff/wrapper_arcs.tcl
   step "fit_$corner" python3 scripts/handoff/fit_model.py fit --model "$nominal" --flat "$scratch/flat_$corner.tsv" \
-    --wrapped "$scratch/wrapped_$corner.tsv" --sdc "$work/winkle_tm_func.sdc" \
+    --wrapped "$scratch/wrapped_$corner.tsv" --sdc "$func_sdc" \
     --output-max "$work/winkle_tm_${view}_max.lib" --output-min "$work/winkle_tm_${view}_min.lib"
 done
 
@@ -115,10 +125,13 @@ clean_log() {
 step read_abstract env HANDOFF_LEF="$work/winkle_tm.lef" $openroad_run scripts/handoff/read_abstract.tcl
 clean_log read_abstract winkle_tm.lef
 
-for mode in func shift; do
-  step "read_back_$mode" env HANDOFF_NETLIST="$work/winkle_tm.v" HANDOFF_SDC="$work/winkle_tm_$mode.sdc" \
-    $sta_run scripts/handoff/read_back.tcl
-  clean_log "read_back_$mode" "winkle_tm_$mode.sdc"
+for entry in $grades; do
+  grade=${entry%%:*}
+  for mode in func shift; do
+    step "read_back_${mode}_$grade" env HANDOFF_NETLIST="$work/winkle_tm.v" \
+      HANDOFF_SDC="$work/winkle_tm_${mode}_$grade.sdc" $sta_run scripts/handoff/read_back.tcl
+    clean_log "read_back_${mode}_$grade" "winkle_tm_${mode}_$grade.sdc"
+  done
 done
 
 # ----------------------------------------------------------------------------

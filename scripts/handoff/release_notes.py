@@ -23,8 +23,10 @@ VIEWS = [
     ("winkle_tm_power.v", "built", "Gate netlist with VDD and VSS, for chip LVS"),
     ("winkle_tm_rcmax.spef", "built", "Parasitics at maximum RC (slow corner)"),
     ("winkle_tm_rcmin.spef", "built", "Parasitics at minimum RC (fast corner)"),
-    ("winkle_tm_func.sdc", "handoff", "Constraints of mode func"),
-    ("winkle_tm_shift.sdc", "handoff", "Constraints of mode shift"),
+    ("winkle_tm_func_115mhz.sdc", "handoff", "Constraints of mode func, 115 MHz grade"),
+    ("winkle_tm_shift_115mhz.sdc", "handoff", "Constraints of mode shift, 115 MHz grade"),
+    ("winkle_tm_func_130mhz.sdc", "handoff", "Constraints of mode func, 130 MHz grade"),
+    ("winkle_tm_shift_130mhz.sdc", "handoff", "Constraints of mode shift, 130 MHz grade"),
 ]
 
 # Mean register arrival in ns of release 1.1 at slow, typical and fast, from
@@ -94,11 +96,12 @@ model and the early arrivals in the minimum one.
 
 The nominal model of a corner is written in an OpenROAD session of its
 own, with only its corner's cell and SRAM views and extraction loaded, and
-with the constraints of mode ``func`` from ``winkle_tm_func.sdc`` without
-their derates. The clock ports have no driving cell while the model is
-written, so no arc holds the delay of a driver in front of the block. The
-arcs include the block's clock insertion delay, so the chip times the
-model from its clock pins.
+with the constraints of mode ``func`` from ``winkle_tm_func_130mhz.sdc``
+without their derates. The models are made at 130 MHz because the layout
+is closed at that grade, and the same models serve both grades. The clock
+ports have no driving cell while the model is written, so no arc holds the
+delay of a driver in front of the block. The arcs include the block's clock
+insertion delay, so the chip times the model from its clock pins.
 
 The arcs are then fitted to the flat layout. In the same session the port
 of every arc is timed on the layout with the hand-off constraints, which
@@ -121,28 +124,45 @@ cell delays and cell checks, and derates its own cells and nets as usual.
 ``make check-views`` times each pair in a wrapper against the
 specification's port budgets and compares every port's slack with the
 slack of the flat layout at the same corner, timed as sign-off times it and
-with sign-off's extraction. For every arc class (input setup, input hold,
-and the late and early clock-to-output arrival) a model's slack may lie
-at most {optimism} ns above the flat layout's and at most {pessimism} ns
-below it.
+with sign-off's extraction, both with the constraints of mode ``func`` at
+130 MHz. For every arc class (input setup, input hold, and the late and
+early clock-to-output arrival) a model's slack may lie at most {optimism} ns
+above the flat layout's and at most {pessimism} ns below it.
 
 The resets are bounded by ``set_max_delay`` with the clock latency ignored,
 and in mode ``func`` the scan ports by ``set_max_delay`` alone. Their arcs
-are fitted under these bounds, so they give the bounds only where the chip
-keeps the same exceptions. They have no port budget to compare with, and
-the chip takes their bounds from the SDC with the netlist.
+are fitted under the 130 MHz bounds of 7.692 ns, so they give the bounds
+only where the chip keeps the same exceptions. They have no port budget to
+compare with, and the chip takes their bounds from the SDC of its grade
+with the netlist.
 
 4 Constraints
 =============
 
-``winkle_tm_func.sdc`` and ``winkle_tm_shift.sdc`` stand alone. They are
-written by OpenSTA after the committed constraints of each mode have been
-read on the routed layout with all three corners loaded, so every port delay
-and exception is a number or an explicit object. Port delays count from the
-clock pin of one register of each domain (``-reference_pin``), the register
-nearest the domain's mean clock arrival at every corner, and they therefore
-hold for the netlist and not for the Liberty models. Each file is read back
-on ``winkle_tm.v`` in a fresh OpenSTA session while the views are built.
+``clk_core`` has two speed grades, 115 MHz (8.695 ns) and 130 MHz
+(7.692 ns), and each grade has the constraints of both modes, as listed
+below.
+
+=======  ==============  =============================  ==============================
+Grade    clk_core (ns)   Mode func                      Mode shift
+=======  ==============  =============================  ==============================
+115 MHz  8.695           ``winkle_tm_func_115mhz.sdc``  ``winkle_tm_shift_115mhz.sdc``
+130 MHz  7.692           ``winkle_tm_func_130mhz.sdc``  ``winkle_tm_shift_130mhz.sdc``
+=======  ==============  =============================  ==============================
+
+In mode ``func`` the period of ``clk_core`` is that of the grade. Every
+``set_max_delay`` is one core period of the grade: those of the resets and
+the clock domain crossings in both modes and those of the scan ports in
+mode ``func``. Mode shift clocks every domain at 40 ns at either grade.
+
+The files stand alone. Each is written by OpenSTA after the committed
+constraints of its mode have been read at its grade on the routed layout
+with all three corners loaded, so every port delay and exception is a
+number or an explicit object. Port delays count from the clock pin of one
+register of each domain (``-reference_pin``), the register nearest the
+domain's mean clock arrival at every corner, and they therefore hold for
+the netlist and not for the Liberty models. Each file is read back on
+``winkle_tm.v`` in a fresh OpenSTA session while the views are built.
 
 5 Abstract
 ==========
