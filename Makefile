@@ -13,7 +13,7 @@ include scripts/scripts.mk
 include scripts/handoff.mk
 include tests/formal/formal.mk
 
-.PHONY: all ci ci-function bench mutants coverage model signoff signoff-bad clean
+.PHONY: all ci ci-function ci-function-130 bench mutants coverage model signoff signoff-bad clean
 
 all: place
 
@@ -39,15 +39,23 @@ model:
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(CHECK_CORES) --out build/signoff/function
 
+# The 130 MHz grade runs the bench at 7.692 ns. Its open rows are in
+# signoff/pending.
+ci-function-130:
+	signoff run signoff/winkle_tm_130.toml --only lock,design,bench,mutants -j $(CHECK_CORES) \
+	  --out build/signoff/function_130
+
 # The bad-floorplan target must fail, so its failure is what passes here.
-ci: ci-function mutant-proofs mutant-proofs-bad claim-holders claim-holders-bad parser-stalls \
-    parser-stalls-bad place check-floorplan signoff-early
+ci: ci-function ci-function-130 mutant-proofs mutant-proofs-bad claim-holders claim-holders-bad \
+    parser-stalls parser-stalls-bad place check-floorplan signoff-early signoff-early-130
+	$(MAKE) --no-print-directory sdc-grade GRADE_ODB=$(PLACED_ODB)
+	$(MAKE) --no-print-directory sdc-grade-bad GRADE_ODB=$(PLACED_ODB)
 	@if $(MAKE) --no-print-directory check-floorplan-bad > build/flow/check_bad.log 2>&1; then \
 	  echo "ci: the floorplan check accepted a macro inside the keep-out"; exit 1; \
 	else \
 	  echo "ci: the floorplan check rejects a macro inside the keep-out, as it must"; \
 	fi
-	@echo "ci: 11 passed, 0 failed"
+	@echo "ci: 15 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Full sign-off from a clean checkout

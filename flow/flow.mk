@@ -142,7 +142,7 @@ eco: final
 # ----------------------------------------------------------------------------
 # Checks on the placed database
 # ----------------------------------------------------------------------------
-.PHONY: check-floorplan check-floorplan-bad signoff-early
+.PHONY: check-floorplan check-floorplan-bad signoff-early signoff-early-130
 
 check-floorplan: place
 	CHECK_ODB=$(PLACED_ODB) \
@@ -160,3 +160,7 @@ check-floorplan-bad: place
 signoff-early: place
 	signoff run signoff/winkle_tm.toml --early $(PLACED_ODB) -j $(FLOW_CORES) \
 	  --out build/signoff/winkle_tm.early
+
+signoff-early-130: place
+	signoff run signoff/winkle_tm_130.toml --early $(PLACED_ODB) -j $(FLOW_CORES) \
+	  --out build/signoff/winkle_tm_130.early

@@ -31,18 +31,30 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist R
 }
 read_db $odb
 
-if {$spef ne ""} {
+# CLASS_SPEF names an extraction, or "placement" or "global_routing" for
+# the flow's estimates of a database with a built tree. Without it the
+# database is a placed one, timed with ideal clocks and the macro offsets
+# as latency, as placement sees them.
+set built [expr {$spef ne ""}]
+if {$spef in {placement global_routing}} {
+  source flow/layer_rc.tcl
+  estimate_parasitics -$spef
+} elseif {$spef ne ""} {
   read_spef [require_file $spef]
 } else {
   source flow/layer_rc.tcl
   estimate_parasitics -placement
 }
 
-# Before the tree, the macro offsets are ideal latencies, as placement
-# sees them.
-set ::clock_tree_built [expr {$spef ne ""}]
-read_sdc constraints/$mode.sdc
-if {$spef ne ""} {
+set ::clock_tree_built $built
+# Mode flow is the flow's own set: func with the scan enable free.
+if {$mode eq "flow"} {
+  set ::env(PROJECT_DIR) [pwd]
+  read_sdc flow/flow.sdc
+} else {
+  read_sdc constraints/$mode.sdc
+}
+if {$built} {
   set_propagated_clock [all_clocks]
 } else {
   source flow/macro_latency.sdc
