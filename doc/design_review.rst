@@ -14,13 +14,17 @@ which are rows 12 to 17 below. Their fixes are now part of the Winkle-TM
 Specification and the Winkle-TM Interface Specification, which the table
 calls Specification and Interface Specification. Rows 18 to 23 come from a
 reading of the clock plan of release 1.2, a new clock network for the
-corrected RTL, against the specification.
+corrected RTL, against the specification. Rows 24 to 28 come from a reading
+of the plan of the 130 MHz speed grade of ``clk_core``, one layout closed at
+7.692 ns and signed off at 130 MHz and at 115 MHz, against the
+specification.
 
 A finding is serious when the design would lose or corrupt data, hang, or
 miss a target, and minor otherwise. A row stays open until the test or run
 that covers it has landed and passes. The runs named are those of the
 testbench, the Murphi models run by ``make model``, the skew script, the
-crossing check of the sign-off run, and placed and routed timing.
+crossing, clock and sdc checks of the sign-off run, the own checks run by
+make, and placed and routed timing.
 
 2 Findings
 ==========
@@ -300,6 +304,77 @@ that covers each.
        integration notes and the release notes beside that of release 1.1,
        and the Liberty models carry it in their clock tree path arcs.
      - ``make check-views``; ``doc/integration.rst``, section 2.2
+     - closed
+   * - 24
+     - At 7.692 ns the bank read through the pair's 2:1 mux no longer fits.
+       Its read side of +0.727 ns in run 15 becomes about -0.28 ns, and a
+       deeper ``sram_buf`` offset breaks the fast-corner skew instead. The
+       skew check measures each sink at both corners against its
+       slow-corner target, and the macro branch shrinks to about 0.39 of its
+       slow delay at the fast corner. A target of -1.0 ns would give about
+       0.65 ns of ``clk_core`` unintended skew at the fast corner, against
+       the limit of 0.6 ns (0.559 ns at -0.8 ns in release 1.2).
+     - serious
+     - The read is recovered in the design. Each bank's read data is
+       captured in a bank read register beside its macro, and the 2:1 bank
+       select and the pair select become one 4:1 select into the
+       pair-select register, with the read still four cycles long
+       (Specification, sections 2.9 and 9.2). The offsets stay at -0.8 ns.
+     - Sign-off's clock check at both corners in both configurations,
+       ``signoff/winkle_tm_130.toml`` and ``signoff/winkle_tm.toml``, on
+       the run 18 layout, with the read-side slack of ``sram_buf`` and
+       ``sram_ctx`` at 7.692 ns
+     - open
+   * - 25
+     - ``constraints/func.sdc`` and ``shift.sdc`` wrote the period of
+       ``clk_core`` and every bound of one core period as 8.695 ns. A run
+       under the configuration of the 130 MHz grade would still time
+       8.695 ns.
+     - minor
+     - The constraints take the period and every one-period bound (raw
+       resets, scan ports, crossings) from ``CORE_PERIOD_NS``, which each
+       configuration sets in its modes, and stop when it is unset or is not
+       the period of a grade (Specification, section 6).
+     - Sign-off's sdc check, which holds the period of ``clk_core`` to at
+       most the limit's, in both configurations from run 17 on. The own
+       check ``make sdc-grade``, and its bad case ``make sdc-grade-bad``, in
+       which the check must reject reset bounds left at 8.695 ns
+     - open
+   * - 26
+     - ``flow/macro_latency.sdc`` typed the offsets of the macro groups
+       (-0.8, -0.8 and 0.0 ns) apart from ``flow/skew_schedule.tsv``, from
+       which the tree builder takes its targets. After a change of the
+       schedule, placement would still be timed with the old offsets.
+     - minor
+     - ``flow/macro_latency.sdc`` reads its latencies from
+       ``flow/skew_schedule.tsv``, which the tree builder reads too, and the
+       table is an input of the placement stage.
+     - The placement stage, which stops on a macro in no group of the
+       table, and the placement of run 18
+     - open
+   * - 27
+     - An RTL change for the grade, such as the bank read registers, adds
+       cells. At the fixed outline the starting utilization can leave the
+       floorplan check's window of 52% +/- 0.5 points while the routed
+       standard-cell area still passes its line (1,076,458 um2). From the
+       51.7% of run 15 the window closes after about 30,000 um2 more of
+       synthesized cells, where the area line still leaves 56,785 um2.
+     - minor
+     - Every RTL change is counted against the floorplan check at the fixed
+       outline before it is taken.
+     - ``make check-floorplan`` in CI, and the floorplan stage of run 18
+     - open
+   * - 28
+     - ``CLASS_RATE`` is given per core cycle, 256 being 1 byte per cycle or
+       115 MB/s at 115 MHz. The same setting shapes 13% faster at 130 MHz,
+       so software that takes the 115 MHz figures gives every shaped class
+       more than it was meant to have.
+     - minor
+     - The Interface Specification and the Integration Notes give every
+       rate and time that the registers or the ports count in core cycles
+       at both grades. The register semantics per cycle are unchanged.
+     - Interface Specification, sections 3, 4, 7 and 9; Integration Notes,
+       section 2.3
      - closed
 
 3 Checks without a fault

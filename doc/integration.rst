@@ -49,15 +49,17 @@ keep-out of section 5.
 -----------
 
 Each clock enters at one pin on the south edge. The clocks are listed below
-with their periods in both modes.
+with their periods in both modes. ``clk_core`` has two speed grades, and its
+mode ``func`` period is given for each.
 
-=========  ===============================  ==========  ===========  ============  ======
-Clock      Source                           Pin x (um)  func period  shift period  Run
-=========  ===============================  ==========  ===========  ============  ======
-clk_core   Chip clock generator             1256.16     8.695 ns     40 ns         run 08
-clk_modem  Modem symbol-rate synthesizer    2172.00     10.0 ns      40 ns         run 08
-pclk       APB clock                        1037.28     20.0 ns      40 ns         run 08
-=========  ===============================  ==========  ===========  ============  ======
+=========  ===============================  ==========  =====================  ============  ======
+Clock      Source                           Pin x (um)  func period            shift period  Run
+=========  ===============================  ==========  =====================  ============  ======
+clk_core   Chip clock generator             1256.16     8.695 ns (115 MHz) or  40 ns         run 08
+                                                        7.692 ns (130 MHz)
+clk_modem  Modem symbol-rate synthesizer    2172.00     10.0 ns                40 ns         run 08
+pclk       APB clock                        1037.28     20.0 ns                40 ns         run 08
+=========  ===============================  ==========  =====================  ============  ======
 
 The block generates and divides no clock, and no clock leaves it.
 
@@ -98,6 +100,41 @@ The SRAM clock pins are clocked early by the skew schedule and take no part
 in the mean. They are reached from the same clock pin, so the chip sees no
 separate clock for them.
 
+2.3 Speed grades
+----------------
+
+One layout serves both speed grades of ``clk_core``. It is built and closed
+at 7.692 ns (130 MHz), and each grade has its own sign-off configuration,
+``signoff/winkle_tm_130.toml`` at 130 MHz and ``signoff/winkle_tm.toml`` at
+115 MHz, which judge the same layout. The other clocks, the uncertainties and
+the port budgets of section 4.1 are the same at both grades. The constraints
+take the core period, and with it every bound of one core period, from the
+environment variable ``CORE_PERIOD_NS`` (8.695 or 7.692), which each
+configuration sets in its modes and the flow sets to 7.692. The hand-off
+views of run 15 are those of release 1.2, which was closed and timed at
+115 MHz alone.
+
+The core domain counts time in core cycles, and every count is the same at
+both grades. The figures below therefore take a time or a rate that depends
+on the grade, and software and the chip must use those of the grade at which
+the block runs.
+
+============================================  ================  ===========  ============
+Figure                                        Core cycles       115 MHz      130 MHz
+============================================  ================  ===========  ============
+Shaper gain of a CLASS_RATE of 256            1 byte per cycle  115.01 MB/s  130.01 MB/s
+Ingress of back-to-back 64-byte frames        8 per frame       69.56 ns,    61.54 ns,
+                                                                920.1 MB/s   1040.0 MB/s
+Profile value to the core                     at most 64        556.5 ns     492.3 ns
+Core side's wait after a modem reset          8                 69.56 ns     61.54 ns
+Bound of raw resets, scan ports, crossings    1                 8.695 ns     7.692 ns
+============================================  ================  ===========  ============
+
+The shaper rates, with the ``CLASS_RATE`` of a given rate at each grade, the
+ingress rate and the profile latency are specified in the Winkle-TM
+Interface Specification, sections 7, 4 and 9. The wait after a modem reset
+is described in section 3.1 below.
+
 3 Resets
 ========
 
@@ -123,7 +160,9 @@ reset is low, because the other domains sample its flag on their own clocks.
 Power-up is a reset of all three domains. The release is synchronized
 inside the block, so the chip may drive each reset pin without regard to
 its clock. Inside the block the path from each reset pin is bounded by
-``set_max_delay 8.695 -ignore_clock_latency`` with its hold check cut.
+``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period of the
+grade, 8.695 ns at 115 MHz and 7.692 ns at 130 MHz, set by
+``CORE_PERIOD_NS``, with its hold check cut.
 
 The resets may be released in any order, and each domain can be reset alone
 while the others run. The effects of the order are these:
@@ -134,9 +173,10 @@ while the others run. The effects of the order are these:
   ``rst_core_n`` rises. An access that starts right after ``rst_apb_n``
   rises waits until the bridge has left reset, and is then served.
 - The core side sends no packet until it has seen the modem domain out of
-  reset for 8 ``clk_core`` cycles, and the modem side fetches nothing until it
-  has seen the core out of reset for 8 ``clk_modem`` cycles. Either order of
-  ``rst_core_n`` and ``rst_modem_n`` is safe.
+  reset for 8 ``clk_core`` cycles (69.56 ns at 115 MHz, 61.54 ns at
+  130 MHz), and the modem side fetches nothing until it has seen the core
+  out of reset for 8 ``clk_modem`` cycles. Either order of ``rst_core_n``
+  and ``rst_modem_n`` is safe.
 - The first frame taken after every core reset, power-up included, is
   dropped and counted once in ``RX_DROPS``, because the switch may have been
   in the middle of a frame.
@@ -622,5 +662,6 @@ The views are read as follows:
   mean clock arrival of its domain, so the files are read on the block's
   own netlist with propagated clocks. The crossings between the domains
   inside the block are bounded by ``set_max_delay -ignore_clock_latency``
-  of 8.695 ns with their hold check cut, and the chip must keep these
-  exceptions when it times the block flat.
+  of one ``clk_core`` period of the grade, 8.695 ns at 115 MHz and
+  7.692 ns at 130 MHz (``CORE_PERIOD_NS``), with their hold check cut, and
+  the chip must keep these exceptions when it times the block flat.

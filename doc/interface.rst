@@ -75,15 +75,23 @@ meaning.
 ===================
 
 The three clocks are asynchronous to each other and have the frequencies
-below in mode ``func``. In mode ``shift`` each of them runs at 25 MHz.
+below in mode ``func``. ``clk_core`` comes in two speed grades, 115 MHz and
+130 MHz, and every other clock is the same in both. In mode ``shift`` each
+clock runs at 25 MHz.
 
-=========  =========  ========
-Clock      Frequency  Period
-=========  =========  ========
-clk_core   115 MHz    8.695 ns
-clk_modem  100 MHz    10.0 ns
-pclk       50 MHz     20.0 ns
-=========  =========  ========
+=========  ===========  ==========  ========
+Clock      Speed grade  Frequency   Period
+=========  ===========  ==========  ========
+clk_core   115 MHz      115.01 MHz  8.695 ns
+clk_core   130 MHz      130.01 MHz  7.692 ns
+clk_modem  both         100 MHz     10.0 ns
+pclk       both         50 MHz      20.0 ns
+=========  ===========  ==========  ========
+
+The block behaves the same per core cycle at both grades, and every figure
+of this document that is counted in core cycles keeps its count. What it
+means in time or in bytes per second depends on the grade, and is given
+beside it for both.
 
 Each reset is active low, takes effect as soon as it is asserted, and is
 released into its own domain through a two-stage synchronizer. The three
@@ -111,10 +119,12 @@ buffer, because a frame that finds no buffer is taken and dropped
 (section 6). It is low while the core domain is in reset.
 
 Into free buffer the block takes back-to-back 64-byte frames at one frame per
-8 ``clk_core`` cycles. The testbench measures this as ``FIGURE
-ingress_frame_cycles``, the number of core cycles per frame over a burst of
-back-to-back 64-byte frames, counted from the first beat of the first frame
-to the last beat of the last, and the figure must be at most 8.0.
+8 ``clk_core`` cycles, which is one frame per 69.56 ns (920.1 MB/s) at
+115 MHz and per 61.54 ns (1040.0 MB/s) at 130 MHz. The testbench measures
+this as ``FIGURE ingress_frame_cycles``, the number of core cycles per frame
+over a burst of back-to-back 64-byte frames, counted from the first beat of
+the first frame to the last beat of the last, and the figure must be at most
+8.0.
 
 5 Frame formats
 ===============
@@ -300,11 +310,12 @@ ceil(m/64) segments, where m is its stored length, and its unused claims are
 returned to the free segments and to the occupancy when it has been written.
 The claims of a dropped frame are all returned. The segments of a packet are
 returned while it is read out of the buffer for the framer, at most one per
-core cycle. Each segment but the first is returned once its last word has been
-read, and the first segment, which holds the packet's descriptor, once the
-whole packet has been read. The occupancy of a class is read in
-``CLASS_STATE``. The sum of the occupancies never exceeds 256, and every
-occupancy is 0 once all packets have been sent.
+core cycle (8.695 ns at 115 MHz, 7.692 ns at 130 MHz). Each segment but the
+first is returned once its last word has been read, and the first segment,
+which holds the packet's descriptor, once the whole packet has been read.
+The occupancy of a class is read in ``CLASS_STATE``. The sum of the
+occupancies never exceeds 256, and every occupancy is 0 once all packets
+have been sent.
 
 A frame holds its claims until the block has written it, after the frames
 taken before it. It then returns the claims that it does not use, or all of
@@ -353,9 +364,23 @@ Between classes the order is free within the rules above.
 The bucket of a class is signed, in units of 1/256 byte, and holds 4096
 bytes after a core reset. When a packet of the class is chosen, the bucket
 loses its charge in bytes, (stored length x cost) >> 8, before the next
-choice. The cost is the current profile's cost (section 9). A ``CLASS_RATE``
-of 256 is 1 byte per core cycle, or 115 MB/s. The buckets run and are charged
-whether or not ``SHAPED`` is set.
+choice. The cost is the current profile's cost (section 9). The buckets run
+and are charged whether or not ``SHAPED`` is set.
+
+``CLASS_RATE`` is a gain per core cycle, so one setting shapes 13% faster at
+the 130 MHz grade than at 115 MHz, and software must set the rates for the
+grade at which the block runs. At a cost of 1.0 (0x0100) a ``CLASS_RATE`` of
+r shapes a class to r / 256 bytes per core cycle, so 256 is 1 byte per
+cycle. The rates are given below.
+
+=====================================  ===========  ===========
+Figure                                 115 MHz      130 MHz
+=====================================  ===========  ===========
+Rate of a CLASS_RATE of 1              0.4493 MB/s  0.5078 MB/s
+Rate of a CLASS_RATE of 256            115.01 MB/s  130.01 MB/s
+Rate of a CLASS_RATE of 0xFFFF         29,442 MB/s  33,281 MB/s
+CLASS_RATE for 312.5 MB/s (2.5 Gb/s)   696          615
+=====================================  ===========  ===========
 
 The ceiling of a bucket is ``CLASS_BURST`` bytes, or 0x7FFFF bytes when bit 19
 of ``CLASS_BURST`` is set. In every core cycle a bucket that stands at or
@@ -403,9 +428,10 @@ one is being sent is sent next, and values that arrive faster than that can
 be skipped, but the latest value always arrives.
 
 A value arrives at the core within 64 ``clk_core`` cycles of its
-``prof_valid``. It is then read in the ``PROFILE`` register,
-``STATUS.PROFILE_SEEN`` is 1, and every packet chosen afterwards is charged
-with its cost. ``prof_id`` has no effect beyond the register.
+``prof_valid``, which is 556.5 ns at 115 MHz and 492.3 ns at 130 MHz. It is
+then read in the ``PROFILE`` register, ``STATUS.PROFILE_SEEN`` is 1, and
+every packet chosen afterwards is charged with its cost. ``prof_id`` has no
+effect beyond the register.
 
 10 APB interface
 ================
@@ -492,7 +518,7 @@ Offset  Name             Access  Reset        Fields
 0x00    CLASS_LIMIT      RW      0x0000_0100  [8:0] buffer limit in segments
 0x04    CLASS_QUANTUM    RW      0x0000_0600  [11:0] quantum in bytes
 0x08    CLASS_RATE       RW      0x0000_0000  [15:0] bucket gain per core cycle, in
-                                              1/256 byte
+                                              1/256 byte (section 7)
 0x0C    CLASS_BURST      RW      0x0000_1000  [19:0] bucket ceiling in bytes
                                               (section 7)
 0x10    CLASS_CONFIG     RW      0x0000_0000  [0] STRICT, [1] SHAPED
@@ -614,9 +640,10 @@ APB        An access ends with apb_pslverr = 1 and no wait state while the
            the reset begins ends with its normal answer or with apb_pslverr.
 Profile    The modem side keeps the latest value, also one that arrives
            during the reset, and sends it again within 64 clk_core cycles
-           after rst_core_n rises. Until then PROFILE reads 0x0000_0100 and
-           PROFILE_SEEN reads 0. A modem side that holds no value, because
-           no prof_valid has come since its last reset, sends nothing, and
+           (556.5 ns at 115 MHz, 492.3 ns at 130 MHz) after rst_core_n
+           rises. Until then PROFILE reads 0x0000_0100 and PROFILE_SEEN
+           reads 0. A modem side that holds no value, because no
+           prof_valid has come since its last reset, sends nothing, and
            these reset values stay until the next prof_valid.
 =========  ===================================================================
 

@@ -17,11 +17,12 @@ compressed length times the cost of the current modulation profile. An APB4
 slave carries configuration, context install and counters.
 
 The process is IHP SG13G2. The design is one flat level, ``winkle_tm``, with
-eight kit SRAM macros, to be closed at 115 MHz with a scheduled clock skew.
-There is no hardened partition, because the block is expected to place and
-route flat in about two hours on 8 threads, and a flat tree is the simplest
-place to build and measure a skew schedule. The RTL is SystemVerilog and the
-flow is a small Tcl library driven by make.
+eight kit SRAM macros, closed with a scheduled clock skew at the faster of the
+two speed grades of ``clk_core``, 130 MHz, and signed off at both, 130 MHz
+and 115 MHz. There is no hardened partition, because the block is expected
+to place and route flat in about two hours on 8 threads, and a flat tree is
+the simplest place to build and measure a skew schedule. The RTL is
+SystemVerilog and the flow is a small Tcl library driven by make.
 
 The parameter ``NUM_CLASSES`` in the package ``wtm_pkg`` sets the number of
 traffic classes. Values from 4 to 12 are accepted, and the setting changes the
@@ -427,16 +428,35 @@ to the bank that the segmenter writes in the same cycle waits one cycle. Each
 request carries a tag of {last, byte count, class, compressed, epoch} down the
 stages.
 
-=====  ========================================================================
-Cycle  Step
-=====  ========================================================================
-r      The bank's pin registers in its pair channel are loaded.
-r+1    The bank is clocked at the end of the cycle.
-r+2    The bank output passes the pair's 2:1 mux into the channel register.
-r+3    The pair-select register beside the egress FIFO takes channel A or B.
-r+4    The word and its tag are at the egress FIFO and written at the end of
-       the cycle.
-=====  ========================================================================
+=====  =====================  ===============================================
+Cycle  Stage                  Step
+=====  =====================  ===============================================
+r      request                The bank's pin registers in its pair channel
+                              are loaded.
+r+1    0, macro pins          The address is at the bank's pins, and the bank
+                              is clocked at the end of the cycle.
+r+2    1, macro output        The bank's read data is loaded into its own
+                              bank read register beside the macro, with no
+                              logic in front of it.
+r+3    2, bank read register  A 4:1 select of the four bank read registers,
+                              by the request's bank, loads the pair-select
+                              register beside the egress FIFO.
+r+4    3, pair-select         The word and its tag are at the egress FIFO and
+       register               written at the end of the cycle.
+=====  =====================  ===============================================
+
+Each bank has a 64-bit read register of its own in its pair channel, next to
+the bank's data pins, which captures the read data ahead of any select. The
+2:1 select between the two banks of a pair and the select between the pairs
+are made together in the next stage, as the 4:1 select in front of the
+pair-select register. The cycle that starts at the macro clock therefore
+holds only the macro's clock-to-output time and a short wire into a
+register, without a mux, which the 130 MHz grade needs (section 9.2). In
+release 1.2 each pair's 2:1 mux output was registered in one channel
+register, so the four bank read registers take 256 flip-flops where the two
+channel registers took 128. The read still takes four cycles, and one
+request per cycle still meets the egress rate of the Winkle-TM Interface
+Specification, section 8.
 
 A segment other than the first goes back to the free list once the request for
 its last word has been accepted, because the bank read then comes before any
@@ -621,8 +641,8 @@ link_ram     link_ram.sram
 desc_ram     u_egress.u_queue_manager.desc_ram.sram
 ===========  ===================================================================
 
-The pin registers of each bank pair, its write data, its 2:1 read mux and its
-channel register are in ``u_egress.u_buffer.u_channel_a`` and
+The pin registers of each bank pair, its write data and the read registers
+of its two banks are in ``u_egress.u_buffer.u_channel_a`` and
 ``u_egress.u_buffer.u_channel_b``. The pin registers of the context macros are
 in ``u_ingress.flow_context``, those of port A of ``link_ram`` in
 ``u_ingress.segmenter`` and those of port B in ``u_egress.u_readout``.
@@ -787,7 +807,8 @@ refused with ``SUSPEND_REJECT``. Each compressed frame carries its epoch, and
 
 The three clocks are mutually asynchronous. Their frequencies in mode ``func``
 are given in the Winkle-TM Interface Specification, section 3, and they carry
-the sources and uncertainties below.
+the sources and uncertainties below. ``clk_core`` has two speed grades,
+8.695 ns (115 MHz) and 7.692 ns (130 MHz), with the same uncertainties.
 
 =========  ================================  ============  =============  ===========
 Clock      Source                            Shift period  Setup uncert.  Hold uncert.
@@ -805,6 +826,19 @@ Mode     scan_en  scan_mode  Use
 func     0        0          Normal operation
 shift    1        1          Scan shift, every clock at 25 MHz
 =======  =======  =========  ==============================================
+
+One layout serves both grades. It is built and closed at 7.692 ns, and each
+grade has its own sign-off configuration, ``signoff/winkle_tm_130.toml`` at
+130 MHz and ``signoff/winkle_tm.toml`` at 115 MHz. ``constraints/func.sdc``
+and ``constraints/shift.sdc`` take the period of ``clk_core``, and every
+bound of one core period (raw resets, scan ports in mode ``func`` and
+crossings), from the environment variable ``CORE_PERIOD_NS``. Each
+configuration sets it in both of its modes, and ``flow/flow.mk`` sets it to
+7.692 for the flow. The constraints stop when it is unset or is neither
+8.695 nor 7.692, so that no run times a default period. Shift mode runs
+every clock at 25 MHz at either grade. Throughput is specified in core
+cycles per frame and in words per modem cycle, and neither count changes
+with the grade.
 
 7 Resets
 ========
@@ -905,10 +939,13 @@ rst_core_n, rst_modem_n, rst_apb_n         port to domain  Reset synchronizer
 =========================================  ==============  =============================
 
 Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
-8.695 ns with ``set_false_path -hold``. In mode ``shift`` the reset
-synchronizers are bypassed by ``scan_mode``, so each raw reset reaches its
-flip-flops directly. The sign-off crossing list carries an entry for each raw
-reset in mode ``shift`` with that bypass as its reason.
+one ``clk_core`` period of the grade, 8.695 ns at 115 MHz and 7.692 ns at
+130 MHz as ``CORE_PERIOD_NS`` sets it (section 6), with
+``set_false_path -hold``. The raw resets in both modes, and the scan ports
+in mode ``func``, are bounded by the same period. In mode ``shift`` the
+reset synchronizers are bypassed by ``scan_mode``, so each raw reset reaches
+its flip-flops directly. The sign-off crossing list carries an entry for
+each raw reset in mode ``shift`` with that bypass as its reason.
 
 9 Timing budget
 ===============
@@ -944,40 +981,77 @@ its read data about 6.64 ns after its clock at 0.35 ns of clock slew, which is
 almost no path, so the clock-path derate is 5% of each of the two insertion
 delays. With both at 2.7 ns this is 0.27 ns. With the macro clock 0.8 ns
 early, its insertion is 1.9 ns and the derate is 0.23 ns. The budget of the
-path from the macro to its first register is then as below.
+path from the macro to its first register is then as below, at the period of
+each speed grade, 8.695 ns (115 MHz) and 7.692 ns (130 MHz).
 
-=======================================  ==========  ==================
-Item                                     No offset   Macro clock -0.8 ns
-=======================================  ==========  ==================
-Period                                   8.695       8.695
-Earlier launch by the offset             0           +0.800
-Setup uncertainty                        -0.260      -0.260
-Macro read, 6.64 ns with 5% derate       -6.972      -6.972
-Scan flip-flop setup                     -0.350      -0.350
-Clock-path derate                        -0.270      -0.230
-Left for the wire and the 2:1 mux        0.843       1.683
-=======================================  ==========  ==================
+=======================================  =========  =============  =========  =============
+Item                                     115 MHz,   115 MHz,       130 MHz,   130 MHz,
+                                         no offset  macro -0.8 ns  no offset  macro -0.8 ns
+=======================================  =========  =============  =========  =============
+Period                                   8.695      8.695          7.692      7.692
+Earlier launch by the offset             0          +0.800         0          +0.800
+Setup uncertainty                        -0.260     -0.260         -0.260     -0.260
+Macro read, 6.64 ns with 5% derate       -6.972     -6.972         -6.972     -6.972
+Scan flip-flop setup                     -0.350     -0.350         -0.350     -0.350
+Clock-path derate                        -0.270     -0.230         -0.270     -0.230
+Left for the wire and any mux            0.843      1.683          -0.160     0.680
+=======================================  =========  =============  =========  =============
 
-About 0.84 ns is too little for a wire across the bank column and a 4:1 mux.
-The read is therefore split in two stages. Each facing pair's 2:1 mux output is
-registered inside its own channel, a few tens of microns from the macro pins,
-and the pair select is a second registered stage beside the egress FIFO. A
-buffer read takes one cycle more, which the scheduler's read-ahead covers. The
--0.8 ns offset of section 10 then leaves about 1.68 ns for the wire and the
-2:1 mux into the channel register. The second stage, from a channel register
-to the pair-select register, has nearly the whole period for its wire.
+At 8.695 ns about 0.84 ns is too little for a wire across the bank column and
+a 4:1 mux. Release 1.2 therefore split the read in two stages. Each facing
+pair's 2:1 mux output was registered inside its own channel, a few tens of
+microns from the macro pins, and the pair select was a second registered
+stage beside the egress FIFO. A buffer read took one cycle more, which the
+scheduler's read-ahead covers. The -0.8 ns offset of section 10 then left
+about 1.68 ns for the wire and the 2:1 mux into the channel register.
+
+At 7.692 ns the same offset leaves 0.68 ns, and the buffer read through the
+2:1 mux no longer fits. In run 15 it had +0.727 ns of setup slack at an
+achieved offset of -0.730 ns, which becomes about -0.28 ns when the period is
+1.003 ns shorter, and about -0.20 ns with the offset achieved at -0.8 ns. A
+deeper offset does not recover it. The skew check measures each sink at
+both corners against its slow-corner target, and the macro branch shrinks to
+about 0.39 of its slow delay at the fast corner, so every 0.1 ns of deeper
+offset adds about 0.06 ns of unintended skew at the fast corner. A target of
+-1.0 ns would give about 0.65 ns for ``clk_core`` against the limit of
+0.6 ns (0.559 ns in run 15 at a target of -0.8 ns). The deepest target that
+fits, about -0.9 ns, still leaves the read about 0.1 ns short.
+
+The read is therefore recovered in the design, and the offsets stay at
+-0.8 ns. Each bank's read data is captured in a bank read register beside
+its macro, ahead of any select, and the 2:1 bank select and the pair select
+move into the next stage as one 4:1 select into the pair-select register
+(section 2.9). The macro's cycle holds the macro's clock-to-output time and
+a wire to a register, without a mux, and the read still takes four cycles.
+The second stage, from a bank read register through the 4:1 select to the
+pair-select register, starts and ends at nominal registers and has nearly
+the whole period for its wire and the select.
 
 The context read uses the same macro with no mux, and its register is in the
-context channel, so the same offset leaves about 1.68 ns for the wire alone.
+context channel, so the offset leaves 1.68 ns for the wire alone at 8.695 ns
+and 0.68 ns at 7.692 ns. In run 15 the context read had +0.936 ns of setup
+slack at an achieved -0.717 ns, which becomes about -0.07 ns at 7.692 ns.
+It meets the shorter period from an achieved offset of about -0.78 ns, about
++0.02 ns at -0.8 ns. A bank read register stands to its bank as the context
+read register to its macro, and the first stage of the buffer read is
+expected to need the same. ``sram_buf`` and ``sram_ctx`` therefore keep
+their target of -0.8 ns, but must be achieved between about -0.78 and
+-0.90 ns, a narrower window than the 0.1 ns on either side of the target
+that the schedule allows. These estimates take run 15's slacks on the
+layout of release 1.2 (Winkle-TM Skew Schedule, section 2), and placed
+timing of the new layout is to confirm them.
 
 The offset is paid on the input side of the macros. The address, data and
 enable paths into a macro lose 0.8 ns of their setup slack, which is expected
 to be several nanoseconds because they start at a register in the channel.
-Placed timing is to confirm this.
+In run 15 the worst input side kept +5.789 ns (``sram_buf``), which is about
++4.79 ns at 7.692 ns.
 
 The two-port macros read in 5.1 to 5.3 ns, 5.36 to 5.57 ns with the derate.
 Without an offset they leave about 2.2 to 2.5 ns for their wire and the logic
-behind them, so ``sram_list`` starts at 0 and is set from placed timing.
+behind them at 8.695 ns, and about 1.2 to 1.5 ns at 7.692 ns, so
+``sram_list`` stays at 0. Its read side of +1.701 ns in run 15 is about
++0.70 ns at 7.692 ns.
 
 An early macro clock makes its input-side hold paths longer by the offset.
 On the output side the macro's access time, several nanoseconds even at the
@@ -1114,8 +1188,8 @@ link_ram     R0      (1415.04, 1391.04)     (1834.99, 1528.01)
 
 The four buffer banks form one column on the east side, as two facing pairs.
 In each pair the upper bank is R0 and the lower bank MX, with a channel
-between them. The channel holds the pair's address and write-data registers,
-the per-bit 2:1 read mux and the channel register. The banks obstruct Metal1
+between them. The channel holds the pair's address and write-data registers
+and the read register of each of its two banks. The banks obstruct Metal1
 to Metal4 and Metal5 runs horizontally, so no signal crosses a bank. Every
 channel's read data leaves eastwards to the pair-select register and the
 egress FIFO, which lie in a strip of 160.16 um between the column and the
@@ -1325,7 +1399,7 @@ context loop         Command and staging registers, valid array (one gate per
 compressor           Holding FIFO entries
 queue manager        Head, tail and count of each class
 scheduler            Deficit of each class
-buffer               Write data of each bank, channel registers, pair-select
+buffer               Write data and read register of each bank, pair-select
                      register
 egress FIFO          Entries
 registers            Every writable field, one gate per byte lane
