@@ -2,11 +2,13 @@
 # Makefile  Winkle-TM build, checks and hand-off
 # ============================================================================
 
-SHELL         := /bin/bash
-CONFIG        ?= signoff/winkle_tm.toml
-CHECK_CORES   ?= 8
-SIGNOFF_OUT   ?= build/signoff/winkle_tm
-SIGNOFF_FLAGS ?=
+SHELL           := /bin/bash
+CONFIG          ?= signoff/winkle_tm.toml
+CONFIG_130      ?= signoff/winkle_tm_130.toml
+CHECK_CORES     ?= 8
+SIGNOFF_OUT     ?= build/signoff/winkle_tm
+SIGNOFF_OUT_130 ?= build/signoff/winkle_tm_130
+SIGNOFF_FLAGS   ?=
 
 include flow/flow.mk
 include scripts/scripts.mk
@@ -61,18 +63,24 @@ ci: ci-function ci-function-130 mutant-proofs mutant-proofs-bad claim-holders cl
 # Full sign-off from a clean checkout
 # ----------------------------------------------------------------------------
 # Flow through the ECO stage, then the views, since sign-off compares the
-# committed ones with them. The view check follows the sign-off run, whose
-# extraction it reads. The view check and the own checks run whatever the
-# verdict, and the target fails if the sign-off run or any check failed.
-# Release 1.1, the functional ECO of eco/rtl.patch on the run 08 layout,
-# is built and signed off by make signoff at its own commit, c06ead5.
+# committed ones with them. The one layout is signed off at both speed
+# grades, by two sign-off runs side by side, each with its own log. The
+# view check follows them and reads the extraction of the 115 MHz run. The
+# view check and the own checks run whatever the verdicts, and the target
+# fails if a sign-off run or any check failed.
 signoff: eco
 	$(MAKE) --no-print-directory handoff
-	@status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(CHECK_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	@status=0; mkdir -p build/signoff; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(CHECK_CORES) --out $(SIGNOFF_OUT) \
+	  > build/signoff/run_115.log 2>&1 & first=$$!; \
+	signoff run $(CONFIG_130) $(SIGNOFF_FLAGS) -j $(CHECK_CORES) --out $(SIGNOFF_OUT_130) \
+	  > build/signoff/run_130.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	cat build/signoff/run_115.log build/signoff/run_130.log; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: sign-off, the view check or an own check failed"; fi; \
+	if [ $$status -ne 0 ]; then echo "signoff: a sign-off run, the view check or an own check failed"; fi; \
 	exit $$status
 
 # A copy of the configuration whose design names a missing source, judged
@@ -83,7 +91,8 @@ signoff-bad:
 	  json.dump(d, open('build/signoff_bad/design.json', 'w'), indent=1)"
 	sed -e 's|^design *=.*|design  = "build/signoff_bad/design.json"|' $(CONFIG) > build/signoff_bad/winkle_tm.toml
 	@if $(MAKE) --no-print-directory signoff CONFIG=build/signoff_bad/winkle_tm.toml \
-	      SIGNOFF_FLAGS="--only design" SIGNOFF_OUT=build/signoff_bad/out; then \
+	      CONFIG_130=build/signoff_bad/winkle_tm.toml SIGNOFF_FLAGS="--only design" \
+	      SIGNOFF_OUT=build/signoff_bad/out SIGNOFF_OUT_130=build/signoff_bad/out_130; then \
 	  echo "signoff-bad: make signoff passed on a missing source"; exit 1; \
 	else \
 	  echo "signoff-bad: make signoff failed on a missing source, as it must"; \

@@ -53,7 +53,7 @@ RUN_COMMIT          ?= $(shell git rev-parse --short HEAD)
 # listed at the end.
 own-checks:
 	@failed=""; \
-	for check in spef-match hold-budget skew four-state scan-shift pin-rule keepout-shapes chain-flop eco-chain-flop; do \
+	for check in spef-match hold-budget skew four-state scan-shift pin-rule keepout-shapes chain-flop eco-chain-flop sdc-grade; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -137,7 +137,8 @@ own-checks-bad:
 	             "spef-match-bad|^MISS  .*6_final_slow.spef was extracted from" \
 	             "spef-signoff-bad|^MISS  .*parasitics was extracted from" \
 	             "chain-flop-bad|STA-2200.*get_property object is null" \
-	             "eco-chain-flop-bad|^MISS  a diode ahead of the chain flop of .* changes what the ECO rule writes"; do \
+	             "eco-chain-flop-bad|^MISS  a diode ahead of the chain flop of .* changes what the ECO rule writes" \
+	             "sdc-grade-literal|^MISS  130 MHz func: set_max_delay .* is 8\.695"; do \
 	  target=$${entry%%|*}; \
 	  pattern=$${entry#*|}; \
 	  log=$(SCRIPT_WORK)/$$target.log; \
@@ -297,19 +298,23 @@ SDC_SHIFT  ?= constraints/shift.sdc
 GRADE_ODB  ?= $(LAYOUT_RESULTS)/6_final.odb
 GRADE_WORK ?= build/sdc_grade
 
-.PHONY: sdc-grade sdc-grade-bad
+.PHONY: sdc-grade sdc-grade-literal sdc-grade-bad
 
 sdc-grade:
 	python3 scripts/sdc_grade.py --odb $(GRADE_ODB) --func $(SDC_FUNC) --shift $(SDC_SHIFT) \
 	  --work $(GRADE_WORK) --threads 2
 
-sdc-grade-bad:
+# Fails by design: the grade check on the damaged copy
+sdc-grade-literal:
 	@rm -rf $(GRADE_WORK)/bad && mkdir -p $(GRADE_WORK)/bad
 	python3 tests/cases/sdc_grade_literal_bound.py constraints/func.sdc $(GRADE_WORK)/bad/func.sdc
-	@log=$(GRADE_WORK)/bad/sdc_grade.log; \
+	$(MAKE) --no-print-directory sdc-grade SDC_FUNC=$(GRADE_WORK)/bad/func.sdc GRADE_WORK=$(GRADE_WORK)/bad/work
+
+sdc-grade-bad:
+	@mkdir -p $(GRADE_WORK)
+	@log=$(GRADE_WORK)/sdc_grade_bad.log; \
 	pattern='^MISS  130 MHz func: set_max_delay .* is 8\.695'; \
-	if $(MAKE) --no-print-directory sdc-grade SDC_FUNC=$(GRADE_WORK)/bad/func.sdc \
-	     GRADE_WORK=$(GRADE_WORK)/bad/work > $$log 2>&1; then \
+	if $(MAKE) --no-print-directory sdc-grade-literal > $$log 2>&1; then \
 	  echo "sdc-grade-bad: the check accepted a bound left at 8.695 ns"; exit 1; \
 	elif grep -q "$$pattern" $$log; then \
 	  echo "sdc-grade-bad: rejected, as it must be ($$(grep -m 1 "$$pattern" $$log))"; \
