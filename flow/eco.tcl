@@ -180,7 +180,11 @@ foreach port [get_ports {scan_in[*]}] {
   unset_path_exceptions -hold -from $port
   set_input_delay -clock [lindex [get_property $clock_pin clocks] 0] -min 0.0 $port
 }
-repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -verbose
+# At 7.692 ns a few long nets of the ingress compare keep weak drivers
+# after routing (0.46 pF on one flop output), which sizing alone cannot
+# mend, so buffering is allowed here. Buffer removal is left out: its move
+# stopped this repair with a crash in the resizer (stitchTrees).
+repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 
 # ----------------------------------------------------------------------------

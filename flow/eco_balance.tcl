@@ -106,6 +106,124 @@ foreach inst [$block getInsts] {
       [$inst getName] [expr {[get_property $pin arrival_max_rise] - $start}] [expr {$shift * 1e9}]]
   }
 }
+# ----------------------------------------------------------------------------
+# Macro offsets on the extraction
+# ----------------------------------------------------------------------------
+# The tree stage aims each macro branch at its target on global-routing
+# estimates, and the routed branches of run 18 came out 0.03 to 0.12 ns
+# late, which at 130 MHz takes that time from the macro's read. Each
+# macro's offset is measured here as the skew check measures it, at the
+# slow corner, and a late branch has the cells that drive it alone swapped
+# for faster ones, one swap at a time, while that brings the offset nearer
+# its target.
+set schedule {}
+set channel [open $::env(FLOW_DIR)/skew_schedule.tsv]
+while {[gets $channel line] >= 0} {
+  if {[string match #* $line] || [string trim $line] eq "" || [string match group\t* $line]} {
+    continue
+  }
+  lassign [split $line \t] group clock patterns target
+  if {$group ne "nominal"} {
+    lappend schedule [list $clock $patterns [expr {$target * 1e-9}]]
+  }
+}
+close $channel
+
+set faster {
+  sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
+  sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+  sg13g2_buf_8 sg13g2_buf_16
+}
+set offset_tolerance 0.02e-9
+
+# The swapped cells drive a macro pin alone, so the register means stay.
+set register_means [dict create]
+foreach clock [all_clocks] {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {[dict exists $means slow]} {
+    dict set register_means $name [dict get $means slow]
+  }
+}
+
+proc macro_offset {pin clock} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $times $clock slow] - [dict get $::register_means $clock]}]
+}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    set pin   [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set clock [get_name [get_property $pin clocks]]
+    set target ""
+    foreach row $schedule {
+      lassign $row row_clock patterns row_target
+      foreach pattern $patterns {
+        if {$target eq "" && $row_clock eq $clock && [string match $pattern [$inst getName]]} {
+          set target $row_target
+        }
+      }
+    }
+    if {$target eq ""} {
+      continue
+    }
+
+    # Cells whose output reaches this clock pin alone
+    set chain {}
+    set load $iterm
+    while {1} {
+      set driver [net_driver [$load getNet]]
+      if {$driver eq "" || [llength [[$load getNet] getITerms]] != 2} {
+        break
+      }
+      lappend chain $driver
+      set load [$driver findITerm A]
+      if {$load eq "NULL"} {
+        break
+      }
+    }
+
+    set before [macro_offset $pin $clock]
+    set error  [expr {$before - $target}]
+    set swaps  0
+    while {$error > $offset_tolerance} {
+      set best_error $error
+      set best ""
+      foreach cell $chain {
+        set master [[$cell getMaster] getName]
+        if {![dict exists $faster $master]} {
+          continue
+        }
+        set quicker [dict get $faster $master]
+        $cell swapMaster [[ord::get_db] findMaster $quicker]
+        set trial [expr {[macro_offset $pin $clock] - $target}]
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        if {abs($trial) < abs($best_error)} {
+          set best_error $trial
+          set best [list $cell $quicker]
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      lassign $best cell quicker
+      $cell swapMaster [[ord::get_db] findMaster $quicker]
+      set error $best_error
+      incr swaps
+    }
+    utl::info FLW 979 [format "%s: offset %.3f ns, %.3f ns after %d swaps on %d cells, target %.3f ns." \
+      [$inst getName] [expr {$before * 1e9}] [expr {($error + $target) * 1e9}] $swaps [llength $chain] \
+      [expr {$target * 1e9}]]
+  }
+}
+
 global_connect
 foreach inst $kept {
   $inst setDoNotTouch 1

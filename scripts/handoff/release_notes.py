@@ -29,12 +29,12 @@ VIEWS = [
     ("winkle_tm_shift_130mhz.sdc", "handoff", "Constraints of mode shift, 130 MHz grade"),
 ]
 
-# Mean register arrival in ns of release 1.1 at slow, typical and fast, from
-# the sign-off run of run 08 (integration notes, section 2.2)
-RELEASE_1_1 = {
-    "clk_core": (1.912, 1.233, 0.844),
-    "clk_modem": (1.185, 0.779, 0.543),
-    "pclk": (0.628, 0.401, 0.270),
+# Mean register arrival in ns of release 1.2 at slow, typical and fast, from
+# the model sessions of its hand-off views (run 15, commit f13c882)
+RELEASE_1_2 = {
+    "clk_core": (2.123, 1.330, 0.880),
+    "clk_modem": (1.229, 0.788, 0.531),
+    "pclk": (0.761, 0.480, 0.321),
 }
 CORNERS = ("slow", "typ", "fast")
 
@@ -79,9 +79,9 @@ registers, each taken midway between its early and late value, with the
 clock drivers, loads and derates of the hand-off constraints. The chip's
 clock tree must deliver each clock to the block's pin earlier than to its
 own registers by this delay. The figures of this layout come from the
-sessions that write the timing models, and those of release 1.1 from its
-sign-off run (run 08). A positive change means that the chip must deliver
-the clock earlier than for release 1.1.
+sessions that write the timing models, and those of release 1.2 from the
+same sessions of its views (run 15). A positive change means that the chip
+must deliver the clock earlier than for release 1.2.
 
 {insertion}
 
@@ -243,17 +243,17 @@ def insertion_table(views):
             if line.startswith("#") or not line.strip():
                 continue
             fields = line.split("\t")
-            if len(fields) != 2 or fields[0] not in RELEASE_1_1:
+            if len(fields) != 2 or fields[0] not in RELEASE_1_2:
                 raise ValueError(f"{path}: cannot read '{line}'")
             measured.setdefault(fields[0], {})[corner] = float(fields[1])
     rows = []
-    for clock, before in RELEASE_1_1.items():
+    for clock, before in RELEASE_1_2.items():
         for index, corner in enumerate(CORNERS):
             if corner not in measured.get(clock, {}):
                 raise ValueError(f"no insertion delay of {clock} at the {corner} corner")
             now = measured[clock][corner]
             rows.append((clock, corner, f"{before[index]:.3f}", f"{now:.3f}", f"{now - before[index]:+.3f}"))
-    return table(rows, ("Clock", "Corner", "Release 1.1 (ns)", "This layout (ns)", "Change (ns)"))
+    return table(rows, ("Clock", "Corner", "Release 1.2 (ns)", "This layout (ns)", "Change (ns)"))
 
 
 def main():
