@@ -183,8 +183,13 @@ foreach port [get_ports {scan_in[*]}] {
 # At 7.692 ns a few long nets of the ingress compare keep weak drivers
 # after routing (0.46 pF on one flop output), which sizing alone cannot
 # mend, so buffering is allowed here. Buffer removal is left out: its move
-# stopped this repair with a crash in the resizer (stitchTrees).
+# stopped this repair with a crash in the resizer (stitchTrees). Routing
+# the changes cost the repaired paths up to 0.07 ns on run 18, so a second
+# pass sizes gates up to 0.15 ns above zero. Buffering at that margin
+# stopped on a net whose global route the resizer could not follow
+# (RSZ-0074), so the second pass only sizes.
 repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 0.15 -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 
 # ----------------------------------------------------------------------------
