@@ -72,23 +72,24 @@ registers, each arrival taken midway between its early and late value, with
 port budget of section 4.1 counts from this mean, so it is the delay that
 the chip's clock tree must balance the block's clock pin against. The chip
 delivers the clock to the pin earlier than to its own registers by this
-amount at each corner. The figures below come from the sign-off run of
-run 15, with sign-off's extracted parasitics, in ns, beside those of
-release 1.1 (run 08). The tree of release 1.2 is longer on clk_core and
-pclk, so the chip's clock tree must take up the change in the last column.
+amount at each corner, and it is the same at both speed grades. The
+figures below come from the sign-off runs of run 18, with sign-off's
+extracted parasitics, in ns, beside those of release 1.2 (run 15). The
+clk_modem tree of this layout is 0.34 ns longer at the slow corner, so the
+chip's clock tree must take up the change in the last column.
 
 =========  ======  ===========  =====  ======
-Clock      Corner  Release 1.1  Mean   Change
+Clock      Corner  Release 1.2  Mean   Change
 =========  ======  ===========  =====  ======
-clk_core   slow    1.912        2.123  +0.211
-clk_core   typ     1.233        1.330  +0.097
-clk_core   fast    0.844        0.880  +0.036
-clk_modem  slow    1.185        1.229  +0.044
-clk_modem  typ     0.779        0.788  +0.009
-clk_modem  fast    0.543        0.531  -0.012
-pclk       slow    0.628        0.761  +0.133
-pclk       typ     0.401        0.480  +0.079
-pclk       fast    0.270        0.321  +0.051
+clk_core   slow    2.123        2.044  -0.079
+clk_core   typ     1.330        1.285  -0.045
+clk_core   fast    0.880        0.853  -0.027
+clk_modem  slow    1.229        1.564  +0.335
+clk_modem  typ     0.788        0.993  +0.205
+clk_modem  fast    0.531        0.672  +0.141
+pclk       slow    0.761        0.820  +0.059
+pclk       typ     0.480        0.515  +0.035
+pclk       fast    0.321        0.344  +0.023
 =========  ======  ===========  =====  ======
 
 The spread between the earliest and the latest register is internal to the
