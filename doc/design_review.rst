@@ -323,8 +323,9 @@ that covers each.
      - Sign-off's clock check at both corners in both configurations,
        ``signoff/winkle_tm_130.toml`` and ``signoff/winkle_tm.toml``, on
        the run 18 layout, with the read-side slack of ``sram_buf`` and
-       ``sram_ctx`` at 7.692 ns
-     - open
+       ``sram_ctx`` at 7.692 ns (+0.281 and +0.187 ns; offsets -0.818 and
+       -0.847 ns; clk_core unintended skew 0.543 ns at the fast corner)
+     - closed
    * - 25
      - ``constraints/func.sdc`` and ``shift.sdc`` wrote the period of
        ``clk_core`` and every bound of one core period as 8.695 ns. A run
@@ -338,8 +339,9 @@ that covers each.
      - Sign-off's sdc check, which holds the period of ``clk_core`` to at
        most the limit's, in both configurations from run 17 on. The own
        check ``make sdc-grade``, and its bad case ``make sdc-grade-bad``, in
-       which the check must reject reset bounds left at 8.695 ns
-     - open
+       which the check must reject reset bounds left at 8.695 ns (both in
+       CI and in ``make own-checks``)
+     - closed
    * - 26
      - ``flow/macro_latency.sdc`` typed the offsets of the macro groups
        (-0.8, -0.8 and 0.0 ns) apart from ``flow/skew_schedule.tsv``, from
@@ -351,7 +353,7 @@ that covers each.
        table is an input of the placement stage.
      - The placement stage, which stops on a macro in no group of the
        table, and the placement of run 18
-     - open
+     - closed
    * - 27
      - An RTL change for the grade, such as the bank read registers, adds
        cells. At the fixed outline the starting utilization can leave the
@@ -363,7 +365,8 @@ that covers each.
      - Every RTL change is counted against the floorplan check at the fixed
        outline before it is taken.
      - ``make check-floorplan`` in CI, and the floorplan stage of run 18
-     - open
+       (51.9%)
+     - closed
    * - 28
      - ``CLASS_RATE`` is given per core cycle, 256 being 1 byte per cycle or
        115 MB/s at 115 MHz. The same setting shapes 13% faster at 130 MHz,

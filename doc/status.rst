@@ -26,6 +26,13 @@ the patch to a copy of the RTL (``flow/fix.mk`` of that commit). From
 commit 695b1ae the fix is part of ``rtl/``, and release 1.2 is a new layout
 of that RTL.
 
+From commit 224d46e the block has two speed grades of ``clk_core``, 115
+and 130 MHz, and the head builds one layout closed at 7.692 ns (run 18)
+that each grade's configuration signs off. That layout misses 130 MHz by
+0.004 ns of setup, and its release run at 115 MHz is recorded in section 4
+once it has ended. Until a release run of it has passed, release 1.2
+stays the release.
+
 2 Closed
 ========
 
@@ -97,11 +104,50 @@ The items below are closed, each with the run or check that shows it.
 * The keep-out holds no cell and no shape below TopMetal1
   (``make keepout-shapes``).
 * Every row of the review table in ``doc/design_review.rst``.
+* The constraints take clk_core's period and every bound of one core
+  period from ``CORE_PERIOD_NS``, which each configuration's modes and the
+  flow set. ``make sdc-grade`` reads both modes at both grades on the
+  layout and finds every bound at the grade's period, and
+  ``sdc-grade-bad`` shows it rejecting a bound left at 8.695 ns (both in
+  CI). The hand-off SDC is written for each grade and mode.
+* ``flow/macro_latency.sdc`` reads the placement offsets from
+  ``flow/skew_schedule.tsv`` (run 18).
+* The bank read registers take the 2:1 select out of the macro's cycle:
+  the buffer read went from -0.276 ns on release 1.2's layout at 7.692 ns
+  (run 17) to +0.281 ns (run 18), with the read still four cycles long and
+  the bench passing unchanged at 115 MHz.
+* The ECO stage pulls each macro branch to its offset target on the
+  extraction: -0.818 ns for ``sram_buf`` and -0.847 ns for ``sram_ctx`` at
+  the slow corner (release 1.2: -0.730 and -0.717 ns), with the fast-corner
+  unintended skew of clk_core at 0.543 ns (run 18).
+* Workload power within its goals at both grades: 64.3 mW (clock 33.7 mW)
+  at 130 MHz against 72 and 39.5 mW, and 58.3 mW (clock 30.0 mW) at
+  115 MHz against 64 and 35 mW (run 18).
+* At 115 MHz the layout of run 18 has +0.910 ns of setup and +0.070 ns of
+  hold, the bench passes 12 of 12 runs, the mutant bars pass (29 of 30,
+  17 of 20) and coverage is 97.8% of lines and branches.
+* Every per-cycle rate of the registers is given at both grades (Interface
+  Specification, section 7; Integration Notes, section 2.3).
 
 3 Open
 ======
 
 The items below are open.
+
+* Setup at 130 MHz: the layout of run 18 misses by 0.004 ns on two
+  endpoints of the template compare (``hdr_template[92]`` to
+  ``result_compress[3]`` and ``[1]``), listed in ``signoff/pending``.
+  Three attempts in the ECO stage reached -0.017 ns, a crash of the
+  resizer (RSZ-0074) and -0.004 ns (``runs/r18_130mhz_layout.rst``,
+  section 4). The path holds one-size cells (``a22oi_1``, ``nand4_1``) on
+  long wires that the resizer would not buffer, and a launch clock 0.40 ns
+  after its capture clock.
+* The locked bench's ``full_buffer`` run fails at 7.692 ns on its own
+  check that its fixed traffic reaches a drop. The design passes every
+  check of the run at seeds 1 to 5 with ``+seed``, and seed 3 drops a
+  frame (``signoff/pending``). Coverage, mutants and gate-level
+  simulation at 130 MHz run every bench run and are pending behind it.
+* The release run of the run 18 layout (section 4).
 
 * Mutant 104 (``wtm_parser.sv`` line 201, ``skid_read`` held at 1 for the
   load of ``a_count``) has neither a killing test nor a proof. It reloads
@@ -142,3 +188,11 @@ The items below are open.
   pins draw 19.2 mW ungated) and gates with a buffered subtree, which read
   less at the tree stage but were not carried through routing and the ECO
   stage (``runs/r15_clock_power.rst``, section 5).
+
+4 Release run of the run 18 layout
+==================================
+
+One ``make signoff FLOW_CORES=8 CHECK_CORES=7`` in a fresh clone of commit
+0111439 with an empty ``build/``, then ``signoff run signoff/winkle_tm.toml
+--release``, were started. Their outcome is recorded in
+``runs/r19_release_1_3.rst`` once they have ended.
