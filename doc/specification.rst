@@ -1038,8 +1038,10 @@ expected to need the same. ``sram_buf`` and ``sram_ctx`` therefore keep
 their target of -0.8 ns, but must be achieved between about -0.78 and
 -0.90 ns, a narrower window than the 0.1 ns on either side of the target
 that the schedule allows. These estimates take run 15's slacks on the
-layout of release 1.2 (Winkle-TM Skew Schedule, section 2), and placed
-timing of the new layout is to confirm them.
+layout of release 1.2 (Winkle-TM Skew Schedule, section 2). On the layout
+of run 18 the ECO stage pulled each macro branch to its target on the
+extraction, and at 7.692 ns the bank read keeps +0.281 ns and the context
+read +0.187 ns, at offsets of -0.818 and -0.847 ns.
 
 The offset is paid on the input side of the macros. The address, data and
 enable paths into a macro lose 0.8 ns of their setup slack, which is expected
@@ -1078,20 +1080,20 @@ arrival of a group less the mean arrival of the nominal group of its domain.
 A target is met when the offset lies within 0.1 ns of it at the slow corner,
 where the offsets serve setup. At the fast corner every cell delay shrinks,
 and the offsets with them, so only the bound of 1.2 ns and the unintended
-skew apply there. The offsets achieved on the routed layout of run 15
-(release 1.2) are given below in ns, as the skew script measures them on sign-off's
+skew apply there. The offsets achieved on the routed layout of run 18 are
+given below in ns, as the skew script measures them on sign-off's
 parasitics.
 
 =========  =========  ==============================  ======  ======  ======  ========================================
 Group      Domain     Sinks                           Target  Slow    Fast    Reason
 =========  =========  ==============================  ======  ======  ======  ========================================
-sram_buf   clk_core   A_CLK of buf_ram0 to buf_ram3   -0.80   -0.730  -0.339  Bank read, 2:1 mux and channel register
-                                                                              leave 0.84 ns without an offset
-sram_ctx   clk_core   A_CLK of ctx_ram_lo and         -0.80   -0.717  -0.338  Context read into the context read
+sram_buf   clk_core   A_CLK of buf_ram0 to buf_ram3   -0.80   -0.818  -0.351  Bank read into the bank read register
+                                                                              beside the macro
+sram_ctx   clk_core   A_CLK of ctx_ram_lo and         -0.80   -0.847  -0.359  Context read into the context read
                       ctx_ram_hi                                              register
-sram_list  clk_core   A_CLK and B_CLK of link_ram     0.00    +0.038  -0.010  Read paths keep over 1 ns of slack at
+sram_list  clk_core   A_CLK and B_CLK of link_ram     0.00    -0.000  -0.019  Read paths keep over 1 ns of slack at
                       and desc_ram                                            the nominal clock
-nominal    clk_core   8,704 registers                 0       0       0       Reference of the domain
+nominal    clk_core   8,824 registers                 0       0       0       Reference of the domain
 nominal    clk_modem  158 registers                   0       0       0       No macro in the domain
 nominal    pclk       144 registers                   0       0       0       No macro in the domain
 =========  =========  ==============================  ======  ======  ======  ========================================
@@ -1103,12 +1105,12 @@ from the domain's mean, with its sign.
 =========  ======  =========  ===============  ==============
 Domain     Corner  Insertion  Unintended skew  Port registers
 =========  ======  =========  ===============  ==============
-clk_core   slow    2.123      0.508            -0.097
-clk_core   fast    0.880      0.559            -0.048
-clk_modem  slow    1.229      0.299            0.204
-clk_modem  fast    0.531      0.215            0.151
-pclk       slow    0.761      0.176            -0.063
-pclk       fast    0.321      0.072            -0.035
+clk_core   slow    2.044      0.413            -0.101
+clk_core   fast    0.853      0.543            -0.024
+clk_modem  slow    1.564      0.339            0.144
+clk_modem  fast    0.672      0.234            0.095
+pclk       slow    0.820      0.153            -0.035
+pclk       fast    0.344      0.048            -0.018
 =========  ======  =========  ===============  ==============
 
 Every figure meets its limit at both corners. At the fast corner the macro groups arrive only about 0.4 ns early, so their distance from the scheduled offset makes up most of the unintended skew of ``clk_core`` there. The tree is balanced on global-routing parasitics with the wire
