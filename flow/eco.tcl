@@ -190,6 +190,86 @@ foreach port [get_ports {scan_in[*]}] {
 # (RSZ-0074), so the second pass only sizes.
 repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -setup -setup_margin 0.15 -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
+
+# ----------------------------------------------------------------------------
+# Late capture for the last setup misses
+# ----------------------------------------------------------------------------
+# The misses that sizing leaves at 130 MHz run behind one-size cells on
+# long wires that the resizer could not buffer, from a register clocked
+# 0.2 ns after the mean of its domain to one clocked near it (run 18). A
+# buffer in front of the capture register's clock pin moves its edge later,
+# within the domain's latest register arrival so that the spread does not
+# grow, as long as the paths that the register launches and its hold keep
+# the delay and a margin.
+source /opt/signoff/sdc.tcl
+set late_delay  0.15e-9
+set late_margin 0.05e-9
+set late_latest [dict create]
+foreach clock [all_clocks] {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set times [lmap {pin corners} $pins {expr {[dict exists $corners slow] ? [dict get $corners slow] : -1}}]
+  if {[llength $times]} {
+    dict set late_latest $name [tcl::mathfunc::max {*}$times]
+  }
+}
+
+# Path objects do not outlive the next search, so the ends are listed by
+# name first.
+set late_ends {}
+# Routing the sizing changes gave back up to 0.155 ns on run 18, and an
+# end left at about +0.2 ns here still missed by 1 ps once routed, so
+# every end within 0.3 ns of zero is a candidate.
+set late_window 0.30
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                -slack_max $late_window] {
+  if {[get_property $path endpoint_clock] ne ""} {
+    lappend late_ends [list [get_full_name [get_property $path endpoint]] [get_name [get_property $path endpoint_clock]]]
+  }
+}
+
+set late_added 0
+foreach entry $late_ends {
+  lassign $entry end_name clock
+  set end_pin   [get_pins -quiet $end_name]
+  if {![llength $end_pin]} {
+    continue
+  }
+  set cell      [get_cells -of_objects $end_pin]
+  set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+  if {![llength $clock_pin]} {
+    continue
+  }
+  set times [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
+  if {![dict exists $times $clock slow] || ![dict exists $late_latest $clock]} {
+    continue
+  }
+  set room [expr {[dict get $late_latest $clock] - [dict get $times $clock slow]}]
+  if {$room < $late_delay + $late_margin} {
+    continue
+  }
+  set need [expr {($late_delay + $late_margin) * 1e9}]
+  set launched [find_timing_paths -path_delay max -from $clock_pin -group_path_count 1]
+  if {[llength $launched] && [get_property [lindex $launched 0] slack] < $need} {
+    continue
+  }
+  # The buffer delays the clock by about 0.06 ns at the fast corner, where
+  # hold binds, and the hold repair below mends what is left.
+  set hold [find_timing_paths -path_delay min -to $end_pin -group_path_count 1]
+  if {[llength $hold] && [get_property [lindex $hold 0] slack] < 0.10} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  lassign [[$iterm getInst] getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $clock_pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_late_$late_added -net_name eco_late_net_$late_added
+  [$iterm getNet] setSigType CLOCK
+  utl::info FLW 975 [format "%s: capture clock delayed, %.3f ns before the latest %s register." \
+    [get_full_name $cell] [expr {$room * 1e9}] $clock]
+  incr late_added
+}
+utl::info FLW 974 "Registers with a late capture clock: $late_added."
+
 repair_timing -hold -hold_margin 0.03 -verbose
 
 # ----------------------------------------------------------------------------
