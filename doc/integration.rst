@@ -18,8 +18,12 @@ stage, and its sign-off run. It keeps the outline, pins and macro placement
 of release 1.1 and has a new clock network. Run 08 is the layout of release
 1.0, on which release 1.1 (run 12) was a functional ECO. A figure of run 08
 or run 12 is given where release 1.2 keeps it unchanged or where it is set
-beside release 1.2's. The hand-off views in ``handoff/`` are those of run
-15. The main figures of the block are given below.
+beside release 1.2's. Run 20 is the layout of the head of this
+repository, the RTL with the bank read registers closed at 7.692 ns, and
+the hand-off views in ``handoff/`` are those of run 20. It has been signed
+off in the development checkout only, so a figure of run 15 stands where
+these notes concern the released layout. The main figures of the block are
+given below.
 
 =============================  ============================================  ======
 Item                           Value                                         Run
@@ -30,10 +34,11 @@ Core                           2447.52 x 1519.56 um, margins 10.08 and       run
 Supplies                       VDD 1.2 V nominal, VSS
 Corners                        slow 1.08 V 125 C, typ 1.20 V 25 C, fast
                                1.32 V -40 C
-Standard cells                 52,421 (1,019,673 um2), without fill          run 15
+Standard cells                 52,754 (1,032,666 um2), without fill          run 20
 Macros                         8 (1,054,402 um2)                             run 08
-Power, workload, typ corner    57.4 mW, of which 29.2 mW in the clock        run 15
-                               network (release 1.1: 84.1 and 55.4 mW)
+Power, workload, typ corner    58.3 mW at 115 MHz and 64.3 mW at 130 MHz,    run 20
+                               of which 30.0 and 33.7 mW in the clock
+                               network (release 1.2: 57.4 and 29.2 mW)
 Signal routing                 Metal2 to Metal5
 Supply routing                 Metal1, Metal5, TopMetal1, TopMetal2
 =============================  ============================================  ======
@@ -73,7 +78,7 @@ port budget of section 4.1 counts from this mean, so it is the delay that
 the chip's clock tree must balance the block's clock pin against. The chip
 delivers the clock to the pin earlier than to its own registers by this
 amount at each corner, and it is the same at both speed grades. The
-figures below come from the sign-off runs of run 18, with sign-off's
+figures below come from the sign-off runs of run 20, with sign-off's
 extracted parasitics, in ns, beside those of release 1.2 (run 15). The
 clk_modem tree of this layout is 0.34 ns longer at the slow corner, so the
 chip's clock tree must take up the change in the last column.
@@ -81,12 +86,12 @@ chip's clock tree must take up the change in the last column.
 =========  ======  ===========  =====  ======
 Clock      Corner  Release 1.2  Mean   Change
 =========  ======  ===========  =====  ======
-clk_core   slow    2.123        2.044  -0.079
-clk_core   typ     1.330        1.285  -0.045
-clk_core   fast    0.880        0.853  -0.027
+clk_core   slow    2.123        2.046  -0.077
+clk_core   typ     1.330        1.286  -0.044
+clk_core   fast    0.880        0.854  -0.026
 clk_modem  slow    1.229        1.564  +0.335
-clk_modem  typ     0.788        0.993  +0.205
-clk_modem  fast    0.531        0.672  +0.141
+clk_modem  typ     0.788        0.994  +0.206
+clk_modem  fast    0.531        0.673  +0.142
 pclk       slow    0.761        0.820  +0.059
 pclk       typ     0.480        0.515  +0.035
 pclk       fast    0.321        0.344  +0.023
@@ -112,8 +117,9 @@ the port budgets of section 4.1 are the same at both grades. The constraints
 take the core period, and with it every bound of one core period, from the
 environment variable ``CORE_PERIOD_NS`` (8.695 or 7.692), which each
 configuration sets in its modes and the flow sets to 7.692. The hand-off
-views of run 15 are those of release 1.2, which was closed and timed at
-115 MHz alone.
+views in ``handoff/`` are those of run 20, with a constraints file for
+each grade and mode. Release 1.2's views, closed and timed at 115 MHz
+alone, are those of its commit, f13c882.
 
 The core domain counts time in core cycles, and every count is the same at
 both grades. The figures below therefore take a time or a rate that depends

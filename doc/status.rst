@@ -27,11 +27,12 @@ commit 695b1ae the fix is part of ``rtl/``, and release 1.2 is a new layout
 of that RTL.
 
 From commit 224d46e the block has two speed grades of ``clk_core``, 115
-and 130 MHz, and the head builds one layout closed at 7.692 ns (run 18)
-that each grade's configuration signs off. That layout misses 130 MHz by
-0.004 ns of setup, and its release run at 115 MHz is recorded in section 4
-once it has ended. Until a release run of it has passed, release 1.2
-stays the release.
+and 130 MHz, and the head builds one layout closed at 7.692 ns that each
+grade's configuration signs off. Run 18 (commit 0111439) missed 130 MHz by
+0.004 ns of setup, and run 19 is its release run from a fresh clone. Run 20
+(commit a32afaa) adds late capture clocks to the ECO stage and meets setup
+at 130 MHz (+0.059 ns). It has been signed off in the development checkout
+only, so release 1.3 is not made, and release 1.2 stays the release.
 
 2 Closed
 ========
@@ -128,26 +129,28 @@ The items below are closed, each with the run or check that shows it.
   17 of 20) and coverage is 97.8% of lines and branches.
 * Every per-cycle rate of the registers is given at both grades (Interface
   Specification, section 7; Integration Notes, section 2.3).
+* Setup and hold at 130 MHz on run 20: +0.059 and +0.072 ns on sign-off's
+  extraction. Run 18 had missed by 0.004 ns after three ECO attempts
+  (``runs/r18_130mhz_layout.rst``, section 4), on paths of the template
+  compare with one-size cells on long wires. Run 20's ECO stage clocks 16
+  capture registers of the last setup ends later, within the domain's
+  latest register arrival (``runs/r20_late_capture.rst``), and every skew
+  figure stays within its limit (0.416 and 0.543 ns for clk_core).
 
 3 Open
 ======
 
 The items below are open.
 
-* Setup at 130 MHz: the layout of run 18 misses by 0.004 ns on two
-  endpoints of the template compare (``hdr_template[92]`` to
-  ``result_compress[3]`` and ``[1]``), listed in ``signoff/pending``.
-  Three attempts in the ECO stage reached -0.017 ns, a crash of the
-  resizer (RSZ-0074) and -0.004 ns (``runs/r18_130mhz_layout.rst``,
-  section 4). The path holds one-size cells (``a22oi_1``, ``nand4_1``) on
-  long wires that the resizer would not buffer, and a launch clock 0.40 ns
-  after its capture clock.
+* The release run of run 20, a fresh-clone ``make signoff`` of commit
+  a32afaa or later followed by ``signoff run --release``, and with it
+  release 1.3. DRC of the run 20 layout was not run (run 19 ran it on the
+  run 18 layout, whose routing run 20 changes in 316 nets).
 * The locked bench's ``full_buffer`` run fails at 7.692 ns on its own
   check that its fixed traffic reaches a drop. The design passes every
   check of the run at seeds 1 to 5 with ``+seed``, and seed 3 drops a
   frame (``signoff/pending``). Coverage, mutants and gate-level
   simulation at 130 MHz run every bench run and are pending behind it.
-* The release run of the run 18 layout (section 4).
 
 * Mutant 104 (``wtm_parser.sv`` line 201, ``skid_read`` held at 1 for the
   load of ``a_count``) has neither a killing test nor a proof. It reloads
@@ -192,7 +195,7 @@ The items below are open.
 4 Release run of the run 18 layout
 ==================================
 
-One ``make signoff FLOW_CORES=8 CHECK_CORES=7`` in a fresh clone of commit
-0111439 with an empty ``build/``, then ``signoff run signoff/winkle_tm.toml
---release``, were started. Their outcome is recorded in
-``runs/r19_release_1_3.rst`` once they have ended.
+Run 19 is one ``make signoff FLOW_CORES=8 CHECK_CORES=7`` in a fresh clone
+of commit 0111439 with an empty ``build/``, then ``signoff run
+signoff/winkle_tm.toml --release``. Its outcome is in
+``runs/r19_release_run_18.rst``.

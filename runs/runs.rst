@@ -29,6 +29,9 @@ r15    695b1ae, flow 5585230       record run         +0.456      0           +0
 r16    695b1ae, flow f13c882       release 1.2 run    +0.456      0           +0.046 (fast)    0         0 deck      1,019,673
 r17    695b1ae, at 7.692 ns        timing of r15      -0.547      -7.566      +0.046 (fast)    0         n/a         1,019,673
 r18    ed1a151, flow b02d12c       ECO, record runs   -0.004      -0.007      +0.070 (fast)    0         n/a         1,032,550
+r19    ed1a151, flow 0111439       release run of     -0.004      -0.007      +0.070 (fast)    0         see r19     1,032,550
+                                   r18 (fresh clone)
+r20    ed1a151, flow a32afaa       ECO, record runs   +0.059      0           +0.072 (fast)    0         n/a         1,032,666
 =====  ==========================  =================  ==========  ==========  ===============  ========  ==========  ====================
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst, r03_first_full_pass.rst,
@@ -36,7 +39,8 @@ r04_first_signoff.rst, r05_balanced_tree.rst, r06_eco_signoff.rst,
 r07_register_names.rst, r08_correlated_tree.rst, r09_fresh_rebuild.rst,
 r10_functional_eco.rst, r11_new_machine.rst, r12_release_1_1.rst,
 r13_checks_and_probes.rst, r14_probes_and_formal.rst, r15_clock_power.rst,
-r16_release_1_2.rst, r17_130mhz_measure.rst, r18_130mhz_layout.rst. Run 08
+r16_release_1_2.rst, r17_130mhz_measure.rst, r18_130mhz_layout.rst, r19_release_run_18.rst,
+r20_late_capture.rst. Run 08
 was built from a fresh clone with an empty build folder and was release
 1.0. Run 12 is release 1.1, the functional ECO of run 08, and rows r11 and
 r12 give the figures of the ECO layout. Run 11 also rebuilt run 08. Run 05's setup
@@ -49,4 +53,5 @@ are power_breakdown_1_1.rst and power_breakdown_1_2.rst. The skew schedule
 as measured is in skew_schedule.rst. Runs 17 and 18 time clk_core at
 7.692 ns, the 130 MHz grade: run 17 is the layout of release 1.2 timed at
 that period, and run 18 the layout closed at it, whose WNS and TNS are
-those of 130 MHz (+0.910 ns at 115 MHz).
+those of 130 MHz (+0.910 ns at 115 MHz). Run 19 rebuilt run 18 from a
+fresh clone, and run 20 adds late capture clocks to run 18's ECO stage.
