@@ -64,7 +64,17 @@ Hold buffers            1.87%        1.87%
 ======================  ===========  ===========
 
 The sign-off figures of this layout at both grades come from
-``signoff run --record`` on both configurations and are given in the
-README. Run 20 has had no release run: a fresh-clone ``make signoff`` of
+``signoff run --record`` on both configurations (``runs/signoff.csv``) and
+are given in the README: setup +0.059 ns at 130 MHz and +0.910 ns at
+115 MHz, hold +0.072 ns, power 64.3 and 58.3 mW. A further run of
+``signoff/winkle_tm_130.toml`` with every group except the bench, coverage,
+mutants and DRC passed 24 checks, among them slack, clocks, electrical,
+equiv, rtl, crossings, lvs, antenna, ir, power and rebuilt (views equal to
+the committed ones). Gate-level simulation passed every run but
+``full_buffer`` (open by ``signoff/pending``), and goals reported an error
+only because the bench, which measures the throughput figures, was left
+out of that run. ``make skew`` and ``make hold-budget`` passed on the
+sign-off run's parasitics: offsets -0.820 and -0.849 ns, clk_core
+unintended skew 0.416 ns slow and 0.543 ns fast, hold buffers 1.87%. Run 20 has had no release run: a fresh-clone ``make signoff`` of
 commit a32afaa or later was not started in this session, because it takes
 about 2.3 hours and would not have ended before the session's end.
