@@ -197,5 +197,11 @@ The items below are open.
 
 Run 19 is one ``make signoff FLOW_CORES=8 CHECK_CORES=7`` in a fresh clone
 of commit 0111439 with an empty ``build/``, then ``signoff run
-signoff/winkle_tm.toml --release``. Its outcome is in
-``runs/r19_release_run_18.rst``.
+signoff/winkle_tm.toml --release``. ``make signoff`` ended with exit 0 in
+6,939 s: SIGNOFF PASS at 115 MHz with 31 checks, SIGNOFF OPEN at 130 MHz
+(the pending setup miss of run 18 and the bench row), the view check and
+every own check passing, and every figure equal to run 18's record. The
+release run at 115 MHz ended with exit 0 in 1,262 s, SIGNOFF PASS with 32
+checks, faults 9 of 9 and record 20 of 20 (``runs/r19_release_run_18.rst``).
+Run 19 shows the flow rebuilding a layout of this grade work from an empty
+``build/``. It is not a release run of run 20.

@@ -75,6 +75,7 @@ the committed ones). Gate-level simulation passed every run but
 only because the bench, which measures the throughput figures, was left
 out of that run. ``make skew`` and ``make hold-budget`` passed on the
 sign-off run's parasitics: offsets -0.820 and -0.849 ns, clk_core
-unintended skew 0.416 ns slow and 0.543 ns fast, hold buffers 1.87%. Run 20 has had no release run: a fresh-clone ``make signoff`` of
+unintended skew 0.416 ns slow and 0.543 ns fast, hold buffers 1.87%. ``make own-checks`` passed on run 20 (388 s), and
+``make own-checks-bad`` rejected each of its eleven bad inputs (295 s). Run 20 has had no release run: a fresh-clone ``make signoff`` of
 commit a32afaa or later was not started in this session, because it takes
 about 2.3 hours and would not have ended before the session's end.
