@@ -42,11 +42,12 @@ synth to final         2,574     placement 199, tree 606, global route 373, deta
                                  route 1,074, final 270
 eco, eco_report, gds   1,436     clock and macro branch balance and repairs on the
                                  extraction
-handoff                about 480 three corners, two models each, four constraint
-                                 files
+handoff                about     three corners, two models each, four constraint
+                       480       files
 sign-off runs          about     both grades side by side at 7 threads each; DRC
                        2,000     1,989 s, the longest check
-view and own checks    about 450
+view and own checks    about
+                       450
 =====================  ========  ===================================================
 
 2 Layout
