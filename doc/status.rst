@@ -142,6 +142,9 @@ The items below are closed, each with the run or check that shows it.
 
 The items below are open.
 
+* The duplicates tool pairs ``tests/cases/sdc_grade_literal_bound.py``
+  with ``first_endpoint_rule.py`` (seven lines of argument handling and
+  file copy).
 * The release run of run 20, a fresh-clone ``make signoff`` of commit
   a32afaa or later followed by ``signoff run --release``, and with it
   release 1.3. DRC of the run 20 layout was not run (run 19 ran it on the
