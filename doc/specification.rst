@@ -1039,9 +1039,10 @@ their target of -0.8 ns, but must be achieved between about -0.78 and
 -0.90 ns, a narrower window than the 0.1 ns on either side of the target
 that the schedule allows. These estimates take run 15's slacks on the
 layout of release 1.2 (Winkle-TM Skew Schedule, section 2). On the layout
-of run 18 the ECO stage pulled each macro branch to its target on the
-extraction, and at 7.692 ns the bank read keeps +0.281 ns and the context
-read +0.187 ns, at offsets of -0.818 and -0.847 ns.
+of run 20, that of release 1.3, the ECO stage pulled each macro branch to
+its target on the extraction, and at 7.692 ns the bank read keeps
++0.280 ns and the context read +0.307 ns, at offsets of -0.820 and
+-0.849 ns.
 
 The offset is paid on the input side of the macros. The address, data and
 enable paths into a macro lose 0.8 ns of their setup slack, which is expected
@@ -1080,18 +1081,18 @@ arrival of a group less the mean arrival of the nominal group of its domain.
 A target is met when the offset lies within 0.1 ns of it at the slow corner,
 where the offsets serve setup. At the fast corner every cell delay shrinks,
 and the offsets with them, so only the bound of 1.2 ns and the unintended
-skew apply there. The offsets achieved on the routed layout of run 18 are
+skew apply there. The offsets achieved on the routed layout of run 20 are
 given below in ns, as the skew script measures them on sign-off's
 parasitics.
 
 =========  =========  ==============================  ======  ======  ======  ========================================
 Group      Domain     Sinks                           Target  Slow    Fast    Reason
 =========  =========  ==============================  ======  ======  ======  ========================================
-sram_buf   clk_core   A_CLK of buf_ram0 to buf_ram3   -0.80   -0.818  -0.351  Bank read into the bank read register
+sram_buf   clk_core   A_CLK of buf_ram0 to buf_ram3   -0.80   -0.820  -0.352  Bank read into the bank read register
                                                                               beside the macro
-sram_ctx   clk_core   A_CLK of ctx_ram_lo and         -0.80   -0.847  -0.359  Context read into the context read
+sram_ctx   clk_core   A_CLK of ctx_ram_lo and         -0.80   -0.849  -0.360  Context read into the context read
                       ctx_ram_hi                                              register
-sram_list  clk_core   A_CLK and B_CLK of link_ram     0.00    -0.000  -0.019  Read paths keep over 1 ns of slack at
+sram_list  clk_core   A_CLK and B_CLK of link_ram     0.00    -0.002  -0.020  Read paths keep over 1 ns of slack at
                       and desc_ram                                            the nominal clock
 nominal    clk_core   8,824 registers                 0       0       0       Reference of the domain
 nominal    clk_modem  158 registers                   0       0       0       No macro in the domain

@@ -15,6 +15,8 @@ Release  Commit    Layout                                            Release run
 1.1      c06ead5   Run 08 with the functional ECO of                 Run 12
                    ``eco/rtl.patch``
 1.2      f13c882   Run 15, corrected RTL, new clock network          Run 16
+1.3      c5fd8e5   Run 20, bank read registers, closed at 7.692 ns;  Run 21
+                   signed off at 115 MHz, open at 130 MHz
 =======  ========  ================================================  ===========
 
 Release 1.0 is withdrawn. Its RTL let a frame whose buffer claim had failed
@@ -31,8 +33,15 @@ and 130 MHz, and the head builds one layout closed at 7.692 ns that each
 grade's configuration signs off. Run 18 (commit 0111439) missed 130 MHz by
 0.004 ns of setup, and run 19 is its release run from a fresh clone. Run 20
 (commit a32afaa) adds late capture clocks to the ECO stage and meets setup
-at 130 MHz (+0.059 ns). It has been signed off in the development checkout
-only, so release 1.3 is not made, and release 1.2 stays the release.
+at 130 MHz (+0.059 ns). Run 21 is its release run: a fresh clone of commit
+c5fd8e5 rebuilt run 20 byte for byte, and ``make signoff`` and ``signoff
+run signoff/winkle_tm.toml --release`` gave SIGNOFF PASS, so release 1.3
+is signed off at 115 MHz with every target of release 1.2 held. At
+130 MHz the same layout passes every check but the four that the locked
+bench's ``full_buffer`` run holds open (section 3): SIGNOFF OPEN in
+``make signoff`` and SIGNOFF FAIL in the release run. Release 1.3 is
+therefore not signed off at 130 MHz. Release 1.2 stays buildable from its
+own commit.
 
 2 Closed
 ========
@@ -118,9 +127,10 @@ The items below are closed, each with the run or check that shows it.
   (run 17) to +0.281 ns (run 18), with the read still four cycles long and
   the bench passing unchanged at 115 MHz.
 * The ECO stage pulls each macro branch to its offset target on the
-  extraction: -0.818 ns for ``sram_buf`` and -0.847 ns for ``sram_ctx`` at
+  extraction: -0.820 ns for ``sram_buf`` and -0.849 ns for ``sram_ctx`` at
   the slow corner (release 1.2: -0.730 and -0.717 ns), with the fast-corner
-  unintended skew of clk_core at 0.543 ns (run 18).
+  unintended skew of clk_core at 0.543 ns (run 20; run 18 had -0.818 and
+  -0.847 ns).
 * Workload power within its goals at both grades: 64.3 mW (clock 33.7 mW)
   at 130 MHz against 72 and 39.5 mW, and 58.3 mW (clock 30.0 mW) at
   115 MHz against 64 and 35 mW (run 18).
@@ -145,10 +155,9 @@ The items below are open.
 * The duplicates tool pairs ``tests/cases/sdc_grade_literal_bound.py``
   with ``first_endpoint_rule.py`` (seven lines of argument handling and
   file copy).
-* The release run of run 20, a fresh-clone ``make signoff`` of commit
-  a32afaa or later followed by ``signoff run --release``, and with it
-  release 1.3. DRC of the run 20 layout was not run (run 19 ran it on the
-  run 18 layout, whose routing run 20 changes in 316 nets).
+* The 130 MHz sign-off of release 1.3. Its release run (run 21) fails on
+  the four checks that ``signoff/pending`` holds open for the bench row
+  below, and passes every other check, DRC among them.
 * The locked bench's ``full_buffer`` run fails at 7.692 ns on its own
   check that its fixed traffic reaches a drop. The design passes every
   check of the run at seeds 1 to 5 with ``+seed``, and seed 3 drops a
@@ -208,3 +217,18 @@ release run at 115 MHz ended with exit 0 in 1,262 s, SIGNOFF PASS with 32
 checks, faults 9 of 9 and record 20 of 20 (``runs/r19_release_run_18.rst``).
 Run 19 shows the flow rebuilding a layout of this grade work from an empty
 ``build/``. It is not a release run of run 20.
+
+5 Release run of release 1.3
+============================
+
+Run 21 is one ``make signoff FLOW_CORES=8 CHECK_CORES=7`` in a fresh clone
+of commit c5fd8e5 with an empty ``build/``, then ``signoff run --release``
+on both configurations side by side. ``make signoff`` ended with exit 0 in
+6,462 s: SIGNOFF PASS at 115 MHz with 31 checks, SIGNOFF OPEN at 130 MHz
+(open: bench, coverage, mutants and gate-level simulation, the rows of
+``signoff/pending``), the view check and every own check passing. The
+final database equals run 20's byte for byte, and every figure equals
+run 20's record. The release run at 115 MHz ended with exit 0 in 1,336 s,
+SIGNOFF PASS with 32 checks, faults 9 of 9, rebuilt 11 of 11 and record 20
+of 20. The release run at 130 MHz ended with exit 1 in 759 s, SIGNOFF FAIL
+on the same four checks, every other check passing (``runs/r21_release_1_3.rst``).
