@@ -397,16 +397,20 @@ supply net and one ground net.
 The specification allows 3% of static IR drop per rail, and the drop inside
 the block adds to the drop of the chip's grid up to the block's pins. The
 share that the block uses and the rest that it leaves to the chip are below.
-The block's figures come from the sign-off run of run 15, a static analysis
-at 1.2 V with the workload's power of 57.4 mW at the typical corner and
-ideal supplies at the 20 pins of each net.
+The block's figures come from the sign-off runs of run 21, the release run
+of release 1.3, a static analysis at 1.2 V with the workload's power at the
+typical corner (64.3 mW at 130 MHz, 58.3 mW at 115 MHz) and ideal supplies
+at the 20 pins of each net. The share left to the chip is taken from the
+130 MHz figure, the larger.
 
-=====  ===========  ===========  ===============  ===================
-Rail   Block drop   Block share  Left to chip     Worst point
-=====  ===========  ===========  ===============  ===================
-VDD    2.49 mV      0.21%        2.79% (33.5 mV)  (2344.6, 370.9) um
-VSS    1.50 mV      0.12%        2.88% (34.5 mV)  (1056.2, 714.6) um
-=====  ===========  ===========  ===============  ===================
+=====  ===================  ===================  ===============  ====================
+Rail   Block drop, 130 MHz  Block drop, 115 MHz  Left to chip     Worst point
+=====  ===================  ===================  ===============  ====================
+VDD    2.04 mV (0.17%)      1.94 mV (0.16%)      2.83% (34.0 mV)  (2340.7, 567.0) um
+VSS    1.46 mV (0.12%)      1.31 mV (0.11%)      2.88% (34.5 mV)  (1663.6, 283.2) um
+=====  ===================  ===================  ===============  ====================
+
+Release 1.2 (run 15, 57.4 mW) dropped 2.49 mV on VDD and 1.50 mV on VSS.
 
 The workload's activity comes from a simulation without cell delays, so
 glitch power is left out. Run 07's stock final report of the flow, with the
@@ -456,18 +460,22 @@ Chains never mix clock domains and hold at most 500 flip-flops each. Within
 a domain they are cut from one path over the die, so each chain covers one
 compact region, and every chained register belongs to the nominal skew group.
 The stages of a synchronizer stay together in their own order, and no chain
-ends on a first or middle stage. The chains of run 15 are listed below.
+ends on a first or middle stage. The chains of run 20, the layout of
+release 1.3 (``scan_chains.tsv`` of run 21), are listed below. The bank read
+registers add 130 flip-flops to ``clk_core``, and the chains of each
+domain are cut again, so chain numbers differ from release 1.2's, where
+``pclk`` was chain 4 and ``clk_modem`` chain 18.
 
 ================================  =========  ===============  ==============
 Chains                            Clock      Flip-flops each  Flip-flops
 ================================  =========  ===============  ==============
-0 to 3, 5 to 17, 19 to 23         clk_core   395 or 396       8,694 in 22
-4                                 pclk       144              144
-18                                clk_modem  158              158
+0 to 2, 4 to 18, 20 to 23         clk_core   401 or 402       8,824 in 22
+3                                 pclk       144              144
+19                                clk_modem  158              158
 ================================  =========  ===============  ==============
 
-The longest chain holds 396 flip-flops, so one load or unload takes 396
-shift cycles, 15.84 us at 25 MHz. The flow writes the chain table, with the
+The longest chain holds 402 flip-flops, so one load or unload takes 402
+shift cycles, 16.08 us at 25 MHz. The flow writes the chain table, with the
 first and last flip-flop of each chain, beside the final database
 (``scan_chains.tsv``).
 
@@ -487,9 +495,10 @@ scan_out    16 ns output  0 ns output   The tester samples the bit up to 16 ns
                                         before the edge, with no hold time
 ==========  ============  ============  ========================================
 
-The sign-off run of run 15 meets shift timing with a setup slack of
-+3.627 ns at the slow corner and a hold slack of +0.046 ns at the fast
-corner. The capture cycle (``scan_en`` = 0 with ``scan_mode`` = 1) is not a
+The sign-off runs of run 21 meet shift timing with a setup slack of
++3.216 ns at 115 MHz and +2.213 ns at 130 MHz at the slow corner, where the
+difference is that of the bounds of one core period that mode ``shift``
+keeps, and a hold slack of +0.072 ns at the fast corner. The capture cycle (``scan_en`` = 0 with ``scan_mode`` = 1) is not a
 timed mode of the block, so the tester's capture clocking is not covered by
 its sign-off.
 
@@ -547,8 +556,10 @@ Netlist                winkle_tm.v                       no         Final gate n
 Netlist with supplies  winkle_tm_power.v                 no         Final gate netlist with VDD and VSS
 SPEF, maximum RC       winkle_tm_rcmax.spef              no         Extraction at the slow corner (C x1.12)
 SPEF, minimum RC       winkle_tm_rcmin.spef              no         Extraction at the fast corner (C x0.88)
-SDC, func              winkle_tm_func.sdc                yes        Mode func constraints that stand alone
-SDC, shift             winkle_tm_shift.sdc               yes        Mode shift constraints that stand alone
+SDC, func              winkle_tm_func_115mhz.sdc,        yes        Mode func constraints that stand alone,
+                       winkle_tm_func_130mhz.sdc                    one file for each grade
+SDC, shift             winkle_tm_shift_115mhz.sdc,       yes        Mode shift constraints that stand alone,
+                       winkle_tm_shift_130mhz.sdc                   one file for each grade
 =====================  ================================  =========  ==========================================
 
 9.2 Timing models
@@ -635,15 +646,15 @@ anywhere but in their clock-to-output delays or whose early delays do not
 lie below the late ones.
 
 The worst differences of each class are given below, in ps, as optimism
-over pessimism. They were measured by ``make check-views`` on the run 15
-layout of release 1.2 with the extraction of its sign-off run.
+over pessimism. They were measured by ``make check-views`` in run 21, on
+the layout of release 1.3, with the 130 MHz constraints of mode ``func``.
 
 ======  ===========  ==========  ===========  ============
 Corner  Input setup  Input hold  Output late  Output early
 ======  ===========  ==========  ===========  ============
 slow    0.1 / 0.1    0.1 / 0.1   0.1 / 0.1    0.1 / 0.1
 typ     0.1 / 0.1    0.1 / 0.1   0.1 / 0.1    0.1 / 0.1
-fast    0.1 / 0.1    0.1 / 0.1   0.1 / 0.1    0.1 / 0.1
+fast    0.1 / 0.1    0.1 / 0.1   0.0 / 0.1    0.1 / 0.1
 ======  ===========  ==========  ===========  ============
 
 The resets are bounded by ``set_max_delay`` with the clock latency ignored,
@@ -653,7 +664,7 @@ the block's insertion delay and is pessimistic by that much where the chip
 times the reset against its clock. These ports have no port budget and are
 not compared, and the chip takes their bounds from the SDC with the
 netlist. The models are of mode ``func`` only, so scan shift at the chip is timed
-from the netlist, the SPEF and ``winkle_tm_shift.sdc``.
+from the netlist, the SPEF and the grade's ``winkle_tm_shift_*mhz.sdc``.
 
 9.3 Use of the views
 --------------------
