@@ -111,5 +111,7 @@ development checkout (``runs/r20_late_capture.rst``).
 
 ``.ci/run`` passed on a clean clone of commit c5fd8e5 with an empty
 ``HOME`` in 941 s ("ci: 15 passed, 0 failed"), the 130 MHz configuration
-among its runs, before this run started. The commits after c5fd8e5 change
-documents, records and the layout picture only.
+among its runs, before this run started. After this record was written,
+``.ci/run`` passed on a clean clone of commit a3237f9, which adds it, with
+an empty ``HOME`` in 827 s ("ci: 15 passed, 0 failed"). The commits after
+c5fd8e5 change documents, records and the layout picture only.
