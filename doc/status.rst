@@ -137,6 +137,12 @@ The items below are closed, each with the run or check that shows it.
 * At 115 MHz the layout of run 18 has +0.910 ns of setup and +0.070 ns of
   hold, the bench passes 12 of 12 runs, the mutant bars pass (29 of 30,
   17 of 20) and coverage is 97.8% of lines and branches.
+* ``tests/cases/sdc_grade_literal_bound.py`` and ``first_endpoint_rule.py``
+  share their argument handling and file copy in ``tests/cases/text_copy.py``,
+  and the duplicates tool no longer pairs them. Their copies are unchanged
+  byte for byte, and ``make sdc-grade-bad``, ``chain-flop-bad`` and
+  ``eco-chain-flop-bad`` still reject them (run 20 layout, development
+  checkout).
 * Every per-cycle rate of the registers is given at both grades (Interface
   Specification, section 7; Integration Notes, section 2.3).
 * Setup and hold at 130 MHz on run 20: +0.059 and +0.072 ns on sign-off's
@@ -152,9 +158,6 @@ The items below are closed, each with the run or check that shows it.
 
 The items below are open.
 
-* The duplicates tool pairs ``tests/cases/sdc_grade_literal_bound.py``
-  with ``first_endpoint_rule.py`` (seven lines of argument handling and
-  file copy).
 * The 130 MHz sign-off of release 1.3. Its release run (run 21) fails on
   the four checks that ``signoff/pending`` holds open for the bench row
   below, and passes every other check, DRC among them.

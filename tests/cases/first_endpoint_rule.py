@@ -9,9 +9,7 @@
 # diodes were allowed for. The chain-flop checks must then fail on a layout
 # with a diode ahead of the flop. Input and output may be the same file.
 
-import argparse
-import sys
-from pathlib import Path
+from text_copy import CaseError, run
 
 # The rule as constraints/shift.sdc and flow/eco.tcl write it, and the old one
 RULES = [
@@ -20,21 +18,13 @@ RULES = [
 ]
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("source", type=Path)
-    parser.add_argument("output", type=Path)
-    arguments = parser.parse_args()
-
-    text = arguments.source.read_text()
+def edit(text):
     found = [(rule, old_rule) for rule, old_rule in RULES if text.count(rule) == 1]
     if len(found) != 1 or any(text.count(rule) > 1 for rule, _ in RULES):
-        sys.exit(f"first_endpoint_rule: {arguments.source} does not hold the chain-flop rule once")
+        raise CaseError("does not hold the chain-flop rule once")
     rule, old_rule = found[0]
-    arguments.output.parent.mkdir(parents=True, exist_ok=True)
-    arguments.output.write_text(text.replace(rule, old_rule))
-    print(f"first_endpoint_rule: {arguments.output} takes the first endpoint as the chain flop")
+    return text.replace(rule, old_rule)
 
 
 if __name__ == "__main__":
-    main()
+    run("first_endpoint_rule", edit, "takes the first endpoint as the chain flop")

@@ -6,27 +6,17 @@
 # The copy bounds the raw resets by the literal 8.695 ns instead of the
 # grade's core period, so make sdc-grade must miss it at 130 MHz.
 
-import argparse
-import sys
-from pathlib import Path
+from text_copy import CaseError, run
 
 BOUND = "set_max_delay $core_period -ignore_clock_latency -from $raw_resets\n"
 LITERAL = "set_max_delay 8.695 -ignore_clock_latency -from $raw_resets\n"
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("source", type=Path)
-    parser.add_argument("output", type=Path)
-    arguments = parser.parse_args()
-
-    text = arguments.source.read_text()
+def edit(text):
     if text.count(BOUND) != 1:
-        sys.exit(f"sdc_grade_literal_bound: {arguments.source} does not bound the raw resets by $core_period once")
-    arguments.output.parent.mkdir(parents=True, exist_ok=True)
-    arguments.output.write_text(text.replace(BOUND, LITERAL))
-    print(f"sdc_grade_literal_bound: {arguments.output} bounds the raw resets by 8.695 ns")
+        raise CaseError("does not bound the raw resets by $core_period once")
+    return text.replace(BOUND, LITERAL)
 
 
 if __name__ == "__main__":
-    main()
+    run("sdc_grade_literal_bound", edit, "bounds the raw resets by 8.695 ns")
