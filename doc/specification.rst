@@ -1313,16 +1313,17 @@ leaves most Metal5 tracks over the macros to signals.
 The block is one flat level, so the whole drop inside it is judged against
 the limit of 3% per rail. The chip's grid adds its own drop up to the
 block's pins, and the share left to it is given in the Winkle-TM
-Integration Notes, section 6.2. The static drop of run 15 (release 1.2),
-from its sign-off run with the workload's power of 57.4 mW at the typical
-corner, is given below.
+Integration Notes, section 6.2. The static drop of run 21 (release 1.3),
+from its sign-off runs with the workload's power at the typical corner
+(64.3 mW at 130 MHz, 58.3 mW at 115 MHz), is given below. Release 1.2
+(run 15, 57.4 mW) dropped 0.21% on VDD and 0.12% on VSS.
 
-=====  =======  =====  ===================
-Rail   Drop     Limit  Worst point (um)
-=====  =======  =====  ===================
-VDD    0.21%    3%     (2344.6, 370.9)
-VSS    0.12%    3%     (1056.2, 714.6)
-=====  =======  =====  ===================
+=====  ===============  ===============  =====  ===================
+Rail   Drop, 130 MHz    Drop, 115 MHz    Limit  Worst point (um)
+=====  ===============  ===============  =====  ===================
+VDD    0.17%            0.16%            3%     (2340.7, 567.0)
+VSS    0.12%            0.11%            3%     (1663.6, 283.2)
+=====  ===============  ===============  =====  ===================
 
 13 Clock tree and scan
 ======================

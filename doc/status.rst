@@ -133,10 +133,11 @@ The items below are closed, each with the run or check that shows it.
   -0.847 ns).
 * Workload power within its goals at both grades: 64.3 mW (clock 33.7 mW)
   at 130 MHz against 72 and 39.5 mW, and 58.3 mW (clock 30.0 mW) at
-  115 MHz against 64 and 35 mW (run 18).
-* At 115 MHz the layout of run 18 has +0.910 ns of setup and +0.070 ns of
+  115 MHz against 64 and 35 mW (runs 20 and 21; run 18 gave the same to
+  0.1 mW).
+* At 115 MHz the layout of run 20 has +0.910 ns of setup and +0.072 ns of
   hold, the bench passes 12 of 12 runs, the mutant bars pass (29 of 30,
-  17 of 20) and coverage is 97.8% of lines and branches.
+  17 of 20) and coverage is 97.8% of lines and branches (run 21).
 * ``tests/cases/sdc_grade_literal_bound.py`` and ``first_endpoint_rule.py``
   share their argument handling and file copy in ``tests/cases/text_copy.py``,
   and the duplicates tool no longer pairs them. Their copies are unchanged
