@@ -113,5 +113,8 @@ development checkout (``runs/r20_late_capture.rst``).
 ``HOME`` in 941 s ("ci: 15 passed, 0 failed"), the 130 MHz configuration
 among its runs, before this run started. After this record was written,
 ``.ci/run`` passed on a clean clone of commit a3237f9, which adds it, with
-an empty ``HOME`` in 827 s ("ci: 15 passed, 0 failed"). The commits after
-c5fd8e5 change documents, records and the layout picture only.
+an empty ``HOME`` in 827 s ("ci: 15 passed, 0 failed"), and on commit
+3a19879, whose two bad-case scripts share ``tests/cases/text_copy.py``, in
+820 s ("ci: 15 passed, 0 failed"). The commits after c5fd8e5 change
+documents, records, the layout picture and those two bad-case scripts only;
+no input of the flow or of sign-off changed.
