@@ -16,6 +16,7 @@ include scripts/handoff.mk
 include tests/formal/formal.mk
 
 .PHONY: all ci ci-function ci-function-130 bench mutants coverage model signoff signoff-bad clean
+.PHONY: full-buffer-race-bad
 
 all: place
 
@@ -35,6 +36,27 @@ coverage:
 model:
 	$(MAKE) -C model
 
+# The full_buffer run's check that its race gave both outcomes, on a copy of
+# the bench that releases the read-out only after each probe, at the 130 MHz
+# grade. The run must stop with the check's message.
+RACE_BAD := build/race_bad
+full-buffer-race-bad:
+	@rm -rf $(RACE_BAD)
+	@mkdir -p $(RACE_BAD)
+	python3 tests/cases/full_buffer_late_release.py tb/winkle_tm_tb.sv $(RACE_BAD)/winkle_tm_tb.sv
+	python3 -c "import json; d = json.load(open('design_130.json')); b = d['bench']; \
+	  b['files'] = ['$(RACE_BAD)/winkle_tm_tb.sv' if f == 'tb/winkle_tm_tb.sv' else f for f in b['files']]; \
+	  b['plusargs'] = ['+test=full_buffer']; json.dump(d, open('$(RACE_BAD)/design.json', 'w'), indent=1)"
+	sed -e 's|^design *=.*|design  = "$(RACE_BAD)/design.json"|' $(CONFIG_130) > $(RACE_BAD)/winkle_tm_130.toml
+	@if signoff run $(RACE_BAD)/winkle_tm_130.toml --only design,bench -j 2 --out $(RACE_BAD)/out \
+	      > $(RACE_BAD)/run.log 2>&1; then \
+	  echo "full-buffer-race-bad: the bench passed on a race that releases the read-out too late"; exit 1; \
+	fi
+	@grep -q "^BENCH FAIL full_buffer: bench: the plain race did not give both outcomes on the last free segments" \
+	    $(RACE_BAD)/out/bench/run.test=full_buffer.log || \
+	  { cat $(RACE_BAD)/run.log; echo "full-buffer-race-bad: the run failed without the check's message"; exit 1; }
+	@echo "full-buffer-race-bad: the bench stops on a race that releases the read-out too late, as it must"
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -49,7 +71,7 @@ ci-function-130:
 
 # The bad-floorplan target must fail, so its failure is what passes here.
 ci: ci-function ci-function-130 mutant-proofs mutant-proofs-bad claim-holders claim-holders-bad \
-    parser-stalls parser-stalls-bad place check-floorplan signoff-early signoff-early-130
+    parser-stalls parser-stalls-bad full-buffer-race-bad place check-floorplan signoff-early signoff-early-130
 	$(MAKE) --no-print-directory sdc-grade GRADE_ODB=$(PLACED_ODB)
 	$(MAKE) --no-print-directory sdc-grade-bad GRADE_ODB=$(PLACED_ODB)
 	@if $(MAKE) --no-print-directory check-floorplan-bad > build/flow/check_bad.log 2>&1; then \
@@ -57,7 +79,7 @@ ci: ci-function ci-function-130 mutant-proofs mutant-proofs-bad claim-holders cl
 	else \
 	  echo "ci: the floorplan check rejects a macro inside the keep-out, as it must"; \
 	fi
-	@echo "ci: 15 passed, 0 failed"
+	@echo "ci: 16 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Full sign-off from a clean checkout

@@ -2229,8 +2229,10 @@ module winkle_tm_tb;
 
   // Short frames against a full buffer, so that runts, longer frames and the
   // read-out meet on the last free segments. Frames whose acceptance is then
-  // free are resolved from what the framer receives.
-  task automatic full_buffer_traffic(input int traffic_seed, input int rounds, input bit meets);
+  // free are resolved from what the framer receives. Whether this traffic
+  // reaches a drop depends on the ratio of clk_core to clk_modem, so its
+  // counts are printed and are not a bar: the race below is.
+  task automatic full_buffer_traffic(input int traffic_seed, input int rounds);
     flow_entry_t flows [$];
     frame_spec_t specs [$];
     frame_spec_t spec;
@@ -2276,9 +2278,6 @@ module winkle_tm_tb;
     model.allow_either = 1'b0;
     $display("full_buffer: seed %0d, %0d frames of free acceptance, %0d of them dropped",
              traffic_seed, model.either_total, model.either_dropped);
-    if (meets && (model.either_dropped == 0 || model.either_dropped == model.either_total)) begin
-      fail("bench: the traffic did not give both outcomes on the last free segments");
-    end
 
     // Counters and the sequence number of every flow's next frame
     check_counters("after full-buffer traffic");
@@ -2295,28 +2294,162 @@ module winkle_tm_tb;
     check_counters("after the buffer fill");
   endtask
 
-  // At seed 1 frame 1586, and at seed 3 the compressed frame 2959, meets
-  // runts on the last free segments and is dropped, so the traffic ends soon
-  // after them. +seed runs one seed instead, which need not give a drop.
+  // The race by construction. Egress is frozen by the plug and the buffer
+  // filled until no segment is free. The read-out is then released, and
+  // after a delay of some core cycles one probe frame starts that needs at
+  // least RACE_CLAIMS segments. The read-out frees at most one segment for
+  // each 16 framer words (160 ns at 100 MHz, 21 core cycles at 130 MHz and
+  // 19 at 115 MHz), while the probe claims one segment for each 8 beats, so
+  // a probe that starts at the release is dropped at any core period under
+  // 20 ns. The sweep runs 75 core cycles in steps of 5, more than three
+  // segments' read-out, so that the probes that start late find room. Every
+  // probe starts while the plug is still leaving, so the model gives each
+  // one free acceptance, which is resolved from what the framer receives.
+  localparam int RACE_CLAIMS = 2;
+
+  // Fills a frozen buffer to no free segment with 65-byte frames, two
+  // segments each, back to back in classes 0 and 2, then one 64-byte frame
+  // in class 2 if one segment is left. Short frames fill and drain in half
+  // the time of long ones.
+  task automatic fill_short();
+    frame_spec_t specs [$];
+    verdict_t    verdicts [$];
+    int          free_segments;
+    free_segments = SEGMENTS - model.used_segments;
+    for (int count = 0; count < free_segments / 2; count++) begin
+      specs.push_back(plain_spec(2 * (count % 2), 65));
+    end
+    if (free_segments % 2 != 0) begin
+      specs.push_back(plain_spec(2, 64));
+    end
+    send_burst(specs, verdicts);
+    foreach (verdicts[index]) begin
+      if (verdicts[index] != VERDICT_ACCEPT) begin
+        fail($sformatf("bench: fill frame %0d of a frozen buffer gives verdict %s in the model",
+                       index, verdicts[index].name()));
+      end
+    end
+    if (SEGMENTS - model.used_segments != 0) begin
+      fail($sformatf("bench: the frozen buffer has %0d free segments after the fill",
+                     SEGMENTS - model.used_segments));
+    end
+  endtask
+
+  // One point of the sweep: the probe starts delay core cycles after the
+  // read-out is released. Gives whether the probe's acceptance was free and
+  // whether it was then dropped.
+  task automatic race_point(input frame_spec_t probe, input int delay, output bit either, output bit dropped);
+    int unsigned either_before;
+    int unsigned dropped_before;
+    verdict_t    verdict;
+
+    freeze(NUM_CLASSES - 1);
+    fill_short();
+    either_before      = model.either_total;
+    dropped_before     = model.either_dropped;
+    throttle           = 1'b0;
+    model.allow_either = 1'b1;
+    thaw();
+    idle_core(delay);
+    send(probe, 1'b0, verdict);
+    throttle           = 1'b1;
+    wait_drained(400000.0);
+    model.allow_either = 1'b0;
+    either  = model.either_total != either_before;
+    dropped = model.either_dropped != dropped_before;
+  endtask
+
+  // A sweep of probes of one kind. Both outcomes must occur among the probes
+  // of free acceptance, or the sweep did not reach the race.
+  task automatic race_sweep(input string part, input flow_entry_t flow, input bit compressed,
+                            input int first_delay, input int step, input int points);
+    frame_spec_t probe;
+    bit          either;
+    bit          dropped;
+    int          free_total;
+    int          free_dropped;
+    int          sure_total;
+    int          last_drop;
+    int          first_accept;
+    int          delay;
+
+    free_total   = 0;
+    free_dropped = 0;
+    sure_total   = 0;
+    last_drop    = -1;
+    first_accept = -1;
+    for (int point = 0; point < points; point++) begin
+      delay = first_delay + point * step;
+      if (compressed) begin
+        probe = flow_spec(flow, 0, 1, 64 * RACE_CLAIMS + 60);
+      end else begin
+        probe = plain_spec(1, 64 * RACE_CLAIMS - 28);
+      end
+      race_point(probe, delay, either, dropped);
+      if (!either) begin
+        sure_total++;
+      end else begin
+        free_total++;
+        if (dropped) begin
+          free_dropped++;
+          last_drop = delay;
+        end else if (first_accept < 0) begin
+          first_accept = delay;
+        end
+      end
+    end
+    $display("full_buffer: race of %s probes at %0.3f ns, delays %0d to %0d cycles in steps of %0d, %0d frames of free acceptance, %0d of them dropped, %0d of sure outcome, last drop at %0d, first acceptance at %0d",
+             part, race_period(), first_delay, first_delay + (points - 1) * step, step, free_total,
+             free_dropped, sure_total, last_drop, first_accept);
+    if (free_dropped == 0 || free_dropped == free_total) begin
+      fail($sformatf("bench: the %s race did not give both outcomes on the last free segments", part));
+    end
+  endtask
+
+  function automatic real race_period();
+    real period;
+    period = 8.695;
+    void'($value$plusargs("period_ns=%f", period));
+    return period;
+  endfunction
+
+  // The random traffic of seeds 1 and 3, then the race with plain probes
+  // and with compressed IPv6 probes, whose compression and sequence numbers
+  // the probes' outcomes move. +seed runs one seed's traffic instead, and
+  // shifts the sweep by the seed.
   task automatic run_full_buffer();
-    int seeds [$];
-    int rounds [$];
-    int given;
-    bit meets;
+    flow_entry_t flow;
+    int          seeds [$];
+    int          rounds [$];
+    int          given;
+    int          shift;
     seeds  = '{1, 3};
     rounds = '{200, 300};
-    meets  = 1'b1;
+    shift  = 0;
     if ($value$plusargs("seed=%d", given)) begin
       seeds  = '{given};
       rounds = '{300};
-      meets  = 1'b0;
+      shift  = given % 4;
     end
     foreach (seeds[index]) begin
       if (index > 0) begin
         new_model();
       end
-      full_buffer_traffic(seeds[index], rounds[index], meets);
+      full_buffer_traffic(seeds[index], rounds[index]);
     end
+
+    new_model();
+    next_serial = 1;
+    power_up();
+    resync();
+    program_maps();
+    enable_compression(1'b1);
+    flow = make_flow(make_tuple(2, 1'b1), 1'b1);
+    install(flow.flow, flow.template, 32'h0000_5000);
+    race_sweep("plain", flow, 1'b0, shift, 5, 16);
+    race_sweep("compressed", flow, 1'b1, shift, 5, 16);
+    check_counters("after the race");
+    check_context(flow.flow, "sequence after the race");
   endtask
 
   // ==========================================================================
