@@ -260,6 +260,26 @@ proc run {} {
       miss "$clock unintended skew [ns $skew] ns, limit [ns $skew_limit] ns (latest $latest, earliest $earliest)"
     }
 
+    # Registers behind a late-capture buffer of the ECO stage. Their clock
+    # is delayed on purpose, but no group of the schedule holds them, so
+    # they are counted in the unintended skew above like any other sink of
+    # their group. Each is listed with its lead on the nominal group.
+    foreach sink $sinks {
+      lassign $sink pin instance group target arrival
+      set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match eco_late_* [[$iterm getInst] getName]]} {
+          set driver [[$iterm getInst] getName]
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      lappend rows [list $clock late_capture $instance 1 [ns $target] [ns [expr {$arrival - $target - $insertion}]] \
+        - counted "clock pin behind $driver, in group $group, counted in the unintended skew"]
+    }
+
     # Port registers against the domain mean
     set worst     0.0
     set worst_pin -

@@ -188,6 +188,39 @@ proc run {} {
   }
 
   # --------------------------------------------------------------------------
+  # Late-capture registers
+  # --------------------------------------------------------------------------
+  # Each register whose clock pin the ECO stage put behind a buffer
+  # (eco_late_*) is its own row, with group late_capture: the worst path
+  # into its data pins, which the later edge relieves, and at the slow
+  # corner also the worst path that it launches, which the edge costs.
+  foreach buffer [get_cells -quiet eco_late_*] {
+    set output [get_pins -of_objects $buffer -filter "direction == output"]
+    set loads  [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    if {[llength $loads] != 1 || ![get_property [lindex $loads 0] is_register_clock]} {
+      error "[get_full_name $buffer] drives [llength $loads] pins, not one register clock pin"
+    }
+    set clock_pin [lindex $loads 0]
+    set register  [get_cells -of_objects $clock_pin]
+    set clock     [get_name [lindex [get_property $clock_pin clocks] 0]]
+    set data_pins {}
+    foreach pin [get_pins -of_objects $register -filter "direction == input"] {
+      if {[get_property $pin name] ne [get_property $clock_pin name]} {
+        lappend data_pins $pin
+      }
+    }
+    set name [get_full_name $register]
+    foreach check $checks {
+      set row [worst_path $clock late_capture capture $check [list -to $data_pins]]
+      lappend rows [lreplace $row 2 2 "capture:$name"]
+      if {$check eq "setup"} {
+        set row [worst_path $clock late_capture launch $check [list -from $clock_pin]]
+        lappend rows [lreplace $row 2 2 "launch:$name"]
+      }
+    }
+  }
+
+  # --------------------------------------------------------------------------
   # Report
   # --------------------------------------------------------------------------
   file mkdir $reports

@@ -5,6 +5,7 @@
 
 import argparse
 import fnmatch
+import re
 import sys
 import textwrap
 from pathlib import Path
@@ -137,6 +138,20 @@ class Measurement:
         self.offsets = [row for row in self.schedule if self.references[row["clock"]] != row["group"]]
         if not self.offsets:
             raise TableError(f"{schedule_path} schedules no offset")
+        # Registers behind a late-capture buffer of the ECO stage, the same
+        # ones at both corners, with their paths in every view
+        self.late = {}
+        for corner in CORNERS:
+            for row in self.skew[corner]:
+                if row["measure"] == "late_capture":
+                    self.late.setdefault(row["group"], {})[corner] = row
+        for name, corners in self.late.items():
+            if set(corners) != set(CORNERS):
+                raise TableError(f"late-capture register {name} is not listed at both corners")
+            for corner, mode in PATH_VIEWS:
+                self.late_path(corner, mode, name, "capture", "setup" if corner == "slow" else "hold")
+            self.late_path("slow", "func", name, "capture", "hold")
+            self.late_path("slow", "func", name, "launch", "setup")
         for group in self.offsets:
             for corner in CORNERS:
                 found = self.skew_row(corner, group["clock"], "offset", group["group"])
@@ -159,6 +174,13 @@ class Measurement:
             raise TableError(f"skew_paths_{corner}_{mode}.tsv has {len(found)} {check} rows "
                              f"for {clock} {group} {side}")
         return found[0]
+
+    def late_path(self, corner, mode, name, side, check):
+        clock = self.late[name]["slow"]["clock"]
+        return self.path_row(corner, mode, clock, "late_capture", f"{side}:{name}", check)
+
+    def late_lead(self, corner, name):
+        return number(self.late[name][corner]["value_ns"], f"skew_{corner}.tsv {name}")
 
     def offset(self, corner, group):
         row = self.skew_row(corner, group["clock"], "offset", group["group"])
@@ -198,6 +220,28 @@ class Measurement:
             for measure in ("insertion", "unintended_skew"):
                 verdicts.append(self.skew_row(corner, clock, measure)["result"])
         return "met" if all(verdict == "pass" for verdict in verdicts) else "missed"
+
+
+# The late-capture rule as the ECO stage script sets it
+ECO_RULE = {
+    "delay": r"^set late_delay +([0-9.]+)e-9$",
+    "margin": r"^set late_margin +([0-9.]+)e-9$",
+    "window": r"^set late_window +([0-9.]+)$",
+    "hold": r"^  if \{\[llength \$hold\] && \[get_property \[lindex \$hold 0\] slack\] < ([0-9.]+)\} \{$",
+}
+
+
+def read_eco_rule(path):
+    if not path.is_file():
+        raise TableError(f"{path} does not exist")
+    text = path.read_text()
+    rule = {}
+    for key, pattern in ECO_RULE.items():
+        found = re.findall(pattern, text, re.MULTILINE)
+        if len(found) != 1:
+            raise TableError(f"{path} does not set the late-capture {key} once")
+        rule[key] = float(found[0])
+    return rule
 
 
 # ----------------------------------------------------------------------------
@@ -245,6 +289,8 @@ def offsets_section(measurement):
                          signed(measurement.offset("slow", group)), signed(measurement.offset("fast", group)),
                          measurement.group_verdict(group), group["reason"]])
         else:
+            if clock in late_clocks(measurement):
+                rows.append(late_row(measurement, clock))
             rows.append([group["group"], clock, "+0.00", "reference", "reference",
                          measurement.nominal_verdict(clock), group["reason"]])
     text = f"""
@@ -258,7 +304,33 @@ def offsets_section(measurement):
         achieved offset of every group.
     """
     header = ["Group", "Domain", "Target (ns)", "Slow (ns)", "Fast (ns)", "Result", "Reason"]
-    return paragraph(text) + "\n\n" + rst_table(header, rows)
+    tail = ""
+    if measurement.late:
+        skew_limits = sorted({measurement.skew_row("slow", clock, "unintended_skew")["limit_ns"]
+                              for clock in late_clocks(measurement)})
+        tail = "\n\n" + paragraph(f"""
+            The late_capture row is not a group of the schedule. It holds the
+            {len(measurement.late)} registers whose clock pin the ECO stage put behind a buffer,
+            each with its own lead on the nominal group (section 5), given here as the range
+            over them. They have no target and keep their place in the nominal group, so
+            their leads are counted in the unintended skew of their domain (section 4), whose
+            limit of {' and '.join(skew_limits)} ns is not eased for them.
+        """)
+    return paragraph(text) + "\n\n" + rst_table(header, rows) + tail
+
+
+def late_clocks(measurement):
+    return sorted({corners["slow"]["clock"] for corners in measurement.late.values()})
+
+
+def late_row(measurement, clock):
+    names = [name for name, corners in measurement.late.items() if corners["slow"]["clock"] == clock]
+    ranges = []
+    for corner in CORNERS:
+        leads = sorted(measurement.late_lead(corner, name) for name in names)
+        ranges.append(f"{signed(leads[0])} to {signed(leads[-1])}")
+    return ["late_capture", clock, "none", ranges[0], ranges[1], "counted",
+            f"{len(names)} registers behind an ECO clock buffer (section 5)"]
 
 
 def setup_section(measurement):
@@ -317,6 +389,17 @@ def hold_section(measurement):
             rows.append([name, clock, label, signed(number(func["slack_ns"], name)),
                          signed(number(shift["slack_ns"], name)), signed(lead),
                          signed(number(slow["slack_ns"], name)), str(buffers), str(scan)])
+    for clock in late_clocks(measurement):
+        names = [name for name, corners in measurement.late.items() if corners["slow"]["clock"] == clock]
+        views = {}
+        for corner, mode in (("fast", "func"), ("fast", "shift"), ("slow", "func")):
+            views[(corner, mode)] = min((measurement.late_path(corner, mode, name, "capture", "hold")
+                                         for name in names), key=lambda row: number(row["slack_ns"], clock))
+        func = views[("fast", "func")]
+        lead = number(func["capture_ns"], clock) - number(func["launch_ns"], clock)
+        rows.append(["late_capture", clock, "registers", signed(number(func["slack_ns"], clock)),
+                     signed(number(views[("fast", "shift")]["slack_ns"], clock)), signed(lead),
+                     signed(number(views[("slow", "func")]["slack_ns"], clock)), "-", "-"])
     text = """
         Every offset also moves the hold checks at the edges of its group. The early
         macro clock shortens the read-side hold paths, which the macro access time
@@ -333,6 +416,48 @@ def hold_section(measurement):
     """
     header = ["Group", "Domain", "Side", "Func (ns)", "Shift (ns)", "Lead (ns)", "Slow (ns)",
               "Buffers", "Scan buffers"]
+    tail = ""
+    if measurement.late:
+        tail = "\n\n" + paragraph("""
+            The late_capture row gives the worst hold slack into the data pins of the
+            registers behind an ECO clock buffer, over all of them (section 5 gives each
+            one). Their hold buffers are not told apart from those of the nominal group.
+        """)
+    return paragraph(text) + "\n\n" + rst_table(header, rows) + tail
+
+
+def late_section(measurement, rule):
+    rows = []
+    for name in sorted(measurement.late, key=lambda name: -measurement.late_lead("slow", name)):
+        capture = measurement.late_path("slow", "func", name, "capture", "setup")
+        launch = measurement.late_path("slow", "func", name, "launch", "setup")
+        hold = measurement.late_path("fast", "func", name, "capture", "hold")
+        shift = measurement.late_path("fast", "shift", name, "capture", "hold")
+        rows.append([f"``{name}``", measurement.late[name]["slow"]["clock"],
+                     signed(measurement.late_lead("slow", name)), signed(measurement.late_lead("fast", name)),
+                     signed(number(capture["slack_ns"], name)), f"``{capture['startpoint']}``",
+                     signed(number(launch["slack_ns"], name)),
+                     signed(number(hold["slack_ns"], name)), signed(number(shift["slack_ns"], name))])
+    text = f"""
+        The ECO stage delays the clock of a capture register by putting a
+        sg13g2_buf_1 in front of its clock pin (eco_late_*), a deliberate offset that
+        the groups of section 1 do not hold. Its rule, after the setup repair: every
+        setup end within {rule['window']:.2f} ns of zero slack is a candidate; the register
+        is taken if its clock arrives at least {rule['delay'] + rule['margin']:.2f} ns (the
+        {rule['delay']:.2f} ns of the buffer and a {rule['margin']:.2f} ns margin) before the
+        latest register of its domain at the slow corner, so the spread of the domain
+        does not grow, if the paths that it launches keep at least that much setup
+        slack, and if its hold slack is at least {rule['hold']:.2f} ns. The hold repair of
+        the ECO stage follows. The reason of each register is the setup end it
+        relieves: the worst setup path into its data pins at the slow corner in mode
+        func, given below with its startpoint, beside the worst path that it launches,
+        which the later edge costs. The lead is the register's clock arrival less the
+        mean arrival of the nominal group of its domain, so a positive lead is a later
+        edge. The leads are counted in the unintended skew of the domain (section 4).
+        The hold slack is the worst into the register's data pins at the fast corner.
+    """
+    header = ["Register", "Domain", "Lead slow (ns)", "Lead fast (ns)", "Setup end (ns)",
+              "From", "Launched (ns)", "Hold func (ns)", "Hold shift (ns)"]
     return paragraph(text) + "\n\n" + rst_table(header, rows)
 
 
@@ -392,6 +517,7 @@ def main():
     parser.add_argument("--commit", required=True)
     parser.add_argument("--doc", type=Path, default=Path("doc/skew_schedule.rst"))
     parser.add_argument("--runs", type=Path, default=Path("runs/skew_schedule.rst"))
+    parser.add_argument("--eco", type=Path, default=Path("flow/eco.tcl"))
     arguments = parser.parse_args()
 
     try:
@@ -399,7 +525,8 @@ def main():
             raise TableError("no commit given")
         measurement = Measurement(arguments.schedule, arguments.reports, arguments.hold_buffers)
         header = (f".. Generated by scripts/skew_table.py from {arguments.schedule}, the skew and path "
-                  "reports of both corners and the hold-buffer list. Do not edit.")
+                  f"reports of both corners, the hold-buffer list and the late-capture rule of "
+                  f"{arguments.eco}. Do not edit.")
         design = """
             The clock tree of clk_core clocks the four buffer banks and the two context
             macros early against the other registers of the domain. The early macro
@@ -421,7 +548,10 @@ def main():
             hold_section(measurement),
             title("4 Domains", "="),
             domains_section(measurement, with_ports=False),
-        ]) + "\n"
+        ] + ([
+            title("5 Late capture clocks", "="),
+            late_section(measurement, read_eco_rule(arguments.eco)),
+        ] if measurement.late else [])) + "\n"
 
         runs = "\n\n".join([
             header,
