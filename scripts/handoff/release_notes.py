@@ -46,6 +46,20 @@ TEXT = """\
 Winkle-TM Release Notes
 ========================
 
+Release 1.3.1 has the layout of release 1.3: the same RTL, constraints and
+flow inputs, the same routed database and the same views, whose sums are
+given below. It changes from release 1.3 in two things outside the layout.
+The bench's ``full_buffer`` run now reaches the race between a frame's
+segment claims and the read-out's freeing of the last free segments by
+construction, at the core period of either grade and between them, in place
+of random traffic that reached it at 115 MHz only. That run, and the
+coverage, mutant and gate-level runs that run it, could not pass at 130 MHz
+before. The skew schedule (``doc/skew_schedule.rst``, section 5) lists the
+16 registers whose capture clock the ECO stage delays by a buffer, with
+their leads, the rule that chose them, the setup ends that they relieve and
+their hold slack. The verdicts of the release run at both speed grades are
+given in the README.
+
 1 Views
 =======
 
