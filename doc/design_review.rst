@@ -17,7 +17,9 @@ reading of the clock plan of release 1.2, a new clock network for the
 corrected RTL, against the specification. Rows 24 to 28 come from a reading
 of the plan of the 130 MHz speed grade of ``clk_core``, one layout closed at
 7.692 ns and signed off at 130 MHz and at 115 MHz, against the
-specification.
+specification. Rows 29 and 30 come from the sign-off runs of release 1.3 at
+130 MHz (run 21) and from a reading of the ECO stage's late-capture rule
+against the skew schedule.
 
 A finding is serious when the design would lose or corrupt data, hang, or
 miss a target, and minor otherwise. A row stays open until the test or run
@@ -378,6 +380,53 @@ that covers each.
        at both grades. The register semantics per cycle are unchanged.
      - Interface Specification, sections 3, 4, 7 and 9; Integration Notes,
        section 2.3
+     - closed
+   * - 29
+     - A bench check whose traffic reaches its condition at one clock ratio
+       only. The ``full_buffer`` run checked that its random traffic (seeds
+       1 and 3) gave both outcomes on the last free segments, and that
+       traffic had been chosen at 115 MHz. Whether a frame meets the
+       read-out's freeing of the last segments depends on the ratio of
+       ``clk_core`` to ``clk_modem``: at 7.692 ns seed 1 gave 551 frames of
+       free acceptance and no drop, the run stopped on its check, and the
+       130 MHz configuration could not be signed off (run 21). Seeds 2, 4
+       and 5 reach no drop at either grade.
+     - serious
+     - The race is built: egress frozen by the plug, the buffer filled to no
+       free segment, the read-out released, and one probe started 0 to 75
+       core cycles later in steps of 5, 16 plain probes of two segments and
+       16 compressed IPv6 probes. A probe that starts at the release needs
+       segments faster than the read-out frees them, and the late ones find
+       room, at any core period under 20 ns. The check that both outcomes
+       occur holds for each kind of probe. The random traffic stays, its
+       counts printed, and is no longer a bar.
+     - The ``full_buffer`` run at 7.692, 8.2 and 8.695 ns and with
+       ``+seed=1`` to ``+seed=5`` at both grades (``runs/r22_release_1_3_1.rst``,
+       section 1); ``make full-buffer-race-bad`` in CI, a copy that releases
+       the read-out after each probe, which must stop with the check's
+       message; the bench, coverage, mutant and gate-level checks of both
+       configurations in run 22
+     - closed
+   * - 30
+     - Deliberate clock offsets made by the ECO stage and left out of the
+       skew schedule. The late-capture rule of run 20 puts a
+       ``sg13g2_buf_1`` in front of the clock pins of 16 ``clk_core``
+       registers, 0.039 to 0.128 ns later than the nominal group at the
+       slow corner, and the schedule table did not list them, so they were
+       seen only as unintended skew and their hold was not given.
+     - minor
+     - ``scripts/clock_skew.tcl`` lists each register behind an
+       ``eco_late_*`` buffer with its lead on the nominal group, and
+       ``scripts/skew_paths.tcl`` its worst setup path in and out and its
+       worst hold in each view. The skew schedule table gives them as the
+       row ``late_capture`` of the offsets and hold tables and one by one in
+       its section 5, with the rule read from ``flow/eco.tcl``. They stay
+       counted in the unintended skew of ``clk_core``, whose 0.6 ns limit is
+       not eased.
+     - ``make skew`` on run 20's database (``doc/skew_schedule.rst``,
+       sections 1, 3 and 5, and ``runs/skew_schedule.rst``): worst hold of
+       these registers +0.104 ns at the fast corner; ``make skew`` in the
+       own checks of run 22
      - closed
 
 3 Checks without a fault
