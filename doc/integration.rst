@@ -18,13 +18,14 @@ stage, and its sign-off run. It keeps the outline, pins and macro placement
 of release 1.1 and has a new clock network. Run 08 is the layout of release
 1.0, on which release 1.1 (run 12) was a functional ECO. A figure of run 08
 or run 12 is given where release 1.2 keeps it unchanged or where it is set
-beside release 1.2's. Run 20 is the layout of release 1.3 (commit
-c5fd8e5), the RTL with the bank read registers closed at 7.692 ns, and the
-hand-off views in ``handoff/`` are those of run 20. Its release run, run
-21, rebuilt it byte for byte from a fresh clone and signed it off at
-115 MHz. At 130 MHz it meets every timing, power and layout check, but its
-sign-off stays open on the bench (section 2.3). The main figures of the
-block are given below.
+beside release 1.2's. Run 20 is the layout of releases 1.3 (commit
+c5fd8e5) and 1.3.1 (commit a9e9327), the RTL with the bank read registers
+closed at 7.692 ns, and the hand-off views in ``handoff/`` are those of
+run 20. Release 1.3's release run, run 21, signed it off at 115 MHz only.
+Release 1.3.1 changes the bench and the skew schedule table, not the
+layout, and its release run, run 22, rebuilt run 20 byte for byte from a
+fresh clone and signed it off at 130 MHz and at 115 MHz (section 2.3). The
+main figures of the block are given below.
 
 =============================  ============================================  ======
 Item                           Value                                         Run
@@ -122,13 +123,13 @@ views in ``handoff/`` are those of run 20, with a constraints file for
 each grade and mode. Release 1.2's views, closed and timed at 115 MHz
 alone, are those of its commit, f13c882.
 
-Release 1.3 is signed off at 115 MHz only. At 130 MHz the layout meets
-setup (+0.059 ns), hold, power, skew, DRC, LVS and antenna in sign-off's
-run, but the sign-off of that grade stays open: the bench's ``full_buffer``
-run fails at 7.692 ns on its own check that its fixed traffic reaches a
-drop, and coverage, mutants and gate-level simulation, which run every
-bench run, wait on it (run 21). A chip that runs the block at 130 MHz takes
-a grade that has not been signed off.
+Release 1.3.1 is signed off at both grades (run 22). At 130 MHz the layout
+meets setup (+0.059 ns), hold, power, skew, DRC, LVS and antenna in
+sign-off's run, and the bench, coverage, mutant and gate-level checks pass
+at that period too. Release 1.3, with the same layout and views, was
+signed off at 115 MHz only: its bench's ``full_buffer`` run failed at
+7.692 ns on its own check that its random traffic reached a drop (run 21).
+A chip that runs the block at 130 MHz takes release 1.3.1.
 
 The core domain counts time in core cycles, and every count is the same at
 both grades. The figures below therefore take a time or a rate that depends

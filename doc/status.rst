@@ -17,6 +17,10 @@ Release  Commit    Layout                                            Release run
 1.2      f13c882   Run 15, corrected RTL, new clock network          Run 16
 1.3      c5fd8e5   Run 20, bank read registers, closed at 7.692 ns;  Run 21
                    signed off at 115 MHz, open at 130 MHz
+1.3.1    a9e9327   Run 20, as release 1.3; bench with the            Run 22
+                   ``full_buffer`` race built, skew schedule with
+                   the late capture clocks; signed off at 130 MHz
+                   and at 115 MHz
 =======  ========  ================================================  ===========
 
 Release 1.0 is withdrawn. Its RTL let a frame whose buffer claim had failed
@@ -42,6 +46,17 @@ bench's ``full_buffer`` run holds open (section 3): SIGNOFF OPEN in
 ``make signoff`` and SIGNOFF FAIL in the release run. Release 1.3 is
 therefore not signed off at 130 MHz. Release 1.2 stays buildable from its
 own commit.
+
+Release 1.3.1 (commit a9e9327) has the layout of release 1.3 and changes
+two things outside it. The bench's ``full_buffer`` run reaches its race
+between segment claims and the read-out's freeing of the last free
+segments by construction at any core period of either grade, where its
+random traffic reached it at 115 MHz only (commit f5345c3). The skew
+schedule table lists the 16 registers whose capture clock the ECO stage
+delays (commit caecae4). No RTL, constraint or flow input changed. Run 22,
+its release run from a fresh clone, rebuilt run 20 byte for byte and gave
+SIGNOFF PASS in ``make signoff`` and in ``signoff run --release`` for both
+configurations (section 6).
 
 2 Closed
 ========
@@ -154,19 +169,34 @@ The items below are closed, each with the run or check that shows it.
   latest register arrival (``runs/r20_late_capture.rst``), and every skew
   figure stays within its limit (0.416 and 0.543 ns for clk_core).
 
+* Release 1.3.1 at both grades (run 22, section 6): the layout of run 20
+  from a fresh clone of commit a9e9327, SIGNOFF PASS in ``make signoff``
+  and in ``signoff run --release`` for ``signoff/winkle_tm.toml`` and
+  ``signoff/winkle_tm_130.toml``, with the view check, every own check,
+  ``make check-views-bad`` and ``make own-checks-bad`` passing in the same
+  clone. ``signoff/pending`` is gone.
+* The ``full_buffer`` run reaches its race by construction. Egress is
+  frozen, the buffer filled to no free segment, the read-out released, and
+  one probe started 0 to 75 core cycles later in steps of 5, 16 plain and
+  16 compressed probes; the check that both outcomes occur holds for each
+  kind. It passes at 7.692, 8.2 and 8.695 ns and with ``+seed=1`` to
+  ``+seed=5`` at both grades (``runs/r22_release_1_3_1.rst``, section 1),
+  and ``make full-buffer-race-bad`` (in CI) shows the check failing on a
+  copy that releases the read-out after each probe. Bench 12 of 12,
+  mutants 29 of 30 and 17 of 20, and gate-level simulation 24 of 24 at both
+  grades; coverage 97.79% and 97.82% at 115 MHz and 97.90% and 97.95% at
+  130 MHz (run 22). Design review row 29.
+* The late capture clocks of the ECO stage in the skew schedule table
+  (``doc/skew_schedule.rst``, sections 1, 3 and 5): 16 ``clk_core``
+  registers, leads of +0.039 to +0.128 ns at the slow corner and +0.004 to
+  +0.060 ns at the fast one, each with the setup end it relieves, the path
+  it launches and its hold (worst +0.104 ns at the fast corner), still
+  counted in the unintended skew. Design review row 30.
+
 3 Open
 ======
 
 The items below are open.
-
-* The 130 MHz sign-off of release 1.3. Its release run (run 21) fails on
-  the four checks that ``signoff/pending`` holds open for the bench row
-  below, and passes every other check, DRC among them.
-* The locked bench's ``full_buffer`` run fails at 7.692 ns on its own
-  check that its fixed traffic reaches a drop. The design passes every
-  check of the run at seeds 1 to 5 with ``+seed``, and seed 3 drops a
-  frame (``signoff/pending``). Coverage, mutants and gate-level
-  simulation at 130 MHz run every bench run and are pending behind it.
 
 * Mutant 104 (``wtm_parser.sv`` line 201, ``skid_read`` held at 1 for the
   load of ``a_count``) has neither a killing test nor a proof. It reloads
@@ -236,3 +266,21 @@ run 20's record. The release run at 115 MHz ended with exit 0 in 1,336 s,
 SIGNOFF PASS with 32 checks, faults 9 of 9, rebuilt 11 of 11 and record 20
 of 20. The release run at 130 MHz ended with exit 1 in 759 s, SIGNOFF FAIL
 on the same four checks, every other check passing (``runs/r21_release_1_3.rst``).
+
+6 Release run of release 1.3.1
+==============================
+
+Run 22 is one ``make signoff FLOW_CORES=8 CHECK_CORES=7`` in a fresh clone
+of commit a9e9327 with an empty ``build/``, then ``make check-views-bad``
+and ``make own-checks-bad`` in the same clone, then ``signoff run
+--release`` on both configurations side by side. ``make signoff`` ended
+with exit 0 in 5,487 s: SIGNOFF PASS at 130 MHz and at 115 MHz with 31
+checks each, the view check and every own check passing. The final
+database equals run 20's byte for byte, and every recorded figure is
+unchanged (record 20 of 20). ``make check-views-bad`` (164 s) and
+``make own-checks-bad`` (244 s) passed in the same clone. The release run
+at 115 MHz ended with exit 0 in 1,401 s, SIGNOFF PASS with 32 checks,
+faults 9 of 9, rebuilt 11 of 11 and record 20 of 20. The release run at
+130 MHz ended with exit 0 in 933 s, SIGNOFF PASS with 31 checks, rebuilt
+11 of 11 and record 20 of 20, the bench, coverage, mutant and gate-level
+checks among them (``runs/r22_release_1_3_1.rst``).

@@ -34,6 +34,8 @@ r19    ed1a151, flow 0111439       release run of     -0.004      -0.007      +0
 r20    ed1a151, flow a32afaa       ECO, record runs   +0.059      0           +0.072 (fast)    0         n/a         1,032,666
 r21    ed1a151, flow c5fd8e5       release 1.3 run    +0.059      0           +0.072 (fast)    0         0 deck      1,032,666
                                    (fresh clone)
+r22    ed1a151, flow a9e9327       release 1.3.1 run  +0.059      0           +0.072 (fast)    0         0 deck      1,032,666
+                                   (fresh clone)
 =====  ==========================  =================  ==========  ==========  ===============  ========  ==========  ====================
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst, r03_first_full_pass.rst,
@@ -42,7 +44,7 @@ r07_register_names.rst, r08_correlated_tree.rst, r09_fresh_rebuild.rst,
 r10_functional_eco.rst, r11_new_machine.rst, r12_release_1_1.rst,
 r13_checks_and_probes.rst, r14_probes_and_formal.rst, r15_clock_power.rst,
 r16_release_1_2.rst, r17_130mhz_measure.rst, r18_130mhz_layout.rst, r19_release_run_18.rst,
-r20_late_capture.rst, r21_release_1_3.rst. Run 08
+r20_late_capture.rst, r21_release_1_3.rst, r22_release_1_3_1.rst. Run 08
 was built from a fresh clone with an empty build folder and was release
 1.0. Run 12 is release 1.1, the functional ECO of run 08, and rows r11 and
 r12 give the figures of the ECO layout. Run 11 also rebuilt run 08. Run 05's setup
@@ -58,5 +60,8 @@ that period, and run 18 the layout closed at it, whose WNS and TNS are
 those of 130 MHz (+0.910 ns at 115 MHz). Run 19 rebuilt run 18 from a
 fresh clone, and run 20 adds late capture clocks to run 18's ECO stage.
 Run 21 is the release run of release 1.3, a fresh rebuild of run 20,
-signed off at 115 MHz; its WNS and TNS are those of 130 MHz, where it is
-open on the bench row of ``signoff/pending``.
+signed off at 115 MHz; its WNS and TNS are those of 130 MHz, where it was
+open on the bench row of the pending list of that time. Run 22 is the
+release run of release 1.3.1, a fresh rebuild of run 20 with the bench
+whose ``full_buffer`` run reaches its race at any core period, signed off
+at both grades.
