@@ -16,7 +16,7 @@ include scripts/handoff.mk
 include tests/formal/formal.mk
 
 .PHONY: all ci ci-function ci-function-130 bench mutants coverage model signoff signoff-bad clean
-.PHONY: full-buffer-race-bad
+.PHONY: full-buffer-race-bad ci-function-all
 
 all: place
 
@@ -69,9 +69,26 @@ ci-function-130:
 	signoff run signoff/winkle_tm_130.toml --only lock,design,bench,mutants -j $(CHECK_CORES) \
 	  --out build/signoff/function_130
 
+# The function runs of both grades and the bad case of the full_buffer
+# race check run side by side, each with its own log, printed in turn; the
+# target fails if any of them fails.
+CI_CORES ?= 6
+ci-function-all:
+	@mkdir -p build/ci
+	@status=0; \
+	$(MAKE) --no-print-directory ci-function CHECK_CORES=$(CI_CORES) > build/ci/function.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory ci-function-130 CHECK_CORES=$(CI_CORES) > build/ci/function_130.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory full-buffer-race-bad > build/ci/race_bad.log 2>&1 & third=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	wait $$third || status=1; \
+	cat build/ci/function.log build/ci/function_130.log build/ci/race_bad.log; \
+	if [ $$status -ne 0 ]; then echo "ci: a function run or the race check's bad case failed"; fi; \
+	exit $$status
+
 # The bad-floorplan target must fail, so its failure is what passes here.
-ci: ci-function ci-function-130 mutant-proofs mutant-proofs-bad claim-holders claim-holders-bad \
-    parser-stalls parser-stalls-bad full-buffer-race-bad place check-floorplan signoff-early signoff-early-130
+ci: ci-function-all mutant-proofs mutant-proofs-bad claim-holders claim-holders-bad \
+    parser-stalls parser-stalls-bad place check-floorplan signoff-early signoff-early-130
 	$(MAKE) --no-print-directory sdc-grade GRADE_ODB=$(PLACED_ODB)
 	$(MAKE) --no-print-directory sdc-grade-bad GRADE_ODB=$(PLACED_ODB)
 	@if $(MAKE) --no-print-directory check-floorplan-bad > build/flow/check_bad.log 2>&1; then \
