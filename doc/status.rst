@@ -198,6 +198,11 @@ The items below are closed, each with the run or check that shows it.
 
 The items below are open.
 
+* Line coverage at 115 MHz is 1,814 of 1,855 lines (97.79%), the lines of
+  releases 1.2 and 1.3, given at one decimal as 97.8%. At 130 MHz the
+  ``full_buffer`` run also reaches the link write at the edge that captures
+  a descriptor read (``wtm_queue_manager.sv``, line 346, 97.90%); no run
+  reaches it at 115 MHz (run 22).
 * Mutant 104 (``wtm_parser.sv`` line 201, ``skid_read`` held at 1 for the
   load of ``a_count``) has neither a killing test nor a proof. It reloads
   the beat count of stage A in every cycle, which can change an output only

@@ -160,3 +160,22 @@ the edge that captures a descriptor read (``rtl/wtm_queue_manager.sv``,
 line 346, and its branch). No project fault depends on the bench: the
 nine faults of the sign-off configuration damage the layout, its netlist
 or the constraints, and all passed.
+
+4 CI
+====
+
+``.ci/run`` passed on clean clones with an empty ``HOME``:
+
+- commit caecae4, which holds the bench, the bad case and the skew
+  scripts: 1,073 s with ``CHECK_CORES=6`` while the flow of run 22 ran
+  beside it ("ci: 16 passed, 0 failed");
+- commit 94d46e2, which records run 22: 1,318 s ("ci: 16 passed, 0
+  failed"). The 130 MHz mutant run now runs to the end, where it stopped
+  at the failing ``full_buffer`` run before, and the race check's bad case
+  builds a bench of its own;
+- commit dce6b64, which runs the function runs of both grades and the
+  race check's bad case side by side at 6 threads each: 1,016 s ("ci: 16
+  passed, 0 failed"), with the same checks and the same mutant figures.
+
+The commits after a9e9327 change documents, records and the CI recipe
+only; no input of the flow or of sign-off changed.
