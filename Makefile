@@ -88,7 +88,8 @@ ci-function-all:
 
 # The bad-floorplan target must fail, so its failure is what passes here.
 ci: ci-function-all mutant-proofs mutant-proofs-bad claim-holders claim-holders-bad \
-    parser-stalls parser-stalls-bad place check-floorplan signoff-early signoff-early-130
+    parser-stalls parser-stalls-bad place check-floorplan signoff-early signoff-early-130 \
+    spares-placed spares-placed-bad id-read-bad
 	$(MAKE) --no-print-directory sdc-grade GRADE_ODB=$(PLACED_ODB)
 	$(MAKE) --no-print-directory sdc-grade-bad GRADE_ODB=$(PLACED_ODB)
 	@if $(MAKE) --no-print-directory check-floorplan-bad > build/flow/check_bad.log 2>&1; then \
@@ -96,7 +97,14 @@ ci: ci-function-all mutant-proofs mutant-proofs-bad claim-holders claim-holders-
 	else \
 	  echo "ci: the floorplan check rejects a macro inside the keep-out, as it must"; \
 	fi
-	@echo "ci: 16 passed, 0 failed"
+	@if $(MAKE) --no-print-directory check-floorplan-spare-bad > build/flow/check_spare_bad.log 2>&1; then \
+	  echo "ci: the floorplan check accepted a database without its planned spare area"; exit 1; \
+	elif grep -q "^FAIL  utilization .* no planned spare area" build/flow/check_spare_bad.log; then \
+	  echo "ci: the floorplan check rejects a database without its planned spare area, as it must"; \
+	else \
+	  cat build/flow/check_spare_bad.log; echo "ci: the floorplan check failed without the expected miss"; exit 1; \
+	fi
+	@echo "ci: 20 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Full sign-off from a clean checkout
@@ -139,3 +147,36 @@ signoff-bad:
 
 clean:
 	rm -rf build/flow build/signoff build/model
+
+# ----------------------------------------------------------------------------
+# Trial metal-only change
+# ----------------------------------------------------------------------------
+# The layout of make metal judged at both grades against the base's final
+# database and the trial's own RTL, then an ID read over APB on its netlist.
+# The bench is not run on it: its model reads the base's revision.
+METAL_SIGNOFF_ONLY = routing,antenna,drc,lvs,slack,equiv,rtl,frozen
+METAL_VARS = -D results=$(METAL_RESULTS) -D base=$(METAL_RESULTS)
+METAL_ID  ?= 57544D02
+.PHONY: metal-signoff id-read-bad
+metal-signoff: metal
+	@status=0; mkdir -p build/signoff; \
+	signoff run signoff/winkle_tm_metal.toml $(METAL_VARS) --only $(METAL_SIGNOFF_ONLY) -j $(CHECK_CORES) \
+	  --out build/signoff/metal > build/signoff/metal_115.log 2>&1 & first=$$!; \
+	signoff run signoff/winkle_tm_metal_130.toml $(METAL_VARS) --only $(METAL_SIGNOFF_ONLY) -j $(CHECK_CORES) \
+	  --out build/signoff/metal_130 > build/signoff/metal_130.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	cat build/signoff/metal_115.log build/signoff/metal_130.log; \
+	scripts/id_read.sh $(METAL_RESULTS)/6_final.v $(METAL_ID) build/scripts/id_read_metal || status=1; \
+	if [ $$status -ne 0 ]; then echo "metal-signoff: a trial sign-off run or the ID read failed"; fi; \
+	exit $$status
+
+# The ID read on the base's synthesized netlist, expecting the trial's
+# revision: it must fail with the value that the base reads.
+id-read-bad:
+	@if scripts/id_read.sh $(FLOW_RESULTS)/1_synth.v $(METAL_ID) build/scripts/id_read_bad > build/scripts/id_read_bad.log 2>&1; then \
+	  echo "id-read-bad: the ID read accepted the base's revision as $(METAL_ID)"; exit 1; \
+	fi
+	@grep -q "^id_read_tb: FAIL ID reads 0x57544d01" build/scripts/id_read_bad.log || \
+	  { cat build/scripts/id_read_bad.log; echo "id-read-bad: failed without the expected miss"; exit 1; }
+	@echo "id-read-bad: the ID read rejects the base's revision 0x01 against $(METAL_ID), as it must"

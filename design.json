@@ -17,6 +17,7 @@
   "rtl/wtm_framer.sv",
   "rtl/wtm_free_list.sv",
   "rtl/wtm_ingress.sv",
+  "rtl/wtm_metal_revision.sv",
   "rtl/wtm_pair_select.sv",
   "rtl/wtm_parser.sv",
   "rtl/wtm_profile.sv",

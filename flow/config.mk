@@ -83,6 +83,8 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place.tcl
+# Spare-cell groups and the revision ties' places (spares.tcl)
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/spares.tcl
 export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
 export PRE_RESIZE_TCL         = $(FLOW_DIR)/place.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place.tcl

@@ -166,3 +166,22 @@ set desc_x      [snap_down [expr {$core_x0 + ($core_w - $desc_w - 2.0 * $halo - 
 set link_x      [snap_up [expr {$desc_x + $desc_w + 2.0 * $halo}] $site_w]
 put_macro desc_ram $desc_x $north_y R0
 put_macro link_ram $link_x $north_y R0
+
+# ----------------------------------------------------------------------------
+# Planned spare-cell groups
+# ----------------------------------------------------------------------------
+# The groups are made after global placement (spares.tcl), at places that
+# depend only on the geometry fixed above, so their count is known now. Their
+# area is part of the starting utilization, which must stay at most 52.4%:
+# inside 52% +/- 0.5 with a margin for later synthesis changes.
+source [file join $::env(FLOW_DIR) spare_grid.tcl]
+set spare_points [spare::points $block]
+set spare_area   [expr {[llength $spare_points] * [spare::group_area]}]
+set start_util   [expr {100.0 * ($cell_area + $macro_area + $spare_area) / ($core_w * $core_h)}]
+odb::dbDoubleProperty_create $block wtm_spare_area   $spare_area
+odb::dbIntProperty_create    $block wtm_spare_groups [llength $spare_points]
+utl::info FLW 914 [format "Spare groups planned: %d of %.1f um2, %.0f um2; starting utilization with them %.2f%%." \
+  [llength $spare_points] [spare::group_area] $spare_area $start_util]
+if {$start_util > 52.4 || $start_util < 51.5} {
+  utl::error FLW 915 [format "Cells, macros and planned spares fill %.2f%% of the core, outside 51.5%% to 52.4%%." $start_util]
+}

@@ -37,9 +37,9 @@ RTL_FILES        ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_INPUTS      = $(RTL_FILES) flow/config.mk flow/synth_keep.tcl flow/scan_flops.lib \
                     flow/scan_connect.tcl constraints/func.sdc
 FLOORPLAN_INPUTS  = flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
-                    flow/tapcell.tcl flow/pdn.tcl flow/layer_rc.tcl
+                    flow/tapcell.tcl flow/pdn.tcl flow/layer_rc.tcl flow/spare_grid.tcl
 PLACE_INPUTS      = flow/place.tcl flow/pins.tcl flow/macro_latency.sdc flow/skew_schedule.tsv \
-                    flow/report_place.tcl
+                    flow/report_place.tcl flow/spares.tcl flow/spare_grid.tcl
 CTS_INPUTS        = flow/cts_prepare.tcl flow/share_ties.tcl flow/scan_stitch.tcl \
                     flow/clone_clock_gates.tcl flow/cts_finish.tcl flow/clock_fanout.tcl \
                     flow/clock_estimate.tcl flow/clock_detour.tcl flow/clock_balance.tcl \
@@ -164,3 +164,48 @@ signoff-early: place
 signoff-early-130: place
 	signoff run signoff/winkle_tm_130.toml --early $(PLACED_ODB) -j $(FLOW_CORES) \
 	  --out build/signoff/winkle_tm_130.early
+
+# ----------------------------------------------------------------------------
+# Metal-only change (trial)
+# ----------------------------------------------------------------------------
+# A metal-only change of the final layout, in a flow variant of its own
+# (metal): metal_eco.tcl moves connections on a copy of the ECO stage's
+# final database and routes the touched nets again; the final report and the
+# GDS follow as for the ECO stage. The change made here moves the revision
+# field to METAL_REVISION. Its RTL is a copy of rtl/ with that revision
+# (scripts/metal_rtl.py), synthesized in the same variant for the
+# equivalence check. The base's database and views are only read.
+METAL_REVISION ?= 0x02
+METAL_WORK      = build/metal
+METAL_RESULTS   = $(FLOW_WORK)/results/ihp-sg13g2/winkle_tm/metal
+METAL_INPUTS    = flow/metal_eco.tcl scripts/metal_rtl.py
+METAL_SETUP     = mkdir -p $(METAL_RESULTS) && rm -f $(METAL_RESULTS)/6_1_fill.odb $(METAL_RESULTS)/6_final.* && \
+                  cp $(ECO_RESULTS)/6_final.odb $(METAL_RESULTS)/6_0_base.odb && \
+                  cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_0_base.sdc && \
+                  $(ORFS) FLOW_VARIANT=metal METAL_REVISION=$(METAL_REVISION) RUN_LOG_NAME_STEM=6_0_metal \
+                    RUN_SCRIPT=$(abspath flow/metal_eco.tcl) run && \
+                  test -f $(METAL_RESULTS)/6_1_fill.odb
+METAL_SYNTH     = python3 scripts/metal_rtl.py --revision $(METAL_REVISION) $(METAL_WORK) && \
+                  $(ORFS) FLOW_VARIANT=metal \
+                    VERILOG_FILES="$(abspath $(METAL_WORK)/rtl/wtm_pkg.sv) $(filter-out %/wtm_pkg.sv,$(sort $(wildcard $(abspath $(METAL_WORK))/rtl/*.sv)))" \
+                    do-yosys-canonicalize do-yosys do-1_synth
+
+.PHONY: metal
+metal: eco
+	@echo "$(METAL_REVISION)" > $(FLOW_STAMPS)/metal_revision.txt
+	$(call run_stage,metal_synth,$(SYNTH_INPUTS) scripts/metal_rtl.py $(FLOW_STAMPS)/metal_revision.txt,,,$(METAL_RESULTS)/1_synth.v,$(METAL_SYNTH))
+	$(call run_stage,metal,$(METAL_INPUTS) $(FLOW_STAMPS)/metal_revision.txt,$(FLOW_STAMPS)/eco,,$(METAL_RESULTS)/6_1_fill.odb,$(METAL_SETUP))
+	$(call run_stage,metal_report,$(REPORT_INPUTS),$(FLOW_STAMPS)/metal,FLOW_VARIANT=metal do-6_report,$(FLOW_WORK)/reports/ihp-sg13g2/winkle_tm/metal/6_final_summary.rpt)
+	$(call run_stage,metal_gds,,$(FLOW_STAMPS)/metal_report,FLOW_VARIANT=metal do-gds,$(METAL_RESULTS)/6_final.gds)
+
+# Deletes the floorplan's record of the planned spare area in a copy of the
+# placed database, as a floorplan that measured the utilization before the
+# spares existed would leave it. The check must reject the copy, so this
+# target fails by design.
+.PHONY: check-floorplan-spare-bad
+check-floorplan-spare-bad: place
+	@mkdir -p $(FLOW_WORK)/bad
+	CHECK_ODB=$(PLACED_ODB) BAD_ODB=$(FLOW_WORK)/bad/3_place_unplanned.odb \
+	  openroad -no_init -no_splash -exit tests/cases/spare_area_unplanned.tcl
+	CHECK_ODB=$(FLOW_WORK)/bad/3_place_unplanned.odb \
+	  openroad -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/check_floorplan.tcl

@@ -44,7 +44,8 @@ set domains [dict create]
 set parents [dict create]
 set flop_count 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+  # Spare flip-flops (spares.tcl) are in no chain and in no count.
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]

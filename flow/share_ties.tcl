@@ -56,7 +56,10 @@ foreach {master_name port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   # Loads of every tie that drives no port
   set loads {}
   foreach inst [$block getInsts] {
-    if {[$inst getMaster] ne $master} {
+    # The spare groups' own ties and the revision field's ties stay as they
+    # are, with their loads (spares.tcl).
+    if {[$inst getMaster] ne $master || [$inst isDoNotTouch] ||
+        [string match spare_* [$inst getName]] || [string match *u_metal_revision* [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm $port] getNet]

@@ -22,4 +22,9 @@ package wtm_pkg;
   parameter int FLOWS        = 512;
   parameter int FLOW_BITS    = 9;
 
+  // Metal revision, ID[7:0]. The layout sets it by joining each bit of
+  // wtm_metal_revision to its tie-high or its tie-low cell, so a metal-only
+  // change of the layout changes it, and this value with it.
+  parameter logic [7:0] METAL_REVISION = 8'h01;
+
 endpackage

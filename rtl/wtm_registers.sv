@@ -58,7 +58,8 @@ module wtm_registers import wtm_pkg::*; (
   input  logic [NUM_CLASSES*9-1:0]      class_queued
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5754_4D01;
+  // ID[31:8] is fixed; ID[7:0] is the metal revision (wtm_metal_revision).
+  localparam logic [23:0] ID_UPPER = 24'h5754_4D;
 
   // Global register slots, word offset from 0x000
   localparam int SLOT_ID         = 0;
@@ -500,12 +501,19 @@ module wtm_registers import wtm_pkg::*; (
   // --------------------------------------------------------------------------
 
   logic [31:0] global_word [32];
+  logic [7:0]  metal_revision;
+
+  wtm_metal_revision #(
+    .REVISION (METAL_REVISION)
+  ) u_metal_revision (
+    .revision (metal_revision)
+  );
 
   always_comb begin
     for (int slot = 0; slot < 32; slot++) begin
       global_word[slot] = '0;
     end
-    global_word[SLOT_ID]         = ID_VALUE;
+    global_word[SLOT_ID]         = {ID_UPPER, metal_revision};
     global_word[SLOT_CTRL]       = {cfg_comp_etype, 15'd0, cfg_compress_en};
     global_word[SLOT_STATUS]     = {27'd0, profile_seen, sequencer_active, suspend_rejected, epoch, drain_done};
     global_word[SLOT_PROFILE]    = {12'd0, profile_id, profile_cost};

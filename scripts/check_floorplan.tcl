@@ -47,23 +47,38 @@ set um2    [expr {double($dbu) * $dbu}]
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
-# The floorplan stores the cell area it sized the die from; placement adds
+# The floorplan stores the cell area it sized the die from and the area of
+# the spare groups that it planned (flow/spare_grid.tcl); the starting
+# utilization counts both. It must lie inside 52% +/- 0.5 and stay at most
+# 52.4%, which leaves a margin for later synthesis changes. Placement adds
 # port and repair buffers on top, which are reported but not judged.
 set core_area [expr {[$core dx] * double([$core dy]) / $um2}]
 set cell_property  [odb::dbDoubleProperty_find $block wtm_cell_area]
 set macro_property [odb::dbDoubleProperty_find $block wtm_macro_area]
+set spare_property [odb::dbDoubleProperty_find $block wtm_spare_area]
 if {$cell_property eq "NULL" || $macro_property eq "NULL"} {
   verdict utilization 0 "the database has no starting cell area from floorplan.tcl"
+} elseif {$spare_property eq "NULL"} {
+  verdict utilization 0 "the database has no planned spare area from floorplan.tcl"
 } else {
-  set start [expr {100.0 * ([$cell_property getValue] + [$macro_property getValue]) / $core_area}]
+  set spare_area [$spare_property getValue]
+  set start [expr {100.0 * ([$cell_property getValue] + [$macro_property getValue] + $spare_area) / $core_area}]
   set placed_area 0.0
+  set placed_spares 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set placed_area [expr {$placed_area + [$master getWidth] * double([$master getHeight]) / $um2}]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $um2}]
+    set placed_area [expr {$placed_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      set placed_spares [expr {$placed_spares + $area}]
+    }
   }
   set placed [expr {100.0 * $placed_area / $core_area}]
-  verdict utilization [expr {abs($start - 52.0) <= 0.5}] \
-    [format "starting %.1f%% (target 52%%), placed %.1f%%" $start $placed]
+  verdict utilization [expr {abs($start - 52.0) <= 0.5 && $start <= 52.4}] \
+    [format "starting %.2f%% with %.0f um2 of planned spares (target 52%%, at most 52.4%%), placed %.1f%%" \
+      $start $spare_area $placed]
+  verdict spare_area [expr {abs($placed_spares - $spare_area) < 1.0}] \
+    [format "%.0f um2 of spare cells placed, %.0f um2 planned" $placed_spares $spare_area]
 }
 
 set aspect [expr {[$die dx] / double([$die dy])}]

@@ -280,6 +280,28 @@ proc run {} {
         - counted "clock pin behind $driver, in group $group, counted in the unintended skew"]
     }
 
+    # Spare flip-flops (flow/spares.tcl): sinks of the domain's tree like any
+    # register, in the schedule group that their name falls in, and counted
+    # in the unintended skew above. One row gives their count, their group
+    # and the worst deviation of their arrival from the domain mean.
+    set spare_count 0
+    set spare_worst 0.0
+    set spare_groups {}
+    foreach sink $sinks {
+      lassign $sink pin instance group target arrival
+      if {![string match spare_* $instance]} {
+        continue
+      }
+      incr spare_count
+      lappend spare_groups $group
+      set deviation [expr {$arrival - $target - $insertion}]
+      if {abs($deviation) > abs($spare_worst)} {
+        set spare_worst $deviation
+      }
+    }
+    lappend rows [list $clock spare_flops [join [lsort -unique $spare_groups] ,] $spare_count - \
+      [ns $spare_worst] - counted "spare flip-flops, counted in the unintended skew; worst deviation from the domain mean"]
+
     # Port registers against the domain mean
     set worst     0.0
     set worst_pin -

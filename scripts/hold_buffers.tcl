@@ -19,6 +19,7 @@ source [file join [file dirname [file normalize [info script]]] parasitics.tcl]
 set hold_budget_pct   8.0
 set utilization_pct   52.0
 set utilization_slack 0.5
+set utilization_max   52.4
 
 set misses {}
 
@@ -40,6 +41,12 @@ proc cell_class {inst} {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     return macro
+  }
+  # Spare groups (flow/spares.tcl): their buffers and delay cells are kept
+  # apart from the hold buffers, and no spare cell counts in the
+  # standard-cell area that the hold buffers are judged against.
+  if {[string match spare_* [$inst getName]]} {
+    return [expr {[regexp {^sg13g2_(buf|dlygate)} [$master getName]] ? "spare_buffer" : "spare"}]
   }
   if {[$master getType] eq "CORE_SPACER" || [regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
     return fill
@@ -182,7 +189,7 @@ proc hold_path {name} {
 }
 
 proc run {} {
-  global hold_budget_pct utilization_pct utilization_slack
+  global hold_budget_pct utilization_pct utilization_slack utilization_max
 
   set final     [require_file HOLD_ODB]
   set floorplan [require_file FLOORPLAN_ODB]
@@ -211,7 +218,7 @@ proc run {} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set classes [dict create]
-  foreach class {logic clock hold antenna fill tap macro} {
+  foreach class {logic clock hold antenna spare_buffer spare fill tap macro} {
     dict set classes $class [list 0 0.0]
   }
   set hold_names {}
@@ -274,7 +281,7 @@ proc run {} {
   set channel [open $path w]
   puts $channel "# database\t$final"
   puts $channel "# stages\t[join [dict keys $stages] { }] $last_stage"
-  foreach class {logic clock hold antenna fill tap macro} {
+  foreach class {logic clock hold antenna spare_buffer spare fill tap macro} {
     lassign [dict get $classes $class] count total
     puts $channel [format "# area\t%s\t%d\t%.1f" $class $count $total]
   }
@@ -320,12 +327,19 @@ proc run {} {
   if {$core_area <= 0.0 || $macro_area <= 0.0} {
     error "$floorplan has no core or no macro"
   }
-  set start_pct [expr {100.0 * ($start_area + $macro_area) / $core_area}]
-  puts [format "hold_buffers: %s, %.0f um2 of standard cells and %.0f um2 of macros in %.0f um2 of core, %.2f%%" \
-    [file tail $floorplan] $start_area $macro_area $core_area $start_pct]
-  if {abs($start_pct - $utilization_pct) > $utilization_slack} {
-    miss [format "starting utilization %.2f%%, target %.1f%% within %.1f points" \
-      $start_pct $utilization_pct $utilization_slack]
+  # The spare groups are made after global placement; the floorplan records
+  # their planned area, which the starting utilization counts.
+  set spare_property [odb::dbDoubleProperty_find $block wtm_spare_area]
+  if {$spare_property eq "NULL"} {
+    error "$floorplan records no planned spare area"
+  }
+  set spare_area [$spare_property getValue]
+  set start_pct [expr {100.0 * ($start_area + $spare_area + $macro_area) / $core_area}]
+  puts [format "hold_buffers: %s, %.0f um2 of standard cells, %.0f um2 of planned spares and %.0f um2 of macros in %.0f um2 of core, %.2f%%" \
+    [file tail $floorplan] $start_area $spare_area $macro_area $core_area $start_pct]
+  if {abs($start_pct - $utilization_pct) > $utilization_slack || $start_pct > $utilization_max} {
+    miss [format "starting utilization %.2f%%, target %.1f%% within %.1f points and at most %.1f%%" \
+      $start_pct $utilization_pct $utilization_slack $utilization_max]
   }
 }
 

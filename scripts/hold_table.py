@@ -24,6 +24,8 @@ CLASS_LABELS = [
     ("clock", "Clock tree: buffers, delay cells, clock gates, dummy loads", True),
     ("hold", "Hold buffers", True),
     ("antenna", "Antenna diodes", True),
+    ("spare_buffer", "Spare buffers and delay cells (spare groups)", False),
+    ("spare", "Other spare cells: flip-flops, gates, diodes, ties", False),
     ("fill", "Fill and decap cells", False),
     ("tap", "Tap and end cells (the kit has none)", False),
     ("macro", "SRAM macros", False),
@@ -165,8 +167,10 @@ def area_section(classes, rows):
         The hold-buffer share is the area of the hold buffers divided by the
         standard-cell area. That area holds every placed cell of the layout, the hold
         buffers and the clock tree included, and leaves out fill and decap cells, tap
-        and end cells and the macros. The table below gives the area of each class of
-        cell and whether it is counted.
+        and end cells, the macros and the spare groups. The spare groups' buffers and
+        delay cells are listed apart from the hold buffers and are not judged against
+        the budget. The table below gives the area of each class of cell and whether
+        it is counted.
     """
     tail = f"""
         The {len(rows):,} hold buffers take {hold_area:,.0f} um2 of {counted:,.0f} um2

@@ -34,6 +34,8 @@ PINRULE_ODB         ?= $(LAYOUT_RESULTS)/6_final.odb
 KEEPOUT_ODB         ?= $(LAYOUT_RESULTS)/6_final.odb
 SPEF_ODB            ?= $(LAYOUT_RESULTS)/6_final.odb
 SPEF_FILES          ?= $(addprefix $(LAYOUT_RESULTS)/,6_final.spef 6_final_slow.spef 6_final_fast.spef)
+SPARE_ODB           ?= $(LAYOUT_RESULTS)/6_final.odb
+SPARE_CHAINS        ?= 1
 SKEW_DOC            ?= doc/skew_schedule.rst
 SKEW_RUN            ?= runs/skew_schedule.rst
 HOLD_DOC            ?= doc/hold_buffers.rst
@@ -45,6 +47,8 @@ RUN_COMMIT          ?= $(shell git rev-parse --short HEAD)
 .PHONY: own-checks skew hold-budget four-state scan-shift pin-rule keepout-shapes spef-match
 .PHONY: own-checks-bad skew-bad hold-budget-bad four-state-bad scan-shift-bad pin-rule-bad keepout-shapes-bad
 .PHONY: spef-match-bad spef-signoff-bad
+.PHONY: spares spares-placed spares-bad-reach spares-bad-chain spares-bad-revision spares-placed-bad
+.PHONY: check-floorplan-spare-bad
 
 # ----------------------------------------------------------------------------
 # Measurements
@@ -53,7 +57,8 @@ RUN_COMMIT          ?= $(shell git rev-parse --short HEAD)
 # listed at the end.
 own-checks:
 	@failed=""; \
-	for check in spef-match hold-budget skew four-state scan-shift pin-rule keepout-shapes chain-flop eco-chain-flop sdc-grade; do \
+	for check in spef-match hold-budget skew four-state scan-shift pin-rule keepout-shapes chain-flop eco-chain-flop sdc-grade \
+	             spares; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -114,6 +119,15 @@ pin-rule:
 keepout-shapes:
 	KEEPOUT_ODB=$(KEEPOUT_ODB) $(OPENROAD_SCRIPT) scripts/keepout_shapes.tcl
 
+# Spare groups, reach, scan chains and revision field of the final layout
+spares:
+	@mkdir -p $(SCRIPT_REPORTS)
+	SPARE_ODB=$(SPARE_ODB) SPARE_REPORT=$(SCRIPT_REPORTS)/spares.txt $(OPENROAD_SCRIPT) scripts/check_spares.tcl
+
+# The same on the placed database, whose chains are not stitched yet (CI)
+spares-placed:
+	SPARE_ODB=$(PLACED_ODB) SPARE_CHAINS=0 $(OPENROAD_SCRIPT) scripts/check_spares.tcl
+
 # The flow's extractions and the sign-off run against the layout's checksum
 spef-match:
 	python3 scripts/spef_match.py check --database $(SPEF_ODB) $(SPEF_FILES)
@@ -138,7 +152,10 @@ own-checks-bad:
 	             "spef-signoff-bad|^MISS  .*parasitics was extracted from" \
 	             "chain-flop-bad|STA-2200.*get_property object is null" \
 	             "eco-chain-flop-bad|^MISS  a diode ahead of the chain flop of .* changes what the ECO rule writes" \
-	             "sdc-grade-literal|^MISS  130 MHz func: set_max_delay .* is 8\.695"; do \
+	             "sdc-grade-literal|^MISS  130 MHz func: set_max_delay .* is 8\.695" \
+	             "spares-bad-reach|^MISS  reach: .* from the nearest group, over 250 um" \
+	             "spares-bad-chain|^MISS  chain from scan_in\[0\] holds the spare flip-flop spare_g00_flop" \
+	             "spares-bad-revision|^MISS  revision bit 1 has no tie_hi cell"; do \
 	  target=$${entry%%|*}; \
 	  pattern=$${entry#*|}; \
 	  log=$(SCRIPT_WORK)/$$target.log; \
@@ -148,6 +165,50 @@ own-checks-bad:
 	    echo "$$target: rejected, as it must be ($$(grep -m 1 "$$pattern" $$log))"; \
 	  else \
 	    echo "$$target: failed without the expected miss, see $$log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# A copy with the spare group removed whose loss breaks the reach, one with
+# a spare flip-flop stitched into chain 0, and one without the unused tie of
+# revision bit 1. SPARE_CHAINS=0 lets the first and last run on the placed
+# database in CI.
+spares-bad-reach:
+	@mkdir -p $(SCRIPT_WORK)/spares_bad
+	@rm -f $(SCRIPT_WORK)/spares_bad/group_removed.odb
+	SPARE_ODB=$(SPARE_ODB) BAD_ODB=$(SCRIPT_WORK)/spares_bad/group_removed.odb \
+	  $(OPENROAD_SCRIPT) tests/cases/spare_group_removed.tcl
+	SPARE_ODB=$(SCRIPT_WORK)/spares_bad/group_removed.odb SPARE_CHAINS=$(SPARE_CHAINS) \
+	  $(OPENROAD_SCRIPT) scripts/check_spares.tcl
+
+spares-bad-chain:
+	@mkdir -p $(SCRIPT_WORK)/spares_bad
+	@rm -f $(SCRIPT_WORK)/spares_bad/spare_in_chain.odb
+	SPARE_ODB=$(SPARE_ODB) BAD_ODB=$(SCRIPT_WORK)/spares_bad/spare_in_chain.odb \
+	  $(OPENROAD_SCRIPT) tests/cases/spare_in_chain.tcl
+	SPARE_ODB=$(SCRIPT_WORK)/spares_bad/spare_in_chain.odb $(OPENROAD_SCRIPT) scripts/check_spares.tcl
+
+spares-bad-revision:
+	@mkdir -p $(SCRIPT_WORK)/spares_bad
+	@rm -f $(SCRIPT_WORK)/spares_bad/revision_tie_removed.odb
+	SPARE_ODB=$(SPARE_ODB) BAD_ODB=$(SCRIPT_WORK)/spares_bad/revision_tie_removed.odb \
+	  $(OPENROAD_SCRIPT) tests/cases/revision_tie_removed.tcl
+	SPARE_ODB=$(SCRIPT_WORK)/spares_bad/revision_tie_removed.odb SPARE_CHAINS=$(SPARE_CHAINS) \
+	  $(OPENROAD_SCRIPT) scripts/check_spares.tcl
+
+# CI: the placed check and its two bad cases that need no chains, each bad
+# case seen to fail with its own miss.
+spares-placed-bad:
+	@status=0; mkdir -p $(SCRIPT_WORK); \
+	for entry in "spares-bad-reach|^MISS  reach: .* from the nearest group, over 250 um" \
+	             "spares-bad-revision|^MISS  revision bit 1 has no tie_hi cell"; do \
+	  target=$${entry%%|*}; pattern=$${entry#*|}; log=$(SCRIPT_WORK)/$$target.placed.log; \
+	  if $(MAKE) --no-print-directory $$target SPARE_ODB=$(PLACED_ODB) SPARE_CHAINS=0 > $$log 2>&1; then \
+	    echo "$$target: the check accepted its bad input"; status=1; \
+	  elif grep -q "$$pattern" $$log; then \
+	    echo "$$target: rejected, as it must be ($$(grep -m 1 "$$pattern" $$log))"; \
+	  else \
+	    cat $$log; echo "$$target: failed without the expected miss, see $$log"; status=1; \
 	  fi; \
 	done; \
 	exit $$status

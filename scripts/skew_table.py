@@ -480,7 +480,29 @@ def domains_section(measurement, with_ports):
     """
     if with_ports:
         text += " The port registers are given as the largest distance from the domain mean."
-    return paragraph(text) + "\n\n" + rst_table(["Domain", "Figure", "Limit (ns)", "Slow (ns)", "Fast (ns)"], rows)
+    result = paragraph(text) + "\n\n" + rst_table(["Domain", "Figure", "Limit (ns)", "Slow (ns)", "Fast (ns)"], rows)
+
+    # Spare flip-flops of the spare groups, one row a domain
+    spare_rows = []
+    for clock in measurement.clocks:
+        cells = [clock]
+        for corner in CORNERS:
+            row = measurement.skew_row(corner, clock, "spare_flops")
+            if corner == CORNERS[0]:
+                cells += [row["sinks"], row["group"] or "none"]
+            cells.append(row["value_ns"] if row["sinks"] != "0" else "-")
+        spare_rows.append(cells)
+    total = sum(int(row[1]) for row in spare_rows)
+    spare_text = f"""
+        The spare groups hold {total} spare flip-flops, each a sink of the tree of the
+        domain whose registers are nearest. Each is in the schedule group that its name
+        falls in, the nominal group, and is counted in the unintended skew above, whose
+        limit is not eased for them. The table gives their count per domain and the
+        largest distance of their arrival from the domain mean.
+    """
+    result += "\n\n" + paragraph(spare_text) + "\n\n" + rst_table(
+        ["Domain", "Spare flip-flops", "Group", "Slow (ns)", "Fast (ns)"], spare_rows)
+    return result
 
 
 def paths_section(measurement):
