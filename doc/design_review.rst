@@ -19,7 +19,9 @@ of the plan of the 130 MHz speed grade of ``clk_core``, one layout closed at
 7.692 ns and signed off at 130 MHz and at 115 MHz, against the
 specification. Rows 29 and 30 come from the sign-off runs of release 1.3 at
 130 MHz (run 21) and from a reading of the ECO stage's late-capture rule
-against the skew schedule.
+against the skew schedule. Rows 31 to 35 come from a reading of the plan of
+release 1.4, spare-cell groups and a metal-programmable revision field
+(Specification, section 15), against the flow.
 
 A finding is serious when the design would lose or corrupt data, hang, or
 miss a target, and minor otherwise. A row stays open until the test or run
@@ -428,6 +430,93 @@ that covers each.
        these registers +0.104 ns at the fast corner; ``make skew`` in the
        own checks of run 22
      - closed
+   * - 31
+     - Scan stitching that takes the spare flip-flops into the chains.
+       ``flow/scan_stitch.tcl`` selected every instance with a scan data
+       pin, so a spare flip-flop with a joined clock would enter a chain
+       with its enable tied low and load its tied data in shift; every
+       chain holding one would shift a constant. With the clock not yet
+       joined, the stitching stops (FLW 941).
+     - serious
+     - The spare clocks are joined after global placement, before the
+       stitching (``flow/spares.tcl``); the stitching skips ``spare_*`` in
+       its selection and its count; the spares' scan input and enable stay
+       tied low (Specification, section 15.4).
+     - ``make spares`` traces every chain from its ``scan_in`` port and
+       fails on a spare in a chain or a chain count that misses a design
+       flip-flop, with its bad case ``make spares-bad-chain`` (a copy with
+       ``spare_g00_flop`` stitched into chain 0) in ``make own-checks-bad``;
+       the scan-shift simulation of the own checks on the new layout
+     - open until run 25
+   * - 32
+     - Tie handling that removes the revision field and merges the spares'
+       ties with design loads. The floorplan's dead-logic removal deletes
+       each revision bit's unused tie, tie fanout repair renames the used
+       ones and ``flow/share_ties.tcl`` regroups them with design loads, so
+       a change of the revision needs a new cell, which the frozen
+       base-layer check rejects. Two ties a group cannot hold 27 tied
+       inputs within the eight-load limit.
+     - serious
+     - The revision ties are kept in synthesis and dont_touch from the
+       synthesized netlist on; ``flow/share_ties.tcl`` skips dont_touch
+       ties, ``spare_*`` and the revision wrapper; each group has its own
+       five ties of at most eight loads, dont_touch with their nets
+       (Specification, sections 15.1 and 15.2).
+     - ``make spares`` on the routed database (each bit's two ties and one
+       load, and every group's ties and loads), with its bad case ``make
+       spares-bad-revision`` (a copy without the unused tie of bit 1) in
+       ``make own-checks-bad`` and, on the placed database, in CI; the trial
+       metal-only change of the revision to 0x02 (runs/r24_metal_trial.rst)
+     - open until run 25
+   * - 33
+     - Antenna repair in a metal-only change that adds cells. An input
+       rewired across the 250 um reach can break the antenna rule, and a
+       plain ``repair_antennas`` inserts diodes, which the frozen base-layer
+       check rejects.
+     - serious
+     - Four unconnected ``sg13g2_antennanp`` diodes in every spare group;
+       ``flow/metal_eco.tcl`` mends antennas by ``repair_antennas
+       -jumper_only`` and stops if a violation remains, to be mended by
+       joining a spare diode; it stops as well on any added, removed,
+       resized or moved cell.
+     - The trial metal-only change: sign-off's antenna and frozen checks
+       (``base_layers``, ``pins``, ``outline``) at both grades
+       (runs/r24_metal_trial.rst)
+     - open until run 24
+   * - 34
+     - A spare count too small for the reach, with a floorplan check that
+       measured the utilization before the spares existed. Forty groups on
+       a plain grid leave cells far over 250 um from a group, and the
+       starting utilization never counted the spares.
+     - serious
+     - The count comes from the geometry (``flow/spare_grid.tcl``): a
+       staggered grid for a reach of 220 um, points moved off obstacles,
+       one in each required channel and points added until the reach holds
+       (58 groups on this floorplan). ``flow/floorplan.tcl`` records the
+       planned spare area and stops outside 51.5% to 52.4%;
+       ``scripts/check_floorplan.tcl`` and ``scripts/hold_buffers.tcl``
+       count it in the starting utilization (52.28%).
+     - ``make spares`` (worst reach from any standard cell) with its bad
+       case ``make spares-bad-reach`` (the group whose loss breaks the
+       reach removed) in ``make own-checks-bad`` and in CI on the placed
+       database; ``make check-floorplan`` and its bad case
+       ``make check-floorplan-spare-bad`` (the planned area deleted) in CI
+     - open until run 25
+   * - 35
+     - Dont_touch spares whose supplies ``global_connect`` skips. Spare
+       gates made dont_touch after global placement would keep open VDD and
+       VSS pins, and the grid check and LVS would fail. The revision ties,
+       dont_touch from synthesis, were skipped by every earlier
+       ``global_connect`` in the same way.
+     - serious
+     - ``flow/spares.tcl`` runs ``global_connect`` after the groups are
+       made and placed, with the revision ties' dont_touch lifted for that
+       call, and only then makes the spare gates and ties dont_touch. It
+       counts the joined supply pins and stops if any is open.
+     - The stage log of placement (2,584 supply pins joined); ``make
+       spares``, which fails on an open supply pin of a spare; sign-off's
+       grid and LVS checks of the new layout at both grades
+     - open until run 25
 
 3 Checks without a fault
 ========================

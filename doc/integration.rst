@@ -693,3 +693,76 @@ The views are read as follows:
   of one ``clk_core`` period of the grade, 8.695 ns at 115 MHz and
   7.692 ns at 130 MHz (``CORE_PERIOD_NS``), with their hold check cut, and
   the chip must keep these exceptions when it times the block flat.
+
+10 Spare cells and metal-only changes
+=====================================
+
+10.1 Spare groups
+-----------------
+
+From release 1.4 the block holds spare-cell groups spread over its
+standard-cell area, so that a fix found after the base layers are made can
+be made in Metal1 to Metal5 and their vias alone. Each group holds one scan
+flip-flop (``sg13g2_sdfrbpq_1``), a ``sg13g2_mux2_1``, two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, a ``sg13g2_xor2_1``, a
+``sg13g2_a21oi_1``, a ``sg13g2_o21ai_1``, two ``sg13g2_inv_2``, a
+``sg13g2_buf_4``, a ``sg13g2_dlygate4sd3_1``, four unconnected
+``sg13g2_antennanp`` diodes and its own ties (Specification, section 15).
+Every standard cell lies within 250 um (Manhattan) of a group, and each
+bank-pair channel and the context channel holds at least one.
+``doc/spare_groups.rst``, generated from ``make spares`` on the released
+layout, lists every group with its place and the clock of its flip-flop,
+and gives the count, area and reach.
+
+The spare flip-flops are clocked by the domain of their nearest registers
+and are counted in that domain's skew. They are in no scan chain, so a chip
+test program sees the chains of section 7.2 unchanged.
+
+10.2 Revision field
+-------------------
+
+ID[7:0] is the metal revision (Interface Specification, section 11). Bit
+``b`` is driven by ``u_registers.u_metal_revision.rev_bit[b].tie_hi`` or
+``.tie_lo``, placed side by side next to the bit's one load. The base reads
+0x01: bit 0 on its tie-high, bits 1 to 7 on their tie-lows. A metal-only
+change that fixes anything moves the revision as well, so that software can
+tell the revisions apart.
+
+10.3 Masks of a metal-only change
+---------------------------------
+
+A metal-only change alters the signal routing on Metal1 to Metal5 and the
+vias between them (Via1 to Via4), and no other mask. The base layers (wells,
+active, poly, implants, contacts), TopMetal1, TopMetal2, their vias, the
+pins and the outline stay as they are: the change adds, removes, resizes and
+moves no cell, fill cells included. The trial change of release 1.4
+(``runs/r24_metal_trial.rst``) lists the masks that it changed.
+
+10.4 Making a metal-only change
+-------------------------------
+
+A metal-only change is a scripted stage of the flow:
+
+1. Write the connection changes into ``flow/metal_eco.tcl`` (the stage as
+   committed moves the revision field to ``METAL_REVISION``), using the
+   spare cells of the nearest group; a hold or buffer fix uses a spare
+   buffer or delay cell. A spare flip-flop that is used is stitched into its
+   domain's chain.
+2. Write the matching RTL. For the revision alone, ``scripts/metal_rtl.py``
+   makes it from ``rtl/`` with the new ``METAL_REVISION``.
+3. ``make metal METAL_REVISION=0xNN`` copies the final database of the ECO
+   stage, moves the connections, destroys the touched nets' wires, routes
+   them again (``global_route -start_incremental`` and
+   ``-end_incremental``, then ``detailed_route``), mends antennas by layer
+   jumpers only, and stops on any cell change. It then writes the final
+   report, the netlist, the SPEF and the GDS of the flow variant ``metal``.
+4. ``make metal-signoff`` judges it at both grades with
+   ``signoff/winkle_tm_metal.toml`` and ``winkle_tm_metal_130.toml``:
+   ``[frozen]`` keeps ``base_layers``, ``pins`` and ``outline`` against the
+   base's final database, and routing, antenna, DRC, LVS, slack, ``equiv``
+   and ``rtl`` run against the change's RTL. It then reads ID over APB on
+   the change's netlist.
+
+An antenna violation that jumpers cannot mend is mended by joining one of
+the group's spare diodes to the net in step 1; the stage never inserts a
+diode.

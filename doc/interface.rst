@@ -475,7 +475,8 @@ a core reset alone.
 ======  =============  ======  ===========  ===========================================
 Offset  Name           Access  Reset        Fields
 ======  =============  ======  ===========  ===========================================
-0x000   ID             RO      0x5754_4D01  Block identifier
+0x000   ID             RO      0x5754_4D01  Block identifier: [31:8] 0x5754_4D, [7:0]
+                                            metal revision (0x01)
 0x004   CTRL           RW      0x88B5_0000  [0] COMPRESS_EN, [31:16] COMP_ETYPE
 0x008   STATUS         RO/W1C  0x0000_0001  [0] DRAIN_DONE, [1] EPOCH, [2]
                                             SUSPEND_REJECT (W1C), [3] CTX_BUSY,
@@ -504,6 +505,12 @@ Offset  Name           Access  Reset        Fields
 0x068   COMPRESSED     RO      0x0000_0000  Frames compressed
 0x06C   MODEM_DROPS    RO      0x0000_0000  Packets dropped by a modem reset
 ======  =============  ======  ===========  ===========================================
+
+ID[7:0] is the metal revision. Each of its bits is driven by a tie-high or a
+tie-low cell of its own (``wtm_metal_revision``, Specification, section 15),
+so a metal-only change of the layout can change it without a new base. The
+base layout of release 1.4 reads 0x01, and ID reads 0x5754_4D01. ID[31:8]
+does not change.
 
 11.2 Class registers
 --------------------

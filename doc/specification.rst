@@ -1558,3 +1558,139 @@ pending-update register after c3, and no read issues until its write back. The
 model has no such wait, so it does not cover a command that acts during it.
 That case is left to the testbench sweeps of counterexamples 1 and 3, which
 must run over the wait as well.
+
+15 Spare cells and revision field
+=================================
+
+A change found after the base layers are made must be possible in Metal1 to
+Metal5 and their vias alone. From release 1.4 the base holds spare-cell
+groups spread over the standard-cell area and a revision field that a metal
+change can move. Release 1.3.1's outline, die, pins, keep-out, macro
+placement and grid are unchanged.
+
+15.1 Revision field
+-------------------
+
+ID[7:0] (reset 0x01) comes from ``wtm_metal_revision``
+(``rtl/wtm_metal_revision.sv``), which holds one ``sg13g2_tiehi`` and one
+``sg13g2_tielo`` per bit. The bit's one load, a gate of the register read
+mux, is joined to one of the two, as ``METAL_REVISION`` in ``wtm_pkg``
+gives it, and the other tie drives nothing. Both ties of every bit are kept
+through synthesis (``flow/synth_keep.tcl``) and are dont_touch from the
+synthesized netlist on (``flow/scan_connect.tcl``), so dead-logic removal,
+tie fanout repair and tie sharing (``flow/share_ties.tcl``) skip them. After
+global placement ``flow/spares.tcl`` places each bit's pair side by side on
+the free row position nearest its load, fixed, and joins their supplies,
+which earlier ``global_connect`` calls skipped because the ties are
+dont_touch. ID[31:8] and the read value 0x5754_4D01 do not change. A change
+of the revision moves one connection per changed bit.
+
+15.2 Spare groups
+-----------------
+
+Each group holds, with instance names ``spare_gNN_<role>``:
+
+=======================  =====  =========================================
+Cell                     Count  Inputs held
+=======================  =====  =========================================
+``sg13g2_sdfrbpq_1``     1      D, SCD, SCE low; RESET_B high; CLK on a
+                                clock port
+``sg13g2_mux2_1``        1      low
+``sg13g2_nand2_1``       2      low
+``sg13g2_nor2_1``        2      low
+``sg13g2_xor2_1``        1      low
+``sg13g2_a21oi_1``       1      low
+``sg13g2_o21ai_1``       1      low
+``sg13g2_inv_2``         2      low
+``sg13g2_buf_4``         1      low
+``sg13g2_dlygate4sd3_1`` 1      low
+``sg13g2_antennanp``     4      unconnected
+``sg13g2_tielo``         4      the group's own, 8, 8, 8 and 2 loads
+``sg13g2_tiehi``         1      the group's own, 1 load
+=======================  =====  =========================================
+
+The flip-flop is the design's own scan cell. The 27 tied inputs are held by
+the group's own five ties, at most eight loads each, which drive no design
+load. A group takes 65.28 um of row width on two adjacent rows, 246.8 um2.
+
+15.3 Count and places
+---------------------
+
+The places come from the geometry alone (``flow/spare_grid.tcl``): the
+standard-cell area is the core less the macros with their 40 um halos and
+the keep-out. A staggered grid of points, rows every 220 um with points
+every 440 um along a row and odd rows shifted by 220 um, covers an open
+plane within 220 um (Manhattan). A point on an obstacle moves to the
+nearest free point within 110 um or is dropped; each bank-pair channel and
+the context channel that holds no point gets one in its middle; and points
+are added where the standard-cell area lies farthest from every point until
+none lies more than 220 um away. The 30 um below the 250 um reach are left
+for the snap to free rows and for the legalizer's moves. On this floorplan
+the rule gives 58 groups, 14,312 um2, 0.38% of the core.
+
+``flow/floorplan.tcl`` computes the same points once the macros and the
+keep-out are placed, and records the planned spare area. The starting
+utilization counts it: 52.28% with the cells after scan mapping, the macros
+and the planned spares, inside 52% +/- 0.5 and at most 52.4%, which leaves a
+margin for later synthesis changes. The floorplan stops outside 51.5% to
+52.4%, and ``scripts/check_floorplan.tcl`` judges the same figure.
+
+After global placement ``flow/spares.tcl`` makes the planned groups: each
+takes the free two-row position nearest its point, on whole sites, placed
+FIRM, so that the detailed placement legalizes the other cells around it
+and no later repair moves it. The count must equal the floorplan's, or the
+stage stops.
+
+15.4 Supplies, clocks and scan
+------------------------------
+
+The groups' supply pins are joined by ``global_connect`` before the spare
+gates and ties are made dont_touch, because ``global_connect`` skips
+dont_touch cells. The stage log counts the joined pins (2,584 with the
+revision ties) and stops if any is left open. The spare flip-flops stay free
+of dont_touch, since the tree builder stops on a dont_touch sink.
+
+Each spare flip-flop's clock pin is joined, before the scan stitching and
+the tree, to the clock port of the domain whose nearest register it is:
+``clk_core`` for 55 groups, ``clk_modem`` for one and ``pclk`` for two
+(``doc/spare_groups.rst``). The tree builder takes them as sinks of
+that domain; they fall in its nominal group of the skew schedule and are
+counted in its unintended skew, whose 0.6 ns limit is not eased.
+
+The spares are in no scan chain: ``flow/scan_stitch.tcl`` skips
+``spare_*`` in its selection and its count, and their scan input and enable
+stay tied low. A metal-only change that uses a spare flip-flop stitches it
+into its domain's chain.
+
+15.5 Checks
+-----------
+
+``make spares`` (``scripts/check_spares.tcl``, one of the own checks) reads
+the final database and reports each group's place, contents and flip-flop
+clock, the worst reach from any standard cell to a group's centre, the
+spare count and area, the scan chains traced from every ``scan_in`` port,
+and each revision bit's ties and load. It fails when a group's contents,
+ties, held inputs, supplies or fixed placement differ from the above, when a
+standard cell lies more than 250 um from a group, when a required channel
+holds no group, when a spare flip-flop is on a chain or the chains do not
+hold every other scan flip-flop, and when a revision bit lacks either tie,
+has not exactly one load on one tie, or has its ties more than four rows
+and 20 um apart or more than four rows and 30 um from the load. Its bad
+cases are a copy with the group removed whose loss breaks the reach, a copy
+with a spare flip-flop stitched into chain 0, and a copy without the unused
+tie of revision bit 1 (``make own-checks-bad``; the first and the last also
+run on the placed database in CI).
+
+15.6 Metal-only changes
+-----------------------
+
+A metal-only change is made by ``make metal`` (``flow/metal_eco.tcl``, flow
+variant ``metal``) on a copy of the final database: connections are moved,
+the wires of the touched nets are destroyed, the nets are routed again
+incrementally, and antenna violations are mended by layer jumpers, or by
+joining a spare group's diode, never by a new diode. The stage stops if any
+cell is added, removed, resized, moved or turned. Its result is judged by
+``make metal-signoff`` against the base's final database with ``[frozen]``
+keeping ``base_layers``, ``pins`` and ``outline``. A buffer or hold fix in
+such a change uses a spare buffer or delay cell. The integration notes,
+section 10, describe the stage and the masks that it changes.

@@ -46,19 +46,30 @@ TEXT = """\
 Winkle-TM Release Notes
 ========================
 
-Release 1.3.1 has the layout of release 1.3: the same RTL, constraints and
-flow inputs, the same routed database and the same views, whose sums are
-given below. It changes from release 1.3 in two things outside the layout.
-The bench's ``full_buffer`` run now reaches the race between a frame's
-segment claims and the read-out's freeing of the last free segments by
-construction, at the core period of either grade and between them, in place
-of random traffic that reached it at 115 MHz only. That run, and the
-coverage, mutant and gate-level runs that run it, could not pass at 130 MHz
-before. The skew schedule (``doc/skew_schedule.rst``, section 5) lists the
-16 registers whose capture clock the ECO stage delays by a buffer, with
-their leads, the rule that chose them, the setup ends that they relieve and
-their hold slack. The verdicts of the release run at both speed grades are
-given in the README.
+Release 1.4 is a new layout, the base for metal-only changes. It changes
+from release 1.3.1 in the layout alone; the bench and the constraints are
+unchanged.
+
+- Spare cells: 58 spare groups spread over the standard-cell area, each
+  with a scan flip-flop, a mux, nand, nor, xor, a21oi and o21ai gates,
+  inverters, a buffer, a delay cell, four unconnected antenna diodes and
+  its own ties (Winkle-TM Specification, section 15; the groups are listed
+  in ``doc/spare_groups.rst``). Every standard cell lies within 250 um of a
+  group. The spare flip-flops are clocked by the domain of their nearest
+  registers and are in no scan chain.
+- Revision field: ID[7:0] comes from one tie-high and one tie-low cell per
+  bit (``wtm_metal_revision``), so a metal-only change can move it. ID
+  still reads 0x5754_4D01. This is the only RTL change.
+- The outline, die, pins, keep-out, macro placement and grid are those of
+  release 1.3.1, and the LEF's outline and pins are unchanged. The cells,
+  the routing and the clock network are new, so the models, the SPEF, the
+  netlists and the GDS are new, and the clock insertion delays below move.
+- A metal-only change is made and judged by ``make metal`` and
+  ``make metal-signoff`` (Winkle-TM Integration Notes, section 10). It
+  alters Metal1 to Metal5 and Via1 to Via4 alone.
+
+The verdicts of the release run at both speed grades are given in the
+README.
 
 1 Views
 =======
