@@ -53,7 +53,14 @@ dict for {clock applied} $::balance_applied {
 # where the port registers must lie within 0.3 ns. Its other registers are
 # padded in a second pass with a 0.2 ns window, which the first pass left
 # untouched, so its parasitics are still exact. The pass sees clk_modem
-# alone.
+# alone. The first pass may have padded a clk_modem branch too (run 23),
+# and its cells are dont_touch by then, so they are freed for this pass;
+# both passes' cells are made dont_touch again below.
+foreach inst [$block getInsts] {
+  if {[string match eco_balance_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
 rename all_clocks sta_all_clocks
 proc all_clocks {} {
   return [get_clocks clk_modem]

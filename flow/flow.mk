@@ -38,7 +38,7 @@ SYNTH_INPUTS      = $(RTL_FILES) flow/config.mk flow/synth_keep.tcl flow/scan_fl
                     flow/scan_connect.tcl constraints/func.sdc
 FLOORPLAN_INPUTS  = flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
                     flow/tapcell.tcl flow/pdn.tcl flow/layer_rc.tcl flow/spare_grid.tcl
-PLACE_INPUTS      = flow/place.tcl flow/pins.tcl flow/macro_latency.sdc flow/skew_schedule.tsv \
+PLACE_INPUTS      = flow/place.tcl flow/pins.tcl flow/pins_release_1_3_1.tcl flow/macro_latency.sdc flow/skew_schedule.tsv \
                     flow/report_place.tcl flow/spares.tcl flow/spare_grid.tcl
 CTS_INPUTS        = flow/cts_prepare.tcl flow/share_ties.tcl flow/scan_stitch.tcl \
                     flow/clone_clock_gates.tcl flow/cts_finish.tcl flow/clock_fanout.tcl \
@@ -187,7 +187,7 @@ METAL_SETUP     = mkdir -p $(METAL_RESULTS) && rm -f $(METAL_RESULTS)/6_1_fill.o
                   test -f $(METAL_RESULTS)/6_1_fill.odb
 METAL_SYNTH     = python3 scripts/metal_rtl.py --revision $(METAL_REVISION) $(METAL_WORK) && \
                   $(ORFS) FLOW_VARIANT=metal \
-                    VERILOG_FILES="$(abspath $(METAL_WORK)/rtl/wtm_pkg.sv) $(filter-out %/wtm_pkg.sv,$(sort $(wildcard $(abspath $(METAL_WORK))/rtl/*.sv)))" \
+                    VERILOG_FILES="$(abspath $(METAL_WORK)/rtl/wtm_pkg.sv) $$(ls $(abspath $(METAL_WORK))/rtl/*.sv | grep -v /wtm_pkg.sv | LC_ALL=C sort | tr '\n' ' ')" \
                     do-yosys-canonicalize do-yosys do-1_synth
 
 .PHONY: metal

@@ -106,6 +106,24 @@ needs   = ["build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb", "build/flo
            "build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final_fast.spef"]
 release = true
 
+# The spare check (make spares): a copy without the spare group whose loss
+# breaks the 250 um reach, and one without the unused tie of revision bit 1.
+[[fault]]
+name    = "spare_group_removed"
+build   = "SPARE_ODB=build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb BAD_ODB=build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb openroad -no_init -no_splash -threads 2 -exit tests/cases/spare_group_removed.tcl"
+command = "make spares"
+says    = "MISS  reach:"
+needs   = ["build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb"]
+release = true
+
+[[fault]]
+name    = "revision_tie_removed"
+build   = "SPARE_ODB=build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb BAD_ODB=build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb openroad -no_init -no_splash -threads 2 -exit tests/cases/revision_tie_removed.tcl"
+command = "make spares"
+says    = "MISS  revision bit 1 has no tie_hi cell"
+needs   = ["build/flow/results/ihp-sg13g2/winkle_tm/eco/6_final.odb"]
+release = true
+
 [[fault]]
 name    = "first_endpoint_rule"
 build   = "python3 tests/cases/first_endpoint_rule.py constraints/shift.sdc constraints/shift.sdc"
