@@ -388,7 +388,8 @@ sdc-grade-bad:
 # ----------------------------------------------------------------------------
 .PHONY: layout-picture
 layout-picture:
-	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(LAYOUT_RESULTS)/6_final.gds runs/layout.png
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(LAYOUT_RESULTS)/6_final.gds runs/layout.png \
+	  --marks $(SCRIPT_REPORTS)/spares.txt
 
 # ----------------------------------------------------------------------------
 # Clock power

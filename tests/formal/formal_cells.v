@@ -79,3 +79,20 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   assign B_DOUT = $anyseq;
 
 endmodule
+
+// Tie cells of the revision field (wtm_metal_revision)
+module sg13g2_tiehi (
+  output L_HI
+);
+
+  assign L_HI = 1'b1;
+
+endmodule
+
+module sg13g2_tielo (
+  output L_LO
+);
+
+  assign L_LO = 1'b0;
+
+endmodule

@@ -60,7 +60,7 @@ dict set proofs rate_registers {
   top     rate_field_miter
   wrapper tests/formal/rate_field_miter.sv
   sources {rtl/wtm_pkg.sv rtl/wtm_reset_sync.sv rtl/wtm_clock_gate.sv rtl/wtm_register_field.sv
-           rtl/wtm_registers.sv}
+           rtl/wtm_metal_revision.sv rtl/wtm_registers.sv}
   copy    {}
   good    {reset_cut gate.u_registers.g_class?1?.u_rate.g_lane?1?.lane_value}
   bad     {reset_cut gate.u_registers.g_class?1?.u_burst.g_lane?1?.lane_value}
