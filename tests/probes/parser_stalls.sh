@@ -45,12 +45,19 @@ for ((seed = 1; seed <= seeds; seed++)); do
   entries+=("random@$seed" "full_buffer@$seed" "full_stream@$seed")
 done
 
-# Functional model of the kit's clock gate cell that the RTL instantiates
+# Functional models of the kit's cells that the RTL instantiates: the
+# clock gate and the revision field's ties
 cat > "$work/gate_cell.sv" <<'MODEL'
 module sg13g2_slgcp_1 (output logic GCLK, input logic CLK, input logic GATE, input logic SCE);
   logic enable_latch;
   always_latch if (!CLK) enable_latch = GATE | SCE;
   assign GCLK = CLK & enable_latch;
+endmodule
+module sg13g2_tiehi (output logic L_HI);
+  assign L_HI = 1'b1;
+endmodule
+module sg13g2_tielo (output logic L_LO);
+  assign L_LO = 1'b0;
 endmodule
 MODEL
 
