@@ -1652,7 +1652,7 @@ of dont_touch, since the tree builder stops on a dont_touch sink.
 
 Each spare flip-flop's clock pin is joined, before the scan stitching and
 the tree, to the clock port of the domain whose nearest register it is:
-``clk_core`` for 55 groups, ``clk_modem`` for one and ``pclk`` for two
+``clk_core`` for 56 groups, ``clk_modem`` for one and ``pclk`` for one
 (``doc/spare_groups.rst``). The tree builder takes them as sinks of
 that domain; they fall in its nominal group of the skew schedule and are
 counted in its unintended skew, whose 0.6 ns limit is not eased.

@@ -21,6 +21,9 @@ Release  Commit    Layout                                            Release run
                    ``full_buffer`` race built, skew schedule with
                    the late capture clocks; signed off at 130 MHz
                    and at 115 MHz
+1.4      see       Run 23, base for metal-only changes: 58 spare     Run 25
+         README    groups and the metal-programmable revision
+                   field, release 1.3.1's outline and pins
 =======  ========  ================================================  ===========
 
 Release 1.0 is withdrawn. Its RTL let a frame whose buffer claim had failed

@@ -31,11 +31,13 @@ mkdir -p "$work"
 # Chains
 # ----------------------------------------------------------------------------
 # The table must cover every scan port and every scan flop of the netlist,
-# so that a stale table cannot pass.
+# so that a stale table cannot pass. The spare flip-flops (spare_*) are in
+# no chain (Specification, section 15.4) and are not counted.
 ports=$(sed -n 's/^ *input *\[\([0-9]*\):0\] *scan_in *;.*/\1/p' "$netlist")
 [ -n "$ports" ] || fail "$netlist declares no scan_in bus"
 ports=$((ports + 1))
-flops=$(grep -c '^ *sg13g2_sdf[a-z0-9_]* ' "$netlist")
+flops=$(grep '^ *sg13g2_sdf[a-z0-9_]* ' "$netlist" | grep -vc '^ *sg13g2_sdf[a-z0-9_]* *\\\?spare_')
+spares=$(grep -c '^ *sg13g2_sdf[a-z0-9_]* *\\\?spare_' "$netlist")
 
 awk -F '\t' -v ports="$ports" -v flops="$flops" -v limit="$chain_limit" \
     -v lengths="$work/lengths.hex" '
@@ -63,7 +65,7 @@ status=$?
 [ $status -eq 1 ] && exit 1
 [ $status -eq 0 ] || fail "$table does not match $netlist"
 longest=$(cat "$work/lengths.hex.max")
-echo "scan_shift: $ports chains, $flops flops, longest $longest"
+echo "scan_shift: $ports chains, $flops flops, longest $longest; $spares spare flip-flops in no chain"
 
 # ----------------------------------------------------------------------------
 # Build and run
