@@ -21,6 +21,11 @@ remove_fillers
 
 set added 0
 foreach pin [get_pins -hierarchical */SCD] {
+  # The spare flip-flops are in no chain, and their tied scan input is
+  # dont_touch (flow/spares.tcl).
+  if {[string match spare_* [get_full_name $pin]]} {
+    continue
+  }
   insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name hold -net_name hold_net
   incr added
 }
