@@ -446,8 +446,9 @@ that covers each.
        fails on a spare in a chain or a chain count that misses a design
        flip-flop, with its bad case ``make spares-bad-chain`` (a copy with
        ``spare_g00_flop`` stitched into chain 0) in ``make own-checks-bad``;
-       the scan-shift simulation of the own checks on the new layout
-     - open until run 25
+       the scan-shift simulation of the own checks on the new layout (run
+       23: 24 chains, 9,126 flip-flops, no spare)
+     - closed
    * - 32
      - Tie handling that removes the revision field and merges the spares'
        ties with design loads. The floorplan's dead-logic removal deletes
@@ -467,7 +468,9 @@ that covers each.
        spares-bad-revision`` (a copy without the unused tie of bit 1) in
        ``make own-checks-bad`` and, on the placed database, in CI; the trial
        metal-only change of the revision to 0x02 (runs/r24_metal_trial.rst)
-     - open until run 25
+       and ``make spares`` on run 23 (revision 0x01, each bit's ties beside
+       its load)
+     - closed
    * - 33
      - Antenna repair in a metal-only change that adds cells. An input
        rewired across the 250 um reach can break the antenna rule, and a
@@ -481,8 +484,9 @@ that covers each.
        resized or moved cell.
      - The trial metal-only change: sign-off's antenna and frozen checks
        (``base_layers``, ``pins``, ``outline``) at both grades
-       (runs/r24_metal_trial.rst)
-     - open until run 24
+       (runs/r24_metal_trial.rst: no antenna violation, so no jumper and no
+       spare diode was needed, and no cell changed)
+     - closed
    * - 34
      - A spare count too small for the reach, with a floorplan check that
        measured the utilization before the spares existed. Forty groups on
@@ -500,8 +504,9 @@ that covers each.
        case ``make spares-bad-reach`` (the group whose loss breaks the
        reach removed) in ``make own-checks-bad`` and in CI on the placed
        database; ``make check-floorplan`` and its bad case
-       ``make check-floorplan-spare-bad`` (the planned area deleted) in CI
-     - open until run 25
+       ``make check-floorplan-spare-bad`` (the planned area deleted) in CI;
+       run 23: worst reach 225.3 um
+     - closed
    * - 35
      - Dont_touch spares whose supplies ``global_connect`` skips. Spare
        gates made dont_touch after global placement would keep open VDD and
@@ -515,8 +520,8 @@ that covers each.
        counts the joined supply pins and stops if any is open.
      - The stage log of placement (2,584 supply pins joined); ``make
        spares``, which fails on an open supply pin of a spare; sign-off's
-       grid and LVS checks of the new layout at both grades
-     - open until run 25
+       grid and LVS checks of the new layout at both grades (run 23)
+     - closed
 
 3 Checks without a fault
 ========================

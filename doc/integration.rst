@@ -11,21 +11,18 @@ mutually asynchronous clocks and has two modes, ``func`` and ``shift``. What
 is seen at its ports and registers is given in the Winkle-TM Interface
 Specification, and the design behind it in the Winkle-TM Specification.
 
-Every figure in these notes names the run it comes from. Run 15 is
-release 1.2: the layout of the corrected RTL (``rtl/`` from commit
-695b1ae) through the flow of commit 5585230, with the repairs of the ECO
-stage, and its sign-off run. It keeps the outline, pins and macro placement
-of release 1.1 and has a new clock network. Run 08 is the layout of release
-1.0, on which release 1.1 (run 12) was a functional ECO. A figure of run 08
-or run 12 is given where release 1.2 keeps it unchanged or where it is set
-beside release 1.2's. Run 20 is the layout of releases 1.3 (commit
-c5fd8e5) and 1.3.1 (commit a9e9327), the RTL with the bank read registers
-closed at 7.692 ns, and the hand-off views in ``handoff/`` are those of
-run 20. Release 1.3's release run, run 21, signed it off at 115 MHz only.
-Release 1.3.1 changes the bench and the skew schedule table, not the
-layout, and its release run, run 22, rebuilt run 20 byte for byte from a
-fresh clone and signed it off at 130 MHz and at 115 MHz (section 2.3). The
-main figures of the block are given below.
+Every figure in these notes names the run it comes from. Run 23 is
+release 1.4: a new layout of the RTL with the metal-programmable revision
+field, with 58 spare-cell groups (section 10), closed at 7.692 ns through
+the flow of commit d84239a. It keeps the outline, die, pins, keep-out,
+macro placement and grid of release 1.3.1, and its LEF equals release
+1.3.1's; the hand-off views in ``handoff/`` are those of run 23. Run 20 is
+the layout of releases 1.3 (commit c5fd8e5) and 1.3.1 (commit a9e9327),
+and run 22 rebuilt it byte for byte and signed it off at both grades. Run
+15 is release 1.2, run 08 release 1.0, on which release 1.1 (run 12) was a
+functional ECO. A figure of an earlier run is given where release 1.4
+keeps it unchanged or where it is set beside release 1.4's. The main
+figures of the block are given below.
 
 =============================  ============================================  ======
 Item                           Value                                         Run
@@ -36,11 +33,13 @@ Core                           2447.52 x 1519.56 um, margins 10.08 and       run
 Supplies                       VDD 1.2 V nominal, VSS
 Corners                        slow 1.08 V 125 C, typ 1.20 V 25 C, fast
                                1.32 V -40 C
-Standard cells                 52,754 (1,032,666 um2), without fill          run 20
+Standard cells                 54,128 (1,050,690 um2), without fill, with    run 23
+                               the 1,276 spare cells
 Macros                         8 (1,054,402 um2)                             run 08
-Power, workload, typ corner    58.3 mW at 115 MHz and 64.3 mW at 130 MHz,    run 20
-                               of which 30.0 and 33.7 mW in the clock
-                               network (release 1.2: 57.4 and 29.2 mW)
+Power, workload, typ corner    61.3 mW at 115 MHz and 67.6 mW at 130 MHz,    run 23
+                               of which 32.7 and 36.6 mW in the clock
+                               network (release 1.3.1: 58.3 and 64.3 mW,
+                               30.0 and 33.7 mW)
 Signal routing                 Metal2 to Metal5
 Supply routing                 Metal1, Metal5, TopMetal1, TopMetal2
 =============================  ============================================  ======
@@ -80,24 +79,25 @@ port budget of section 4.1 counts from this mean, so it is the delay that
 the chip's clock tree must balance the block's clock pin against. The chip
 delivers the clock to the pin earlier than to its own registers by this
 amount at each corner, and it is the same at both speed grades. The
-figures below come from the sign-off runs of run 20, with sign-off's
-extracted parasitics, in ns, beside those of release 1.2 (run 15). The
-clk_modem tree of this layout is 0.34 ns longer at the slow corner, so the
-chip's clock tree must take up the change in the last column.
+figures below come from the sign-off runs of run 23, with sign-off's
+extracted parasitics, in ns, beside those of release 1.3.1 (run 20). The
+clk_core tree of release 1.4 is 0.11 ns longer and its clk_modem tree
+0.15 ns shorter at the slow corner, so the chip's clock tree must take up
+the change in the last column.
 
-=========  ======  ===========  =====  ======
-Clock      Corner  Release 1.2  Mean   Change
-=========  ======  ===========  =====  ======
-clk_core   slow    2.123        2.046  -0.077
-clk_core   typ     1.330        1.286  -0.044
-clk_core   fast    0.880        0.854  -0.026
-clk_modem  slow    1.229        1.564  +0.335
-clk_modem  typ     0.788        0.994  +0.206
-clk_modem  fast    0.531        0.673  +0.142
-pclk       slow    0.761        0.820  +0.059
-pclk       typ     0.480        0.515  +0.035
-pclk       fast    0.321        0.344  +0.023
-=========  ======  ===========  =====  ======
+=========  ======  =============  =====  ======
+Clock      Corner  Release 1.3.1  Mean   Change
+=========  ======  =============  =====  ======
+clk_core   slow    2.046          2.157  +0.111
+clk_core   typ     1.286          1.353  +0.067
+clk_core   fast    0.854          0.900  +0.046
+clk_modem  slow    1.564          1.414  -0.150
+clk_modem  typ     0.994          0.885  -0.109
+clk_modem  fast    0.673          0.588  -0.085
+pclk       slow    0.820          0.793  -0.027
+pclk       typ     0.515          0.502  -0.013
+pclk       fast    0.344          0.336  -0.008
+=========  ======  =============  =====  ======
 
 The spread between the earliest and the latest register is internal to the
 block, and its setup and hold are met with it at every corner. The
@@ -119,17 +119,17 @@ the port budgets of section 4.1 are the same at both grades. The constraints
 take the core period, and with it every bound of one core period, from the
 environment variable ``CORE_PERIOD_NS`` (8.695 or 7.692), which each
 configuration sets in its modes and the flow sets to 7.692. The hand-off
-views in ``handoff/`` are those of run 20, with a constraints file for
-each grade and mode. Release 1.2's views, closed and timed at 115 MHz
-alone, are those of its commit, f13c882.
+views in ``handoff/`` are those of run 23, with a constraints file for
+each grade and mode. Release 1.3.1's views are those of its commit,
+a9e9327, and release 1.2's, closed and timed at 115 MHz alone, those of
+commit f13c882.
 
-Release 1.3.1 is signed off at both grades (run 22). At 130 MHz the layout
-meets setup (+0.059 ns), hold, power, skew, DRC, LVS and antenna in
-sign-off's run, and the bench, coverage, mutant and gate-level checks pass
-at that period too. Release 1.3, with the same layout and views, was
-signed off at 115 MHz only: its bench's ``full_buffer`` run failed at
-7.692 ns on its own check that its random traffic reached a drop (run 21).
-A chip that runs the block at 130 MHz takes release 1.3.1.
+Run 23, the layout of release 1.4, passed sign-off at both grades (its
+``signoff run --record``): at 130 MHz it meets setup (+0.126 ns), hold
+(+0.015 ns), power, skew, DRC, LVS and antenna, and the bench, coverage,
+mutant and gate-level checks pass at that period too. Release 1.3.1 was
+signed off at both grades (run 22), and release 1.3, with the same layout,
+at 115 MHz only (run 21).
 
 The core domain counts time in core cycles, and every count is the same at
 both grades. The figures below therefore take a time or a rate that depends
@@ -398,20 +398,22 @@ supply net and one ground net.
 The specification allows 3% of static IR drop per rail, and the drop inside
 the block adds to the drop of the chip's grid up to the block's pins. The
 share that the block uses and the rest that it leaves to the chip are below.
-The block's figures come from the sign-off runs of run 21, the release run
-of release 1.3, a static analysis at 1.2 V with the workload's power at the
-typical corner (64.3 mW at 130 MHz, 58.3 mW at 115 MHz) and ideal supplies
+The block's figures come from the sign-off runs of run 23, the layout of
+release 1.4, a static analysis at 1.2 V with the workload's power at the
+typical corner (67.6 mW at 130 MHz, 61.3 mW at 115 MHz) and ideal supplies
 at the 20 pins of each net. The share left to the chip is taken from the
 130 MHz figure, the larger.
 
 =====  ===================  ===================  ===============  ====================
-Rail   Block drop, 130 MHz  Block drop, 115 MHz  Left to chip     Worst point
+Rail   Block drop, 130 MHz  Block drop, 115 MHz  Left to chip     Worst point, 130 MHz
 =====  ===================  ===================  ===============  ====================
-VDD    2.04 mV (0.17%)      1.94 mV (0.16%)      2.83% (34.0 mV)  (2340.7, 567.0) um
-VSS    1.46 mV (0.12%)      1.31 mV (0.11%)      2.88% (34.5 mV)  (1663.6, 283.2) um
+VDD    2.18 mV (0.18%)      1.93 mV (0.16%)      2.82% (33.8 mV)  (602.2, 785.7) um
+VSS    1.94 mV (0.16%)      1.78 mV (0.15%)      2.84% (34.1 mV)  (600.2, 789.6) um
 =====  ===================  ===================  ===============  ====================
 
-Release 1.2 (run 15, 57.4 mW) dropped 2.49 mV on VDD and 1.50 mV on VSS.
+Release 1.3.1 (run 21's sign-off runs of the run 20 layout) dropped 2.04
+and 1.94 mV on VDD and 1.46 and 1.31 mV on VSS at 130 and 115 MHz, and
+release 1.2 (run 15, 57.4 mW) 2.49 mV on VDD and 1.50 mV on VSS.
 
 The workload's activity comes from a simulation without cell delays, so
 glitch power is left out. Run 07's stock final report of the flow, with the
@@ -461,18 +463,18 @@ Chains never mix clock domains and hold at most 500 flip-flops each. Within
 a domain they are cut from one path over the die, so each chain covers one
 compact region, and every chained register belongs to the nominal skew group.
 The stages of a synchronizer stay together in their own order, and no chain
-ends on a first or middle stage. The chains of run 20, the layout of
-release 1.3 (``scan_chains.tsv`` of run 21), are listed below. The bank read
-registers add 130 flip-flops to ``clk_core``, and the chains of each
-domain are cut again, so chain numbers differ from release 1.2's, where
-``pclk`` was chain 4 and ``clk_modem`` chain 18.
+ends on a first or middle stage. The chains of run 23, the layout of
+release 1.4 (its ``scan_chains.tsv``), are listed below. The spare
+flip-flops are in no chain, so the counts are those of release 1.3.1, but
+the chains are cut on the new placement, and ``clk_modem`` is chain 20
+(chain 19 in release 1.3.1).
 
 ================================  =========  ===============  ==============
 Chains                            Clock      Flip-flops each  Flip-flops
 ================================  =========  ===============  ==============
-0 to 2, 4 to 18, 20 to 23         clk_core   401 or 402       8,824 in 22
+0 to 2, 4 to 19, 21 to 23         clk_core   401 or 402       8,824 in 22
 3                                 pclk       144              144
-19                                clk_modem  158              158
+20                                clk_modem  158              158
 ================================  =========  ===============  ==============
 
 The longest chain holds 402 flip-flops, so one load or unload takes 402

@@ -1590,24 +1590,24 @@ of the revision moves one connection per changed bit.
 
 Each group holds, with instance names ``spare_gNN_<role>``:
 
-=======================  =====  =========================================
-Cell                     Count  Inputs held
-=======================  =====  =========================================
-``sg13g2_sdfrbpq_1``     1      D, SCD, SCE low; RESET_B high; CLK on a
-                                clock port
-``sg13g2_mux2_1``        1      low
-``sg13g2_nand2_1``       2      low
-``sg13g2_nor2_1``        2      low
-``sg13g2_xor2_1``        1      low
-``sg13g2_a21oi_1``       1      low
-``sg13g2_o21ai_1``       1      low
-``sg13g2_inv_2``         2      low
-``sg13g2_buf_4``         1      low
-``sg13g2_dlygate4sd3_1`` 1      low
-``sg13g2_antennanp``     4      unconnected
-``sg13g2_tielo``         4      the group's own, 8, 8, 8 and 2 loads
-``sg13g2_tiehi``         1      the group's own, 1 load
-=======================  =====  =========================================
+==========================  =====  =========================================
+Cell                        Count  Inputs held
+==========================  =====  =========================================
+``sg13g2_sdfrbpq_1``        1      D, SCD, SCE low; RESET_B high; CLK on a
+                                   clock port
+``sg13g2_mux2_1``           1      low
+``sg13g2_nand2_1``          2      low
+``sg13g2_nor2_1``           2      low
+``sg13g2_xor2_1``           1      low
+``sg13g2_a21oi_1``          1      low
+``sg13g2_o21ai_1``          1      low
+``sg13g2_inv_2``            2      low
+``sg13g2_buf_4``            1      low
+``sg13g2_dlygate4sd3_1``    1      low
+``sg13g2_antennanp``        4      unconnected
+``sg13g2_tielo``            4      the group's own, 8, 8, 8 and 2 loads
+``sg13g2_tiehi``            1      the group's own, 1 load
+==========================  =====  =========================================
 
 The flip-flop is the design's own scan cell. The 27 tied inputs are held by
 the group's own five ties, at most eight loads each, which drive no design

@@ -61,6 +61,17 @@ its release run from a fresh clone, rebuilt run 20 byte for byte and gave
 SIGNOFF PASS in ``make signoff`` and in ``signoff run --release`` for both
 configurations (section 6).
 
+Release 1.4 (commit d802909) is a new layout, run 23, the base for
+metal-only changes: the RTL adds the metal-programmable revision field
+(``wtm_metal_revision``, ID[7:0], still 0x01), and the flow makes 58
+spare-cell groups from the geometry after global placement, keeps release
+1.3.1's pins, and skips the spares in scan stitching and tie sharing. Its
+``signoff run --record`` gave SIGNOFF PASS at both grades, with every
+target of release 1.3.1 met (README, section 1). A trial metal-only change
+of its final database, the revision moved to 0x02, passed its trial
+configurations at both grades (run 24). Its release run from a fresh
+clone is run 25 (section 7).
+
 2 Closed
 ========
 
@@ -196,13 +207,42 @@ The items below are closed, each with the run or check that shows it.
   it launches and its hold (worst +0.104 ns at the fast corner), still
   counted in the unintended skew. Design review row 30.
 
+* Release 1.4's spare base (run 23): 58 spare groups, each within reach
+  of every standard cell (worst 225.3 um of 250), in each bank-pair channel
+  and in the context channel, fixed, with their own ties, supplies joined
+  before dont_touch (2,584 pins), flip-flops clocked by their nearest
+  domain (56 ``clk_core``, one ``clk_modem``, one ``pclk``) and counted in
+  its skew (``clk_core`` 0.565 ns at the fast corner, limit 0.6), and in no
+  scan chain; ``make spares`` passes and its three bad cases fail as they
+  must. The revision field reads 0x01 with each bit's two ties beside their
+  load. The starting utilization counts the planned spare area (52.28%),
+  and the floorplan check's bad case without it fails in CI. Design review
+  rows 31 to 35.
+* Release 1.4's layout at both grades (run 23): setup +0.126 and +1.129 ns,
+  hold +0.015 ns, power 67.6 and 61.3 mW, clock power 36.6 and 32.7 mW,
+  standard-cell area 1,050,690 um2, hold buffers 1.65%, IR drop 0.18% and
+  0.16%, DRC, LVS and antenna clean, bench 12 of 12, mutants 29 of 30 and
+  17 of 20, gate-level simulation 24 of 24, coverage 97.90%/97.96% and
+  97.79%/97.83%. The LEF's outline and pins equal release 1.3.1's.
+* The metal-only change stage (``make metal``, ``flow/metal_eco.tcl``) and
+  its trial (run 24): the revision moved to 0x02 by two connections, four
+  nets routed again, no cell added, removed, resized or moved; the trial
+  configurations' frozen, routing, antenna, DRC, LVS, slack, equivalence
+  and RTL checks at both grades, and an ID read of 0x5754_4D02 at gate
+  level (``runs/r24_metal_trial.rst``).
+
 3 Open
 ======
 
 The items below are open.
 
-* Line coverage at 115 MHz is 1,814 of 1,855 lines (97.79%), the lines of
-  releases 1.2 and 1.3, given at one decimal as 97.8%. At 130 MHz the
+* The release run of release 1.4 (run 25, section 7 and
+  ``runs/r25_release_1_4.rst``).
+
+* Line coverage at 115 MHz is 1,815 of 1,856 lines (97.79%) in release
+  1.4, which adds one covered line to the 1,814 of 1,855 of releases 1.2
+  to 1.3.1, given at one decimal as 97.8%; the 41 lines missed are the
+  same. At 130 MHz the
   ``full_buffer`` run also reaches the link write at the edge that captures
   a descriptor read (``wtm_queue_manager.sv``, line 346, 97.90%); no run
   reaches it at 115 MHz (run 22).
@@ -292,3 +332,13 @@ faults 9 of 9, rebuilt 11 of 11 and record 20 of 20. The release run at
 130 MHz ended with exit 0 in 933 s, SIGNOFF PASS with 31 checks, rebuilt
 11 of 11 and record 20 of 20, the bench, coverage, mutant and gate-level
 checks among them (``runs/r22_release_1_3_1.rst``).
+
+7 Release run of release 1.4
+============================
+
+Run 25 is the release run of release 1.4: a fresh clone of commit d802909
+with an empty build folder, ``make signoff FLOW_CORES=12 CHECK_CORES=7``,
+then ``make check-views-bad`` and ``make own-checks-bad`` in the same clone
+beside ``signoff run --release`` on both configurations.
+``runs/r25_release_1_4.rst`` gives the commands, exit statuses, wall times
+and verdicts.

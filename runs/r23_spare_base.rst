@@ -1,6 +1,6 @@
-=================================================================
+===================================================================
 Run 23: the spare base, a new layout with spare cells and revision
-=================================================================
+===================================================================
 
 Run 23 is the layout of release 1.4: the RTL with the metal-programmable
 revision field (``rtl/wtm_metal_revision.sv``) and the flow with the spare
@@ -74,8 +74,8 @@ Command                                            Exit status  Wall time  Resul
 ``signoff run signoff/winkle_tm.toml --record``    0            1,890 s    SIGNOFF PASS winkle_tm, 30
                                                                            passed (frozen, levels, faults
                                                                            and record not applicable)
-``signoff run signoff/winkle_tm_130.toml           0            1,914 s    SIGNOFF PASS winkle_tm_130, 30
---record``                                                                 passed (the same four not
+``signoff run signoff/winkle_tm_130.toml``         0            1,914 s    SIGNOFF PASS winkle_tm_130, 30
+``--record``                                                               passed (the same four not
                                                                            applicable)
 ``make check-views``                               0            130 s      ports agree, no arc class more
                                                                            than 0.020 ns optimistic
@@ -103,11 +103,15 @@ Clock power                     36.64 mW        32.69 mW
 Static IR drop                  0.18%           0.16%
 Standard-cell area              1,050,690 um2   1,050,690 um2
 Clock-pin slew, typ corner      129.8 ps        129.8 ps
-Bench, mutants                  12 of 12; 29 of 30 and 17 of 20 (survivors
-                                0, 92, 104, 107), at both grades
+Bench                           12 of 12        12 of 12
+Mutants, all and control        29 of 30,       29 of 30,
+                                17 of 20        17 of 20
 Coverage, lines and branches    97.90%, 97.96%  97.79%, 97.83%
 Gate-level simulation           24 of 24        24 of 24
 ==============================  ==============  ==============
+
+The mutant survivors are 0, 92, 104 and 107 at both grades, as in release
+1.3.1.
 
 Coverage at 115 MHz misses the 41 lines of release 1.3.1; the one line
 that the revision field adds is covered (1,815 of 1,856).
@@ -129,6 +133,20 @@ From ``make hold-budget``: 1,050 hold buffers, 17,146 um2, 1.65% of
 1,036,378 um2 of standard cells; the spare groups' 116 buffers and delay
 cells (1,789 um2) are listed apart and not counted. Starting utilization
 52.28%.
+
+Clock power against release 1.3.1 (run 20): sign-off's clock power is
+36.64 mW at 130 MHz and 32.69 mW at 115 MHz, against 33.7 and 30.05 mW.
+``make clock-power`` on the 130 MHz sign-off run splits it: the clock
+network (buffers, inverters, gates and nets, 36.640 mW, equal to
+sign-off's clock power) and the register clock pins (21.980 mW), which
+sign-off counts as sequential power. Of the register clock pins, the 58
+spare flip-flops take 0.317 mW. Of the 58, 19 are the only sinks of their
+leaf clock net; at the mean of the clock network's 1,694 buffers with
+their nets (27.254 mW of buffer and net power over 1,694 buffers, 0.016 mW
+each) their leaf buffers and nets come to about 0.3 mW. This is an
+estimate, not a measurement: the rest of the rise against release 1.3.1,
+about 2.6 mW, belongs to the new tree of the new placement and was not
+split further.
 
 From ``make spares``: 58 groups of 22 cells, 14,312 um2 (0.38% of the
 core); worst reach 225.3 um; every required channel holds at least one
