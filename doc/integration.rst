@@ -714,7 +714,44 @@ Every standard cell lies within 250 um (Manhattan) of a group, and each
 bank-pair channel and the context channel holds at least one.
 ``doc/spare_groups.rst``, generated from ``make spares`` on the released
 layout, lists every group with its place and the clock of its flip-flop,
-and gives the count, area and reach.
+and gives the count, area and reach. The groups of run 23 are below, each
+at the centre of its two rows in um from the die's lower left corner, with
+the clock of its flip-flop (from ``make spares``, as
+``doc/spare_groups.rst``).
+
+=========  =======  =======  =========  =========  =======  =======  =========
+Group      x (um)   y (um)   Clock      Group      x (um)   y (um)   Clock
+=========  =======  =======  =========  =========  =======  =======  =========
+spare_g00  119.8    121.0    clk_core   spare_g29  2099.8   1220.9   clk_core
+spare_g01  559.9    121.0    clk_core   spare_g30  119.8    1440.2   clk_core
+spare_g02  1000.1   121.0    clk_core   spare_g31  559.9    1440.2   clk_core
+spare_g03  1439.8   121.0    clk_modem  spare_g32  1004.9   1345.7   clk_core
+spare_g04  2354.2   117.2    clk_core   spare_g33  1435.0   1345.7   clk_core
+spare_g05  340.1    340.2    clk_core   spare_g34  1891.9   1440.2   clk_core
+spare_g06  779.8    340.2    clk_core   spare_g35  2136.7   1527.1   clk_core
+spare_g07  1219.9   340.2    clk_core   spare_g36  2441.0   1220.9   clk_core
+spare_g08  1654.8   275.9    clk_core   spare_g37  2441.0   336.4    clk_core
+spare_g09  2095.0   275.9    clk_core   spare_g38  2441.0   774.9    clk_core
+spare_g10  119.8    563.2    clk_core   spare_g39  1874.6   1111.3   clk_core
+spare_g11  564.7    472.5    clk_core   spare_g40  785.0    15.1     clk_core
+spare_g12  1070.6   555.7    clk_core   spare_g41  26.6     1217.2   clk_core
+spare_g13  1439.8   563.2    clk_core   spare_g42  344.9    15.1     pclk
+spare_g14  2354.2   555.7    clk_core   spare_g43  1224.7   15.1     clk_core
+spare_g15  340.1    782.5    clk_core   spare_g44  26.6     336.4    clk_core
+spare_g16  779.8    782.5    clk_core   spare_g45  26.6     774.9    clk_core
+spare_g17  1219.9   782.5    clk_core   spare_g46  344.9    1527.1   clk_core
+spare_g18  1654.8   797.6    clk_core   spare_g47  1874.6   249.5    clk_core
+spare_g19  2095.0   797.6    clk_core   spare_g48  1874.6   827.8    clk_core
+spare_g20  119.8    1001.7   clk_core   spare_g49  874.8    1069.7   clk_core
+spare_g21  564.7    1069.7   clk_core   spare_g50  1456.1   336.4    clk_core
+spare_g22  1070.6   997.9    clk_core   spare_g51  994.8    366.7    clk_core
+spare_g23  1439.8   1001.7   clk_core   spare_g52  564.7    756.0    clk_core
+spare_g24  2354.2   997.9    clk_core   spare_g53  994.8    756.0    clk_core
+spare_g25  340.1    1220.9   clk_core   spare_g54  2225.0   1111.3   clk_core
+spare_g26  779.8    1220.9   clk_core   spare_g55  874.8    472.5    clk_core
+spare_g27  1219.9   1220.9   clk_core   spare_g56  404.9    185.2    clk_core
+spare_g28  1660.1   1220.9   clk_core   spare_g57  845.0    185.2    clk_core
+=========  =======  =======  =========  =========  =======  =======  =========
 
 The spare flip-flops are clocked by the domain of their nearest registers
 and are counted in that domain's skew. They are in no scan chain, so a chip
