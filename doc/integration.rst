@@ -16,7 +16,10 @@ release 1.4: a new layout of the RTL with the metal-programmable revision
 field, with 58 spare-cell groups (section 10), closed at 7.692 ns through
 the flow of commit d84239a. It keeps the outline, die, pins, keep-out,
 macro placement and grid of release 1.3.1, and its LEF equals release
-1.3.1's; the hand-off views in ``handoff/`` are those of run 23. Run 20 is
+1.3.1's; the hand-off views in ``handoff/`` are those of run 23, except
+the Liberty models, which come from run 25's rebuild of the same inputs
+(a register placed with another orientation, ``runs/r25_release_1_4.rst``).
+Run 20 is
 the layout of releases 1.3 (commit c5fd8e5) and 1.3.1 (commit a9e9327),
 and run 22 rebuilt it byte for byte and signed it off at both grades. Run
 15 is release 1.2, run 08 release 1.0, on which release 1.1 (run 12) was a
@@ -119,8 +122,8 @@ the port budgets of section 4.1 are the same at both grades. The constraints
 take the core period, and with it every bound of one core period, from the
 environment variable ``CORE_PERIOD_NS`` (8.695 or 7.692), which each
 configuration sets in its modes and the flow sets to 7.692. The hand-off
-views in ``handoff/`` are those of run 23, with a constraints file for
-each grade and mode. Release 1.3.1's views are those of its commit,
+views in ``handoff/`` are those of run 23 (the Liberty models of its
+rebuild, run 25), with a constraints file for each grade and mode. Release 1.3.1's views are those of its commit,
 a9e9327, and release 1.2's, closed and timed at 115 MHz alone, those of
 commit f13c882.
 

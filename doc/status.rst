@@ -21,9 +21,9 @@ Release  Commit    Layout                                            Release run
                    ``full_buffer`` race built, skew schedule with
                    the late capture clocks; signed off at 130 MHz
                    and at 115 MHz
-1.4      see       Run 23, base for metal-only changes: 58 spare     Run 25
-         README    groups and the metal-programmable revision
-                   field, release 1.3.1's outline and pins
+1.4      head      Run 23, base for metal-only changes: 58 spare     not yet
+         (candi-   groups and the metal-programmable revision        (run 25
+         date)     field, release 1.3.1's outline and pins           stopped)
 =======  ========  ================================================  ===========
 
 Release 1.0 is withdrawn. Its RTL let a frame whose buffer claim had failed
@@ -61,7 +61,7 @@ its release run from a fresh clone, rebuilt run 20 byte for byte and gave
 SIGNOFF PASS in ``make signoff`` and in ``signoff run --release`` for both
 configurations (section 6).
 
-Release 1.4 (commit d802909) is a new layout, run 23, the base for
+Release 1.4 (candidate, the head; first candidate commit d802909) is a new layout, run 23, the base for
 metal-only changes: the RTL adds the metal-programmable revision field
 (``wtm_metal_revision``, ID[7:0], still 0x01), and the flow makes 58
 spare-cell groups from the geometry after global placement, keeps release
@@ -69,8 +69,9 @@ spare-cell groups from the geometry after global placement, keeps release
 ``signoff run --record`` gave SIGNOFF PASS at both grades, with every
 target of release 1.3.1 met (README, section 1). A trial metal-only change
 of its final database, the revision moved to 0x02, passed its trial
-configurations at both grades (run 24). Its release run from a fresh
-clone is run 25 (section 7).
+configurations at both grades (run 24). Run 25, the release run of
+commit d802909 from a fresh clone, failed the ``rebuilt`` check alone and
+did not sign it off (section 7).
 
 2 Closed
 ========
@@ -236,8 +237,16 @@ The items below are closed, each with the run or check that shows it.
 
 The items below are open.
 
-* The release run of release 1.4 (run 25, section 7 and
-  ``runs/r25_release_1_4.rst``).
+* The release run of release 1.4. Run 25 (section 7,
+  ``runs/r25_release_1_4.rst``) passed every check of ``make signoff`` at
+  both grades but ``rebuilt``: the committed Liberty models came from run
+  23, whose detailed placement mirrored one register of the egress FIFO
+  otherwise than the clone and two reruns of that step did. The rebuild's
+  models are now committed; a release run of the head is still to be made.
+* The flow's repeatability: the detailed placement of run 23 in the
+  development checkout gave one register another orientation than two
+  reruns of the same input. The cause is not known; the development build
+  ran beside other jobs, the reruns beside each other.
 
 * Line coverage at 115 MHz is 1,815 of 1,856 lines (97.79%) in release
   1.4, which adds one covered line to the 1,814 of 1,855 of releases 1.2
@@ -336,9 +345,11 @@ checks among them (``runs/r22_release_1_3_1.rst``).
 7 Release run of release 1.4
 ============================
 
-Run 25 is the release run of release 1.4: a fresh clone of commit d802909
-with an empty build folder, ``make signoff FLOW_CORES=12 CHECK_CORES=7``,
-then ``make check-views-bad`` and ``make own-checks-bad`` in the same clone
-beside ``signoff run --release`` on both configurations.
+Run 25 is the release run of the first release 1.4 candidate: a fresh
+clone of commit d802909 with an empty build folder, ``make signoff
+FLOW_CORES=12 CHECK_CORES=7``, then ``make check-views-bad`` and ``make
+own-checks-bad`` in the same clone beside ``signoff run --release`` on
+both configurations. ``make signoff`` gave SIGNOFF FAIL at both grades on
+``rebuilt`` alone (section 3), with every other check passing.
 ``runs/r25_release_1_4.rst`` gives the commands, exit statuses, wall times
-and verdicts.
+and the cause.

@@ -36,6 +36,12 @@ r21    ed1a151, flow c5fd8e5       release 1.3 run    +0.059      0           +0
                                    (fresh clone)
 r22    ed1a151, flow a9e9327       release 1.3.1 run  +0.059      0           +0.072 (fast)    0         0 deck      1,032,666
                                    (fresh clone)
+r23    d84239a                     ECO, record runs   +0.126      0           +0.015 (fast)    0         0 deck      1,050,690
+r24    d84239a, trial revision     metal-only trial   +0.126      0           +0.015 (fast)    0         0 deck      1,050,690
+       0x02                        (not released)
+r25    d802909                     release 1.4 run    +0.126      0           +0.015 (fast)    0         0 deck      1,050,690
+                                   (fresh clone),
+                                   stopped: views
 =====  ==========================  =================  ==========  ==========  ===============  ========  ==========  ====================
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst, r03_first_full_pass.rst,
@@ -44,7 +50,8 @@ r07_register_names.rst, r08_correlated_tree.rst, r09_fresh_rebuild.rst,
 r10_functional_eco.rst, r11_new_machine.rst, r12_release_1_1.rst,
 r13_checks_and_probes.rst, r14_probes_and_formal.rst, r15_clock_power.rst,
 r16_release_1_2.rst, r17_130mhz_measure.rst, r18_130mhz_layout.rst, r19_release_run_18.rst,
-r20_late_capture.rst, r21_release_1_3.rst, r22_release_1_3_1.rst. Run 08
+r20_late_capture.rst, r21_release_1_3.rst, r22_release_1_3_1.rst,
+r23_spare_base.rst, r24_metal_trial.rst, r25_release_1_4.rst. Run 08
 was built from a fresh clone with an empty build folder and was release
 1.0. Run 12 is release 1.1, the functional ECO of run 08, and rows r11 and
 r12 give the figures of the ECO layout. Run 11 also rebuilt run 08. Run 05's setup
@@ -64,4 +71,11 @@ signed off at 115 MHz; its WNS and TNS are those of 130 MHz, where it was
 open on the bench row of the pending list of that time. Run 22 is the
 release run of release 1.3.1, a fresh rebuild of run 20 with the bench
 whose ``full_buffer`` run reaches its race at any core period, signed off
-at both grades.
+at both grades. Run 23 is the layout of release 1.4, the base with 58 spare groups and the
+metal-programmable revision field, closed at 7.692 ns; its WNS and TNS are
+those of 130 MHz (+1.129 ns at 115 MHz). Run 24 is a trial metal-only
+change of run 23 that moves the revision to 0x02; it is not released. Run
+25 is the release run of the release 1.4 candidate from a fresh clone; its
+sign-off runs failed the ``rebuilt`` check alone, on Liberty views of run 23
+whose placement differed in one register's orientation, and it did not
+sign release 1.4 off.
