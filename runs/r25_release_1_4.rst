@@ -15,10 +15,17 @@ release 1.4 off.
 ==============================================  ===========  =========  ==============================================
 Command                                         Exit status  Wall time  Result
 ==============================================  ===========  =========  ==============================================
-``make signoff FLOW_CORES=12 CHECK_CORES=7``    MAKE_RC      MAKE_T     SIGNOFF FAIL winkle_tm and SIGNOFF FAIL
+``make signoff FLOW_CORES=12 CHECK_CORES=7``    2            6,401 s    SIGNOFF FAIL winkle_tm and SIGNOFF FAIL
                                                                         winkle_tm_130: 30 checks passed in each, and
-                                                                        ``rebuilt`` failed in each (5 of 11 views)
-later commands                                  LATER_RC     LATER_T    LATER_RESULT
+                                                                        ``rebuilt`` failed in each (5 of 11 views);
+                                                                        the view check and every own check passed
+``make check-views-bad``                        0            249 s      every bad view rejected
+``make own-checks-bad``                         0            277 s      every own check rejected its bad input, the
+                                                                        three spare cases included
+``signoff run signoff/winkle_tm.toml``          0            1,236 s    SIGNOFF PASS winkle_tm, 32 checks; faults 11
+``--release -j 7`` (section 4)                                          of 11, rebuilt 11 of 11, record 20 of 20
+``signoff run signoff/winkle_tm_130.toml``      0            839 s      SIGNOFF PASS winkle_tm_130, 31 checks;
+``--release -j 7`` (section 4)                                          rebuilt 11 of 11, record 20 of 20
 ==============================================  ===========  =========  ==============================================
 
 The flow rebuilt the layout in 3,549 s (synth 38, floorplan 13, place
@@ -66,3 +73,16 @@ release 1.3.1 stays the signed-off release.
 The trial metal-only change of run 24 was made on run 23's database, which
 differs from the rebuilt one in that register's orientation and the
 wiring near it.
+
+4 Release runs on the rebuild
+=============================
+
+Before the two release runs started, the six Liberty models of the clone's
+working tree were replaced by those now committed, which are the clone's
+own build of them (``signoff run --only rebuilt`` then passed 11 of 11).
+The release runs therefore judged the rebuilt layout against the views of
+the head, and both gave SIGNOFF PASS: 32 checks at 115 MHz with the 11
+faults, and 31 at 130 MHz. Because the clone's working tree differed from
+its commit in those six files, these runs are not the release run of a
+commit. They show that a fresh clone of the head should pass, and that
+run is still to be made.
