@@ -89,7 +89,7 @@ ci-function-all:
 # The bad-floorplan target must fail, so its failure is what passes here.
 ci: ci-function-all mutant-proofs mutant-proofs-bad claim-holders claim-holders-bad \
     parser-stalls parser-stalls-bad place check-floorplan signoff-early signoff-early-130 \
-    spares-placed spares-placed-bad id-read-bad
+    spares-placed spares-placed-bad id-read-bad placement-env-same
 	$(MAKE) --no-print-directory sdc-grade GRADE_ODB=$(PLACED_ODB)
 	$(MAKE) --no-print-directory sdc-grade-bad GRADE_ODB=$(PLACED_ODB)
 	@if $(MAKE) --no-print-directory check-floorplan-bad > build/flow/check_bad.log 2>&1; then \
@@ -104,7 +104,7 @@ ci: ci-function-all mutant-proofs mutant-proofs-bad claim-holders claim-holders-
 	else \
 	  cat build/flow/check_spare_bad.log; echo "ci: the floorplan check failed without the expected miss"; exit 1; \
 	fi
-	@echo "ci: 20 passed, 0 failed"
+	@echo "ci: 21 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Full sign-off from a clean checkout
@@ -180,3 +180,18 @@ id-read-bad:
 	@grep -q "^id_read_tb: FAIL ID reads 0x57544d01" build/scripts/id_read_bad.log || \
 	  { cat build/scripts/id_read_bad.log; echo "id-read-bad: failed without the expected miss"; exit 1; }
 	@echo "id-read-bad: the ID read rejects the base's revision 0x01 against $(METAL_ID), as it must"
+
+# ----------------------------------------------------------------------------
+# Repeatability of detailed placement
+# ----------------------------------------------------------------------------
+# The detailed placement step run four times on the placed design's resized
+# database, side by side. placement-env gives three of the runs one unread
+# environment variable of different lengths and fails when a database
+# differs: it fails on the tool as installed (a listed weakness, not in
+# CI). placement-env-same gives all four the same environment and must
+# pass.
+.PHONY: placement-env placement-env-same
+placement-env: place
+	tests/probes/placement_env.sh $(FLOW_WORK) build/probes/placement_env
+placement-env-same: place
+	tests/probes/placement_env.sh $(FLOW_WORK) build/probes/placement_env_same --same
