@@ -89,7 +89,7 @@ ci-function-all:
 # The bad-floorplan target must fail, so its failure is what passes here.
 ci: ci-function-all mutant-proofs mutant-proofs-bad claim-holders claim-holders-bad \
     parser-stalls parser-stalls-bad place check-floorplan signoff-early signoff-early-130 \
-    spares-placed spares-placed-bad id-read-bad placement-env-same
+    spares-placed spares-placed-bad id-read-bad placement-env
 	$(MAKE) --no-print-directory sdc-grade GRADE_ODB=$(PLACED_ODB)
 	$(MAKE) --no-print-directory sdc-grade-bad GRADE_ODB=$(PLACED_ODB)
 	@if $(MAKE) --no-print-directory check-floorplan-bad > build/flow/check_bad.log 2>&1; then \
@@ -187,11 +187,17 @@ id-read-bad:
 # The detailed placement step run four times on the placed design's resized
 # database, side by side. placement-env gives three of the runs one unread
 # environment variable of different lengths and fails when a database
-# differs: it fails on the tool as installed (a listed weakness, not in
-# CI). placement-env-same gives all four the same environment and must
-# pass.
-.PHONY: placement-env placement-env-same
+# differs (in CI). placement-env-same gives all four the same environment.
+# placement-env-bad runs the step with the tool's optimize_mirroring, which
+# flow/detail_place.tcl leaves out, and passes only when the probe fails on
+# it; whether it does follows the tool's environment-dependent result, so
+# it is not in CI.
+.PHONY: placement-env placement-env-same placement-env-bad
 placement-env: place
 	tests/probes/placement_env.sh $(FLOW_WORK) build/probes/placement_env
 placement-env-same: place
 	tests/probes/placement_env.sh $(FLOW_WORK) build/probes/placement_env_same --same
+placement-env-bad: place
+	@if tests/probes/placement_env.sh $(FLOW_WORK) build/probes/placement_env_bad --mirroring; then \
+	  echo "placement-env-bad: the probe passed with the tool's mirroring"; exit 1; \
+	else echo "placement-env-bad: the probe failed with the tool's mirroring, as it should"; fi

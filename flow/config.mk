@@ -87,7 +87,7 @@ export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/spares.tcl
 export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
 export PRE_RESIZE_TCL         = $(FLOW_DIR)/place.tcl
-export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/report_place.tcl
 
 # ----------------------------------------------------------------------------

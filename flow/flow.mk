@@ -38,7 +38,7 @@ SYNTH_INPUTS      = $(RTL_FILES) flow/config.mk flow/synth_keep.tcl flow/scan_fl
                     flow/scan_connect.tcl constraints/func.sdc
 FLOORPLAN_INPUTS  = flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
                     flow/tapcell.tcl flow/pdn.tcl flow/layer_rc.tcl flow/spare_grid.tcl
-PLACE_INPUTS      = flow/place.tcl flow/pins.tcl flow/pins_release_1_3_1.tcl flow/macro_latency.sdc flow/skew_schedule.tsv \
+PLACE_INPUTS      = flow/place.tcl flow/detail_place.tcl flow/pins.tcl flow/pins_release_1_3_1.tcl flow/macro_latency.sdc flow/skew_schedule.tsv \
                     flow/report_place.tcl flow/spares.tcl flow/spare_grid.tcl
 CTS_INPUTS        = flow/cts_prepare.tcl flow/share_ties.tcl flow/scan_stitch.tcl \
                     flow/clone_clock_gates.tcl flow/cts_finish.tcl flow/clock_fanout.tcl \

@@ -15,6 +15,9 @@
 # WTM_PROBE_PAD out, so all four runs have the same environment; that is
 # the control, which must pass. The work folders' names have the same
 # length, so the paths inside the runs have the same length too.
+# --mirroring runs the step as the flow gives it, with the tool's
+# optimize_mirroring that flow/detail_place.tcl leaves out; that is the bad
+# input, on which the probe failed on the tool as installed.
 
 set -u
 flow_work=$1
@@ -33,8 +36,13 @@ project=$(cd "$(dirname "$0")/../.." && pwd)
 
 runs="a b c d"
 declare -A pad=([a]="" [b]="" [c]="" [d]="")
+hook=()
+case "$mode" in
+  ""|--same) ;;
+  --mirroring) hook=(PRE_DETAIL_PLACE_TCL="$project/flow/place.tcl") ;;
+  *) fail "unknown option $mode" ;;
+esac
 if [ "$mode" != "--same" ]; then
-  [ -z "$mode" ] || fail "unknown option $mode"
   pad[b]=WTM_PROBE_PAD=x
   pad[c]=WTM_PROBE_PAD=$(printf 'x%.0s' $(seq 40))
   pad[d]=WTM_PROBE_PAD=$(printf 'x%.0s' $(seq 110))
@@ -53,7 +61,7 @@ step() {
   env -i PATH="$PATH" PDK_ROOT="${PDK_ROOT:-}" FLOW_HOME="$flow_home" HOME="$work" \
       CORE_PERIOD_NS="${CORE_PERIOD_NS:-7.692}" "$@" \
       make --no-print-directory -C "$flow_home" DESIGN_CONFIG="$project/flow/config.mk" \
-      WORK_HOME="$work/$run" NUM_CORES=4 do-3_5_place_dp > "$work/$run.log" 2>&1
+      WORK_HOME="$work/$run" NUM_CORES=4 "${hook[@]}" do-3_5_place_dp > "$work/$run.log" 2>&1
   echo $? > "$work/$run.rc"
 }
 for run in $runs; do
@@ -67,7 +75,11 @@ for run in $runs; do
   odb=$work/$run/results/ihp-sg13g2/winkle_tm/base/3_5_place_dp.odb
   [ -f "$odb" ] || fail "run $run wrote no $odb"
   mirrored=$(sed -n 's/.*DPL-0020\] Mirrored \([0-9]*\) instances.*/\1/p' "$work/$run.log")
-  [ -n "$mirrored" ] || fail "run $run has no mirroring line in $work/$run.log"
+  if [ -z "$mirrored" ]; then
+    grep -q "^detail_place.tcl: optimize_mirroring left out" "$work/$run.log" \
+      || fail "run $run has neither a mirroring line nor the line of its absence in $work/$run.log"
+    mirrored=no
+  fi
   digest=$(sha256sum "$odb" | cut -c1-16)
   p=${pad[$run]#WTM_PROBE_PAD=}
   echo "placement-env: run $run, pad of ${#p} characters: mirrored $mirrored cells, database $digest"
