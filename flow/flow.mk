@@ -111,7 +111,7 @@ final: route
 # carry the record of the database that the next step reads. The typical
 # corner is loaded for the clock-pin slew limit.
 ECO_SPEFS = $(addprefix $(ECO_RESULTS)/,6_0_eco_typ.spef 6_0_eco_slow.spef 6_0_eco_fast.spef)
-ECO_SETUP = mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/6_0_eco.odb $(ECO_RESULTS)/6_1_fill.odb && \
+ECO_SETUP = mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/6_0_eco.odb $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_eco.odb && \
             cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_route.odb && \
             cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_route.sdc && \
             cp $(FLOW_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv && \
@@ -129,15 +129,32 @@ ECO_SETUP = mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/6_0_eco.odb $(ECO_RE
             $(ORFS) FLOW_VARIANT=eco CORNERS="slow fast typ" RUN_LOG_NAME_STEM=6_0_eco \
               RUN_SCRIPT=$(abspath flow/eco.tcl) run && \
             test -f $(ECO_RESULTS)/6_1_fill.odb && \
+            cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_eco.odb && \
+            cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_eco.sdc
+
+# A second round on the result of eco.tcl, extracted again: late capture
+# clocks for the setup ends that routing left at or near zero, on the exact
+# slack (eco_late.tcl). It writes 6_1_fill.odb again from 6_1_eco.odb, so a
+# rerun of this round alone starts from the same database.
+ECO_LATE_INPUTS = flow/eco_late.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/cut_resistance.tcl
+ECO_LATE_SETUP  = rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc && \
+            rm -f $(ECO_RESULTS)/6_0_eco_*.spef $(ECO_RESULTS)/6_0_eco_*.spef.database && \
+            $(ORFS) FLOW_VARIANT=eco ECO_DATABASE=6_1_eco RUN_LOG_NAME_STEM=6_1_extract \
+              RUN_SCRIPT=$(abspath flow/eco_extract.tcl) run && \
+            python3 scripts/spef_match.py check --database $(ECO_RESULTS)/6_1_eco.odb $(ECO_SPEFS) && \
+            $(ORFS) FLOW_VARIANT=eco CORNERS="slow fast typ" RUN_LOG_NAME_STEM=6_1_late \
+              RUN_SCRIPT=$(abspath flow/eco_late.tcl) run && \
+            test -f $(ECO_RESULTS)/6_1_fill.odb && \
             cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 # The final report writes 6_final.odb from 6_1_fill.odb (the same bytes
 # again when it was rerun on run 08) and extracts it. The GDS is streamed
 # from the DEF that it writes, and is stamped by the repairs alone.
 eco: final
-	$(call run_stage,eco,$(ECO_INPUTS),$(FLOW_STAMPS)/final,,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_SETUP))
-	$(call run_stage,eco_report,$(REPORT_INPUTS),$(FLOW_STAMPS)/eco,FLOW_VARIANT=eco do-6_report,$(ECO_REPORTS)/6_final_summary.rpt)
-	$(call run_stage,eco_gds,,$(FLOW_STAMPS)/eco,FLOW_VARIANT=eco do-gds,$(ECO_GDS))
+	$(call run_stage,eco,$(ECO_INPUTS),$(FLOW_STAMPS)/final,,$(ECO_RESULTS)/6_1_eco.odb,$(ECO_SETUP))
+	$(call run_stage,eco_late,$(ECO_LATE_INPUTS),$(FLOW_STAMPS)/eco,,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_LATE_SETUP))
+	$(call run_stage,eco_report,$(REPORT_INPUTS),$(FLOW_STAMPS)/eco_late,FLOW_VARIANT=eco do-6_report,$(ECO_REPORTS)/6_final_summary.rpt)
+	$(call run_stage,eco_gds,,$(FLOW_STAMPS)/eco_late,FLOW_VARIANT=eco do-gds,$(ECO_GDS))
 
 # ----------------------------------------------------------------------------
 # Checks on the placed database
@@ -194,7 +211,7 @@ METAL_SYNTH     = python3 scripts/metal_rtl.py --revision $(METAL_REVISION) $(ME
 metal: eco
 	@echo "$(METAL_REVISION)" > $(FLOW_STAMPS)/metal_revision.txt
 	$(call run_stage,metal_synth,$(SYNTH_INPUTS) scripts/metal_rtl.py $(FLOW_STAMPS)/metal_revision.txt,,,$(METAL_RESULTS)/1_synth.v,$(METAL_SYNTH))
-	$(call run_stage,metal,$(METAL_INPUTS) $(FLOW_STAMPS)/metal_revision.txt,$(FLOW_STAMPS)/eco,,$(METAL_RESULTS)/6_1_fill.odb,$(METAL_SETUP))
+	$(call run_stage,metal,$(METAL_INPUTS) $(FLOW_STAMPS)/metal_revision.txt,$(FLOW_STAMPS)/eco_late,,$(METAL_RESULTS)/6_1_fill.odb,$(METAL_SETUP))
 	$(call run_stage,metal_report,$(REPORT_INPUTS),$(FLOW_STAMPS)/metal,FLOW_VARIANT=metal do-6_report,$(FLOW_WORK)/reports/ihp-sg13g2/winkle_tm/metal/6_final_summary.rpt)
 	$(call run_stage,metal_gds,,$(FLOW_STAMPS)/metal_report,FLOW_VARIANT=metal do-gds,$(METAL_RESULTS)/6_final.gds)
 
