@@ -11,14 +11,17 @@ mutually asynchronous clocks and has two modes, ``func`` and ``shift``. What
 is seen at its ports and registers is given in the Winkle-TM Interface
 Specification, and the design behind it in the Winkle-TM Specification.
 
-Every figure in these notes names the run it comes from. Run 23 is
-release 1.4: a new layout of the RTL with the metal-programmable revision
+Every figure in these notes names the run it comes from. Run 28 is
+release 1.4: a layout of the RTL with the metal-programmable revision
 field, with 58 spare-cell groups (section 10), closed at 7.692 ns through
-the flow of commit d84239a. It keeps the outline, die, pins, keep-out,
+the flow of commit c2de30d. It keeps the outline, die, pins, keep-out,
 macro placement and grid of release 1.3.1, and its LEF equals release
-1.3.1's; the hand-off views in ``handoff/`` are those of run 23, except
-the Liberty models, which come from run 25's rebuild of the same inputs
-(a register placed with another orientation, ``runs/r25_release_1_4.rst``).
+1.3.1's; the hand-off views in ``handoff/`` are those of run 28. Run 23
+was the first layout of release 1.4, with the same spare groups; its
+detailed placement mirrored cells by a result that followed the process
+environment, so a rebuild did not always give it, and run 28 leaves that
+mirroring out (``runs/r27_placement_repeatability.rst``). Release 1.4 is
+not yet signed off by a release run.
 Run 20 is
 the layout of releases 1.3 (commit c5fd8e5) and 1.3.1 (commit a9e9327),
 and run 22 rebuilt it byte for byte and signed it off at both grades. Run
@@ -36,11 +39,11 @@ Core                           2447.52 x 1519.56 um, margins 10.08 and       run
 Supplies                       VDD 1.2 V nominal, VSS
 Corners                        slow 1.08 V 125 C, typ 1.20 V 25 C, fast
                                1.32 V -40 C
-Standard cells                 54,128 (1,050,690 um2), without fill, with    run 23
+Standard cells                 54,489 (1,054,317 um2), without fill, with    run 28
                                the 1,276 spare cells
 Macros                         8 (1,054,402 um2)                             run 08
-Power, workload, typ corner    61.3 mW at 115 MHz and 67.6 mW at 130 MHz,    run 23
-                               of which 32.7 and 36.6 mW in the clock
+Power, workload, typ corner    61.9 mW at 115 MHz and 68.3 mW at 130 MHz,    run 28
+                               of which 33.3 and 37.3 mW in the clock
                                network (release 1.3.1: 58.3 and 64.3 mW,
                                30.0 and 33.7 mW)
 Signal routing                 Metal2 to Metal5
@@ -82,24 +85,24 @@ port budget of section 4.1 counts from this mean, so it is the delay that
 the chip's clock tree must balance the block's clock pin against. The chip
 delivers the clock to the pin earlier than to its own registers by this
 amount at each corner, and it is the same at both speed grades. The
-figures below come from the sign-off runs of run 23, with sign-off's
-extracted parasitics, in ns, beside those of release 1.3.1 (run 20). The
-clk_core tree of release 1.4 is 0.11 ns longer and its clk_modem tree
-0.15 ns shorter at the slow corner, so the chip's clock tree must take up
-the change in the last column.
+figures below come from the hand-off views of run 28 (Release Notes,
+section 2), timed on the extraction that sign-off reads, in ns, beside
+those of release 1.3.1 (run 20). The clk_core tree of release 1.4 is
+0.13 ns longer and its clk_modem tree 0.10 ns shorter at the slow corner,
+so the chip's clock tree must take up the change in the last column.
 
 =========  ======  =============  =====  ======
 Clock      Corner  Release 1.3.1  Mean   Change
 =========  ======  =============  =====  ======
-clk_core   slow    2.046          2.157  +0.111
-clk_core   typ     1.286          1.353  +0.067
-clk_core   fast    0.854          0.900  +0.046
-clk_modem  slow    1.564          1.414  -0.150
-clk_modem  typ     0.994          0.885  -0.109
-clk_modem  fast    0.673          0.588  -0.085
-pclk       slow    0.820          0.793  -0.027
-pclk       typ     0.515          0.502  -0.013
-pclk       fast    0.344          0.336  -0.008
+clk_core   slow    2.046          2.173  +0.127
+clk_core   typ     1.286          1.366  +0.080
+clk_core   fast    0.854          0.908  +0.054
+clk_modem  slow    1.564          1.466  -0.098
+clk_modem  typ     0.994          0.920  -0.074
+clk_modem  fast    0.673          0.612  -0.061
+pclk       slow    0.820          0.787  -0.033
+pclk       typ     0.515          0.498  -0.017
+pclk       fast    0.344          0.334  -0.010
 =========  ======  =============  =====  ======
 
 The spread between the earliest and the latest register is internal to the
@@ -122,15 +125,19 @@ the port budgets of section 4.1 are the same at both grades. The constraints
 take the core period, and with it every bound of one core period, from the
 environment variable ``CORE_PERIOD_NS`` (8.695 or 7.692), which each
 configuration sets in its modes and the flow sets to 7.692. The hand-off
-views in ``handoff/`` are those of run 23 (the Liberty models of its
-rebuild, run 25), with a constraints file for each grade and mode. Release 1.3.1's views are those of its commit,
+views in ``handoff/`` are those of run 28, with a constraints file for
+each grade and mode. Release 1.3.1's views are those of its commit,
 a9e9327, and release 1.2's, closed and timed at 115 MHz alone, those of
 commit f13c882.
 
-Run 23, the layout of release 1.4, passed sign-off at both grades (its
-``signoff run --record``): at 130 MHz it meets setup (+0.126 ns), hold
-(+0.015 ns), power, skew, DRC, LVS and antenna, and the bench, coverage,
-mutant and gate-level checks pass at that period too. Release 1.3.1 was
+Run 28, the layout of release 1.4, passed sign-off at both grades (its
+``signoff run --record``): at 130 MHz it meets setup (+0.121 ns), hold
+(+0.055 ns), power, sign-off's clock checks, DRC, LVS and antenna, and the
+bench, coverage, mutant and gate-level checks pass at that period too. Two
+of the project's own skew checks fail on it (the list macros' offset,
++0.107 ns against a tolerance of 0.1 ns, and the skew table, which stops
+on a clock gate with a late capture clock), and it is not yet signed off
+by a release run (``doc/status.rst``, section 3). Release 1.3.1 was
 signed off at both grades (run 22), and release 1.3, with the same layout,
 at 115 MHz only (run 21).
 
@@ -401,17 +408,17 @@ supply net and one ground net.
 The specification allows 3% of static IR drop per rail, and the drop inside
 the block adds to the drop of the chip's grid up to the block's pins. The
 share that the block uses and the rest that it leaves to the chip are below.
-The block's figures come from the sign-off runs of run 23, the layout of
+The block's figures come from the sign-off runs of run 28, the layout of
 release 1.4, a static analysis at 1.2 V with the workload's power at the
-typical corner (67.6 mW at 130 MHz, 61.3 mW at 115 MHz) and ideal supplies
+typical corner (68.3 mW at 130 MHz, 61.9 mW at 115 MHz) and ideal supplies
 at the 20 pins of each net. The share left to the chip is taken from the
 130 MHz figure, the larger.
 
 =====  ===================  ===================  ===============  ====================
 Rail   Block drop, 130 MHz  Block drop, 115 MHz  Left to chip     Worst point, 130 MHz
 =====  ===================  ===================  ===============  ====================
-VDD    2.18 mV (0.18%)      1.93 mV (0.16%)      2.82% (33.8 mV)  (602.2, 785.7) um
-VSS    1.94 mV (0.16%)      1.78 mV (0.15%)      2.84% (34.1 mV)  (600.2, 789.6) um
+VDD    2.40 mV (0.20%)      2.13 mV (0.18%)      2.80% (33.6 mV)  (602.2, 785.7) um
+VSS    1.96 mV (0.16%)      1.82 mV (0.15%)      2.84% (34.0 mV)  (1782.5, 797.2) um
 =====  ===================  ===================  ===============  ====================
 
 Release 1.3.1 (run 21's sign-off runs of the run 20 layout) dropped 2.04
@@ -466,11 +473,11 @@ Chains never mix clock domains and hold at most 500 flip-flops each. Within
 a domain they are cut from one path over the die, so each chain covers one
 compact region, and every chained register belongs to the nominal skew group.
 The stages of a synchronizer stay together in their own order, and no chain
-ends on a first or middle stage. The chains of run 23, the layout of
-release 1.4 (its ``scan_chains.tsv``), are listed below. The spare
-flip-flops are in no chain, so the counts are those of release 1.3.1, but
-the chains are cut on the new placement, and ``clk_modem`` is chain 20
-(chain 19 in release 1.3.1).
+ends on a first or middle stage. The chains of run 28, the layout of
+release 1.4 (its ``scan_chains.tsv``), are listed below; run 23 had the
+same counts. The spare flip-flops are in no chain, so the counts are those
+of release 1.3.1, but the chains are cut on the new placement, and
+``clk_modem`` is chain 20 (chain 19 in release 1.3.1).
 
 ================================  =========  ===============  ==============
 Chains                            Clock      Flip-flops each  Flip-flops
@@ -717,7 +724,8 @@ Every standard cell lies within 250 um (Manhattan) of a group, and each
 bank-pair channel and the context channel holds at least one.
 ``doc/spare_groups.rst``, generated from ``make spares`` on the released
 layout, lists every group with its place and the clock of its flip-flop,
-and gives the count, area and reach. The groups of run 23 are below, each
+and gives the count, area and reach. The groups of run 28 are below, at
+the places and with the clocks that run 23 gave them, each
 at the centre of its two rows in um from the die's lower left corner, with
 the clock of its flip-flop (from ``make spares``, as
 ``doc/spare_groups.rst``).

@@ -21,9 +21,10 @@ Release  Commit    Layout                                            Release run
                    ``full_buffer`` race built, skew schedule with
                    the late capture clocks; signed off at 130 MHz
                    and at 115 MHz
-1.4      head      Run 23, base for metal-only changes: 58 spare     not yet
-         (candi-   groups and the metal-programmable revision        (run 25
-         date)     field, release 1.3.1's outline and pins           stopped)
+1.4      head      Run 28, base for metal-only changes: 58 spare     not yet
+         (candi-   groups and the metal-programmable revision        (runs 25
+         date)     field, release 1.3.1's outline and pins; no       to 27
+                   cell mirrored in detailed placement               stopped)
 =======  ========  ================================================  ===========
 
 Release 1.0 is withdrawn. Its RTL let a frame whose buffer claim had failed
@@ -61,17 +62,25 @@ its release run from a fresh clone, rebuilt run 20 byte for byte and gave
 SIGNOFF PASS in ``make signoff`` and in ``signoff run --release`` for both
 configurations (section 6).
 
-Release 1.4 (candidate, the head; first candidate commit d802909) is a new layout, run 23, the base for
-metal-only changes: the RTL adds the metal-programmable revision field
-(``wtm_metal_revision``, ID[7:0], still 0x01), and the flow makes 58
-spare-cell groups from the geometry after global placement, keeps release
-1.3.1's pins, and skips the spares in scan stitching and tie sharing. Its
-``signoff run --record`` gave SIGNOFF PASS at both grades, with every
-target of release 1.3.1 met (README, section 1). A trial metal-only change
-of its final database, the revision moved to 0x02, passed its trial
-configurations at both grades (run 24). Run 25, the release run of
-commit d802909 from a fresh clone, failed the ``rebuilt`` check alone and
-did not sign it off (section 7).
+Release 1.4 (candidate, the head) is the base for metal-only changes: the
+RTL adds the metal-programmable revision field (``wtm_metal_revision``,
+ID[7:0], still 0x01), and the flow makes 58 spare-cell groups from the
+geometry after global placement, keeps release 1.3.1's pins, and skips
+the spares in scan stitching and tie sharing. Its first layout, run 23,
+passed ``signoff run --record`` at both grades, and a trial metal-only
+change of its final database, the revision moved to 0x02, passed its trial
+configurations at both grades (run 24). Three release runs of the
+candidates of that layout from fresh clones (runs 25 to 27) did not sign
+it off: the flow's detailed placement mirrored 3,218 or 3,219 cells on
+the same input according to the process environment alone, so the
+rebuilt Liberty models did not always match the committed ones (section
+7). From commit 2850019 the flow leaves the tool's mirroring out, and
+from commit c2de30d the ECO stage has a second round of late capture
+clocks. The head builds a new layout, run 28, whose ``signoff run
+--record`` gave SIGNOFF PASS at both grades (README, section 1), but on
+which two own checks fail: the list macros' offset and the skew table
+(section 3). Its release run from a fresh clone and the trial metal-only
+change on its database are still to be made.
 
 2 Closed
 ========
@@ -219,34 +228,75 @@ The items below are closed, each with the run or check that shows it.
   load. The starting utilization counts the planned spare area (52.28%),
   and the floorplan check's bad case without it fails in CI. Design review
   rows 31 to 35.
-* Release 1.4's layout at both grades (run 23): setup +0.126 and +1.129 ns,
-  hold +0.015 ns, power 67.6 and 61.3 mW, clock power 36.6 and 32.7 mW,
-  standard-cell area 1,050,690 um2, hold buffers 1.65%, IR drop 0.18% and
-  0.16%, DRC, LVS and antenna clean, bench 12 of 12, mutants 29 of 30 and
-  17 of 20, gate-level simulation 24 of 24, coverage 97.90%/97.96% and
-  97.79%/97.83%. The LEF's outline and pins equal release 1.3.1's.
+* Release 1.4's layout at both grades in sign-off (run 28, ``signoff run
+  --record``, SIGNOFF PASS in both configurations): setup +0.121 and
+  +1.124 ns, hold +0.055 ns, power 68.3 and 61.9 mW, clock power 37.3 and
+  33.3 mW, standard-cell area 1,054,317 um2, hold buffers 1.79%, IR drop
+  0.20% and 0.18%, clock-pin slew 140.3 ps, DRC, LVS and antenna clean,
+  bench 12 of 12, mutants 29 of 30 and 17 of 20, gate-level simulation 24
+  of 24, coverage 97.90%/97.96% and 97.79%/97.83%. The LEF's outline and
+  pins equal release 1.3.1's. Run 23, the first layout, had passed the
+  same at both grades and every own check.
 * The metal-only change stage (``make metal``, ``flow/metal_eco.tcl``) and
   its trial (run 24): the revision moved to 0x02 by two connections, four
   nets routed again, no cell added, removed, resized or moved; the trial
   configurations' frozen, routing, antenna, DRC, LVS, slack, equivalence
   and RTL checks at both grades, and an ID read of 0x5754_4D02 at gate
   level (``runs/r24_metal_trial.rst``).
+* Detailed placement no longer follows the process environment (commit
+  2850019): ``make placement-env`` (in CI) gives one database under four
+  environments, and ``placement-env-bad`` shows the probe failing with the
+  tool's mirroring (``runs/r27_placement_repeatability.rst``). A fresh
+  clone in another folder and environment rebuilt run 28's databases byte
+  for byte from synthesis through the first ECO round (run 28, section 3).
 
 3 Open
 ======
 
 The items below are open.
 
-* The release run of release 1.4. Run 25 (section 7,
-  ``runs/r25_release_1_4.rst``) passed every check of ``make signoff`` at
-  both grades but ``rebuilt``: the committed Liberty models came from run
-  23, whose detailed placement mirrored one register of the egress FIFO
-  otherwise than the clone and two reruns of that step did. The rebuild's
-  models are now committed; a release run of the head is still to be made.
-* The flow's repeatability: the detailed placement of run 23 in the
-  development checkout gave one register another orientation than two
-  reruns of the same input. The cause is not known; the development build
-  ran beside other jobs, the reruns beside each other.
+* The list macros' clock offset on run 28. ``make skew`` measures the
+  ``sram_list`` group (``link_ram``, ``desc_ram``) at +0.107 ns against its
+  target of 0 and the tolerance of 0.1 ns, with ``desc_ram`` at +0.238 ns,
+  so the own checks, and ``make signoff`` with them, fail on run 28 (run
+  23: +0.054 ns). ``flow/eco_balance.tcl`` pulls a macro branch only where
+  its last net drives one clock pin, and each two-port list macro has both
+  clock pins on one net, so the list macros were never pulled. The fix,
+  to take a net that drives the clock pins of one macro alone, reruns the
+  ECO stage, the views and both sign-off records.
+* The skew schedule table of run 28. The first ECO round gave a late
+  capture clock to a clock gate,
+  ``u_registers.g_staging[0].u_staging.g_lane[1].u_gate.gate_copy4``,
+  whose enable path was a setup end: its rule takes any cell with a
+  ``CLK`` pin, where it was meant for registers. Sign-off's timing and
+  clock checks pass with it, and the registers behind the gate are counted
+  in the unintended skew (clk_core 0.378 ns slow, 0.579 ns fast, limit
+  0.6), but ``scripts/skew_paths.tcl`` stops on a late capture buffer that
+  drives no register clock pin, so ``make skew`` wrote no table and
+  ``doc/skew_schedule.rst`` and ``runs/skew_schedule.rst`` still give run
+  23. The rule should leave clock gates out, or the table list the gate's
+  registers.
+* The release run of release 1.4 on run 28's layout, from a fresh clone
+  of the head: ``make signoff``, ``make check-views-bad`` and ``make
+  own-checks-bad`` in the same clone, and ``signoff run --release`` on both
+  configurations. On the machine of run 28 the flow alone took 2 h 42 min
+  on 12 threads, and a whole release run takes about four and a half
+  hours. Runs 25 to 27 (section 7) did not sign off run 23's layout.
+* The trial metal-only change on run 28's database. Run 24 made it on run
+  23's, and ``make metal`` and ``make metal-signoff`` were not run on run
+  28's.
+* The late capture rule is written twice, in ``flow/eco.tcl`` (first
+  round, on the resizer's estimate) and ``flow/eco_late.tcl`` (second
+  round, on the extraction). They differ in their window and messages;
+  the rule should become one procedure that both rounds source at the
+  next change of ``flow/eco.tcl``, which reruns the ECO stage.
+* The flow's repeatability beyond detailed placement is shown by one
+  second build (run 28, section 3): the same bytes through the first ECO
+  round under another folder and environment. The second ECO round was
+  not built twice. The tool's source was not read, so whether another
+  step depends on the environment in the way that ``optimize_mirroring``
+  did is not known; ``make placement-env`` (in CI) covers detailed
+  placement alone.
 
 * Line coverage at 115 MHz is 1,815 of 1,856 lines (97.79%) in release
   1.4, which adds one covered line to the 1,814 of 1,855 of releases 1.2
@@ -350,6 +400,18 @@ clone of commit d802909 with an empty build folder, ``make signoff
 FLOW_CORES=12 CHECK_CORES=7``, then ``make check-views-bad`` and ``make
 own-checks-bad`` in the same clone beside ``signoff run --release`` on
 both configurations. ``make signoff`` gave SIGNOFF FAIL at both grades on
-``rebuilt`` alone (section 3), with every other check passing.
+``rebuilt`` alone, with every other check passing.
 ``runs/r25_release_1_4.rst`` gives the commands, exit statuses, wall times
-and the cause.
+and the cause. Its Liberty models were then committed (commit 516dbac).
+
+Runs 26 and 27 were release runs of commit 516dbac in the same folder path
+and environment (``runs/r27_placement_repeatability.rst``). Run 26's
+``make signoff`` ended with exit 0 in 5,661 s with SIGNOFF PASS at both
+grades, but the machine was replaced before its release runs were read,
+and its logs went with it. Run 27, on this machine, placed 3,218 mirrored
+cells where run 26 had placed 3,219, so its Liberty models could not have
+matched the committed ones, and it was stopped after placement. The
+placement probe showed the step's result following the process
+environment alone, and the flow now leaves the tool's mirroring out
+(commit 2850019). Run 28 is the new layout that follows from it.
+

@@ -1,6 +1,6 @@
-====================================================================
+=====================================================================
 Runs 26 and 27: release runs of commit 516dbac, and the placement fix
-====================================================================
+=====================================================================
 
 Runs 26 and 27 are two release runs of the release 1.4 candidate, commit
 516dbac, each in a fresh clone with an empty build folder under ``env -i``

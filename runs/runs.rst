@@ -42,6 +42,15 @@ r24    d84239a, trial revision     metal-only trial   +0.126      0           +0
 r25    d802909                     release 1.4 run    +0.126      0           +0.015 (fast)    0         0 deck      1,050,690
                                    (fresh clone),
                                    stopped: views
+r26    516dbac                     release 1.4 run    n/a         n/a         n/a              n/a       n/a         n/a (logs lost)
+                                   (fresh clone),
+                                   release runs lost
+r27    516dbac                     release 1.4 run    n/a         n/a         n/a              n/a       n/a         n/a
+                                   (fresh clone),
+                                   stopped at
+                                   placement
+r28    d84239a, flow c2de30d       ECO (two rounds),  +0.121      0           +0.055 (fast)    0         0 deck      1,054,317
+                                   record runs
 =====  ==========================  =================  ==========  ==========  ===============  ========  ==========  ====================
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst, r03_first_full_pass.rst,
@@ -51,7 +60,8 @@ r10_functional_eco.rst, r11_new_machine.rst, r12_release_1_1.rst,
 r13_checks_and_probes.rst, r14_probes_and_formal.rst, r15_clock_power.rst,
 r16_release_1_2.rst, r17_130mhz_measure.rst, r18_130mhz_layout.rst, r19_release_run_18.rst,
 r20_late_capture.rst, r21_release_1_3.rst, r22_release_1_3_1.rst,
-r23_spare_base.rst, r24_metal_trial.rst, r25_release_1_4.rst. Run 08
+r23_spare_base.rst, r24_metal_trial.rst, r25_release_1_4.rst,
+r27_placement_repeatability.rst (runs 26 and 27), r28_release_1_4_layout.rst. Run 08
 was built from a fresh clone with an empty build folder and was release
 1.0. Run 12 is release 1.1, the functional ECO of run 08, and rows r11 and
 r12 give the figures of the ECO layout. Run 11 also rebuilt run 08. Run 05's setup
@@ -79,3 +89,10 @@ change of run 23 that moves the revision to 0x02; it is not released. Run
 sign-off runs failed the ``rebuilt`` check alone, on Liberty views of run 23
 whose placement differed in one register's orientation, and it did not
 sign release 1.4 off.
+Runs 26 and 27 are release runs of commit 516dbac from fresh clones on two
+machines: run 26's ``make signoff`` passed, but its logs and release runs
+were lost with its machine, and run 27 placed 3,218 mirrored cells where
+run 26 had placed 3,219 and was stopped. Run 28 is the layout of release
+1.4 from commit c2de30d: no cell mirrored in detailed placement and a
+second ECO round of late capture clocks; its WNS and TNS are those of
+130 MHz (+1.124 ns at 115 MHz).

@@ -260,7 +260,8 @@ proc run {} {
       miss "$clock unintended skew [ns $skew] ns, limit [ns $skew_limit] ns (latest $latest, earliest $earliest)"
     }
 
-    # Registers behind a late-capture buffer of the ECO stage. Their clock
+    # Registers behind a late-capture buffer of either ECO round (eco_late_*
+    # of flow/eco.tcl, eco_late2_* of flow/eco_late.tcl). Their clock
     # is delayed on purpose, but no group of the schedule holds them, so
     # they are counted in the unintended skew above like any other sink of
     # their group. Each is listed with its lead on the nominal group.
@@ -269,7 +270,7 @@ proc run {} {
       set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
       set driver ""
       foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match eco_late_* [[$iterm getInst] getName]]} {
+        if {[$iterm isOutputSignal] && [string match eco_late* [[$iterm getInst] getName]]} {
           set driver [[$iterm getInst] getName]
         }
       }

@@ -191,10 +191,10 @@ proc run {} {
   # Late-capture registers
   # --------------------------------------------------------------------------
   # Each register whose clock pin the ECO stage put behind a buffer
-  # (eco_late_*) is its own row, with group late_capture: the worst path
+  # (eco_late_* and, in the second round, eco_late2_*) is its own row, with group late_capture: the worst path
   # into its data pins, which the later edge relieves, and at the slow
   # corner also the worst path that it launches, which the edge costs.
-  foreach buffer [get_cells -quiet eco_late_*] {
+  foreach buffer [get_cells -quiet eco_late*] {
     set output [get_pins -of_objects $buffer -filter "direction == output"]
     set loads  [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
     if {[llength $loads] != 1 || ![get_property [lindex $loads 0] is_register_clock]} {
