@@ -289,7 +289,12 @@ The items below are open.
   round, on the resizer's estimate) and ``flow/eco_late.tcl`` (second
   round, on the extraction). They differ in their window and messages;
   the rule should become one procedure that both rounds source at the
-  next change of ``flow/eco.tcl``, which reruns the ECO stage.
+  next change of ``flow/eco.tcl``, which reruns the ECO stage. The
+  duplicates tool (``duplicates --change --base 4f1a339``) reports that
+  pair, with the routing, antenna and fill tail that both scripts share
+  (``flow/eco_late.tcl`` lines 109 to 129, ``flow/eco.tcl`` 269 to 295),
+  and the second round's extraction commands in ``flow/flow.mk``, which
+  have the shape of the first round's.
 * The flow's repeatability beyond detailed placement is shown by one
   second build (run 28, section 3): the same bytes through the first ECO
   round under another folder and environment. The second ECO round was
