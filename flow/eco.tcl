@@ -202,94 +202,17 @@ repair_timing -setup -setup_margin 0.15 -skip_gate_cloning -skip_buffer_removal 
 # grow, as long as the paths that the register launches and its hold keep
 # the delay and a margin.
 source /opt/signoff/sdc.tcl
-set late_delay  0.15e-9
-set late_margin 0.05e-9
-set late_latest [dict create]
-foreach clock [all_clocks] {
-  lassign [::clock_arrival::measure $clock] name pins means
-  set times [lmap {pin corners} $pins {expr {[dict exists $corners slow] ? [dict get $corners slow] : -1}}]
-  if {[llength $times]} {
-    dict set late_latest $name [tcl::mathfunc::max {*}$times]
-  }
-}
-
-# Path objects do not outlive the next search, so the ends are listed by
-# name first.
-set late_ends {}
+source $::env(FLOW_DIR)/late_capture.tcl
 # Routing the sizing changes gave back up to 0.155 ns on run 18, and an
 # end left at about +0.2 ns here still missed by 1 ps once routed, so
 # every end within 0.3 ns of zero is a candidate.
 set late_window 0.30
-foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-                -slack_max $late_window] {
-  if {[get_property $path endpoint_clock] ne ""} {
-    lappend late_ends [list [get_full_name [get_property $path endpoint]] [get_name [get_property $path endpoint_clock]]]
-  }
-}
-
-set late_added 0
-foreach entry $late_ends {
-  lassign $entry end_name clock
-  set end_pin   [get_pins -quiet $end_name]
-  if {![llength $end_pin]} {
-    continue
-  }
-  set cell      [get_cells -of_objects $end_pin]
-  set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
-  if {![llength $clock_pin]} {
-    continue
-  }
-  set times [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
-  if {![dict exists $times $clock slow] || ![dict exists $late_latest $clock]} {
-    continue
-  }
-  set room [expr {[dict get $late_latest $clock] - [dict get $times $clock slow]}]
-  if {$room < $late_delay + $late_margin} {
-    continue
-  }
-  set need [expr {($late_delay + $late_margin) * 1e9}]
-  set launched [find_timing_paths -path_delay max -from $clock_pin -group_path_count 1]
-  if {[llength $launched] && [get_property [lindex $launched 0] slack] < $need} {
-    continue
-  }
-  # The buffer delays the clock by about 0.06 ns at the fast corner, where
-  # hold binds, and the hold repair below mends what is left.
-  set hold [find_timing_paths -path_delay min -to $end_pin -group_path_count 1]
-  if {[llength $hold] && [get_property [lindex $hold 0] slack] < 0.10} {
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $clock_pin]
-  lassign [[$iterm getInst] getLocation] x y
-  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $clock_pin \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name eco_late_$late_added -net_name eco_late_net_$late_added
-  [$iterm getNet] setSigType CLOCK
-  utl::info FLW 975 [format "%s: capture clock delayed, %.3f ns before the latest %s register." \
-    [get_full_name $cell] [expr {$room * 1e9}] $clock]
-  incr late_added
-}
+set late_added [late_capture $late_window eco_late]
 utl::info FLW 974 "Registers with a late capture clock: $late_added."
 
 repair_timing -hold -hold_margin 0.03 -verbose
 
 # ----------------------------------------------------------------------------
-# Legalising and routing of the changes
+# Legalising and routing of the changes, fill and write
 # ----------------------------------------------------------------------------
-set route_args [route_changes $block $snapshot $::env(REPORTS_DIR)/6_eco_drc.rpt]
-
-# Rerouted long nets can break the antenna rule again after a repair, so
-# repair and route up to three times (run 07 kept two nets over after one).
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-
-# ----------------------------------------------------------------------------
-# Fill and write
-# ----------------------------------------------------------------------------
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+finish_eco $block $snapshot 6_eco 6_1_fill

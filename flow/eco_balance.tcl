@@ -143,7 +143,8 @@ set faster {
 }
 set offset_tolerance 0.02e-9
 
-# The swapped cells drive a macro pin alone, so the register means stay.
+# The swapped cells drive one macro's clock pins alone, so the register means
+# stay.
 set register_means [dict create]
 foreach clock [all_clocks] {
   lassign [::clock_arrival::measure $clock] name pins means
@@ -152,21 +153,43 @@ foreach clock [all_clocks] {
   }
 }
 
+# A net reaches one macro alone when every pin on it but its driver's is a
+# pin of that macro. A two-port macro (link_ram, desc_ram) has both clock
+# pins on one net, and on run 28 this stage looked only at nets of one
+# load, so desc_ram, 0.144 ns late from the tree stage, was never pulled
+# and the sram_list offset came out at +0.107 ns against 0.1.
+proc macro_net {net inst} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set owner [$iterm getInst]
+    if {$owner ne $inst && $owner ne $driver} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc macro_offset {pin clock} {
   sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   return [expr {[dict get $times $clock slow] - [dict get $::register_means $clock]}]
 }
 
+set offset_nets {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] != 2} {
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![macro_net $net $inst]
+        || [lsearch -exact $offset_nets $net] >= 0} {
       continue
     }
+    lappend offset_nets $net
     set pin   [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
     set clock [get_name [get_property $pin clocks]]
     set target ""
@@ -182,12 +205,12 @@ foreach inst [$block getInsts] {
       continue
     }
 
-    # Cells whose output reaches this clock pin alone
+    # Cells whose output reaches this macro's clock pins alone
     set chain {}
     set load $iterm
     while {1} {
       set driver [net_driver [$load getNet]]
-      if {$driver eq "" || [llength [[$load getNet] getITerms]] != 2} {
+      if {$driver eq "" || ($load ne $iterm && [llength [[$load getNet] getITerms]] != 2)} {
         break
       }
       lappend chain $driver

@@ -61,3 +61,23 @@ proc route_changes {block snapshot report} {
   detailed_route {*}$route_args
   return $route_args
 }
+
+# The end of each ECO round: the changed cells legalised and their nets
+# routed, antennas repaired and routed again up to three times (rerouted
+# long nets can break the rule again after a repair; run 07 kept two nets
+# over after one), fill, and the database and constraints written as
+# `result`. Reports are named from `stem`.
+proc finish_eco {block snapshot stem result} {
+  set route_args [route_changes $block $snapshot $::env(REPORTS_DIR)/${stem}_drc.rpt]
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  write_db $::env(RESULTS_DIR)/$result.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/$result.sdc
+}

@@ -47,7 +47,7 @@ CTS_INPUTS        = flow/cts_prepare.tcl flow/share_ties.tcl flow/scan_stitch.tc
 GRT_INPUTS        = flow/global_route.tcl flow/report_global_route.tcl
 ROUTE_INPUTS      =
 FINAL_INPUTS      = flow/cut_resistance.tcl
-ECO_INPUTS        = flow/eco_extract.tcl flow/eco_balance.tcl flow/eco_route.tcl flow/eco.tcl \
+ECO_INPUTS        = flow/eco_extract.tcl flow/eco_balance.tcl flow/eco_route.tcl flow/eco.tcl flow/late_capture.tcl \
                     flow/clock_balance.tcl flow/cut_resistance.tcl
 
 # The summaries change no layout, so no stage that does is stamped with
@@ -136,7 +136,7 @@ ECO_SETUP = mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/6_0_eco.odb $(ECO_RE
 # clocks for the setup ends that routing left at or near zero, on the exact
 # slack (eco_late.tcl). It writes 6_1_fill.odb again from 6_1_eco.odb, so a
 # rerun of this round alone starts from the same database.
-ECO_LATE_INPUTS = flow/eco_late.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/cut_resistance.tcl
+ECO_LATE_INPUTS = flow/eco_late.tcl flow/late_capture.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/cut_resistance.tcl
 ECO_LATE_SETUP  = rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc && \
             rm -f $(ECO_RESULTS)/6_0_eco_*.spef $(ECO_RESULTS)/6_0_eco_*.spef.database && \
             $(ORFS) FLOW_VARIANT=eco ECO_DATABASE=6_1_eco RUN_LOG_NAME_STEM=6_1_extract \
