@@ -50,7 +50,11 @@ proc register_clock_pin {pin} {
 # Worst path of the given kind, as one report row. Paths into other
 # domains are bounded crossings, which the offsets do not move, and paths
 # to ports keep their own budgets.
-proc worst_path {clock group side check arguments} {
+# With `any` set, a path to an output port or into another domain counts
+# as well, with no capture arrival ("-"): the launch side of a late capture
+# register that launches no path to a register of its own domain (one of
+# run 29's eight).
+proc worst_path {clock group side check arguments {any 0}} {
   set delay [expr {$check eq "setup" ? "max" : "min"}]
 
   # Reading a path end after another timing query crashed OpenROAD here,
@@ -64,10 +68,10 @@ proc worst_path {clock group side check arguments} {
     lassign $end slack start finish
     set launch  [register_clock_pin $start]
     set capture [register_clock_pin $finish]
-    if {$launch eq "" || $capture eq ""} {
-      continue
-    }
-    if {[get_name [lindex [get_property $capture clocks] 0]] ne $clock} {
+    set other [expr {$capture eq "" || [get_name [lindex [get_property $capture clocks] 0]] ne $clock}]
+    if {$any && $launch ne "" && $other} {
+      set capture "-"
+    } elseif {$launch eq "" || $other} {
       continue
     }
     if {$worst eq "" || $slack < [lindex $worst 0]} {
@@ -78,8 +82,12 @@ proc worst_path {clock group side check arguments} {
     error "no $check path of $clock $group on the $side side"
   }
   lassign $worst slack launch capture start end
+  set capture_ns "-"
+  if {$capture ne "-"} {
+    set capture_ns [format %.3f [clock_arrival $capture]]
+  }
   return [list $clock $group $side $check [format %.3f $slack] \
-    [format %.3f [clock_arrival $launch]] [format %.3f [clock_arrival $capture]] $start $end]
+    [format %.3f [clock_arrival $launch]] $capture_ns $start $end]
 }
 
 proc run {} {
@@ -193,7 +201,9 @@ proc run {} {
   # Each register whose clock pin the ECO stage put behind a buffer
   # (eco_late_* and, in the second round, eco_late2_*) is its own row, with group late_capture: the worst path
   # into its data pins, which the later edge relieves, and at the slow
-  # corner also the worst path that it launches, which the edge costs.
+  # corner also the worst path that it launches, which the edge costs: to
+  # a register of its domain, or to a port or another domain where it
+  # launches none to its own.
   foreach buffer [get_cells -quiet eco_late*] {
     set output [get_pins -of_objects $buffer -filter "direction == output"]
     set loads  [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
@@ -214,7 +224,12 @@ proc run {} {
       set row [worst_path $clock late_capture capture $check [list -to $data_pins]]
       lappend rows [lreplace $row 2 2 "capture:$name"]
       if {$check eq "setup"} {
-        set row [worst_path $clock late_capture launch $check [list -from $clock_pin]]
+        if {[catch {worst_path $clock late_capture launch $check [list -from $clock_pin]} row]} {
+          if {![string match "no setup path*" $row]} {
+            error $row
+          }
+          set row [worst_path $clock late_capture launch $check [list -from $clock_pin] 1]
+        }
         lappend rows [lreplace $row 2 2 "launch:$name"]
       }
     }
