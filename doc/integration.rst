@@ -11,135 +11,26 @@ mutually asynchronous clocks and has two modes, ``func`` and ``shift``. What
 is seen at its ports and registers is given in the Winkle-TM Interface
 Specification, and the design behind it in the Winkle-TM Specification.
 
-Every figure in these notes names the run it comes from. Run 28 is
+Every figure in these notes names the run it comes from. Run 29 is
 release 1.4: a layout of the RTL with the metal-programmable revision
 field, with 58 spare-cell groups (section 10), closed at 7.692 ns through
-the flow of commit c2de30d. It keeps the outline, die, pins, keep-out,
+the flow of commit 2f7f973. It keeps run 28's placement, clock tree and
+routing and changes the ECO stage's repairs. It keeps the outline, die, pins, keep-out,
 macro placement and grid of release 1.3.1, and its LEF equals release
-1.3.1's; the hand-off views in ``handoff/`` are those of run 28. Run 23
-was the first layout of release 1.4, with the same spare groups; its
-detailed placement mirrored cells by a result that followed the process
-environment, so a rebuild did not always give it, and run 28 leaves that
-mirroring out (``runs/r27_placement_repeatability.rst``). Release 1.4 is
-not yet signed off by a release run.
-Run 20 is
-the layout of releases 1.3 (commit c5fd8e5) and 1.3.1 (commit a9e9327),
-and run 22 rebuilt it byte for byte and signed it off at both grades. Run
-15 is release 1.2, run 08 release 1.0, on which release 1.1 (run 12) was a
-functional ECO. A figure of an earlier run is given where release 1.4
-keeps it unchanged or where it is set beside release 1.4's. The main
-figures of the block are given below.
-
-=============================  ============================================  ======
-Item                           Value                                         Run
-=============================  ============================================  ======
-Outline                        2467.68 x 1542.24 um (3.806 mm2), 1.6:1       run 08
-Core                           2447.52 x 1519.56 um, margins 10.08 and       run 08
-                               11.34 um
-Supplies                       VDD 1.2 V nominal, VSS
-Corners                        slow 1.08 V 125 C, typ 1.20 V 25 C, fast
-                               1.32 V -40 C
-Standard cells                 54,489 (1,054,317 um2), without fill, with    run 28
-                               the 1,276 spare cells
-Macros                         8 (1,054,402 um2)                             run 08
-Power, workload, typ corner    61.9 mW at 115 MHz and 68.3 mW at 130 MHz,    run 28
-                               of which 33.3 and 37.3 mW in the clock
-                               network (release 1.3.1: 58.3 and 64.3 mW,
-                               30.0 and 33.7 mW)
-Signal routing                 Metal2 to Metal5
-Supply routing                 Metal1, Metal5, TopMetal1, TopMetal2
-=============================  ============================================  ======
-
-The block uses every metal layer of the kit, and the chip should route
-nothing across it. The one area left open to the chip is the process-monitor
-keep-out of section 5.
-
-2 Clocks
-========
-
-2.1 Sources
------------
-
-Each clock enters at one pin on the south edge. The clocks are listed below
-with their periods in both modes. ``clk_core`` has two speed grades, and its
-mode ``func`` period is given for each.
-
-=========  ===============================  ==========  =====================  ============  ======
-Clock      Source                           Pin x (um)  func period            shift period  Run
-=========  ===============================  ==========  =====================  ============  ======
-clk_core   Chip clock generator             1256.16     8.695 ns (115 MHz) or  40 ns         run 08
-                                                        7.692 ns (130 MHz)
-clk_modem  Modem symbol-rate synthesizer    2172.00     10.0 ns                40 ns         run 08
-pclk       APB clock                        1037.28     20.0 ns                40 ns         run 08
-=========  ===============================  ==========  =====================  ============  ======
-
-The block generates and divides no clock, and no clock leaves it.
-
-2.2 Insertion delay
--------------------
-
-The insertion delay of a domain is the mean clock arrival over its
-registers, each arrival taken midway between its early and late value, with
-``sg13g2_buf_4`` driving the clock pin as the constraints model it. Every
-port budget of section 4.1 counts from this mean, so it is the delay that
-the chip's clock tree must balance the block's clock pin against. The chip
-delivers the clock to the pin earlier than to its own registers by this
-amount at each corner, and it is the same at both speed grades. The
-figures below come from the hand-off views of run 28 (Release Notes,
-section 2), timed on the extraction that sign-off reads, in ns, beside
-those of release 1.3.1 (run 20). The clk_core tree of release 1.4 is
-0.13 ns longer and its clk_modem tree 0.10 ns shorter at the slow corner,
-so the chip's clock tree must take up the change in the last column.
-
-=========  ======  =============  =====  ======
-Clock      Corner  Release 1.3.1  Mean   Change
-=========  ======  =============  =====  ======
-clk_core   slow    2.046          2.173  +0.127
-clk_core   typ     1.286          1.366  +0.080
-clk_core   fast    0.854          0.908  +0.054
-clk_modem  slow    1.564          1.466  -0.098
-clk_modem  typ     0.994          0.920  -0.074
-clk_modem  fast    0.673          0.612  -0.061
-pclk       slow    0.820          0.787  -0.033
-pclk       typ     0.515          0.498  -0.017
-pclk       fast    0.344          0.334  -0.010
-=========  ======  =============  =====  ======
-
-The spread between the earliest and the latest register is internal to the
-block, and its setup and hold are met with it at every corner. The
-unintended skew of every domain is within the specification's 0.6 ns at
-both corners (Winkle-TM Specification, section 10).
-
-The SRAM clock pins are clocked early by the skew schedule and take no part
-in the mean. They are reached from the same clock pin, so the chip sees no
-separate clock for them.
-
-2.3 Speed grades
-----------------
-
-One layout serves both speed grades of ``clk_core``. It is built and closed
-at 7.692 ns (130 MHz), and each grade has its own sign-off configuration,
-``signoff/winkle_tm_130.toml`` at 130 MHz and ``signoff/winkle_tm.toml`` at
-115 MHz, which judge the same layout. The other clocks, the uncertainties and
-the port budgets of section 4.1 are the same at both grades. The constraints
-take the core period, and with it every bound of one core period, from the
-environment variable ``CORE_PERIOD_NS`` (8.695 or 7.692), which each
-configuration sets in its modes and the flow sets to 7.692. The hand-off
-views in ``handoff/`` are those of run 28, with a constraints file for
-each grade and mode. Release 1.3.1's views are those of its commit,
+1.3.1's; the hand-off views in ``handoff/`` are those of run 29, with a
+constraints file for each grade and mode. Release 1.3.1's views are those of its commit,
 a9e9327, and release 1.2's, closed and timed at 115 MHz alone, those of
 commit f13c882.
 
-Run 28, the layout of release 1.4, passed sign-off at both grades (its
-``signoff run --record``): at 130 MHz it meets setup (+0.121 ns), hold
-(+0.055 ns), power, sign-off's clock checks, DRC, LVS and antenna, and the
-bench, coverage, mutant and gate-level checks pass at that period too. Two
-of the project's own skew checks fail on it (the list macros' offset,
-+0.107 ns against a tolerance of 0.1 ns, and the skew table, which stops
-on a clock gate with a late capture clock), and it is not yet signed off
-by a release run (``doc/status.rst``, section 3). Release 1.3.1 was
-signed off at both grades (run 22), and release 1.3, with the same layout,
-at 115 MHz only (run 21).
+Run 29, the layout of release 1.4, passed sign-off at both grades (its
+``signoff run --record``): at 130 MHz it meets setup (+0.053 ns), hold
+(+0.059 ns), power, sign-off's clock checks, DRC, LVS and antenna, and the
+bench, coverage, mutant and gate-level checks pass at that period too.
+The project's own checks pass on it, the skew schedule among them. It is
+not yet signed off by a release run from a fresh clone
+(``doc/status.rst``, section 3). Release 1.3.1 was signed off at both
+grades (run 22), and release 1.3, with the same layout, at 115 MHz only
+(run 21).
 
 The core domain counts time in core cycles, and every count is the same at
 both grades. The figures below therefore take a time or a rate that depends
@@ -408,7 +299,7 @@ supply net and one ground net.
 The specification allows 3% of static IR drop per rail, and the drop inside
 the block adds to the drop of the chip's grid up to the block's pins. The
 share that the block uses and the rest that it leaves to the chip are below.
-The block's figures come from the sign-off runs of run 28, the layout of
+The block's figures come from the sign-off runs of run 29, the layout of
 release 1.4, a static analysis at 1.2 V with the workload's power at the
 typical corner (68.3 mW at 130 MHz, 61.9 mW at 115 MHz) and ideal supplies
 at the 20 pins of each net. The share left to the chip is taken from the
@@ -417,7 +308,7 @@ at the 20 pins of each net. The share left to the chip is taken from the
 =====  ===================  ===================  ===============  ====================
 Rail   Block drop, 130 MHz  Block drop, 115 MHz  Left to chip     Worst point, 130 MHz
 =====  ===================  ===================  ===============  ====================
-VDD    2.40 mV (0.20%)      2.13 mV (0.18%)      2.80% (33.6 mV)  (602.2, 785.7) um
+VDD    2.41 mV (0.20%)      2.13 mV (0.18%)      2.80% (33.6 mV)  (602.2, 785.7) um
 VSS    1.96 mV (0.16%)      1.82 mV (0.15%)      2.84% (34.0 mV)  (1782.5, 797.2) um
 =====  ===================  ===================  ===============  ====================
 
@@ -473,9 +364,10 @@ Chains never mix clock domains and hold at most 500 flip-flops each. Within
 a domain they are cut from one path over the die, so each chain covers one
 compact region, and every chained register belongs to the nominal skew group.
 The stages of a synchronizer stay together in their own order, and no chain
-ends on a first or middle stage. The chains of run 28, the layout of
-release 1.4 (its ``scan_chains.tsv``), are listed below; run 23 had the
-same counts. The spare flip-flops are in no chain, so the counts are those
+ends on a first or middle stage. The chains of run 29, the layout of
+release 1.4 (its ``scan_chains.tsv``), are listed below; they are run 28's,
+whose stages before the ECO stage run 29 keeps, and run 23 had the same
+counts. The spare flip-flops are in no chain, so the counts are those
 of release 1.3.1, but the chains are cut on the new placement, and
 ``clk_modem`` is chain 20 (chain 19 in release 1.3.1).
 
@@ -724,8 +616,8 @@ Every standard cell lies within 250 um (Manhattan) of a group, and each
 bank-pair channel and the context channel holds at least one.
 ``doc/spare_groups.rst``, generated from ``make spares`` on the released
 layout, lists every group with its place and the clock of its flip-flop,
-and gives the count, area and reach. The groups of run 28 are below, at
-the places and with the clocks that run 23 gave them, each
+and gives the count, area and reach. The groups of run 29 are below, at
+the places and with the clocks that runs 23 and 28 gave them, each
 at the centre of its two rows in um from the die's lower left corner, with
 the clock of its flip-flop (from ``make spares``, as
 ``doc/spare_groups.rst``).

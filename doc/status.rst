@@ -21,10 +21,11 @@ Release  Commit    Layout                                            Release run
                    ``full_buffer`` race built, skew schedule with
                    the late capture clocks; signed off at 130 MHz
                    and at 115 MHz
-1.4      head      Run 28, base for metal-only changes: 58 spare     not yet
+1.4      head      Run 29, base for metal-only changes: 58 spare     not yet
          (candi-   groups and the metal-programmable revision        (runs 25
          date)     field, release 1.3.1's outline and pins; no       to 27
-                   cell mirrored in detailed placement               stopped)
+                   cell mirrored in detailed placement; list         stopped)
+                   macros' branches pulled in the ECO stage
 =======  ========  ================================================  ===========
 
 Release 1.0 is withdrawn. Its RTL let a frame whose buffer claim had failed
@@ -76,11 +77,13 @@ the same input according to the process environment alone, so the
 rebuilt Liberty models did not always match the committed ones (section
 7). From commit 2850019 the flow leaves the tool's mirroring out, and
 from commit c2de30d the ECO stage has a second round of late capture
-clocks. The head builds a new layout, run 28, whose ``signoff run
---record`` gave SIGNOFF PASS at both grades (README, section 1), but on
-which two own checks fail: the list macros' offset and the skew table
-(section 3). Its release run from a fresh clone and the trial metal-only
-change on its database are still to be made.
+clocks. Run 28, the layout of that flow, passed ``signoff run --record``
+at both grades but failed two own checks, the list macros' offset and the
+skew table. From commit 2f7f973 the ECO stage pulls the list macros'
+branches and leaves clock gates out of its late capture rule, and the
+head builds run 29, on which ``signoff run --record`` gave SIGNOFF PASS at
+both grades and every own check passed (README, section 1). Its release
+run from a fresh clone is still to be made (section 3).
 
 2 Closed
 ========
@@ -211,11 +214,12 @@ The items below are closed, each with the run or check that shows it.
   grades; coverage 97.79% and 97.82% at 115 MHz and 97.90% and 97.95% at
   130 MHz (run 22). Design review row 29.
 * The late capture clocks of the ECO stage in the skew schedule table
-  (``doc/skew_schedule.rst``, sections 1, 3 and 5): 16 ``clk_core``
-  registers, leads of +0.039 to +0.128 ns at the slow corner and +0.004 to
-  +0.060 ns at the fast one, each with the setup end it relieves, the path
-  it launches and its hold (worst +0.104 ns at the fast corner), still
-  counted in the unintended skew. Design review row 30.
+  (``doc/skew_schedule.rst``, sections 1, 3 and 5), each with the setup
+  end it relieves, the path it launches and its hold, and counted in the
+  unintended skew: 16 ``clk_core`` registers on run 20 (leads +0.039 to
+  +0.128 ns slow, +0.004 to +0.060 ns fast, worst hold +0.104 ns), 8 on
+  run 29 (leads +0.067 to +0.185 ns slow, +0.035 to +0.095 ns fast, worst
+  hold +0.138 ns). Design review row 30.
 
 * Release 1.4's spare base (run 23): 58 spare groups, each within reach
   of every standard cell (worst 225.3 um of 250), in each bank-pair channel
@@ -228,15 +232,34 @@ The items below are closed, each with the run or check that shows it.
   load. The starting utilization counts the planned spare area (52.28%),
   and the floorplan check's bad case without it fails in CI. Design review
   rows 31 to 35.
-* Release 1.4's layout at both grades in sign-off (run 28, ``signoff run
-  --record``, SIGNOFF PASS in both configurations): setup +0.121 and
-  +1.124 ns, hold +0.055 ns, power 68.3 and 61.9 mW, clock power 37.3 and
-  33.3 mW, standard-cell area 1,054,317 um2, hold buffers 1.79%, IR drop
+* Release 1.4's layout at both grades in sign-off (run 29, ``signoff run
+  --record``, SIGNOFF PASS in both configurations): setup +0.053 and
+  +1.056 ns, hold +0.059 ns, power 68.3 and 61.9 mW, clock power 37.3 and
+  33.3 mW, standard-cell area 1,054,299 um2, hold buffers 1.79%, IR drop
   0.20% and 0.18%, clock-pin slew 140.3 ps, DRC, LVS and antenna clean,
   bench 12 of 12, mutants 29 of 30 and 17 of 20, gate-level simulation 24
-  of 24, coverage 97.90%/97.96% and 97.79%/97.83%. The LEF's outline and
-  pins equal release 1.3.1's. Run 23, the first layout, had passed the
-  same at both grades and every own check.
+  of 24, coverage 97.90%/97.96% and 97.79%/97.83%; ``make check-views``
+  and every own check passed. The LEF's outline and pins equal release
+  1.3.1's. Run 23, the first layout, had passed the same at both grades
+  and every own check; run 28 passed sign-off but not the own skew check.
+* The list macros' clock offset (run 29): ``sram_list`` at -0.043 ns
+  against its target of 0 and the tolerance of 0.1 ns (run 28: +0.107
+  ns). ``flow/eco_balance.tcl`` now pulls a macro branch whose last net
+  drives the clock pins of one macro alone, which takes in the two-port
+  list macros with ``A_CLK`` and ``B_CLK`` on one net; it took
+  ``desc_ram`` from +0.201 to -0.093 ns on the routed database (commit
+  2f7f973, ``runs/r29_list_macro_balance.rst``).
+* The late capture rule is one procedure (``flow/late_capture.tcl``) that
+  both ECO rounds source, with their own windows, and it leaves the setup
+  end of a clock gate alone, so that no gate's registers move with it
+  (run 28 had taken one gate). The routing, antenna and fill tail of both
+  rounds is one procedure too (``finish_eco``). The skew table reads the
+  rule from that file, and ``scripts/skew_paths.tcl`` reports the launch
+  side of a late capture register that launches only into a clock gate or
+  another domain (commits 2f7f973 and efe5690). ``duplicates --change``
+  found no pair added by the change; the whole-tree run still pairs the
+  four lines that call the procedure in each round (by shape) and the two
+  rounds' extraction commands in ``flow/flow.mk``.
 * The metal-only change stage (``make metal``, ``flow/metal_eco.tcl``) and
   its trial (run 24): the revision moved to 0x02 by two connections, four
   nets routed again, no cell added, removed, resized or moved; the trial
@@ -255,53 +278,21 @@ The items below are closed, each with the run or check that shows it.
 
 The items below are open.
 
-* The list macros' clock offset on run 28. ``make skew`` measures the
-  ``sram_list`` group (``link_ram``, ``desc_ram``) at +0.107 ns against its
-  target of 0 and the tolerance of 0.1 ns, with ``desc_ram`` at +0.238 ns,
-  so the own checks, and ``make signoff`` with them, fail on run 28 (run
-  23: +0.054 ns). ``flow/eco_balance.tcl`` pulls a macro branch only where
-  its last net drives one clock pin, and each two-port list macro has both
-  clock pins on one net, so the list macros were never pulled. The fix,
-  to take a net that drives the clock pins of one macro alone, reruns the
-  ECO stage, the views and both sign-off records.
-* The skew schedule table of run 28. The first ECO round gave a late
-  capture clock to a clock gate,
-  ``u_registers.g_staging[0].u_staging.g_lane[1].u_gate.gate_copy4``,
-  whose enable path was a setup end: its rule takes any cell with a
-  ``CLK`` pin, where it was meant for registers. Sign-off's timing and
-  clock checks pass with it, and the registers behind the gate are counted
-  in the unintended skew (clk_core 0.378 ns slow, 0.579 ns fast, limit
-  0.6), but ``scripts/skew_paths.tcl`` stops on a late capture buffer that
-  drives no register clock pin, so ``make skew`` wrote no table and
-  ``doc/skew_schedule.rst`` and ``runs/skew_schedule.rst`` still give run
-  23. The rule should leave clock gates out, or the table list the gate's
-  registers.
-* The release run of release 1.4 on run 28's layout, from a fresh clone
+* The release run of release 1.4 on run 29's layout, from a fresh clone
   of the head: ``make signoff``, ``make check-views-bad`` and ``make
   own-checks-bad`` in the same clone, and ``signoff run --release`` on both
-  configurations. On the machine of run 28 the flow alone took 2 h 42 min
-  on 12 threads, and a whole release run takes about four and a half
+  configurations. On the machine of runs 28 and 29 the flow alone took 2 h
+  42 min on 12 threads (run 28), and a whole release run takes about four
   hours. Runs 25 to 27 (section 7) did not sign off run 23's layout.
-* The trial metal-only change on run 28's database. Run 24 made it on run
-  23's, and ``make metal`` and ``make metal-signoff`` were not run on run
-  28's.
-* The late capture rule is written twice, in ``flow/eco.tcl`` (first
-  round, on the resizer's estimate) and ``flow/eco_late.tcl`` (second
-  round, on the extraction). They differ in their window and messages;
-  the rule should become one procedure that both rounds source at the
-  next change of ``flow/eco.tcl``, which reruns the ECO stage. The
-  duplicates tool (``duplicates --change --base 4f1a339``) reports that
-  pair, with the routing, antenna and fill tail that both scripts share
-  (``flow/eco_late.tcl`` lines 109 to 129, ``flow/eco.tcl`` 269 to 295),
-  and the second round's extraction commands in ``flow/flow.mk``, which
-  have the shape of the first round's.
+* The trial metal-only change on run 29's database. Run 24 made it on run
+  23's.
 * The flow's repeatability beyond detailed placement is shown by one
   second build (run 28, section 3): the same bytes through the first ECO
-  round under another folder and environment. The second ECO round was
-  not built twice. The tool's source was not read, so whether another
-  step depends on the environment in the way that ``optimize_mirroring``
-  did is not known; ``make placement-env`` (in CI) covers detailed
-  placement alone.
+  round under another folder and environment. Run 29's ECO stage, both
+  rounds, was built once. The tool's source was not read, so whether
+  another step depends on the environment in the way that
+  ``optimize_mirroring`` did is not known; ``make placement-env`` (in CI)
+  covers detailed placement alone.
 
 * Line coverage at 115 MHz is 1,815 of 1,856 lines (97.79%) in release
   1.4, which adds one covered line to the 1,814 of 1,855 of releases 1.2
@@ -418,5 +409,7 @@ cells where run 26 had placed 3,219, so its Liberty models could not have
 matched the committed ones, and it was stopped after placement. The
 placement probe showed the step's result following the process
 environment alone, and the flow now leaves the tool's mirroring out
-(commit 2850019). Run 28 is the new layout that follows from it.
+(commit 2850019). Run 28 is the new layout that follows from it, and
+run 29 the same layout with the ECO stage of commit 2f7f973. No release
+run of run 29 has been made.
 

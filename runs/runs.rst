@@ -51,6 +51,8 @@ r27    516dbac                     release 1.4 run    n/a         n/a         n/
                                    placement
 r28    d84239a, flow c2de30d       ECO (two rounds),  +0.121      0           +0.055 (fast)    0         0 deck      1,054,317
                                    record runs
+r29    d84239a, flow 2f7f973       ECO (two rounds),  +0.053      0           +0.059 (fast)    0         0 deck      1,054,299
+                                   record runs
 =====  ==========================  =================  ==========  ==========  ===============  ========  ==========  ====================
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst, r03_first_full_pass.rst,
@@ -61,7 +63,8 @@ r13_checks_and_probes.rst, r14_probes_and_formal.rst, r15_clock_power.rst,
 r16_release_1_2.rst, r17_130mhz_measure.rst, r18_130mhz_layout.rst, r19_release_run_18.rst,
 r20_late_capture.rst, r21_release_1_3.rst, r22_release_1_3_1.rst,
 r23_spare_base.rst, r24_metal_trial.rst, r25_release_1_4.rst,
-r27_placement_repeatability.rst (runs 26 and 27), r28_release_1_4_layout.rst. Run 08
+r27_placement_repeatability.rst (runs 26 and 27), r28_release_1_4_layout.rst,
+r29_list_macro_balance.rst. Run 08
 was built from a fresh clone with an empty build folder and was release
 1.0. Run 12 is release 1.1, the functional ECO of run 08, and rows r11 and
 r12 give the figures of the ECO layout. Run 11 also rebuilt run 08. Run 05's setup
@@ -95,4 +98,7 @@ were lost with its machine, and run 27 placed 3,218 mirrored cells where
 run 26 had placed 3,219 and was stopped. Run 28 is the layout of release
 1.4 from commit c2de30d: no cell mirrored in detailed placement and a
 second ECO round of late capture clocks; its WNS and TNS are those of
-130 MHz (+1.124 ns at 115 MHz).
+130 MHz (+1.124 ns at 115 MHz). Run 29 keeps run 28's placement, tree and routing
+with the ECO stage of commit 2f7f973, which pulls the list macros' clock
+branches and gives no clock gate a late capture clock; its WNS and TNS
+are those of 130 MHz (+1.056 ns at 115 MHz).
