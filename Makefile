@@ -16,7 +16,7 @@ include scripts/handoff.mk
 include tests/formal/formal.mk
 
 .PHONY: all ci ci-function ci-function-130 bench mutants coverage model signoff signoff-bad clean
-.PHONY: full-buffer-race-bad ci-function-all
+.PHONY: full-buffer-race-bad ci-function-all ci-floorplan-bad ci-sdc-grade
 
 all: place
 
@@ -72,7 +72,7 @@ ci-function-130:
 # The function runs of both grades and the bad case of the full_buffer
 # race check run side by side, each with its own log, printed in turn; the
 # target fails if any of them fails.
-CI_CORES ?= 6
+CI_CORES ?= 5
 ci-function-all:
 	@mkdir -p build/ci
 	@status=0; \
@@ -86,12 +86,30 @@ ci-function-all:
 	if [ $$status -ne 0 ]; then echo "ci: a function run or the race check's bad case failed"; fi; \
 	exit $$status
 
-# The bad-floorplan target must fail, so its failure is what passes here.
-ci: ci-function-all mutant-proofs mutant-proofs-bad claim-holders claim-holders-bad \
-    parser-stalls parser-stalls-bad place check-floorplan signoff-early signoff-early-130 \
-    spares-placed spares-placed-bad id-read-bad placement-env
-	$(MAKE) --no-print-directory sdc-grade GRADE_ODB=$(PLACED_ODB)
-	$(MAKE) --no-print-directory sdc-grade-bad GRADE_ODB=$(PLACED_ODB)
+# CI runs in two phases of groups side by side (scripts/ci_groups.sh),
+# each group a make of its own with its own log, printed in turn: first
+# the function runs, the formal proofs and probes, and the flow through
+# placement; then the checks on the placed database. Run one after
+# another they took 1,850 s on a clean clone of this machine; the
+# placement chain alone takes about 700 s and the function runs about
+# 500 s, so they overlap. The later checks run at 4 threads each.
+CI_LATE_CORES ?= 4
+ci:
+	@MAKE="$(MAKE)" scripts/ci_groups.sh \
+	  function "ci-function-all" \
+	  formal "mutant-proofs mutant-proofs-bad claim-holders claim-holders-bad parser-stalls parser-stalls-bad" \
+	  flow "place"
+	@MAKE="$(MAKE)" scripts/ci_groups.sh \
+	  floorplan "check-floorplan ci-floorplan-bad FLOW_CORES=$(CI_LATE_CORES)" \
+	  early "signoff-early FLOW_CORES=$(CI_LATE_CORES)" \
+	  early_130 "signoff-early-130 FLOW_CORES=$(CI_LATE_CORES)" \
+	  spares "spares-placed spares-placed-bad id-read-bad" \
+	  placement "placement-env" \
+	  grade "ci-sdc-grade"
+	@echo "ci: 21 passed, 0 failed"
+
+# The bad-floorplan targets must fail, so their failure is what passes here.
+ci-floorplan-bad:
 	@if $(MAKE) --no-print-directory check-floorplan-bad > build/flow/check_bad.log 2>&1; then \
 	  echo "ci: the floorplan check accepted a macro inside the keep-out"; exit 1; \
 	else \
@@ -104,7 +122,11 @@ ci: ci-function-all mutant-proofs mutant-proofs-bad claim-holders claim-holders-
 	else \
 	  cat build/flow/check_spare_bad.log; echo "ci: the floorplan check failed without the expected miss"; exit 1; \
 	fi
-	@echo "ci: 21 passed, 0 failed"
+
+# The grade check of the constraints on the placed database, and its bad case
+ci-sdc-grade: place
+	$(MAKE) --no-print-directory sdc-grade GRADE_ODB=$(PLACED_ODB)
+	$(MAKE) --no-print-directory sdc-grade-bad GRADE_ODB=$(PLACED_ODB)
 
 # ----------------------------------------------------------------------------
 # Full sign-off from a clean checkout
