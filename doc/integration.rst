@@ -677,8 +677,14 @@ A metal-only change alters the signal routing on Metal1 to Metal5 and the
 vias between them (Via1 to Via4), and no other mask. The base layers (wells,
 active, poly, implants, contacts), TopMetal1, TopMetal2, their vias, the
 pins and the outline stay as they are: the change adds, removes, resizes and
-moves no cell, fill cells included. The trial change of release 1.4
-(``runs/r24_metal_trial.rst``) lists the masks that it changed.
+moves no cell, fill cells included. The trial changes of release 1.4 list
+the masks that they changed: on run 23's base seven, Metal1 to Metal4 with
+Via1 to Via3 (``runs/r24_metal_trial.rst``), and on run 29's, the layout
+of the views in ``handoff/``, all nine from Metal1 to Metal5
+(``runs/r30_metal_trial_run29.rst``), though only four tie nets were
+reconnected: the router also moves neighbouring wires, and the stage holds
+no mask. A chip plan should therefore count on every mask from Metal1 to
+Metal5 for any metal-only change of this block.
 
 10.4 Making a metal-only change
 -------------------------------

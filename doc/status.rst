@@ -265,7 +265,10 @@ The items below are closed, each with the run or check that shows it.
   nets routed again, no cell added, removed, resized or moved; the trial
   configurations' frozen, routing, antenna, DRC, LVS, slack, equivalence
   and RTL checks at both grades, and an ID read of 0x5754_4D02 at gate
-  level (``runs/r24_metal_trial.rst``).
+  level (``runs/r24_metal_trial.rst``). Run 30 repeated the trial on run
+  29's database with the same results: no cell added, removed, resized or
+  moved, 22 nets rerouted, setup +0.052 and +1.055 ns, hold +0.059 ns,
+  ID 0x5754_4D02 (``runs/r30_metal_trial_run29.rst``).
 * Detailed placement no longer follows the process environment (commit
   2850019): ``make placement-env`` (in CI) gives one database under four
   environments, and ``placement-env-bad`` shows the probe failing with the
@@ -284,8 +287,12 @@ The items below are open.
   configurations. On the machine of runs 28 and 29 the flow alone took 2 h
   42 min on 12 threads (run 28), and a whole release run takes about four
   hours. Runs 25 to 27 (section 7) did not sign off run 23's layout.
-* The trial metal-only change on run 29's database. Run 24 made it on run
-  23's.
+* The metal-only change stage holds no mask. On run 30 (the trial on run
+  29's database) four rerouted tie nets changed all nine masks from Metal1
+  to Metal5, since the router moves neighbouring wires (22 nets rerouted);
+  run 24 changed seven. Sign-off's help describes holding other wires or
+  whole masks by routing the changed nets in a scratch session from the
+  DEF with the held nets made special; ``flow/metal_eco.tcl`` does not.
 * The flow's repeatability beyond detailed placement is shown by one
   second build (run 28, section 3): the same bytes through the first ECO
   round under another folder and environment. Run 29's ECO stage, both

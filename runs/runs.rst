@@ -53,6 +53,9 @@ r28    d84239a, flow c2de30d       ECO (two rounds),  +0.121      0           +0
                                    record runs
 r29    d84239a, flow 2f7f973       ECO (two rounds),  +0.053      0           +0.059 (fast)    0         0 deck      1,054,299
                                    record runs
+r30    d84239a, trial revision     metal-only trial   +0.052      0           +0.059 (fast)    0         0 deck      1,054,299
+       0x02                        on run 29 (not
+                                   released)
 =====  ==========================  =================  ==========  ==========  ===============  ========  ==========  ====================
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst, r03_first_full_pass.rst,
@@ -64,7 +67,7 @@ r16_release_1_2.rst, r17_130mhz_measure.rst, r18_130mhz_layout.rst, r19_release_
 r20_late_capture.rst, r21_release_1_3.rst, r22_release_1_3_1.rst,
 r23_spare_base.rst, r24_metal_trial.rst, r25_release_1_4.rst,
 r27_placement_repeatability.rst (runs 26 and 27), r28_release_1_4_layout.rst,
-r29_list_macro_balance.rst. Run 08
+r29_list_macro_balance.rst, r30_metal_trial_run29.rst. Run 08
 was built from a fresh clone with an empty build folder and was release
 1.0. Run 12 is release 1.1, the functional ECO of run 08, and rows r11 and
 r12 give the figures of the ECO layout. Run 11 also rebuilt run 08. Run 05's setup
@@ -101,4 +104,5 @@ second ECO round of late capture clocks; its WNS and TNS are those of
 130 MHz (+1.124 ns at 115 MHz). Run 29 keeps run 28's placement, tree and routing
 with the ECO stage of commit 2f7f973, which pulls the list macros' clock
 branches and gives no clock gate a late capture clock; its WNS and TNS
-are those of 130 MHz (+1.056 ns at 115 MHz).
+are those of 130 MHz (+1.056 ns at 115 MHz). Run 30 repeats run 24's
+trial metal-only change on run 29's database; it is not released.
