@@ -295,8 +295,11 @@ The items below are open.
   DEF with the held nets made special; ``flow/metal_eco.tcl`` does not.
 * The flow's repeatability beyond detailed placement is shown by one
   second build (run 28, section 3): the same bytes through the first ECO
-  round under another folder and environment. Run 29's ECO stage, both
-  rounds, was built once. The tool's source was not read, so whether
+  round under another folder and environment, and run 29's ECO stage,
+  both rounds, built again in another folder and environment from copies
+  of the earlier stages gave the same bytes
+  (``runs/r29_list_macro_balance.rst``, section 5). No fresh clone has
+  built run 29 whole. The tool's source was not read, so whether
   another step depends on the environment in the way that
   ``optimize_mirroring`` did is not known; ``make placement-env`` (in CI)
   covers detailed placement alone.

@@ -142,7 +142,25 @@ every required channel holds at least one group; 24 chains traced from
 ``scan_in`` with 9,126 flip-flops and no spare; the revision reads 0x01,
 each bit's ties side by side beside their load (``doc/spare_groups.rst``).
 
-5 Pins
+5 Repeatability of the ECO stage
+================================
+
+A second build of the ECO stage ran after the sign-off runs, in a fresh
+clone of commit 9600290 (whose flow equals 2f7f973's) in another folder,
+under ``env -i`` with an empty ``HOME`` and one more variable, of 57
+characters, that no tool reads. Its ``build/flow`` held copies of the
+development build's stage databases, logs and stamps through ``final``;
+``make eco FLOW_CORES=12`` kept those stages (their stamps held) and ran
+the ECO stage, the second round, the final report and the GDS (2,723 s;
+eco 1,858 s, eco_late 544 s, eco_report 309 s). Every database was the
+same bytes as the development build's: ``6_0_eco.odb`` 3a2aa694,
+``6_1_eco.odb`` 98bedd95, ``6_1_fill.odb`` and ``6_final.odb`` e7ab4220,
+and the netlist ``6_final.v`` c4ce38ba. The GDS differed, as in run 28,
+by the date records that it carries. The stages before the ECO stage were
+not built again here; run 28's second build covered them through the
+first ECO round of that flow.
+
+6 Pins
 ======
 
 ``make handoff`` wrote a LEF equal to the committed one, which is release
