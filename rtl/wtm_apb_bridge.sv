@@ -181,18 +181,14 @@ module wtm_apb_bridge (
     .gated_clk   (stage_clk)
   );
 
-  always_ff @(posedge stage_clk or negedge apb_rst_n) begin
-    if (!apb_rst_n) begin
-      stage_write   <= 1'b0;
-      stage_address <= '0;
-      stage_wdata   <= '0;
-      stage_strobe  <= '0;
-    end else begin
-      stage_write   <= pwrite_q;
-      stage_address <= paddr_q;
-      stage_wdata   <= pwdata_q;
-      stage_strobe  <= pstrb_q;
-    end
+  // The staging register has no reset. The core side may take it after
+  // the request toggle has crossed, also when an APB reset follows the
+  // toggle, so the word must stay whole until the next issue.
+  always_ff @(posedge stage_clk) begin
+    stage_write   <= pwrite_q;
+    stage_address <= paddr_q;
+    stage_wdata   <= pwdata_q;
+    stage_strobe  <= pstrb_q;
   end
 
   // Read data
@@ -296,12 +292,11 @@ module wtm_apb_bridge (
     .gated_clk   (answer_clk)
   );
 
-  always_ff @(posedge answer_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      read_stage <= '0;
-    end else begin
-      read_stage <= reg_rdata;
-    end
+  // No reset, for the same reason as the request staging: the pclk side
+  // may take the word after the acknowledge toggle, also when a core reset
+  // follows the toggle.
+  always_ff @(posedge answer_clk) begin
+    read_stage <= reg_rdata;
   end
 
 endmodule

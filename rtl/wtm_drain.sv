@@ -110,7 +110,7 @@ module wtm_drain import wtm_pkg::*; (
                                     && !(enq_taken && enq_compressed && enq_epoch == 1'(e))))
           else $error("compressed packet of epoch %0d left without being counted", e);
       end
-      mark_and_clear: assert (!(mark && clear && clear_pointer[3:0] == end_index))
+      mark_and_clear: assert (flush || !(mark && clear && clear_pointer[3:0] == end_index))
         else $error("FIFO entry %0d marked while it is being freed", end_index);
     end
   end

@@ -117,14 +117,11 @@ module wtm_profile (
     .gated_clk   (stage_clk)
   );
 
-  always_ff @(posedge stage_clk or negedge modem_rst_n) begin
-    if (!modem_rst_n) begin
-      stage_id   <= '0;
-      stage_cost <= COST_RESET;
-    end else begin
-      stage_id   <= latest_id;
-      stage_cost <= latest_cost;
-    end
+  // No reset. The core side may take the staged value after the request
+  // toggle has crossed, also when a modem reset follows the toggle.
+  always_ff @(posedge stage_clk) begin
+    stage_id   <= latest_id;
+    stage_cost <= latest_cost;
   end
 
   // --------------------------------------------------------------------------
