@@ -89,7 +89,8 @@ while the others run. The effects of the order are these:
   core in reset, up to 8 ``pclk`` cycles after ``rst_core_n`` rises. Software
   should therefore start its first access at least 8 ``pclk`` cycles after
   ``rst_core_n`` rises. An access that starts right after ``rst_apb_n``
-  rises waits until the bridge has left reset, and is then served.
+  rises waits until the bridge has left reset, and is then served, or
+  refused with ``apb_pslverr`` while the pclk side sees the core in reset.
 - The core side sends no packet until it has seen the modem domain out of
   reset for 8 ``clk_core`` cycles (69.56 ns at 115 MHz, 61.54 ns at
   130 MHz), and the modem side fetches nothing until it has seen the core

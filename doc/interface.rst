@@ -97,8 +97,10 @@ Each reset is active low, takes effect as soon as it is asserted, and is
 released into its own domain through a two-stage synchronizer. The three
 resets can be asserted and released independently. A reset must be held low
 for at least 80 ns, so that the other two domains see it, and every clock must
-run while any reset is asserted. Power-up is a reset of all three domains.
-What a reset of one domain alone does at the ports is given in section 13.
+run while any reset is asserted. A clock may also stop and start again while
+no reset is asserted. A bound counted in cycles of one clock then holds only
+while the other clocks run. Power-up is a reset of all three domains. What a
+reset of one domain alone does at the ports is given in section 13.
 
 4 Switch interface
 ==================
@@ -414,7 +416,8 @@ The block sends one word per ``clk_modem`` cycle while ``fr_ready`` is high and
 it has a packet to send. The testbench measures this as ``FIGURE
 egress_words_per_cycle``, the words taken divided by the ``clk_modem`` cycles
 in which ``fr_ready`` is high and its model has an eligible packet queued or a
-packet partly sent. The figure must be at least 1.0, and the testbench prints
+packet partly sent. A packet counts as queued from 500 ns after its last beat
+has been taken. The figure must be at least 1.0, and the testbench prints
 the number of cycles counted beside it.
 
 9 Profile interface
@@ -440,7 +443,8 @@ The APB port is an APB4 slave with a 12-bit byte address and 32-bit data.
 Only word addresses are decoded, so ``apb_paddr[1:0]`` is ignored. An access
 takes several ``pclk`` cycles, because it is carried out in the core domain,
 and ``apb_pready`` is low until the answer is ready. A transfer ends within 16
-``pclk`` cycles of its setup phase. ``apb_prdata``, ``apb_pready`` and
+``pclk`` cycles, counted from its setup cycle to the cycle with
+``apb_pready``, both included. ``apb_prdata``, ``apb_pready`` and
 ``apb_pslverr`` come from registers.
 
 The bridge starts an access on any cycle in which ``apb_psel`` is high and no
@@ -459,9 +463,9 @@ holds. Writes to RO registers are ignored, and no read changes any state.
 
 A configuration write applies to every frame whose first beat is taken after
 the write's transfer has ended. A frame that has started before may see the
-old or the new value. A write to ``CLASS_QUANTUM``, ``CLASS_RATE``,
-``CLASS_BURST`` or ``CLASS_CONFIG`` applies from the first choice of a packet
-after the transfer has ended.
+old or the new value of each field. A write to ``CLASS_QUANTUM``,
+``CLASS_RATE``, ``CLASS_BURST`` or ``CLASS_CONFIG`` applies no later than the
+first choice of a packet after the transfer has ended.
 
 11 Registers
 ============
@@ -553,7 +557,11 @@ Field           Meaning
 ==============  ================================================================
 DRAIN_DONE      1 when no frame compressed in the epoch before the current one
                 is left in the block. A frame has left when the framer has
-                taken its last word, or when a reset has dropped it.
+                taken its last word, or when a reset has dropped it. It reads
+                1 within 16 core cycles after the last such frame has left.
+                A packet that a modem reset drops during its read-out has
+                left within 64 core cycles, plus one core cycle for each 8
+                bytes of the packet, after rst_modem_n falls.
 EPOCH           The current epoch, flipped by every suspend that is carried out
 SUSPEND_REJECT  Set when a suspend is refused because DRAIN_DONE is 0, and
                 cleared by writing 1. It is set no later than the cycle in
@@ -589,6 +597,11 @@ the staging registers after a read back. While ``CTX_BUSY`` is 1, writes to
 ``CTX_TEMPLATE0`` to ``CTX_TEMPLATE2``, ``CTX_SEQUENCE`` and ``CTX_COMMAND``
 are ignored. Every frame whose first beat is taken after ``CTX_BUSY`` has
 fallen sees the result of the command.
+
+A frame is in flight at a command when its first beat is taken before
+``CTX_BUSY`` falls and its last beat less than 16 core cycles before the setup
+phase of the command's write. A frame in flight sees the context before or
+after the command (free), and every earlier frame sees it before.
 
 A read back returns the stored context. For a flow that has frames in flight
 it returns the sequence number before or after any of them.
@@ -639,12 +652,15 @@ Framer     A packet of which the framer has taken at least one word but not
            framer outputs is first held until it is taken, and the words
            before the abort word are the packet's own. A packet completed
            before the modem side has seen the reset is complete and good.
-           Packets not started are not sent.
+           Packets not started within 3 clk_modem cycles after rst_core_n
+           falls are not sent.
 APB        An access ends with apb_pslverr = 1 and no wait state while the
            pclk side sees the core in reset, which is from at most 3 pclk
            cycles after rst_core_n falls until at most 8 pclk cycles after it
            rises. A write refused so has no effect. An access in flight when
            the reset begins ends with its normal answer or with apb_pslverr.
+           An access that starts during an APB reset, or within 5 pclk
+           cycles after rst_apb_n rises, may first wait.
 Profile    The modem side keeps the latest value, also one that arrives
            during the reset, and sends it again within 64 clk_core cycles
            (556.5 ns at 115 MHz, 492.3 ns at 130 MHz) after rst_core_n
@@ -714,7 +730,8 @@ Modem, framer    Nothing is taken until the abort word is offered
 Modem, profile   A value offered in the first 3 clk_modem cycles after
                  rst_modem_n rises may be ignored, and later ones are taken
 APB, APB         The access waits with apb_pready low until the bridge has left
-                 reset, and is then served
+                 reset, and is then served, or refused with apb_pslverr while
+                 the pclk side sees the core in reset
 ===============  ==============================================================
 
 14 Requests that meet
@@ -747,12 +764,13 @@ Write back and read      The write back of a flow's updated context takes the ma
                          the pending value. The sequence rule of section 5.6 holds.
 Write back and install   The install wins. It replaces the stored context and the
                          pending update of the flow. A frame of the flow in flight
-                         at the install is compressed with the old context or with
-                         the new one (free), and the first frame compressed with the
-                         new context carries the installed sequence number.
-Suspend and frame        A frame of the flow in flight at a suspend is either
-                         compressed in the old epoch, and counted by DRAIN_DONE, or
-                         sent unchanged (free).
+                         at the install (section 12) is compressed with the old
+                         context or with the new one (free), and the first frame
+                         compressed with the new context carries the installed
+                         sequence number.
+Suspend and frame        A frame of the flow in flight at a suspend (section 12) is
+                         either compressed in the old epoch, and counted by
+                         DRAIN_DONE, or sent unchanged (free).
 Suspend during drain     A suspend carried out while DRAIN_DONE is 0 is refused
                          and sets SUSPEND_REJECT (section 12).
 Command while busy       A write to CTX_COMMAND or to a staging register while
