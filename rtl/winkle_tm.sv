@@ -145,6 +145,7 @@ module winkle_tm import wtm_pkg::*; (
   logic [3:0]                cfg_default_class;
   logic [NUM_CLASSES*9-1:0]  cfg_class_limit;
   logic [NUM_CLASSES*12-1:0] cfg_class_quantum;
+  logic [NUM_CLASSES-1:0]    cfg_quantum_write;
   logic [NUM_CLASSES*16-1:0] cfg_class_rate;
   logic [NUM_CLASSES*20-1:0] cfg_class_burst;
   logic [NUM_CLASSES-1:0]    cfg_class_strict;
@@ -322,6 +323,7 @@ module winkle_tm import wtm_pkg::*; (
     .fr_valid            (fr_valid),
     .fr_ready            (fr_ready),
     .cfg_class_quantum   (cfg_class_quantum),
+    .cfg_quantum_write   (cfg_quantum_write),
     .cfg_class_rate      (cfg_class_rate),
     .cfg_class_burst     (cfg_class_burst),
     .cfg_class_strict    (cfg_class_strict),
@@ -380,6 +382,7 @@ module winkle_tm import wtm_pkg::*; (
     .cfg_default_class   (cfg_default_class),
     .cfg_class_limit     (cfg_class_limit),
     .cfg_class_quantum   (cfg_class_quantum),
+    .cfg_quantum_write   (cfg_quantum_write),
     .cfg_class_rate      (cfg_class_rate),
     .cfg_class_burst     (cfg_class_burst),
     .cfg_class_strict    (cfg_class_strict),

@@ -21,6 +21,7 @@ module wtm_egress import wtm_pkg::*; (
 
   // Configuration (clk_core)
   input  logic [NUM_CLASSES*12-1:0]     cfg_class_quantum,
+  input  logic [NUM_CLASSES-1:0]        cfg_quantum_write,
   input  logic [NUM_CLASSES*16-1:0]     cfg_class_rate,
   input  logic [NUM_CLASSES*20-1:0]     cfg_class_burst,
   input  logic [NUM_CLASSES-1:0]        cfg_class_strict,
@@ -178,6 +179,7 @@ module wtm_egress import wtm_pkg::*; (
     .rst_n              (rst_core_n),
     .scan_en            (scan_en),
     .cfg_class_quantum  (cfg_class_quantum),
+    .cfg_quantum_write  (cfg_quantum_write),
     .cfg_class_strict   (cfg_class_strict),
     .cfg_class_shaped   (cfg_class_shaped),
     .bucket_ok          (bucket_ok),

@@ -22,6 +22,7 @@ module wtm_registers import wtm_pkg::*; (
   output logic [3:0]                    cfg_default_class,
   output logic [NUM_CLASSES*9-1:0]      cfg_class_limit,
   output logic [NUM_CLASSES*12-1:0]     cfg_class_quantum,
+  output logic [NUM_CLASSES-1:0]        cfg_quantum_write,
   output logic [NUM_CLASSES*16-1:0]     cfg_class_rate,
   output logic [NUM_CLASSES*20-1:0]     cfg_class_burst,
   output logic [NUM_CLASSES-1:0]        cfg_class_strict,
@@ -463,6 +464,7 @@ module wtm_registers import wtm_pkg::*; (
 
     assign cfg_class_limit[9*c +: 9]    = limit;
     assign cfg_class_quantum[12*c +: 12] = quantum;
+    assign cfg_quantum_write[c]          = field_write[FIELD_QUANTUM];
     assign cfg_class_rate[16*c +: 16]    = rate;
     assign cfg_class_burst[20*c +: 20]   = burst;
     assign cfg_class_strict[c]           = config_bits[0];

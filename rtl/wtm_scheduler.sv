@@ -9,6 +9,7 @@ module wtm_scheduler import wtm_pkg::*; (
 
   // Configuration
   input  logic [NUM_CLASSES*12-1:0]       cfg_class_quantum,
+  input  logic [NUM_CLASSES-1:0]          cfg_quantum_write,
   input  logic [NUM_CLASSES-1:0]          cfg_class_strict,
   input  logic [NUM_CLASSES-1:0]          cfg_class_shaped,
 
@@ -52,11 +53,12 @@ module wtm_scheduler import wtm_pkg::*; (
   logic [NUM_CLASSES-1:0]  stay;
   logic [NUM_CLASSES-1:0]  visit;
   logic [NUM_CLASSES-1:0]  known;
-  logic [NUM_CLASSES*DEFICIT_BITS-1:0] test_sum;
-  logic [NUM_CLASSES*11-1:0]           test_length;
   logic [CLASS_BITS-1:0]   rr_pointer;
   logic [NUM_CLASSES-1:0]  stale;
   logic [NUM_CLASSES-1:0]  stale_late;
+  logic [NUM_CLASSES-1:0]  quantum_late;
+  logic [NUM_CLASSES-1:0]  quantum_hold;
+  logic [NUM_CLASSES*11-1:0] test_length;
 
   logic [NUM_CLASSES-1:0]  strict_eligible;
   logic [NUM_CLASSES-1:0]  drr_eligible;
@@ -69,6 +71,7 @@ module wtm_scheduler import wtm_pkg::*; (
   logic                    decide;
   logic                    drr_turn;
   logic                    current_wait;
+  logic                    next_held;
   logic                    pick_strict;
   logic                    pick_current;
   logic                    pick_next;
@@ -83,15 +86,13 @@ module wtm_scheduler import wtm_pkg::*; (
   logic                    head_ready;
   logic [10:0]             current_length;
   logic [10:0]             next_length;
-  logic [DEFICIT_BITS-1:0] current_start;
-  logic [DEFICIT_BITS-1:0] next_start;
 
   logic                    update_valid;
   logic [CLASS_BITS-1:0]   update_class;
-  logic [10:0]             update_length;
   logic                    update_quantum;
-  logic [DEFICIT_BITS-1:0] update_start;
-  logic [DEFICIT_BITS-1:0] update_deficit;
+  logic [10:0]             update_length;
+  logic [DEFICIT_BITS-1:0] update_base;
+  logic [DEFICIT_BITS-1:0] update_visit;
   logic [DEFICIT_BITS-1:0] deficit_next;
 
   // --------------------------------------------------------------------------
@@ -129,10 +130,7 @@ module wtm_scheduler import wtm_pkg::*; (
 
   // A round-robin class is served while its head's stored length fits in
   // its deficit (stay), and a class the pointer moves to first adds its
-  // quantum (visit). Both tests are registered, and the head length and
-  // the visit sum are registered with them. The deficit update is formed
-  // from these copies, because a quantum write or a new head can change
-  // the live values between the test and the update.
+  // quantum (visit). Both tests are registered.
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
       logic [10:0]             length;
@@ -157,11 +155,6 @@ module wtm_scheduler import wtm_pkg::*; (
       visit <= visit_next;
       known <= class_length_valid;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    test_sum    <= deficit_visit;
-    test_length <= class_length;
   end
 
   // --------------------------------------------------------------------------
@@ -210,28 +203,39 @@ module wtm_scheduler import wtm_pkg::*; (
   // engine has to be idle for a cycle before a choice. A class whose
   // deficit changed in the last two cycles has stale tests and is not
   // decided on. A head length not known yet keeps the pointer where it is.
+  // A visit waits while the next class's quantum is written and for the
+  // cycle after, because its registered test holds the quantum of the
+  // cycle before the choice and its deficit update the quantum of the
+  // cycle after.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quantum_late <= '0;
+    end else begin
+      quantum_late <= cfg_quantum_write;
+    end
+  end
+
+  assign quantum_hold = cfg_quantum_write | quantum_late;
+
   assign decide       = engine_idle && was_idle && !chosen_valid && !accounting_busy && !flush;
   assign drr_turn     = decide && strict_eligible == '0 && drr_eligible != '0
                      && ((stale | stale_late) & (pointer_mask | next_mask)) == '0;
   assign pick_strict  = decide && strict_eligible != '0;
   assign current_wait = (drr_eligible & ~known & pointer_mask) != '0;
+  assign next_held    = (quantum_hold & next_mask) != '0;
   assign pick_current = drr_turn && (drr_eligible & stay & pointer_mask) != '0;
-  assign pick_next    = drr_turn && !pick_current && !current_wait && (visit & next_mask) != '0;
-  assign move_on      = drr_turn && !pick_current && !current_wait && (visit & next_mask) == '0;
+  assign pick_next    = drr_turn && !pick_current && !current_wait && !next_held && (visit & next_mask) != '0;
+  assign move_on      = drr_turn && !pick_current && !current_wait && !next_held && (visit & next_mask) == '0;
 
   always_comb begin
     current_length = '0;
-    current_start  = '0;
     next_length    = '0;
-    next_start     = '0;
     for (int c = 0; c < NUM_CLASSES; c++) begin
       if (rr_pointer == CLASS_BITS'(c)) begin
-        current_length = test_length[c*11 +: 11];
-        current_start  = deficit[c*DEFICIT_BITS +: DEFICIT_BITS];
+        current_length = class_length[c*11 +: 11];
       end
       if (next_class == CLASS_BITS'(c)) begin
-        next_length = test_length[c*11 +: 11];
-        next_start  = test_sum[c*DEFICIT_BITS +: DEFICIT_BITS];
+        next_length = class_length[c*11 +: 11];
       end
     end
   end
@@ -294,8 +298,7 @@ module wtm_scheduler import wtm_pkg::*; (
   // --------------------------------------------------------------------------
 
   // A decision changes its class's deficit in the next cycle. A visit adds
-  // the quantum and a chosen head takes off its stored length. The stale
-  // masks keep the deficit itself unchanged from the test to the update.
+  // the quantum and a chosen head takes off its stored length.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
@@ -310,22 +313,30 @@ module wtm_scheduler import wtm_pkg::*; (
     if (pick_current) begin
       update_class   <= rr_pointer;
       update_quantum <= 1'b0;
-      update_start   <= current_start;
       update_length  <= current_length;
     end else if (pick_next) begin
       update_class   <= next_class;
       update_quantum <= 1'b1;
-      update_start   <= next_start;
       update_length  <= next_length;
     end else if (move_on) begin
       update_class   <= next_class;
       update_quantum <= 1'b1;
-      update_start   <= next_start;
       update_length  <= '0;
     end
   end
 
-  assign deficit_next = update_start - DEFICIT_BITS'(update_length);
+  always_comb begin
+    update_base  = '0;
+    update_visit = '0;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      if (update_class == CLASS_BITS'(c)) begin
+        update_base  = deficit[c*DEFICIT_BITS +: DEFICIT_BITS];
+        update_visit = deficit_visit[c*DEFICIT_BITS +: DEFICIT_BITS];
+      end
+    end
+  end
+
+  assign deficit_next = (update_quantum ? update_visit : update_base) - DEFICIT_BITS'(update_length);
 
   for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_deficit
     logic                    clear;
@@ -361,27 +372,25 @@ module wtm_scheduler import wtm_pkg::*; (
   // Checks
   // --------------------------------------------------------------------------
 
-  always_comb begin
-    update_deficit = '0;
-    for (int c = 0; c < NUM_CLASSES; c++) begin
-      if (update_class == CLASS_BITS'(c)) begin
-        update_deficit = deficit[c*DEFICIT_BITS +: DEFICIT_BITS];
-      end
-    end
+  // Head lengths of the registered tests, read only by the check below
+  always_ff @(posedge clk) begin
+    test_length <= class_length;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
+      head_length_moved: assert (!(pick_current || pick_next)
+                                 || (pick_current ? current_length == test_length[rr_pointer*11 +: 11]
+                                                  : next_length == test_length[next_class*11 +: 11]))
+        else $error("class %0d head length changed between its test and its choice",
+                    pick_current ? rr_pointer : next_class);
       chosen_length_read: assert (!(desc_valid && serving_drr) || desc_length == serving_length)
         else $error("class %0d chosen for %0d bytes, descriptor holds %0d",
                     serving_class, serving_length, desc_length);
-      deficit_underflow: assert (!update_valid || DEFICIT_BITS'(update_length) <= update_start)
+      deficit_underflow: assert (!update_valid
+                                 || DEFICIT_BITS'(update_length) <= (update_quantum ? update_visit : update_base))
         else $error("class %0d pays %0d bytes beyond its deficit", update_class, update_length);
-      deficit_moved: assert (!update_valid
-                             || (update_quantum ? update_start >= update_deficit : update_start == update_deficit))
-        else $error("class %0d deficit moved from %0d to %0d between its test and its update",
-                    update_class, update_start, update_deficit);
       clear_and_update: assert (!(update_valid && (class_empty & update_mask) != '0))
         else $error("deficit update for class %0d, which is empty", update_class);
       start_without_packet: assert (!(start_valid && class_count[chosen_class*9 +: 9] == 9'd0))
