@@ -372,6 +372,12 @@ carried out as below.
 - The tests of the head length against the deficit, and against the deficit
   plus the quantum, are registered. A deficit changes in the cycle after the
   decision, and its class is not decided on for two cycles after a change.
+- A visit waits in the cycle in which the next class's ``CLASS_QUANTUM`` is
+  written and in the cycle after, so that its registered test and its
+  deficit update use one quantum. A head length that the test has seen as
+  known does not change before the choice, because a head changes only at a
+  pop and the pop request is seen before the engine's idle cycle. The
+  assertion ``head_length_moved`` checks this in simulation.
 - Deficits are 13 bits and saturate, an empty class's deficit is cleared to
   0, and the pointer resets to ``NUM_CLASSES`` - 1, so class 0 is visited
   first.
@@ -527,8 +533,10 @@ epoch before the old one is left and a single epoch bit is enough.
 
 The modem side registers ``prof_valid``, ``prof_id`` and ``prof_cost``,
 latches the latest value on every ``prof_valid`` and sends it to the core side
-by a toggle handshake, through a staging register loaded at the send. A value
-that arrives during a handshake is sent next. A core reset makes the latest
+by a toggle handshake, through a staging register loaded at the send. The
+staging register has no reset, so a modem reset after the send leaves the
+value that the core side may still take. A value that arrives during a
+handshake is sent next. A core reset makes the latest
 value pending again, if the modem side holds one since its own last reset. A
 modem reset clears the latest value, and the core keeps its cost. A value
 reaches the core in about 9 ``clk_core`` cycles. The core side gives the cost
@@ -542,8 +550,11 @@ The pclk side registers every APB input and opens a transfer on ``apb_psel``
 alone. It loads the address, write data, strobes and direction into staging
 registers through a clock gate and toggles a request, which crosses to the
 core side through a 4-stage synchronizer. The core side presents one request
-at a time to the register block and returns its answer by an acknowledge
-toggle, through a 4-stage synchronizer the other way. ``apb_prdata`` is loaded
+at a time to the register block, loads the answer into a read-data staging
+register and returns an acknowledge toggle, through a 4-stage synchronizer
+the other way. Neither staging register has a reset, so a reset of the
+sending side after its toggle leaves the word that the other side may still
+take (section 8). ``apb_prdata`` is loaded
 only by a read that is answered, and keeps its value otherwise. A transfer
 takes 11 ``pclk`` cycles from its setup phase to the cycle with
 ``apb_pready``, or 12 when a synchronizer samples late.
@@ -883,7 +894,8 @@ of refusing it (section 2.13).
 What each reset alone shows at the ports is given in the Winkle-TM Interface
 Specification, section 13. Inside the block it has the effects below.
 
-A core reset returns every core register to its reset value. The queues are
+A core reset returns every core register to its reset value, apart from the
+bridge's read-data staging register (section 8). The queues are
 emptied, every segment is freed, ``available`` is 256, every flow is invalid,
 the epoch is 0 and the buckets hold 4096 bytes. The resync flag is set. The
 macros keep their contents, which are no longer referenced. On seeing
@@ -895,7 +907,7 @@ The profile sender clears its toggle and makes its latest value pending again,
 if it holds one.
 
 A modem reset clears the FIFO read side, the framer outputs and the profile
-sender with its latest value, and sets the flag that sends the abort word
+sender with its latest value, and leaves the profile staging register. It sets the flag that sends the abort word
 after the release. On seeing ``modem_in_reset``, the core side holds its side
 of the FIFO empty, chooses no packet and clears its end of the profile
 handshake. The read-out engine walks the rest of a packet that it is still
@@ -903,11 +915,12 @@ requesting without bank reads, so that the segments are released and the
 packet is counted as dropped (section 2.9). Queued packets and the buffer are
 not touched.
 
-An APB reset clears only the pclk side of the bridge. On seeing
-``apb_in_reset``, the core side clears its toggles and captures no new
-request. A request that it had already captured still completes at the
-register block, so a write in flight takes effect whole or not at all, and the
-answer is dropped.
+An APB reset clears the pclk side of the bridge apart from its request
+staging register. On seeing ``apb_in_reset``, the core side clears its
+toggles and captures no new request. A request whose toggle arrives first is
+captured from the staging register, which the reset leaves whole. A request
+that the core side has captured still completes at the register block, so a
+write in flight takes effect whole or not at all, and the answer is dropped.
 
 8 Crossings
 ===========
@@ -924,19 +937,27 @@ Egress FIFO entries                        core to modem   Qualified by the sync
 Profile request toggle                     modem to core   4-stage synchronizer
 Profile acknowledge toggle                 core to modem   4-stage synchronizer
 Profile cost and identifier                modem to core   Qualified, held until
-                                                           acknowledged
+                                                           taken
 APB request toggle                         pclk to core    4-stage synchronizer
 APB acknowledge toggle                     core to pclk    4-stage synchronizer
 APB address, data, strobes, direction      pclk to core    Qualified, held until
-                                                           acknowledged
+                                                           taken
 APB read data                              core to pclk    Qualified, held until
-                                                           acknowledged
+                                                           taken
 core_in_reset                              core to modem   2-stage synchronizer
 core_in_reset                              core to pclk    2-stage synchronizer
 modem_in_reset                             modem to core   2-stage synchronizer
 apb_in_reset                               pclk to core    2-stage synchronizer
 rst_core_n, rst_modem_n, rst_apb_n         port to domain  Reset synchronizer
 =========================================  ==============  =============================
+
+The staging registers of the three qualified handshakes are loaded only when
+their request or acknowledge toggles, and have no reset. A word therefore
+stays unchanged from the toggle until the receiver has taken it or has seen
+the sender's reset through its peer flag, also when that reset comes after
+the toggle. The sender loads a new word only with a new toggle, and after
+its own reset that comes later than the receiver's peer flag, because every
+reset lasts at least 80 ns.
 
 Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
 one ``clk_core`` period of the grade, 8.695 ns at 115 MHz and 7.692 ns at

@@ -81,17 +81,17 @@ reason = "egress FIFO words, read on the modem side only behind the synchronized
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_bridge.stage_write", "u_apb_bridge.stage_address", "u_apb_bridge.stage_wdata", "u_apb_bridge.stage_strobe"]
-reason = "APB request held on the pclk side until its toggle has been acknowledged"
+reason = "APB request staging on the pclk side, loaded only when the request toggles and not reset, so its word holds until the core side has taken it or has seen the APB reset"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_bridge.read_stage"]
-reason = "APB read data held on the core side until the pclk side has seen the acknowledge toggle"
+reason = "APB read data staging on the core side, loaded only when the acknowledge toggles and not reset, so its word holds until the pclk side has taken it or has seen the core reset"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_profile.stage_id", "u_profile.stage_cost"]
-reason = "profile identifier and cost held on the modem side until the core side acknowledges the request toggle"
+reason = "profile identifier and cost staging on the modem side, loaded only when the request toggles and not reset, so its value holds until the core side has taken it or has seen the modem reset"
 
 [[crossing]]
 scheme = "reset"
