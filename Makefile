@@ -61,12 +61,11 @@ full-buffer-race-bad:
 # Continuous integration
 # ----------------------------------------------------------------------------
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(CHECK_CORES) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(CHECK_CORES) --out build/signoff/function
 
-# The 130 MHz grade runs the bench at 7.692 ns. Its open rows are in
-# signoff/pending.
+# The 130 MHz grade runs the bench at 7.692 ns.
 ci-function-130:
-	signoff run signoff/winkle_tm_130.toml --only lock,design,bench,mutants -j $(CHECK_CORES) \
+	signoff run signoff/winkle_tm_130.toml --only lock,design,bench,mutants,coverage -j $(CHECK_CORES) \
 	  --out build/signoff/function_130
 
 # The function runs of both grades and the bad case of the full_buffer
