@@ -299,4 +299,24 @@ module wtm_apb_bridge (
     read_stage <= reg_rdata;
   end
 
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // Request as issued on the pclk side, read only by the check below
+  logic [48:0] issued;
+
+  always_ff @(posedge stage_clk) begin
+    issued <= {pwrite_q, paddr_q, pwdata_q, pstrb_q};
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+    end else begin
+      request_whole: assert (!capture || {stage_write, stage_address, stage_wdata, stage_strobe} == issued)
+        else $error("request captured as %h, issued as %h",
+                    {stage_write, stage_address, stage_wdata, stage_strobe}, issued);
+    end
+  end
+
 endmodule
