@@ -215,11 +215,32 @@ module winkle_tm_tb;
   int          cut_packets    = 0;
   wtm_packet   cut_packet     = null;
   int          aborted_packets = 0;
+  int          cut_head_class  = -1;
+  int          cut_length      = 0;
   delivery_t   delivered [$];
   int          delivered_total = 0;
 
   function automatic void fail(string reason);
     bench_fail($sformatf("%s: %s (at %0.1f ns)", test_name, reason, $realtime));
+  endfunction
+
+  // A cut too short to carry its serial is taken as the oldest packet of
+  // cut_head_class, where a run knows that no earlier packet of the class
+  // can be in flight.
+  function automatic string observe_head_cut(byte_queue_t seen, output wtm_packet packet);
+    string difference;
+    packet = null;
+    if (model.queue[cut_head_class].size() == 0) begin
+      return $sformatf("a modem reset cut a packet of %0d bytes with class %0d empty", seen.size(), cut_head_class);
+    end
+    packet     = model.queue[cut_head_class][0];
+    difference = model.data_difference(seen, packet.data, 1'b1);
+    if (difference != "") begin
+      return $sformatf("cut packet of %0d bytes, oldest of class %0d is serial %0d: %s", seen.size(),
+                       cut_head_class, packet.serial, difference);
+    end
+    model.release_packet(packet);
+    return "";
   endfunction
 
   function automatic void handle_seen(wtm_seen record);
@@ -249,10 +270,15 @@ module winkle_tm_tb;
         if (!cut_allowed) begin
           fail("a packet was cut without a modem reset");
         end
-        if (record.data.size() < 12) begin
+        if (record.data.size() < 12 && cut_head_class < 0) begin
           fail("a modem reset cut a packet before its serial was sent");
         end
-        reason = model.observe_cut(record.data, packet);
+        cut_length = record.data.size();
+        if (record.data.size() < 12) begin
+          reason = observe_head_cut(record.data, packet);
+        end else begin
+          reason = model.observe_cut(record.data, packet);
+        end
         if (reason != "") begin
           fail(reason);
         end
@@ -295,6 +321,21 @@ module winkle_tm_tb;
   // ==========================================================================
   // Port rules during reset
   // ==========================================================================
+
+  // A reset swept against a transfer is driven by a process of its own,
+  // which waits for its reference edge, then sweep_reset_at ns, and raises
+  // sweep_reset_done once it has released the reset.
+  real  sweep_reset_at   = 0.0;
+  bit   sweep_reset_done = 1'b0;
+
+  // Swept resets are held for the specification's minimum width
+  localparam realtime SWEEP_RESET_WIDTH = 80.0;
+
+  // Each swept reset falls 1 ps after its point, so that a point on a clock
+  // edge finds the edge's own updates done in the design and the monitors.
+  function automatic realtime sweep_delay(realtime delay);
+    return delay + 0.001;
+  endfunction
 
   always @(posedge clk_core) begin
     if (checks_armed && !rst_core_n && sw_tready) begin
@@ -725,15 +766,19 @@ module winkle_tm_tb;
   endtask
 
   // Frames queued at once go out back to back, without a gap between them
-  task automatic send_burst(input frame_spec_t specs [$], output verdict_t verdicts [$]);
-    int first_ticket;
-    first_ticket = frame_issued + 1;
+  task automatic queue_burst(input frame_spec_t specs [$]);
     foreach (specs[index]) begin
       frame_requests.push_back(make_frame(specs[index]));
       frame_users.push_back(1'b0);
       frame_issued++;
     end
     -> frame_requested;
+  endtask
+
+  task automatic send_burst(input frame_spec_t specs [$], output verdict_t verdicts [$]);
+    int first_ticket;
+    first_ticket = frame_issued + 1;
+    queue_burst(specs);
     while (frame_served < frame_issued) begin
       @(frame_answered);
     end
@@ -1217,6 +1262,88 @@ module winkle_tm_tb;
     send_expect(plain_spec(0, 300), 1'b0, VERDICT_ACCEPT, "frame after the timed core resets");
     wait_drained(100000.0);
     check_counters("after the timed core resets");
+
+    // Core reset swept over a read's access phase
+    core_reset_read_sweep();
+    resync();
+    send_expect(plain_spec(1, 200), 1'b0, VERDICT_ACCEPT, "frame after the read sweep");
+    wait_drained(100000.0);
+    check_counters("after the read sweep");
+  endtask
+
+  // A read of ID and one of CLASS_BURST of class 0, which reads its reset
+  // value before and after a core reset, each with a core reset of the
+  // minimum width at every 4 ns of the access phase. The phase is timed from
+  // the edge that ends the setup phase to the edge with apb_pready, measured
+  // on an undisturbed read, and the CLASS_BURST points lie 2 ns after those
+  // of ID. Every read must end with the register's value or with pslverr.
+
+  task automatic core_reset_read_sweep();
+    bit [11:0] addresses [2];
+    bit [31:0] values [2];
+    bit [31:0] data;
+    bit        error;
+    bit        abandoned;
+    int        wait_cycles;
+    realtime   phase;
+    int        served;
+    int        refused;
+    realtime   first_refusal;
+    realtime   last_refusal;
+
+    addresses[0] = REG_ID;
+    values[0]    = ID_VALUE;
+    addresses[1] = class_address(0, CLASS_BURST);
+    values[1]    = model.register_value(addresses[1]);
+    apb_access(1'b0, REG_ID, 32'h0, 4'h0, 1'b0, data, error, abandoned, wait_cycles);
+    if (error || abandoned || data != ID_VALUE) begin
+      fail($sformatf("ID reads %08h, %08h expected with metal revision %02h", data, ID_VALUE, ID_VALUE[7:0]));
+    end
+    phase = apb_period * (wait_cycles + 1);
+    served        = 0;
+    refused       = 0;
+    first_refusal = -1.0;
+    last_refusal  = -1.0;
+    for (int register_index = 0; register_index < 2; register_index++) begin
+      for (realtime reset_at = 2.0 * register_index; reset_at <= phase; reset_at += 4.0) begin
+        repeat (2) @(negedge pclk);
+        sweep_reset_at   = sweep_delay(reset_at);
+        sweep_reset_done = 1'b0;
+        fork
+          begin
+            @(posedge pclk);
+            #(sweep_reset_at);
+            rst_core_n = 1'b0;
+            #(SWEEP_RESET_WIDTH);
+            rst_core_n = 1'b1;
+            sweep_reset_done = 1'b1;
+          end
+        join_none
+        apb_access(1'b0, addresses[register_index], 32'h0, 4'h0, 1'b1, data, error, abandoned, wait_cycles);
+        wait (sweep_reset_done);
+        model.reset_core();
+        if (abandoned || (!error && data != values[register_index])) begin
+          fail($sformatf("APB read of %03h with a core reset %0.1f ns into its access phase returned %08h without pslverr",
+                         addresses[register_index], reset_at, data));
+        end
+        if (error) begin
+          refused++;
+          if (first_refusal < 0.0 || reset_at < first_refusal) begin
+            first_refusal = reset_at;
+          end
+          if (reset_at > last_refusal) begin
+            last_refusal = reset_at;
+          end
+        end else begin
+          served++;
+        end
+
+        // pslverr ends at most 8 pclk cycles after the release
+        repeat (9) @(posedge pclk);
+      end
+    end
+    $display("reset_core: reads of ID and CLASS_BURST with a core reset 0 to %0.0f ns into the access phase in steps of 2 ns: %0d served with their value, %0d refused (reset %0.0f to %0.0f ns)",
+             phase, served, refused, first_refusal, last_refusal);
   endtask
 
   // ==========================================================================
@@ -1318,11 +1445,180 @@ module winkle_tm_tb;
     settle_modem_reset();
     model.clear_risk();
     check_counters("after modem reset");
+
+    // Modem resets swept over a profile transfer, then over the first words
+    // of the first packet after a modem reset
+    modem_reset_profile_sweep();
+    modem_reset_drain_sweep(flows[0]);
+    check_counters("after the modem reset sweeps");
+  endtask
+
+  // One profile value offered for one clk_modem cycle, then a modem reset of
+  // the minimum width at every 1 ns of the 100 ns after the edge that takes
+  // prof_valid. PROFILE is read 100 core cycles after each release and must
+  // hold the value before the offer or the offered one. Each point offers a
+  // new value and starts from the value read at the point before.
+
+  task automatic modem_reset_profile_sweep();
+    bit [31:0] word;
+    bit [19:0] held;
+    bit [19:0] offered;
+    int        kept;
+    int        taken;
+    realtime   start;
+
+    reg_read(REG_PROFILE, word);
+    held   = word[19:0];
+    kept   = 0;
+    taken  = 0;
+    for (int point = 0; point <= 100; point++) begin
+      offered = {4'(point + 1), 16'h0400 + 16'(point)};
+      @(negedge clk_modem);
+      sweep_reset_at   = sweep_delay(realtime'(point));
+      sweep_reset_done = 1'b0;
+      fork
+        begin
+          @(posedge clk_modem);
+          #(sweep_reset_at);
+          rst_modem_n = 1'b0;
+          #(SWEEP_RESET_WIDTH);
+          aborts_due  = 1;
+          rst_modem_n = 1'b1;
+          sweep_reset_done = 1'b1;
+        end
+      join_none
+      profile.send(offered[19:16], offered[15:0], 1'b1);
+      wait (sweep_reset_done);
+      idle_core(100);
+      reg_read(REG_PROFILE, word);
+      if (word != {12'h000, held} && word != {12'h000, offered}) begin
+        fail($sformatf("PROFILE reads %08h after a modem reset %0d ns after prof_valid, %05h was held and %05h offered",
+                       word, point, held, offered));
+      end
+      if (word[19:0] == offered) begin
+        taken++;
+      end else begin
+        kept++;
+      end
+      held  = word[19:0];
+      start = $realtime;
+      while (aborts_due != 0) begin
+        @(negedge clk_modem);
+        if ($realtime - start > 2000.0) begin
+          fail("no abort word on the framer after modem reset");
+        end
+      end
+    end
+    expect_register(REG_STATUS, 32'h1 << STATUS_PROFILE_SEEN, 32'h1 << STATUS_PROFILE_SEEN,
+                    "PROFILE_SEEN after the profile sweep");
+    $display("reset_modem: a modem reset 0 to 100 ns after prof_valid in steps of 1 ns: PROFILE took the offered value %0d times and kept the one held %0d times",
+             taken, kept);
+  endtask
+
+  // A stream of compressed frames of one flow, and modem resets swept over
+  // the first words of the first packet after a modem reset. Each point
+  // holds the modem in reset while the stream starts, releases it once three
+  // frames are queued, and resets it again d ns after the framer takes the
+  // first word of the first packet, for d from 0 to 39 ns. The frame length
+  // gives 98-byte packets at 115 MHz and 114-byte packets at 130 MHz. The
+  // abort word must follow every reset, the rest of the stream must be sent
+  // whole, and DRAIN_DONE must read 1 once the block is idle.
+  localparam int DRAIN_SWEEP_FRAMES = 8;
+
+  task automatic modem_reset_drain_sweep(input flow_entry_t flow);
+    frame_spec_t specs [$];
+    int          length;
+    int          first_ticket;
+    int          shortest_cut;
+    int          longest_cut;
+    int          drops_before;
+    realtime     start;
+    bit          taken;
+
+    length         = (core_period < 8.0) ? 120 : 104;
+    shortest_cut   = 1000;
+    longest_cut    = 0;
+    drops_before   = int'(model.modem_drops);
+    cut_head_class = 0;
+    cut_packets    = 0;
+    cut_packet     = null;
+    for (int point = 0; point < 40; point++) begin
+      specs.delete();
+      for (int count = 0; count < DRAIN_SWEEP_FRAMES; count++) begin
+        specs.push_back(flow_spec(flow, 0, 0, length));
+      end
+
+      // Previous modem reset, with the stream starting
+      rst_modem_n  = 1'b0;
+      start        = $realtime;
+      first_ticket = frame_issued + 1;
+      queue_burst(specs);
+      while (frame_served < first_ticket + 2 || $realtime - start < SWEEP_RESET_WIDTH) begin
+        @(posedge clk_core);
+      end
+      aborts_due  = 1;
+      rst_modem_n = 1'b1;
+
+      // First word of the first packet, taken at the next edge
+      start = $realtime;
+      do begin
+        @(negedge clk_modem);
+        if ($realtime - start > 5000.0) begin
+          fail("no packet on the framer after modem reset");
+        end
+      end while (!(fr_valid && fr_ready && !fr_error));
+      @(posedge clk_modem);
+      #(sweep_delay(realtime'(point)));
+      cut_allowed = 1'b1;
+      model.mark_all_at_risk();
+      rst_modem_n = 1'b0;
+      #(SWEEP_RESET_WIDTH);
+      aborts_due  = 1;
+      rst_modem_n = 1'b1;
+      cut_allowed = 1'b0;
+
+      // The rest of the stream
+      while (frame_served < frame_issued) begin
+        @(frame_answered);
+      end
+      for (int ticket = first_ticket; ticket <= frame_issued; ticket++) begin
+        if (frame_verdicts[ticket] != VERDICT_ACCEPT) begin
+          fail($sformatf("bench: frame %0d of the stream gives verdict %s in the model", ticket - first_ticket,
+                         frame_verdicts[ticket].name()));
+        end
+        frame_verdicts.delete(ticket);
+      end
+      wait_drained(100000.0);
+      if (cut_packets != 1) begin
+        fail($sformatf("%0d packets cut by a modem reset %0d ns after the first word", cut_packets, point));
+      end
+      if (cut_packets == 1) begin
+        shortest_cut = (cut_length < shortest_cut) ? cut_length : shortest_cut;
+        longest_cut  = (cut_length > longest_cut) ? cut_length : longest_cut;
+      end
+      settle_modem_reset(1'b0);
+      model.clear_risk();
+      cut_packets = 0;
+      cut_packet  = null;
+      expect_register(REG_STATUS, 32'h1, 32'h1, $sformatf("DRAIN_DONE after a modem reset %0d ns after the first word",
+                                                         point));
+    end
+    cut_head_class = -1;
+
+    // No mark of the old epoch is left: a suspend is taken and DRAIN_DONE
+    // reads 1 again at once
+    suspend(flow.flow, taken);
+    if (!taken) begin
+      fail("bench: the model rejects the suspend after the drain sweep");
+    end
+    expect_register(REG_STATUS, 32'h3, 32'h7, "suspend after the drain sweep");
+    $display("reset_modem: a modem reset 0 to 39 ns after the first word of a %0d-byte compressed packet, in steps of 1 ns: cuts of %0d to %0d bytes, abort word after each, MODEM_DROPS up by %0d, DRAIN_DONE 1 after each and after a suspend",
+             length - 6, shortest_cut, longest_cut, int'(model.modem_drops) - drops_before);
   endtask
 
   // The block's drop counters tell which lost packet was still being read
   // out. Any choice that the model cannot explain fails.
-  task automatic settle_modem_reset();
+  task automatic settle_modem_reset(input bit report = 1'b1);
     bit [31:0] word;
     int        drop_class;
     string     reason;
@@ -1345,8 +1641,10 @@ module winkle_tm_tb;
     end else if (word != model.modem_drops) begin
       fail($sformatf("MODEM_DROPS reads %0d after one modem reset, %0d before it", word, model.modem_drops));
     end
-    $display("reset_modem: cut serial %0d, %0d packets lost after it, modem drop in class %0d",
-             (cut_packet == null) ? 0 : cut_packet.serial, model.skipped.size(), drop_class);
+    if (report) begin
+      $display("reset_modem: cut serial %0d, %0d packets lost after it, modem drop in class %0d",
+               (cut_packet == null) ? 0 : cut_packet.serial, model.skipped.size(), drop_class);
+    end
     reason = model.settle_modem_reset(cut_packet, drop_class);
     if (reason != "") begin
       fail(reason);
@@ -1437,6 +1735,79 @@ module winkle_tm_tb;
     sink.ready_percent = 100;
     wait_drained(400000.0);
     check_counters("after APB reset");
+
+    // APB reset swept over a write in flight
+    apb_reset_write_sweep();
+    check_counters("after the APB reset sweep");
+  endtask
+
+  // A write of 3 to CLASS_CONFIG of class 0, then an APB reset of the
+  // minimum width d ns after the pclk edge at which the bridge toggles its
+  // request, for d from 0 to 60 ns in steps of 1 ns. The pclk side
+  // registers apb_psel at the edge that ends the setup phase and toggles
+  // the request at the next. The write must take effect whole or not at
+  // all, so the register then reads 0 or 3.
+  localparam bit [31:0] SWEEP_WRITE = 32'h0000_0003;
+
+  task automatic apb_reset_write_sweep();
+    bit [11:0] address;
+    bit [31:0] word;
+    bit [31:0] data;
+    bit        error;
+    bit        abandoned;
+    int        wait_cycles;
+    int        took;
+    int        lost;
+    realtime   first_took;
+    realtime   last_lost;
+
+    address    = class_address(0, CLASS_CONFIG);
+    took       = 0;
+    lost       = 0;
+    first_took = -1.0;
+    last_lost  = -1.0;
+    reg_write(address, 32'h0);
+    for (int point = 0; point <= 60; point++) begin
+      repeat (2) @(negedge pclk);
+      sweep_reset_at   = sweep_delay(realtime'(point));
+      sweep_reset_done = 1'b0;
+      fork
+        begin
+          @(posedge pclk);
+          @(posedge pclk);
+          #(sweep_reset_at);
+          rst_apb_n = 1'b0;
+          #(SWEEP_RESET_WIDTH);
+          rst_apb_n = 1'b1;
+          sweep_reset_done = 1'b1;
+        end
+      join_none
+      apb_access(1'b1, address, SWEEP_WRITE, 4'hF, 1'b1, data, error, abandoned, wait_cycles);
+      wait (sweep_reset_done);
+      if (error) begin
+        fail($sformatf("APB write cut by an APB reset %0d ns after its request ended with pslverr", point));
+      end
+
+      // An access within 5 pclk cycles of the release may wait
+      repeat (6) @(posedge pclk);
+      reg_read(address, word);
+      if (word == SWEEP_WRITE) begin
+        took++;
+        if (first_took < 0.0) begin
+          first_took = realtime'(point);
+        end
+        model.write_register(address, SWEEP_WRITE, 4'hF);
+        reg_write(address, 32'h0);
+      end else if (word == 32'h0) begin
+        lost++;
+        last_lost = realtime'(point);
+      end else begin
+        fail($sformatf("CLASS_CONFIG reads %08h after a write of %08h cut by an APB reset %0d ns after its request",
+                       word, SWEEP_WRITE, point));
+      end
+    end
+    $display("reset_apb: a write of %08h with an APB reset 0 to 60 ns after its request toggle in steps of 1 ns: %0d took effect, %0d lost, first taken at %0.0f ns, last lost at %0.0f ns",
+             SWEEP_WRITE, took, lost, first_took, last_lost);
   endtask
 
   // ==========================================================================
@@ -2047,6 +2418,69 @@ module winkle_tm_tb;
       end
     end
     check_counters("after scheduling");
+
+    quantum_rewrites();
+    check_counters("after the quantum writes");
+  endtask
+
+  // Two round-robin classes with quanta of 16 to 63 bytes get 40 packets of
+  // 64 to 163 bytes each while the modem is held in reset, so that none is
+  // chosen before all are queued. While they go out, CLASS_QUANTUM of both
+  // is written back to back, each write taking the class to a low value
+  // (16 to 24) if its last was high and to a high one (55 to 63) if low, so
+  // that half the writes cut a quantum by more than 30 bytes. Every packet
+  // must leave whole and in order within its class. The hazard is a write
+  // in the two cycles between a class's test and its deficit update, which
+  // one round of about 110 writes misses about once in four, so the round
+  // is run four times.
+  localparam int QUANTUM_ROUNDS = 4;
+
+  bit quantum_stop    = 1'b0;
+  bit quantum_running = 1'b0;
+  int quantum_writes  = 0;
+
+  task automatic quantum_write_loop();
+    int class_index;
+    quantum_running = 1'b1;
+    while (!quantum_stop) begin
+      class_index = quantum_writes % 2;
+      reg_write(class_address(class_index, CLASS_QUANTUM),
+                32'((quantum_writes % 4 < 2) ? random.range(16, 24) : random.range(55, 63)));
+      quantum_writes++;
+    end
+    quantum_running = 1'b0;
+  endtask
+
+  task automatic quantum_rewrites();
+    for (int class_index = 0; class_index < 2; class_index++) begin
+      set_class(class_index, 256, random.range(16, 63), 0, 32'h1000, 1'b0, 1'b0);
+    end
+    quantum_writes = 0;
+    for (int round = 0; round < QUANTUM_ROUNDS; round++) begin
+      rst_modem_n = 1'b0;
+      for (int count = 0; count < 40; count++) begin
+        for (int class_index = 0; class_index < 2; class_index++) begin
+          send_expect(plain_spec(class_index, random.range(64, 163)), 1'b0, VERDICT_ACCEPT, "round-robin packet");
+        end
+      end
+      aborts_due  = 1;
+      rst_modem_n = 1'b1;
+      delivered.delete();
+      quantum_stop = 1'b0;
+      fork
+        quantum_write_loop();
+      join_none
+      wait_drained(200000.0);
+      quantum_stop = 1'b1;
+      while (quantum_running) begin
+        @(posedge pclk);
+      end
+      if (delivered.size() != 80) begin
+        fail($sformatf("bench: %0d of the 80 round-robin packets delivered", delivered.size()));
+      end
+    end
+    $display("scheduling: %0d rounds of 80 packets of 64 to 163 bytes in two round-robin classes, %0d CLASS_QUANTUM writes of 16 to 63 bytes while they were sent, all whole and in order",
+             QUANTUM_ROUNDS, quantum_writes);
   endtask
 
   // ==========================================================================
@@ -2953,6 +3387,7 @@ module winkle_tm_tb;
     cut_packets           = 0;
     cut_packet            = null;
     aborted_packets       = 0;
+    cut_head_class        = -1;
   endfunction
 
   initial begin
