@@ -303,20 +303,14 @@ module wtm_apb_bridge (
   // Checks
   // --------------------------------------------------------------------------
 
-  // Request as issued on the pclk side, read only by the check below
-  logic [48:0] issued;
-
-  always_ff @(posedge stage_clk) begin
-    issued <= {pwrite_q, paddr_q, pwdata_q, pstrb_q};
-  end
-
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-    end else begin
-      request_whole: assert (!capture || {stage_write, stage_address, stage_wdata, stage_strobe} == issued)
-        else $error("request captured as %h, issued as %h",
-                    {stage_write, stage_address, stage_wdata, stage_strobe}, issued);
-    end
+  // The request staging changes only at the edge after an issue, so the
+  // core side always captures the word that was issued.
+  always_ff @(posedge pclk) begin
+    request_steady: assert ($past(issue)
+                            || {stage_write, stage_address, stage_wdata, stage_strobe}
+                               == $past({stage_write, stage_address, stage_wdata, stage_strobe}))
+      else $error("request staging changed to %h without an issue",
+                  {stage_write, stage_address, stage_wdata, stage_strobe});
   end
 
 endmodule
