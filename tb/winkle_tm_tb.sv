@@ -1746,7 +1746,9 @@ module winkle_tm_tb;
   // request, for d from 0 to 60 ns in steps of 1 ns. The pclk side
   // registers apb_psel at the edge that ends the setup phase and toggles
   // the request at the next. The write must take effect whole or not at
-  // all, so the register then reads 0 or 3.
+  // all, so the register then reads 0 or 3. A cleared staging word would
+  // reach the register block as a read of ID, which no port shows, so the
+  // bridge's assertion request_steady is the check for it.
   localparam bit [31:0] SWEEP_WRITE = 32'h0000_0003;
 
   task automatic apb_reset_write_sweep();
