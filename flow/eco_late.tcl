@@ -49,6 +49,23 @@ utl::info FLW 974 "Registers with a late capture clock in this round: $late_adde
 repair_timing -hold -hold_margin 0.03 -verbose
 
 # ----------------------------------------------------------------------------
+# Spare cells fixed again
+# ----------------------------------------------------------------------------
+# The spare flip-flops are not dont_touch, since the tree builder needs them
+# free, and the repairs of global routing and routing leave some of them
+# PLACED at their places. They are fixed again here, in the last round, so
+# that no later legalization moves them, that of a metal-only change among
+# them.
+set refixed 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    incr refixed
+  }
+}
+utl::info FLW 873 "Spare cells fixed in place again: $refixed."
+
+# ----------------------------------------------------------------------------
 # Legalising and routing of the changes, fill and write
 # ----------------------------------------------------------------------------
 finish_eco $block $snapshot 6_eco_late 6_1_fill
