@@ -11,20 +11,22 @@ mutually asynchronous clocks and has two modes, ``func`` and ``shift``. What
 is seen at its ports and registers is given in the Winkle-TM Interface
 Specification, and the design behind it in the Winkle-TM Specification.
 
-Every figure in these notes names the run it comes from. Run 29 is
+Every figure in these notes names the run it comes from. Run 31 is
 release 1.4: a layout of the RTL with the metal-programmable revision
 field, with 58 spare-cell groups (section 10), closed at 7.692 ns through
-the flow of commit 2f7f973. It keeps run 28's placement, clock tree and
-routing and changes the ECO stage's repairs. It keeps the outline, die, pins, keep-out,
-macro placement and grid of release 1.3.1, and its LEF equals release
-1.3.1's; the hand-off views in ``handoff/`` are those of run 29, with a
-constraints file for each grade and mode. Release 1.3.1's views are those of its commit,
-a9e9327, and release 1.2's, closed and timed at 115 MHz alone, those of
-commit f13c882.
+the flow of commit cb2bbda. Its RTL keeps the staging registers of the
+three handshake crossings through a reset of the sending domain and holds
+a round-robin visit while a quantum is written (Specification, sections
+2.7, 2.12, 2.13 and 8). It keeps the outline, die, pins, keep-out, macro
+placement and grid of release 1.3.1, and its LEF equals release 1.3.1's;
+the hand-off views in ``handoff/`` are those of run 31, with a
+constraints file for each grade and mode. Release 1.3.1's views are those
+of its commit, a9e9327, and release 1.2's, closed and timed at 115 MHz
+alone, those of commit f13c882.
 
-Run 29, the layout of release 1.4, passed sign-off at both grades (its
-``signoff run --record``): at 130 MHz it meets setup (+0.053 ns), hold
-(+0.059 ns), power, sign-off's clock checks, DRC, LVS and antenna, and the
+Run 31, the layout of release 1.4, passed sign-off at both grades (its
+``signoff run --record``): at 130 MHz it meets setup (+0.272 ns), hold
+(+0.047 ns), power, sign-off's clock checks, DRC, LVS and antenna, and the
 bench, coverage, mutant and gate-level checks pass at that period too.
 The project's own checks pass on it, the skew schedule among them. It is
 not yet signed off by a release run from a fresh clone
@@ -300,17 +302,17 @@ supply net and one ground net.
 The specification allows 3% of static IR drop per rail, and the drop inside
 the block adds to the drop of the chip's grid up to the block's pins. The
 share that the block uses and the rest that it leaves to the chip are below.
-The block's figures come from the sign-off runs of run 29, the layout of
+The block's figures come from the sign-off runs of run 31, the layout of
 release 1.4, a static analysis at 1.2 V with the workload's power at the
-typical corner (68.3 mW at 130 MHz, 61.9 mW at 115 MHz) and ideal supplies
+typical corner (67.7 mW at 130 MHz, 61.4 mW at 115 MHz) and ideal supplies
 at the 20 pins of each net. The share left to the chip is taken from the
 130 MHz figure, the larger.
 
 =====  ===================  ===================  ===============  ====================
 Rail   Block drop, 130 MHz  Block drop, 115 MHz  Left to chip     Worst point, 130 MHz
 =====  ===================  ===================  ===============  ====================
-VDD    2.41 mV (0.20%)      2.13 mV (0.18%)      2.80% (33.6 mV)  (602.2, 785.7) um
-VSS    1.96 mV (0.16%)      1.82 mV (0.15%)      2.84% (34.0 mV)  (1782.5, 797.2) um
+VDD    2.11 mV (0.18%)      2.01 mV (0.17%)      2.82% (33.9 mV)  (180.0, 854.3) um
+VSS    1.71 mV (0.14%)      1.58 mV (0.13%)      2.86% (34.3 mV)  (1724.2, 827.8) um
 =====  ===================  ===================  ===============  ====================
 
 Release 1.3.1 (run 21's sign-off runs of the run 20 layout) dropped 2.04
@@ -365,19 +367,18 @@ Chains never mix clock domains and hold at most 500 flip-flops each. Within
 a domain they are cut from one path over the die, so each chain covers one
 compact region, and every chained register belongs to the nominal skew group.
 The stages of a synchronizer stay together in their own order, and no chain
-ends on a first or middle stage. The chains of run 29, the layout of
-release 1.4 (its ``scan_chains.tsv``), are listed below; they are run 28's,
-whose stages before the ECO stage run 29 keeps, and run 23 had the same
-counts. The spare flip-flops are in no chain, so the counts are those
-of release 1.3.1, but the chains are cut on the new placement, and
-``clk_modem`` is chain 20 (chain 19 in release 1.3.1).
+ends on a first or middle stage. The chains of run 31, the layout of
+release 1.4 (its ``scan_chains.tsv``), are listed below. The spare
+flip-flops are in no chain. The four registers that hold a round-robin
+visit while a quantum is written add four ``clk_core`` flip-flops to the
+count of release 1.3.1, and the chains are cut on the new placement.
 
 ================================  =========  ===============  ==============
 Chains                            Clock      Flip-flops each  Flip-flops
 ================================  =========  ===============  ==============
-0 to 2, 4 to 19, 21 to 23         clk_core   401 or 402       8,824 in 22
-3                                 pclk       144              144
-20                                clk_modem  158              158
+0 to 3, 5 to 14, 16 to 23         clk_core   401 or 402       8,828 in 22
+4                                 pclk       144              144
+15                                clk_modem  158              158
 ================================  =========  ===============  ==============
 
 The longest chain holds 402 flip-flops, so one load or unload takes 402
@@ -617,11 +618,11 @@ Every standard cell lies within 250 um (Manhattan) of a group, and each
 bank-pair channel and the context channel holds at least one.
 ``doc/spare_groups.rst``, generated from ``make spares`` on the released
 layout, lists every group with its place and the clock of its flip-flop,
-and gives the count, area and reach. The groups of run 29 are below, at
-the places and with the clocks that runs 23 and 28 gave them, each
-at the centre of its two rows in um from the die's lower left corner, with
-the clock of its flip-flop (from ``make spares``, as
-``doc/spare_groups.rst``).
+and gives the count, area and reach. The groups of run 31 are below, at
+the places that runs 23 to 29 gave them, each at the centre of its two
+rows in um from the die's lower left corner, with the clock of its
+flip-flop (from ``make spares``, as ``doc/spare_groups.rst``). Run 31's
+placement moved two flip-flops to ``clk_modem`` and one to ``pclk``.
 
 =========  =======  =======  =========  =========  =======  =======  =========
 Group      x (um)   y (um)   Clock      Group      x (um)   y (um)   Clock
@@ -636,11 +637,11 @@ spare_g06  779.8    340.2    clk_core   spare_g35  2136.7   1527.1   clk_core
 spare_g07  1219.9   340.2    clk_core   spare_g36  2441.0   1220.9   clk_core
 spare_g08  1654.8   275.9    clk_core   spare_g37  2441.0   336.4    clk_core
 spare_g09  2095.0   275.9    clk_core   spare_g38  2441.0   774.9    clk_core
-spare_g10  119.8    563.2    clk_core   spare_g39  1874.6   1111.3   clk_core
-spare_g11  564.7    472.5    clk_core   spare_g40  785.0    15.1     clk_core
+spare_g10  119.8    563.2    clk_core   spare_g39  1874.6   1111.3   clk_modem
+spare_g11  564.7    472.5    clk_core   spare_g40  785.0    15.1     pclk
 spare_g12  1070.6   555.7    clk_core   spare_g41  26.6     1217.2   clk_core
 spare_g13  1439.8   563.2    clk_core   spare_g42  344.9    15.1     pclk
-spare_g14  2354.2   555.7    clk_core   spare_g43  1224.7   15.1     clk_core
+spare_g14  2354.2   555.7    clk_modem  spare_g43  1224.7   15.1     clk_core
 spare_g15  340.1    782.5    clk_core   spare_g44  26.6     336.4    clk_core
 spare_g16  779.8    782.5    clk_core   spare_g45  26.6     774.9    clk_core
 spare_g17  1219.9   782.5    clk_core   spare_g46  344.9    1527.1   clk_core
@@ -681,11 +682,12 @@ pins and the outline stay as they are: the change adds, removes, resizes and
 moves no cell, fill cells included. The trial changes of release 1.4 list
 the masks that they changed: on run 23's base seven, Metal1 to Metal4 with
 Via1 to Via3 (``runs/r24_metal_trial.rst``), and on run 29's, the layout
-of the views in ``handoff/``, all nine from Metal1 to Metal5
+before run 31, all nine from Metal1 to Metal5
 (``runs/r30_metal_trial_run29.rst``), though only four tie nets were
 reconnected: the router also moves neighbouring wires, and the stage holds
-no mask. A chip plan should therefore count on every mask from Metal1 to
-Metal5 for any metal-only change of this block.
+no mask. No trial has been made on run 31. A chip plan should therefore
+count on every mask from Metal1 to Metal5 for any metal-only change of this
+block.
 
 10.4 Making a metal-only change
 -------------------------------

@@ -21,11 +21,12 @@ Release  Commit    Layout                                            Release run
                    ``full_buffer`` race built, skew schedule with
                    the late capture clocks; signed off at 130 MHz
                    and at 115 MHz
-1.4      head      Run 29, base for metal-only changes: 58 spare     not yet
+1.4      head      Run 31, base for metal-only changes: 58 spare     not yet
          (candi-   groups and the metal-programmable revision        (runs 25
-         date)     field, release 1.3.1's outline and pins; no       to 27
-                   cell mirrored in detailed placement; list         stopped)
-                   macros' branches pulled in the ECO stage
+         date)     field, release 1.3.1's outline and pins; RTL      to 27
+                   with the crossing staging kept through a          stopped)
+                   sender's reset and the quantum hold of
+                   round-robin visits
 =======  ========  ================================================  ===========
 
 Release 1.0 is withdrawn. Its RTL let a frame whose buffer claim had failed
@@ -82,8 +83,19 @@ at both grades but failed two own checks, the list macros' offset and the
 skew table. From commit 2f7f973 the ECO stage pulls the list macros'
 branches and leaves clock gates out of its late capture rule, and the
 head builds run 29, on which ``signoff run --record`` gave SIGNOFF PASS at
-both grades and every own check passed (README, section 1). Its release
-run from a fresh clone is still to be made (section 3).
+both grades and every own check passed. Three faults were then found in
+its RTL by simulation: the staging registers of the APB request, the APB
+read data and the profile value were cleared by their own domain's reset
+after the handshake toggle, so the receiver could take a cleared word; a
+``CLASS_QUANTUM`` write while a round-robin class was visited could take
+its deficit below 0; and the drain tracking's assertion fired in a flush
+cycle. From commit 829d144 the staging registers have no reset, a visit
+waits while the next class's quantum is written, and the assertion allows
+the flush cycle, each with a bench test that stops on the RTL before. Run
+31 is the new layout of that RTL, on which ``signoff run --record`` gave
+SIGNOFF PASS at both grades and every own check passed (README, section
+1; ``runs/r31_repaired_rtl.rst``). Its release run from a fresh clone is
+still to be made (section 3).
 
 2 Closed
 ========
@@ -276,17 +288,61 @@ The items below are closed, each with the run or check that shows it.
   clone in another folder and environment rebuilt run 28's databases byte
   for byte from synthesis through the first ECO round (run 28, section 3).
 
+* The crossing staging through a reset of the sending domain (commit
+  e22cb1d): the APB request, APB read data and profile staging registers
+  have no reset, so each word holds from its toggle until the receiver has
+  taken it or has seen the sender's reset. The bench sweeps an 80 ns core
+  reset over the access phase of reads of ID and CLASS_BURST
+  (``reset_core``), a modem reset over the 100 ns after a profile value is
+  taken (``reset_modem``) and an APB reset over the 60 ns after a write's
+  request toggle (``reset_apb``, with the bridge's assertion
+  ``request_steady``); each stops on the RTL of commit e8dfed1 and passes
+  on run 31's RTL at both grades (``runs/r31_repaired_rtl.rst``, section 2).
+* Quantum writes during round-robin service (commit 4849734): a visit waits
+  in the cycle in which the next class's ``CLASS_QUANTUM`` is written and
+  in the cycle after, and ``head_length_moved`` checks in simulation that
+  a chosen head's length is the one its test used. The ``scheduling`` run
+  writes the quanta of two round-robin classes back to back during service
+  and stops on ``deficit_underflow`` on the RTL before. Bench cycle counts
+  are unchanged (31,547 and 30,873 counted egress cycles).
+* The drain tracking's assertion ``mark_and_clear`` allows the flush cycle;
+  the ``reset_modem`` run sweeps a modem reset over the first words of the
+  first packet after the previous one, and DRAIN_DONE reads 1 afterwards.
+* Run 31 at both grades in sign-off (``signoff run --record``, SIGNOFF PASS
+  in both configurations) with ``make check-views`` and every own check
+  passing (README, section 1).
+* The ECO stage's last round fixes the spare cells in place again (commit
+  cb2bbda): on run 31 the repairs of global routing and routing had left
+  four spare flip-flops PLACED at their places.
+* CI runs sign-off's coverage check at both grades with the lock, design,
+  bench and mutant checks (commit 136be38), so a landing that breaks
+  coverage fails CI.
+* The Interface Specification and the Integration Notes state the fields
+  of a configuration write, the bound of a class setting write, the
+  framer's cut-off after a core reset, the DRAIN_DONE bound, the start of
+  a queued packet in ``egress_words_per_cycle``, the count of a transfer's
+  16 pclk cycles, clocks that stop outside a reset, frames in flight at a
+  context command, and an access right after an APB reset (commit
+  444992f).
+
 3 Open
 ======
 
 The items below are open.
 
-* The release run of release 1.4 on run 29's layout, from a fresh clone
+* The release run of release 1.4 on run 31's layout, from a fresh clone
   of the head: ``make signoff``, ``make check-views-bad`` and ``make
   own-checks-bad`` in the same clone, and ``signoff run --release`` on both
-  configurations. On the machine of runs 28 and 29 the flow alone took 2 h
-  42 min on 12 threads (run 28), and a whole release run takes about four
-  hours. Runs 25 to 27 (section 7) did not sign off run 23's layout.
+  configurations. On the machine of run 31 the flow took 66 minutes on 12
+  threads and the two sign-off runs about 37 minutes side by side. Runs 25
+  to 27 (section 7) did not sign off run 23's layout.
+* The trial metal-only change has not been made on run 31. It ran on run
+  23's database (run 24) and on run 29's (run 30, commit 937b34f);
+  ``make metal`` and ``make metal-signoff`` take whatever layout the head
+  builds.
+* Which repair command of global routing and routing leaves a spare
+  flip-flop PLACED was not traced; the ECO stage fixes the cells again at
+  its end (run 31, section 4).
 * The metal-only change stage holds no mask. On run 30 (the trial on run
   29's database) four rerouted tie nets changed all nine masks from Metal1
   to Metal5, since the router moves neighbouring wires (22 nets rerouted);
@@ -299,15 +355,17 @@ The items below are open.
   both rounds, built again in another folder and environment from copies
   of the earlier stages gave the same bytes
   (``runs/r29_list_macro_balance.rst``, section 5). No fresh clone has
-  built run 29 whole. The tool's source was not read, so whether
+  built run 31 whole. Run 31a, an earlier start of run 31 stopped in the
+  ECO stage, gave the same placement, tree and routed databases, but its
+  global-routing database differed from run 31's; the cause was not
+  looked into. The tool's source was not read, so whether
   another step depends on the environment in the way that
   ``optimize_mirroring`` did is not known; ``make placement-env`` (in CI)
   covers detailed placement alone.
 
-* Line coverage at 115 MHz is 1,815 of 1,856 lines (97.79%) in release
-  1.4, which adds one covered line to the 1,814 of 1,855 of releases 1.2
-  to 1.3.1, given at one decimal as 97.8%; the 41 lines missed are the
-  same. At 130 MHz the
+* Line coverage at 115 MHz is 1,809 of 1,850 lines (97.78%) on run 31's
+  RTL (run 29: 1,815 of 1,856); the 41 lines missed are those of releases
+  1.2 to 1.3.1. At 130 MHz the
   ``full_buffer`` run also reaches the link write at the edge that captures
   a descriptor read (``wtm_queue_manager.sv``, line 346, 97.90%); no run
   reaches it at 115 MHz (run 22).
@@ -333,6 +391,13 @@ The items below are open.
   invariants on the compressor's hold total and the free list's prefetch,
   and proofs of the unit's other assumptions. No RTL change of release 1.2
   touches the parser.
+* Weaknesses of the bench tests of run 31. The quantum test's writes meet
+  a visit in about 73% of rounds, so it makes four rounds and could miss
+  the fault at about one seed in 200. The drain sweep stopped the RTL
+  before its repair at 3 of its 40 points at 115 MHz and 4 at 130 MHz. A
+  torn APB write cannot be seen in zero-delay simulation, so its check is
+  the bridge's assertion ``request_steady`` on the staging register, not a
+  port. ``duplicates`` pairs the four swept-reset forks of the new tests.
 * The bench's model holds a frame's claims for 48 core cycles after its
   last beat. The specification gives no bound, and the longest return seen
   was 21 cycles. A later return could make the bench fail, never pass

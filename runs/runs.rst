@@ -56,6 +56,9 @@ r29    d84239a, flow 2f7f973       ECO (two rounds),  +0.053      0           +0
 r30    d84239a, trial revision     metal-only trial   +0.052      0           +0.059 (fast)    0         0 deck      1,054,299
        0x02                        on run 29 (not
                                    released)
+r31    829d144, flow cb2bbda       new layout, ECO    +0.272      0           +0.047 (fast)    0         0 deck      1,051,458
+                                   (two rounds),
+                                   record runs
 =====  ==========================  =================  ==========  ==========  ===============  ========  ==========  ====================
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst, r03_first_full_pass.rst,
@@ -67,7 +70,7 @@ r16_release_1_2.rst, r17_130mhz_measure.rst, r18_130mhz_layout.rst, r19_release_
 r20_late_capture.rst, r21_release_1_3.rst, r22_release_1_3_1.rst,
 r23_spare_base.rst, r24_metal_trial.rst, r25_release_1_4.rst,
 r27_placement_repeatability.rst (runs 26 and 27), r28_release_1_4_layout.rst,
-r29_list_macro_balance.rst, r30_metal_trial_run29.rst. Run 08
+r29_list_macro_balance.rst, r30_metal_trial_run29.rst, r31_repaired_rtl.rst. Run 08
 was built from a fresh clone with an empty build folder and was release
 1.0. Run 12 is release 1.1, the functional ECO of run 08, and rows r11 and
 r12 give the figures of the ECO layout. Run 11 also rebuilt run 08. Run 05's setup
@@ -105,4 +108,8 @@ second ECO round of late capture clocks; its WNS and TNS are those of
 with the ECO stage of commit 2f7f973, which pulls the list macros' clock
 branches and gives no clock gate a late capture clock; its WNS and TNS
 are those of 130 MHz (+1.056 ns at 115 MHz). Run 30 repeats run 24's
-trial metal-only change on run 29's database; it is not released.
+trial metal-only change on run 29's database; it is not released. Run 31
+is a new layout, from synthesis, of the RTL with three repairs: crossing
+staging without reset, the quantum hold of round-robin visits and the drain
+assertion in a flush cycle; its WNS and TNS are those of 130 MHz (+0.602 ns
+at 115 MHz, on a ``clk_modem`` path).

@@ -46,9 +46,8 @@ TEXT = """\
 Winkle-TM Release Notes
 ========================
 
-Release 1.4 is a new layout, the base for metal-only changes. It changes
-from release 1.3.1 in the layout alone; the bench and the constraints are
-unchanged.
+Release 1.4 is a new layout, the base for metal-only changes, of the RTL
+with three repairs. The constraints are unchanged from release 1.3.1.
 
 - Spare cells: 58 spare groups spread over the standard-cell area, each
   with a scan flip-flop, a mux, nand, nor, xor, a21oi and o21ai gates,
@@ -59,7 +58,20 @@ unchanged.
   registers and are in no scan chain.
 - Revision field: ID[7:0] comes from one tie-high and one tie-low cell per
   bit (``wtm_metal_revision``), so a metal-only change can move it. ID
-  still reads 0x5754_4D01. This is the only RTL change.
+  still reads 0x5754_4D01.
+- Crossing staging: the staging registers of the APB request, the APB read
+  data and the profile value have no reset, so a reset of the sending
+  domain after the handshake toggle no longer hands the receiver a cleared
+  word. Release 1.3.1 could end an APB read with 0x0000_0000 and no
+  ``apb_pslverr`` after a core reset, or set PROFILE to 0x0000_0100 after a
+  modem reset (Winkle-TM Specification, sections 2.12, 2.13 and 8).
+- Round-robin visits: a visit waits while the next class's
+  ``CLASS_QUANTUM`` is written and for one cycle after, so that a quantum
+  write during service can no longer take a deficit below 0 (Winkle-TM
+  Specification, section 2.7). Throughput in cycles is unchanged.
+- The bench has a test for each repair, and for modem resets over the first
+  words of a packet, at which the drain tracking's assertion
+  ``mark_and_clear`` no longer fires in a flush cycle.
 - The outline, die, pins, keep-out, macro placement and grid are those of
   release 1.3.1, and the LEF's outline and pins are unchanged. The cells,
   the routing and the clock network are new, so the models, the SPEF, the
