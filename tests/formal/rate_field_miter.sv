@@ -48,6 +48,7 @@ module register_copy import wtm_pkg::*; (
   logic [3:0]                    cfg_default_class;
   logic [NUM_CLASSES*9-1:0]      cfg_class_limit;
   logic [NUM_CLASSES*12-1:0]     cfg_class_quantum;
+  logic [NUM_CLASSES-1:0]        cfg_quantum_write;
   logic [NUM_CLASSES*20-1:0]     cfg_class_burst;
   logic [NUM_CLASSES-1:0]        cfg_class_strict;
   logic [NUM_CLASSES-1:0]        cfg_class_shaped;
@@ -62,7 +63,7 @@ module register_copy import wtm_pkg::*; (
   wtm_registers u_registers (.*);
 
   assign observed = 1024'({reg_ready, reg_rdata, cfg_compress_en, cfg_comp_etype, cfg_dscp_map, cfg_pcp_map,
-                           cfg_default_class, cfg_class_limit, cfg_class_quantum, cfg_class_burst,
+                           cfg_default_class, cfg_class_limit, cfg_class_quantum, cfg_quantum_write, cfg_class_burst,
                            cfg_class_strict, cfg_class_shaped, ctx_cmd_valid, ctx_cmd_op, ctx_cmd_flow,
                            ctx_cmd_template, ctx_cmd_sequence});
 
